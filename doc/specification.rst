@@ -1,0 +1,369 @@
+limoges-sched specification
+===========================
+
+limoges-sched is the flow scheduler of one 400 Gb/s port of a DPU. It holds
+up to 2,048 backlogged flow entries, each with a rank (a weighted finish tag)
+and an eligibility time (a shaping tag), and on every dequeue it releases the
+entry of lowest rank whose eligibility time has passed. It is built in ASAP7
+at 900 MHz as a top level, ``limoges_sched``, with four instances
+(``u_bank0`` to ``u_bank3``) of one hardened partition, ``sched_bank``. The
+ports, registers, tag arithmetic and ordering rules are given in the
+interface document; this one gives the structure that meets them.
+
+Overview
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - contents
+     - planned cells
+     - memories
+   * - ``limoges_sched``
+     - enqueue unit, dequeue unit and pick, APB unit, flow-state memories, clocking and reset
+     - 14,000
+     - four ``fakeram_256x128``
+   * - ``sched_bank`` (four)
+     - descriptor array, searches, sublist engine, held candidate, write buffer
+     - 25,000 each
+     - three ``fakeram7_64x256`` each
+
+Each bank holds ``SUBLISTS`` sublists of up to 16 entries, one 768-bit word
+each, striped across its three 256-bit macros. ``SUBLISTS`` is a parameter of
+the package ``limoges_pkg``, 64 as planned and allowed from 48 to 64. The top
+places each new entry in the least-occupied bank, so no bank holds more than
+``SUBLISTS * 8`` entries and at least half of every bank's slots stay free for
+splits.
+
+Clocks, resets and test
+-----------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - period
+     - domain
+   * - ``clk``
+     - 1.111 ns
+     - everything but the APB bus registers; the banks
+   * - ``apb_clk``
+     - 10 ns
+     - APB bus registers and its half of the handshake
+   * - ``scan_clk``
+     - 10 ns
+     - replaces both in shift mode
+
+The main and APB clocks are asynchronous. With ``test_mode`` high a
+``clock_mux`` wrapper in each domain selects ``scan_clk``, so that every
+register shifts on one clock and a chain may cross both domains. Each bank
+has a single clock port, driven from the muxed main clock.
+
+Each domain has a ``reset_sync`` wrapper, two flops with asynchronous
+assertion. Every other register is reset synchronously from its output,
+because the ASAP7 scan flop has no asynchronous reset. ``enq_ready`` and
+``apb_pready`` are ANDed with the synchronizer output, so that neither can
+complete a transfer at the first edge of a reset that asserts mid-cycle. In
+test mode the synchronizers are bypassed and the resets follow ``rst_n`` and
+``apb_rst_n``. The bank's ``rst_n`` is a top register.
+
+Clock gates are ``clock_gate`` wrappers around ``ICGx1_ASAP7_75t_R`` with
+the test enable on ``scan_en``. The descriptor array, the engine's word
+registers and the write buffer are gated. Signals between domains pass
+through ``bit_sync`` wrappers, two flops each, which stay off the scan chains.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - memory
+     - macro
+     - wrapper
+     - count
+     - contents
+   * - sublist store
+     - ``fakeram7_64x256`` (33.25 x 46.8 um)
+     - ``sram_64x256``
+     - 3 per bank
+     - word ``s`` holds sublist ``s``: 16 entries of 48 bits, entry ``i`` at bits ``[48i+47:48i]`` of the 768-bit word, macro ``k`` holding bits ``[256k+255:256k]``
+   * - flow state
+     - ``fakeram_256x128`` (16.72 x 84.0 um)
+     - ``sram_256x128``
+     - 4 in the top
+     - flow ``f`` in macro ``f[10:9]``, word ``f[8:1]``, half ``f[0]`` (bits [63:0] or [127:64])
+
+A flow record is 64 bits: ``F`` [17:0], ``E`` [36:18], weight [44:37],
+rate [60:45], home bank [62:61] and valid [63].
+
+Both macros read in the cycle after the address edge, hold the data for one
+cycle only, and have no write mask. The wrappers register nothing. Their
+simulation models, ``sram_64x256_model`` and ``sram_256x128_model``, store a
+write in full and return the old word on a read, which is all the design
+relies on. Neither macro has a slow or fast timing view, so sign-off applies
+a 10% derate to both.
+
+Top units
+---------
+
+Enqueue unit
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - step
+   * - ``a``
+     - input register takes flow, length and ``T``; flow-state address driven
+   * - ``a + 1``
+     - flow-state read
+   * - ``a + 2``
+     - record captured, with the newest value forwarded from writes in flight to the same word
+   * - ``a + 3``
+     - ``max(V, F)``, ``max(T, E)`` and the partial products of ``L * w`` and ``L * c``
+   * - ``a + 4``
+     - products summed
+   * - ``a + 5``
+     - new ``F`` and ``E`` with their window limits, bank choice, occupancy counted
+   * - ``a + 6``
+     - record written; insert sent on the chosen bank's link, or at ``a + 7`` with ``dn_late`` if a request takes the link at ``a + 6``
+
+A flow-state word holds two records and the macro has no write mask, so every
+write rewrites both halves. Enqueues and APB accesses share one
+read-modify-write path that compares word addresses (flow ID bits [10:1])
+and builds each write from the newest value of both halves. APB accesses take
+a cycle in which no enqueue reads or writes the addressed macro.
+
+Bank choice compares the four occupancy counters and picks the smallest, ties
+to the lower index. Capacity, ``V`` and the lower rank edge ``W`` are kept in
+the same unit. ``W`` is the earlier of ``V`` and the minimum-rank reports of
+the non-empty banks.
+
+Dequeue unit and pick
+~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - stage
+     - level
+   * - ``r``
+     - dequeue request register, launches the link with ``T``
+     - top
+   * - ``r + 1``
+     - bank input register
+     - bank
+   * - ``r + 2``, ``r + 3``
+     - descriptor search, ending at the sublist address
+     - bank
+   * - ``r + 4``
+     - sublist read
+     - bank
+   * - ``r + 5``
+     - sublist select, both outcomes of the held candidate
+     - bank
+   * - ``r + 6``
+     - bank output register, launches the up link
+     - bank
+   * - ``r + 7``
+     - capture register
+     - top
+   * - ``r + 8``
+     - pick, outcome sent to all banks, ``V`` and occupancy updated
+     - top
+   * - ``r + 9``
+     - output queue written
+     - top
+
+The latency from the request to ``deq_valid`` is 10 cycles for every bank
+against a limit of 11. The spare cycle may only be spent on a register after
+the sublist read, because the scheme below relies on the outcome of one
+request reaching the bank in the cycle in which the next request's select
+result is registered.
+
+The pick compares the four candidates by rank modulo 2^18, ties to the lower
+index. Its register drives ``dn_outcome_valid`` and ``dn_outcome_taken`` of
+every link directly, so the outcome of a request issued at ``r`` is in each
+bank's input register at ``r + 9``.
+
+APB unit
+~~~~~~~~
+
+The APB domain holds ``FLOW_INDEX``, the address, write data and direction of
+the current access, and one request level. The main domain holds the
+registers and an acknowledge level. An access raises the request; the main
+domain performs it once, loads the read data and raises the acknowledge; the
+APB side ends the access with ``apb_pready`` and drops the request; the main
+side drops the acknowledge. Address and data are stable while the request is
+high, so the main side reads them directly as held data. Each side holds its
+half idle while its synchronized copy of the other side's reset is asserted,
+and acts only on a request that rises after its own reset ends.
+
+Bank units
+----------
+
+Descriptor array
+~~~~~~~~~~~~~~~~
+
+``SUBLISTS`` descriptors, in rank order from position 0, each with:
+
+.. list-table::
+   :header-rows: 1
+
+   * - field
+     - bits
+     - meaning
+   * - ``used``
+     - 1
+     - the descriptor owns a sublist; free descriptors sit at the tail
+   * - ``address``
+     - 6
+     - sublist word address
+   * - ``mask``
+     - 16
+     - valid entries of the word
+   * - ``count``
+     - 5
+     - number of ones in ``mask``
+   * - ``min_rank``
+     - 18
+     - rank of the first valid entry
+   * - ``min_elig``
+     - 19
+     - earliest eligibility time of the valid entries
+
+Every entry of a used descriptor ranks at or above every entry of the
+descriptors before it. Inside a word the valid entries are in rank order and
+equal ranks in arrival order. A used descriptor may have count 0; the
+searches pass over it and the engine returns it to the tail.
+
+Searches
+~~~~~~~~
+
+Both searches are a compare of all descriptors and a priority encode over two
+stages, ending at the sublist address.
+
+* Dequeue: the first and second used descriptors with an eligible
+  ``min_elig``. For the sublist of the held candidate the test uses the rest
+  of that sublist (below). If the held candidate is the only eligible entry of
+  the first such sublist, the second one is read.
+* Insert: the last used descriptor with a non-zero count whose ``min_rank``
+  is not above the new rank; if none, position 0; if no descriptor is used,
+  the first free one.
+
+Held candidate and select
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Requests may be four cycles apart, so a bank searches for request ``k``
+before it knows whether its candidate for ``k - 1`` was taken. It keeps that
+candidate until its outcome arrives: sublist address, position, flow, rank,
+and the count and earliest eligibility of the rest of that sublist. Every
+write to that sublist before the outcome arrives updates the record. The
+outcome stays in a register until the next select has used it.
+
+The select finds the first valid eligible entry of the word read, with and
+without the held entry, and the output stage chooses once the outcome is
+known. A taken candidate is removed by clearing its mask bit and updating
+count, ``min_rank`` and ``min_elig`` from the rest of the sublist, which the
+record holds, so an extract takes no memory access.
+
+A request sees the descriptors as they were at its first search stage, and
+reads the sublist word as it was then, so an insert that completes while the
+request is between search and read is not seen by it. The write buffer keeps
+each word at least three cycles before it is written, and a read takes the
+newest buffered copy that is older than the request's search.
+
+Sublist engine
+~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - operation
+     - memory accesses
+     - when
+   * - insert
+     - read, write
+     - every insert; the new word drops cleared entries and places the new one after every entry of equal or lower rank
+   * - split
+     - read, two writes
+     - insert into a sublist with 16 valid entries: halves of 8 and 9 (the new entry counted), the upper half in a free sublist
+   * - merge
+     - two reads, one write
+     - while fewer than four sublists are free, two neighbours with 16 entries or fewer together are joined
+   * - scrub
+     - read, write
+     - one sublist in turn; eligibility times more than 2^17 behind ``T`` are raised to ``T - 2^17``
+   * - reclaim
+     - none
+     - a used descriptor with count 0 is returned to the tail
+
+An insert's effective arrival is fixed by ``dn_late``. Its search uses the
+two stages after it, its read takes the third cycle after it or the fourth if
+a request read takes the third, the word read is registered, and it completes
+in the sixth: the descriptor array and the held record are updated and the
+new word or words enter the write buffer. Requests that arrive in that sixth
+cycle or later see it.
+
+The sublist memories have one port. The search read takes priority; the
+engine uses every other cycle. Over any four cycles the budget is the search
+read, the insert read and write, and one access for a split, merge or scrub.
+Merges and scrubs give way to inserts and wait for a window in which no insert
+is between its search and its completion.
+
+If a split finds no free sublist, ``up_busy`` is raised until a merge frees
+one. Busy never holds a dequeue request.
+
+Dequeue ordering
+----------------
+
+A bank returns, for each request, the lowest-rank entry eligible at the
+request's ``T`` among the entries that are visible to it and not taken by an
+earlier request. Sublists are in rank order and each word is sorted, so the
+first eligible entry of the first sublist with an eligible ``min_elig`` is
+that entry. The held candidate is the only entry whose state is unknown to the
+search, and the select covers both of its outcomes. Extracts, inserts and
+engine operations each complete in one cycle, and requests see a consistent
+copy of the descriptors and the words, so the order equals that of the
+reference model, which applies the rules of the interface document to one
+sorted list per bank.
+
+Floorplan
+---------
+
+The floorplan is derived in the floorplan section of the integration notes
+from the first synthesis. The plan is a bank of about 120 x 120 um with two
+sublist macros on its west edge facing east and one on its east edge facing
+west, the engine between their pin edges and the descriptor array beside it,
+and its link, clock and scan pins on the north edge near the east end. The
+top is an L of about 428 x 268 um whose north-east quarter is taken by the
+traffic manager's descriptor memory.
+
+.. list-table::
+   :header-rows: 1
+
+   * - block
+     - place
+     - orientation
+   * - bank 0
+     - south-west corner
+     - R0
+   * - bank 3
+     - above bank 0, 12 um channel
+     - MX
+   * - bank 1
+     - south leg, east of the dequeue slot
+     - MY
+   * - bank 2
+     - east end of the south leg, 12 um from bank 1
+     - MY
+   * - dequeue slot
+     - between banks 0 and 1
+     - request and output registers, flow-state memories 0 and 1
+   * - hub
+     - north of the slot, east of bank 3
+     - link registers, pick, enqueue and APB units, flow-state memories 2 and 3

@@ -1,0 +1,11 @@
+module clock_mux (
+  input  logic func_clk,
+  input  logic test_clk,
+  input  logic select_test,
+  output logic clk_out
+);
+
+  // select_test is static in each mode, so a plain mux cell serves
+  assign clk_out = select_test ? test_clk : func_clk;
+
+endmodule

@@ -1,0 +1,35 @@
+.DEFAULT_GOAL := help
+
+SHELL := /bin/bash
+SIGNOFF ?= signoff
+JOBS ?= 4
+
+include flow/flow.mk
+-include model/model.mk
+
+levels = sched_bank limoges_sched
+
+.PHONY: help bench mutants early ci signoff
+
+help:
+	@echo "make model            model-check the ordering rules (outside CI)"
+	@echo "make synth            synthesize both levels"
+	@echo "make place-sched_bank floorplan, scan and placement of the bank, with reports and picture"
+	@echo "make bench            testbench and design checks of each level"
+	@echo "make early            constraint checks of each level before routing"
+	@echo "make ci               what continuous integration runs"
+
+# testbench, design and lock checks of each level
+bench:
+	$(SIGNOFF) run signoff/sched_bank.toml --only lock,design,bench -j $(JOBS) --out build/signoff/sched_bank.bench
+	$(SIGNOFF) run signoff/limoges_sched.toml --only lock,design,bench -j $(JOBS) --out build/signoff/limoges_sched.bench
+
+mutants:
+	$(SIGNOFF) run signoff/limoges_sched.toml --only mutants -j $(JOBS) --out build/signoff/limoges_sched.mutants
+
+# constraints of each level against its limits
+early: $(FLOW_BUILD)/sched_bank/placed.def $(FLOW_BUILD)/limoges_sched/synth.v
+	$(SIGNOFF) run signoff/sched_bank.toml --early $(FLOW_BUILD)/sched_bank/placed.def -j $(JOBS) --out build/signoff/sched_bank.early
+	$(SIGNOFF) run signoff/limoges_sched.toml --early $(FLOW_BUILD)/limoges_sched/synth.v -j $(JOBS) --out build/signoff/limoges_sched.early
+
+ci: bench place-sched_bank check-floorplan-bad early

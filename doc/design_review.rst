@@ -1,0 +1,97 @@
+Design review
+=============
+
+The plan was reviewed before design work by readers who had only the
+requirements and the plan, working concrete cases through it. Each row gives
+the failing case, its severity, the fix taken into the specification, and the
+test or run that covers it. A row whose test is not yet in place says so.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - no.
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 1
+     - With requests only on a four-cycle frame, ``deq_ready`` rising one cycle after the frame's issue cycle gives ``deq_valid`` 13 cycles later, and a held slot adds four more, against a limit of 11.
+     - serious
+     - A request is issued in the first cycle with ``deq_ready`` high once four cycles have passed since the previous one. Busy never holds a request.
+     - testbench run ``phases`` (``deq_ready`` rising in every phase), and the goal on ``bench_max_deq_latency_cycles`` over all runs
+   * - 2
+     - With request ``k`` eight cycles after ``k - 1``, the outcome of ``k - 1`` arrives during the search of ``k``, so a bank that samples it only in the planned cycle releases a taken entry twice or drops a live one.
+     - serious
+     - The outcome is kept in a register until the next select has used it.
+     - pipeline model (spacings 4 to 12), random ``deq_ready`` in the testbench
+   * - 3
+     - The busiest slot used four memory accesses, so a move, split or merge needed five to seven, the write buffer filled, and one held slot fails the rate of 225 M/s.
+     - serious
+     - Extracts clear a mask bit and take no access, moves are dropped, a full sublist splits, merges run only below four free sublists, busy holds only inserts.
+     - testbench runs ``workload`` (stall counter 0, both rates at least 225 M/s), ``one_bank`` and ``full``
+   * - 4
+     - An insert into the sublist of an unresolved candidate moved the entry, so the commit removed the wrong entry, a flow was returned twice, or a write-back from an old copy erased a newer entry.
+     - serious
+     - The commit only clears a mask bit, and every write to that sublist before the outcome updates the held record.
+     - pipeline model, bank-level testbench with inserts into the held sublist
+   * - 5
+     - Enqueues of flows 6 and 7 in consecutive slots share word 3, and the second write restores the first flow's old tags. An APB weight write between a read and its write-back is lost the same way.
+     - serious
+     - Enqueue and APB writes share one read-modify-write path that forwards on the word address.
+     - testbench run ``pairs`` (flows ``2n`` and ``2n+1`` back to back with APB writes between)
+   * - 6
+     - A shaped flow waiting 10 us while ``V`` rises by 2^17 compares as later than every new rank, and eligible entries waiting 2^18 time units read as not eligible.
+     - serious
+     - Live ranks are kept within 2^17 of the rank window's lower edge, new eligibility times at most 2^17 ahead, old eligibility times raised by the scrub, stale records restart from ``V`` and ``T``. Units and ranges are derived in the interface.
+     - testbench run ``windows`` (tags across the window edges, a long ``deq_ready`` stall)
+   * - 7
+     - Repeated enqueues of one backlogged flow add entries and push its tags ahead.
+     - minor
+     - None. A duplicate is a defined second entry and the capacity limit keeps every structure safe.
+     - testbench run ``duplicates``
+   * - 8
+     - After one access, a reset of the APB domain alone cleared its toggle, and the main domain saw an edge and performed an access from reset values. A reset of the main domain alone replayed the last write.
+     - serious
+     - A four-phase level handshake whose idle state is the reset state of both sides, each side idle while it sees the other in reset.
+     - testbench reset runs (each domain alone in mid-access, an access in the first cycle after each reset)
+   * - 9
+     - ``enq_ready`` is a register with synchronous reset, so when ``rst_n`` falls mid-cycle it stays high for one edge and an enqueue is accepted while the logic resets. The same holds for ``apb_pready``.
+     - minor
+     - Both are gated by the asynchronously asserted synchronizer output.
+     - testbench reset run with ``rst_n`` asserted mid-cycle while ``enq_valid`` is high
+   * - 10
+     - A dedicated latency run showing 13 cycles would pass a limit bound to the workload run alone.
+     - minor
+     - The limit binds ``bench_max_deq_latency_cycles``, the maximum over all runs.
+     - every testbench run prints ``deq_latency_cycles``
+   * - 11
+     - The sign-off ceiling allows 1.5 times ``cells``, so a bank of 75,000 cells would pass.
+     - minor
+     - None. The locked value is a ceiling; the planned sizes stay in the specification and ``SUBLISTS`` is set at the first synthesis to come nearest them.
+     - first synthesis cell count, recorded in the run records
+   * - 12
+     - Clock, reset and test ports had no port entry, so the constraint check would fail a correct design.
+     - minor
+     - A final catch-all entry gives every port its driver and load.
+     - ``signoff run --early`` on each level in CI
+   * - 13
+     - Scan flops, descriptor array, held word and write buffer need about 3,990 um2 of cells, which is 54% of the 7,395 um2 left in a 112 um bank before repair adds 8 to 24%.
+     - serious
+     - The bank is about 120 um square and the L about 428 x 268 um, both derived again from the first synthesis.
+     - utilization of the first placed bank, in the run records
+   * - 14
+     - The up link had no field for split and merge events, so their counters could not be kept.
+     - minor
+     - Two event bits on the up link.
+     - workload run reads ``SPLIT_COUNT`` and ``MERGE_COUNT``
+   * - 15
+     - The head of a sublist can be ineligible while a later entry of it is eligible.
+     - minor
+     - The select returns the first eligible entry.
+     - bank-level testbench, ``windows`` run
+   * - 16
+     - A split of (5, 16, 16) into (5, 8, 9, 16) left a pair of 13 under the move rule, breaking the pair invariant.
+     - minor
+     - Moves are dropped. The free-sublist guarantee rests on merging below four free sublists, since 62 used sublists whose neighbours each hold 17 or more would need over 512 entries.
+     - ``full`` run and the bank-level testbench at capacity

@@ -1,0 +1,136 @@
+flow_saved_goal := $(.DEFAULT_GOAL)
+
+include tools/tools.mk
+
+FLOW_THREADS ?= 4
+FLOW_BUILD ?= build
+FLOW_PLATFORM ?= $(FLOW_HOME)/platforms/asap7
+
+# slow corner of the kit, regular Vt first
+kit_lib_dir = $(FLOW_PLATFORM)/lib/NLDM
+kit_vts = RVT LVT SLVT
+kit_libs = $(foreach vt,$(kit_vts), \
+  $(kit_lib_dir)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
+  $(kit_lib_dir)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
+  $(kit_lib_dir)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz \
+  $(kit_lib_dir)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib \
+  $(kit_lib_dir)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz)
+kit_lefs = $(FLOW_PLATFORM)/lef/asap7_tech_1x_201209.lef \
+  $(foreach vt,R L SL,$(FLOW_PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+
+# Flops without a scan twin are kept out, so that every register can take a scan flop later.
+# The one asynchronous flop stays allowed for the reset synchronizers, which sit off the chains.
+# Synthesis also leaves out the scan flops, which come in after the floorplan.
+kit_dont_use = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4*
+
+# levels, bank first
+rtl_common = rtl/common/limoges_pkg.sv rtl/common/clock_gate.sv rtl/common/clock_mux.sv \
+  rtl/common/bit_sync.sv rtl/common/reset_sync.sv
+BANK_RTL ?= $(sort $(wildcard rtl/bank/*.sv))
+TOP_RTL ?= $(sort $(wildcard rtl/top/*_pkg.sv)) $(sort $(filter-out %_pkg.sv,$(wildcard rtl/top/*.sv)))
+
+flow_levels = sched_bank limoges_sched
+sched_bank_rtl = $(rtl_common) $(BANK_RTL)
+sched_bank_macros = fakeram7_64x256
+limoges_sched_rtl = $(rtl_common) $(BANK_RTL) $(TOP_RTL)
+limoges_sched_macros = fakeram_256x128
+limoges_sched_blocks = sched_bank
+
+kit_macro_libs = $(foreach macro,$($(1)_macros),$(kit_lib_dir)/$(macro).lib)
+macro_libs = $(call kit_macro_libs,$(1)) $(foreach block,$($(1)_blocks),$(FLOW_BUILD)/$(block)/$(block).lib)
+macro_lefs = $(foreach macro,$($(1)_macros),$(FLOW_PLATFORM)/lef/$(macro).lef) \
+  $(foreach block,$($(1)_blocks),$(FLOW_BUILD)/$(block)/$(block).lef)
+block_views = $(foreach block,$($(1)_blocks),$(FLOW_BUILD)/$(block)/views.done)
+
+.SECONDEXPANSION:
+
+# synthesis
+$(FLOW_BUILD)/%/synth.v: $$($$*_rtl) constraints/%.func.sdc tools/synth.tcl
+	@mkdir -p $(@D)
+	@echo "synthesis of $*"
+	@SYNTH_LIBS="$(strip $(kit_libs))" MACRO_LIBS="$(strip $(call kit_macro_libs,$*))" \
+	  DONT_USE="$(kit_dont_use) SDF*" BLACKBOXES="$($*_blocks)" FLOW_THREADS=$(FLOW_THREADS) \
+	  $(SYNTHESIZE) $* constraints/$*.func.sdc $(@D) $($*_rtl) > $(@D)/synth.log 2>&1 \
+	  || (tail -30 $(@D)/synth.log; false)
+
+# layout stages, each from the database of the one before
+layout_env = FLOW_LEVEL=$(1) FLOW_RESULTS=$(FLOW_BUILD)/$(1) FLOW_PLATFORM=$(FLOW_PLATFORM) \
+  FLOW_LIBS="$(strip $(kit_libs) $(call macro_libs,$(1)))" \
+  FLOW_LEFS="$(strip $(kit_lefs) $(call macro_lefs,$(1)))" \
+  FLOW_NETLIST=$(FLOW_BUILD)/$(1)/synth.v FLOW_DONT_USE="$(kit_dont_use)"
+layout_run = echo "$(2) of $(1) $(3)"; $(3) $(layout_env) $(LAYOUT) flow/$(2).tcl > $(FLOW_BUILD)/$(1)/$(2)$(4).log 2>&1 \
+  || (tail -30 $(FLOW_BUILD)/$(1)/$(2)$(4).log; false)
+flow_scripts = flow/common.tcl flow/$$*.tcl
+
+$(FLOW_BUILD)/%/floorplan.odb: $(FLOW_BUILD)/%/synth.v $$(call block_views,$$*) flow/floorplan.tcl $(flow_scripts) \
+  constraints/%.func.sdc
+	@$(call layout_run,$*,floorplan)
+
+$(FLOW_BUILD)/%/scan.odb: $(FLOW_BUILD)/%/floorplan.odb flow/scan_swap.tcl $(flow_scripts)
+	@$(call layout_run,$*,scan_swap)
+
+$(FLOW_BUILD)/%/global.odb: $(FLOW_BUILD)/%/scan.odb flow/global_place.tcl $(flow_scripts) constraints/%.func.sdc
+	@$(call layout_run,$*,global_place)
+
+$(FLOW_BUILD)/%/stitched.odb: $(FLOW_BUILD)/%/global.odb flow/scan_stitch.tcl $(flow_scripts)
+	@$(call layout_run,$*,scan_stitch)
+
+$(FLOW_BUILD)/%/placed.odb: $(FLOW_BUILD)/%/stitched.odb flow/detail_place.tcl $(flow_scripts) constraints/%.func.sdc
+	@$(call layout_run,$*,detail_place)
+
+$(FLOW_BUILD)/%/timing_func.rpt: $(FLOW_BUILD)/%/placed.odb flow/report_timing.tcl $(flow_scripts) constraints/%.func.sdc
+	@$(call layout_run,$*,report_timing,FLOW_MODE=func,_func)
+
+$(FLOW_BUILD)/%/timing_shift.rpt: $(FLOW_BUILD)/%/placed.odb flow/report_timing.tcl $(flow_scripts) constraints/%.shift.sdc
+	@$(call layout_run,$*,report_timing,FLOW_MODE=shift,_shift)
+
+# early views of a hardened level for its parent
+$(FLOW_BUILD)/%/views.done: $(FLOW_BUILD)/%/placed.odb flow/abstract.tcl $(flow_scripts) constraints/%.func.sdc
+	@$(call layout_run,$*,abstract)
+	@touch $@
+
+# picture of the placed layout, from the DEF
+$(FLOW_BUILD)/%/placed.png: $(FLOW_BUILD)/%/placed.odb flow/picture.tcl
+	@echo "picture of $*"
+	@$(call layout_env,$*) QT_QPA_PLATFORM=offscreen openroad -exit -no_splash -no_init flow/picture.tcl \
+	  > $(FLOW_BUILD)/$*/picture.log 2>&1 || (tail -30 $(FLOW_BUILD)/$*/picture.log; false)
+
+# the bank's floorplan, pins, macros and chains against its settings
+check_floorplan = python3 scripts/check_floorplan.py --lef $(strip $(kit_lefs) $(call macro_lefs,sched_bank))
+$(FLOW_BUILD)/sched_bank/floorplan_check.txt: $(FLOW_BUILD)/sched_bank/placed.odb scripts/check_floorplan.py \
+  flow/sched_bank.tcl signoff/sched_bank.limits.toml
+	@$(check_floorplan) --settings flow/sched_bank.tcl --def $(FLOW_BUILD)/sched_bank/placed.def \
+	  --netlist $(FLOW_BUILD)/sched_bank/synth.v --limits signoff/sched_bank.limits.toml > $@.part \
+	  || (cat $@.part; rm $@.part; false)
+	@mv $@.part $@
+	@cat $@
+
+.PHONY: synth floorplan place check-floorplan check-floorplan-bad
+.PHONY: $(foreach level,$(flow_levels),synth-$(level) floorplan-$(level) place-$(level))
+
+$(foreach level,$(flow_levels),synth-$(level)): synth-%: $(FLOW_BUILD)/%/synth.v
+$(foreach level,$(flow_levels),floorplan-$(level)): floorplan-%: $(FLOW_BUILD)/%/floorplan.odb
+$(foreach level,$(flow_levels),place-$(level)): place-%: $(FLOW_BUILD)/%/timing_func.rpt $(FLOW_BUILD)/%/timing_shift.rpt \
+  $(FLOW_BUILD)/%/placed.png
+place-sched_bank: $(FLOW_BUILD)/sched_bank/floorplan_check.txt
+
+synth: $(foreach level,$(flow_levels),synth-$(level))
+floorplan: $(foreach level,$(flow_levels),floorplan-$(level))
+place: $(foreach level,$(flow_levels),place-$(level))
+check-floorplan: $(FLOW_BUILD)/sched_bank/floorplan_check.txt
+
+# the checker passes a small good layout and refuses the same layout with a mirrored macro
+floorplan_case = tests/cases/floorplan
+check-floorplan-bad:
+	@$(check_floorplan) --settings $(floorplan_case)/settings.tcl --netlist $(floorplan_case)/netlist.v \
+	  --def $(floorplan_case)/good.def
+	@if $(check_floorplan) --settings $(floorplan_case)/settings.tcl --netlist $(floorplan_case)/netlist.v \
+	  --def $(floorplan_case)/bad.def; then \
+	  echo "check_floorplan passed a faulty layout"; false; \
+	else \
+	  echo "check_floorplan refused the faulty layout, as it should"; \
+	fi
+
+.PRECIOUS: $(foreach stage,synth.v floorplan.odb scan.odb global.odb stitched.odb placed.odb,$(FLOW_BUILD)/%/$(stage))
+
+.DEFAULT_GOAL := $(flow_saved_goal)

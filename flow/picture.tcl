@@ -1,0 +1,9 @@
+set results $::env(FLOW_RESULTS)
+
+foreach lef $::env(FLOW_LEFS) {
+  read_lef $lef
+}
+read_def $results/placed.def
+
+# cells and pins show better without the supply straps
+save_image -resolution 0.1 -display_option {Nets/Power false} -display_option {Nets/Ground false} $results/placed.png

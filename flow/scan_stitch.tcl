@@ -1,0 +1,135 @@
+source [file join [file dirname [info script]] common.tcl]
+
+read_stage global
+set block [ord::get_db_block]
+set db [ord::get_db]
+
+proc center {inst} {
+  set box [$inst getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+# Falling-edge flops go first, so that no rising-edge flop feeds one within a chain.
+set rising {}
+set falling {}
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[string match SDFH* $master]} {
+    lappend rising $inst
+  } elseif {[string match SDFL* $master]} {
+    lappend falling $inst
+  }
+}
+
+# serpentine through stripes of 20 rows, east and west in turn
+set stripe [expr {20 * [[[lindex [$block getRows] 0] getSite] getHeight]}]
+set keyed {}
+foreach inst $rising {
+  lassign [center $inst] x y
+  set band [expr {$y / $stripe}]
+  set along [expr {$band % 2 ? -$x : $x}]
+  lappend keyed [list $band $along $inst]
+}
+set order $falling
+foreach entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {
+  lappend order [lindex $entry 2]
+}
+
+proc port_net {name index} {
+  set net [[ord::get_db_block] findNet "$name\[$index\]"]
+  if {$net eq "NULL"} {
+    error "no net $name\[$index\]"
+  }
+  return $net
+}
+
+proc output_net {inst pin} {
+  set iterm [$inst findITerm $pin]
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create [ord::get_db_block] [$inst getName]__$pin]
+    $iterm connect $net
+  }
+  return $net
+}
+
+# cells left driving nothing once the scan outputs are rewired
+proc prune {inst} {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {[$iterm isOutputSignal] && $net ne "NULL" && ([llength [$net getITerms]] > 1 || [llength [$net getBTerms]])} {
+      return
+    }
+  }
+  set inputs {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$iterm isInputSignal]} {
+      lappend inputs $net
+    }
+  }
+  set name [$inst getName]
+  odb::dbInst_destroy $inst
+  foreach net $inputs {
+    if {[llength [$net getBTerms]] || [llength [$net getITerms]] != 1} continue
+    set driver [[lindex [$net getITerms] 0] getInst]
+    odb::dbNet_destroy $net
+    prune $driver
+  }
+}
+
+# A chain that already feeds scan inputs of a hardened level ends on them. One that feeds
+# nothing ends on its scan output port, through a buffer of its own.
+set count [llength $order]
+set buffer [$db findMaster BUFx2_ASAP7_75t_R]
+set lengths {}
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+  set first [expr {$chain * $count / $scan_chains}]
+  set last [expr {($chain + 1) * $count / $scan_chains - 1}]
+  set net [port_net $scan_in $chain]
+  set onward [$net getITerms]
+  foreach iterm $onward {
+    $iterm disconnect
+  }
+  for {set position $first} {$position <= $last} {incr position} {
+    set inst [lindex $order $position]
+    [$inst findITerm SI] connect $net
+    set net [output_net $inst QN]
+  }
+
+  set tail [lindex $order $last]
+  if {[string match *sync_stage1* [$tail getName]]} {
+    error "chain $chain ends on the synchronizer stage [$tail getName]"
+  }
+  if {[llength $onward]} {
+    foreach iterm $onward {
+      $iterm connect $net
+    }
+  } else {
+    set out [port_net $scan_out $chain]
+    foreach iterm [$out getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+        $iterm disconnect
+        prune $driver
+      }
+    }
+    set port_buffer [odb::dbInst_create $block $buffer scan_out_buffer_$chain]
+    [$port_buffer findITerm A] connect $net
+    [$port_buffer findITerm Y] connect $out
+    $port_buffer setLocation [[$tail getBBox] xMin] [[$tail getBBox] yMin]
+    $port_buffer setPlacementStatus PLACED
+  }
+  lappend lengths [expr {$last - $first + 1}]
+}
+puts "scan chains: $lengths flops"
+
+set file [open $results/scan_chains.txt w]
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+  set first [expr {$chain * $count / $scan_chains}]
+  set last [expr {($chain + 1) * $count / $scan_chains - 1}]
+  puts $file "chain $chain: $scan_in\[$chain\] -> [expr {$last - $first + 1}] flops -> $scan_out\[$chain\]"
+}
+close $file
+
+write_stage stitched

@@ -32,6 +32,7 @@ TOP_RTL ?= $(sort $(wildcard rtl/top/*_pkg.sv)) $(sort $(filter-out %_pkg.sv,$(w
 flow_levels = sched_bank limoges_sched
 sched_bank_rtl = $(rtl_common) $(BANK_RTL)
 sched_bank_macros = fakeram7_64x256
+sched_bank_clocks = clk
 limoges_sched_rtl = $(rtl_common) $(BANK_RTL) $(TOP_RTL)
 limoges_sched_macros = fakeram_256x128
 limoges_sched_blocks = sched_bank
@@ -95,6 +96,21 @@ $(FLOW_BUILD)/%/placed.png: $(FLOW_BUILD)/%/placed.odb flow/picture.tcl
 	@$(call layout_env,$*) QT_QPA_PLATFORM=offscreen openroad -exit -no_splash -no_init flow/picture.tcl \
 	  > $(FLOW_BUILD)/$*/picture.log 2>&1 || (tail -30 $(FLOW_BUILD)/$*/picture.log; false)
 
+# netlist of the placed layout
+$(FLOW_BUILD)/%/placed.v: $(FLOW_BUILD)/%/placed.odb flow/write_netlist.tcl $(flow_scripts)
+	@$(call layout_run,$*,write_netlist)
+
+# the placed netlist against the RTL, with scan shift held off and the chain outputs left out
+equivalence_run = $(EQUIVALENCE) --top $(1) --netlist $(FLOW_BUILD)/$(1)/placed.v --hints $(FLOW_BUILD)/$(1)/stages \
+  --work $(FLOW_BUILD)/$(1)/$(2) --threads $(FLOW_THREADS) $(addprefix --clock ,$($(1)_clocks)) \
+  --hold scan_en=0 --remove-port scan_so $(addprefix --lib ,$(kit_libs) $(call macro_libs,$(1))) $(3) \
+  $($(1)_rtl) > $(FLOW_BUILD)/$(1)/$(2).log 2>&1
+
+$(FLOW_BUILD)/%/equivalence.rpt: $(FLOW_BUILD)/%/placed.v $$($$*_rtl) tools/equivalence.py
+	@echo "equivalence of $*"
+	@$(call equivalence_run,$*,equivalence,--report $@) || (tail -30 $(FLOW_BUILD)/$*/equivalence.log; false)
+	@cat $@
+
 # the bank's floorplan, pins, macros and chains against its settings
 check_floorplan = python3 scripts/check_floorplan.py --lef $(strip $(kit_lefs) $(call macro_lefs,sched_bank))
 $(FLOW_BUILD)/sched_bank/floorplan_check.txt: $(FLOW_BUILD)/sched_bank/placed.odb scripts/check_floorplan.py \
@@ -105,7 +121,7 @@ $(FLOW_BUILD)/sched_bank/floorplan_check.txt: $(FLOW_BUILD)/sched_bank/placed.od
 	@mv $@.part $@
 	@cat $@
 
-.PHONY: synth floorplan place check-floorplan check-floorplan-bad
+.PHONY: synth floorplan place check-floorplan check-floorplan-bad equivalence-sched_bank equivalence-bad
 .PHONY: $(foreach level,$(flow_levels),synth-$(level) floorplan-$(level) place-$(level))
 
 $(foreach level,$(flow_levels),synth-$(level)): synth-%: $(FLOW_BUILD)/%/synth.v
@@ -118,6 +134,7 @@ synth: $(foreach level,$(flow_levels),synth-$(level))
 floorplan: $(foreach level,$(flow_levels),floorplan-$(level))
 place: $(foreach level,$(flow_levels),place-$(level))
 check-floorplan: $(FLOW_BUILD)/sched_bank/floorplan_check.txt
+equivalence-sched_bank: $(FLOW_BUILD)/sched_bank/equivalence.rpt
 
 # the checker passes a small good layout and refuses the same layout with a mirrored macro
 floorplan_case = tests/cases/floorplan
@@ -131,6 +148,17 @@ check-floorplan-bad:
 	  echo "check_floorplan refused the faulty layout, as it should"; \
 	fi
 
-.PRECIOUS: $(foreach stage,synth.v floorplan.odb scan.odb global.odb stitched.odb placed.odb,$(FLOW_BUILD)/%/$(stage))
+# the check refuses the placed bank with one gate changed
+equivalence-bad: $(FLOW_BUILD)/sched_bank/placed.v
+	@echo "equivalence of sched_bank with one gate changed"
+	@$(call equivalence_run,sched_bank,equivalence_bad,--change-gate); \
+	case $$? in \
+	  0) echo "the check passed a netlist with a changed gate"; false ;; \
+	  1) grep -h "^changed gate\|^exit" $(FLOW_BUILD)/sched_bank/equivalence_bad.log; \
+	     echo "the check refused the changed netlist, as it should" ;; \
+	  *) tail -30 $(FLOW_BUILD)/sched_bank/equivalence_bad.log; false ;; \
+	esac
+
+.PRECIOUS: $(foreach stage,synth.v floorplan.odb scan.odb global.odb stitched.odb placed.odb placed.v,$(FLOW_BUILD)/%/$(stage))
 
 .DEFAULT_GOAL := $(flow_saved_goal)

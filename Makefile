@@ -20,9 +20,7 @@ help:
 	@echo "make ci               what continuous integration runs"
 
 # testbench, design and lock checks of each level
-bench:
-	$(SIGNOFF) run signoff/sched_bank.toml --only lock,design,bench -j $(JOBS) --out build/signoff/sched_bank.bench
-	$(SIGNOFF) run signoff/limoges_sched.toml --only lock,design,bench -j $(JOBS) --out build/signoff/limoges_sched.bench
+bench: bench-sched_bank bench-limoges_sched
 
 mutants:
 	$(SIGNOFF) run signoff/limoges_sched.toml --only mutants -j $(JOBS) --out build/signoff/limoges_sched.mutants
@@ -33,3 +31,6 @@ early: $(FLOW_BUILD)/sched_bank/placed.def $(FLOW_BUILD)/limoges_sched/synth.v
 	$(SIGNOFF) run signoff/limoges_sched.toml --early $(FLOW_BUILD)/limoges_sched/synth.v -j $(JOBS) --out build/signoff/limoges_sched.early
 
 ci: bench place-sched_bank check-floorplan-bad early
+
+bench-%:
+	$(SIGNOFF) run signoff/$*.toml --only lock,design,bench -j $(JOBS) --out build/signoff/$*.bench

@@ -369,7 +369,7 @@ synchronizer in their own domain.
    * - ``rst_n`` low
      - ``enq_ready`` falls in the same cycle, ``deq_valid`` falls at the next edge; every entry, flow record, counter, ``T`` and ``V`` is cleared; APB accesses to the main domain end with ``apb_pslverr``
    * - ``rst_n`` released
-     - initialization clears the flow-state memories in 260 cycles; ``enq_ready`` and request issue start after it
+     - initialization clears the flow-state memories, 256 words each; ``enq_ready`` first rises between 256 and 260 cycles after ``rst_n`` rises, and request issue starts with it
    * - ``apb_rst_n`` low
      - ``apb_pready`` falls in the same cycle; the APB side returns to idle and ``FLOW_INDEX`` clears; the scheduler keeps running
    * - both low

@@ -27,7 +27,14 @@ if {$mode eq "func" && $worst < $setup_target} {
 if {[catch check_thresholds message]} {
   lappend missed $message
 }
+# FLOW_TIMING_GATE=0 keeps the miss in the report and goes on, for runs that judge only the constraints
 if {[llength $missed]} {
-  file rename -force $results/timing_$mode.rpt $results/timing_$mode.missed.rpt
-  error [join $missed "\n"]
+  puts "missed: [join $missed {; }]"
+  if {![info exists ::env(FLOW_TIMING_GATE)] || $::env(FLOW_TIMING_GATE) ne "0"} {
+    file rename -force $results/timing_$mode.rpt $results/timing_$mode.missed.rpt
+    error [join $missed "\n"]
+  }
+  set report [open $results/timing_$mode.rpt a]
+  puts $report "missed: [join $missed {; }]"
+  close $report
 }

@@ -1,0 +1,1488 @@
+module limoges_sched_tb;
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  import limoges_model_pkg::*;
+
+  // register map
+  localparam logic [11:0] ADDR_ID = 12'h000;
+  localparam logic [11:0] ADDR_STATUS = 12'h004;
+  localparam logic [11:0] ADDR_FLOW_INDEX = 12'h010;
+  localparam logic [11:0] ADDR_FLOW_WEIGHT = 12'h014;
+  localparam logic [11:0] ADDR_FLOW_RATE = 12'h018;
+  localparam logic [11:0] ADDR_FLOW_FINISH = 12'h01C;
+  localparam logic [11:0] ADDR_FLOW_STATE = 12'h020;
+  localparam logic [11:0] ADDR_ENQ_COUNT = 12'h040;
+  localparam logic [11:0] ADDR_DEQ_COUNT = 12'h044;
+  localparam logic [11:0] ADDR_STALL_COUNT = 12'h048;
+  localparam logic [11:0] ADDR_SPLIT_COUNT = 12'h04C;
+  localparam logic [11:0] ADDR_MERGE_COUNT = 12'h050;
+  localparam logic [11:0] ADDR_BANK_OCCUPANCY = 12'h060;
+  localparam logic [11:0] ADDR_TIME = 12'h070;
+  localparam logic [11:0] ADDR_VTIME = 12'h074;
+  localparam logic [31:0] ID_VALUE = 32'h4C53_0100;
+
+  // bench timing
+  localparam real APB_HALF_NS = 5.0;
+  localparam real APB_START_NS = 3.7;
+  localparam real APB_DRIVE_NS = 1.0;
+  localparam real APB_SAMPLE_NS = 9.5;
+  localparam real RESET_MIN_NS = 40.0;
+  localparam real INIT_NS = 300.0;
+  localparam int APB_TIMEOUT = 64;
+  localparam int WAIT_TIMEOUT = 400000;
+
+  typedef struct {
+    int flow;
+    int length;
+  } offer_t;
+
+  typedef enum int {
+    DEQ_LOW,
+    DEQ_HIGH,
+    DEQ_RANDOM,
+    DEQ_PHASE
+  } deq_mode_t;
+
+  // ports
+  logic clk;
+  logic rst_n;
+  logic apb_clk;
+  logic apb_rst_n;
+  logic scan_clk;
+  logic enq_valid;
+  logic enq_ready;
+  logic [10:0] enq_flow;
+  logic [13:0] enq_length;
+  logic deq_valid;
+  logic deq_ready;
+  logic [10:0] deq_flow;
+  logic apb_psel;
+  logic apb_penable;
+  logic apb_pwrite;
+  logic [11:0] apb_paddr;
+  logic [31:0] apb_pwdata;
+  logic [31:0] apb_prdata;
+  logic apb_pready;
+  logic apb_pslverr;
+  logic test_mode;
+  logic scan_en;
+  logic [3:0] scan_si;
+  logic [3:0] scan_so;
+
+  limoges_sched dut (
+    .clk(clk),
+    .rst_n(rst_n),
+    .apb_clk(apb_clk),
+    .apb_rst_n(apb_rst_n),
+    .scan_clk(scan_clk),
+    .enq_valid(enq_valid),
+    .enq_ready(enq_ready),
+    .enq_flow(enq_flow),
+    .enq_length(enq_length),
+    .deq_valid(deq_valid),
+    .deq_ready(deq_ready),
+    .deq_flow(deq_flow),
+    .apb_psel(apb_psel),
+    .apb_penable(apb_penable),
+    .apb_pwrite(apb_pwrite),
+    .apb_paddr(apb_paddr),
+    .apb_pwdata(apb_pwdata),
+    .apb_prdata(apb_prdata),
+    .apb_pready(apb_pready),
+    .apb_pslverr(apb_pslverr),
+    .test_mode(test_mode),
+    .scan_en(scan_en),
+    .scan_si(scan_si),
+    .scan_so(scan_so)
+  );
+
+  // bench state
+  scheduler_model model;
+  bench_random rng;
+  string test_name;
+  int seed;
+  real period_ns;
+  real clk_high_ns;
+  real clk_low_ns;
+  real drive_ns;
+  real sample_ns;
+  longint cycle;
+  longint watchdog_cycles;
+  bit clocks_running;
+  bit random_inputs;
+
+  // enqueue source
+  offer_t offers[$];
+  bit offers_paused;
+  int offer_percent;
+  bit enq_fire_seen;
+  bit flow_locked[FLOWS];
+  bit feeding;
+
+  // dequeue sink
+  deq_mode_t deq_mode;
+  int deq_percent;
+  longint phase_rise;
+  int phase_next;
+  int phase_longest;
+
+  // release tracking
+  int winning_bank;
+  int winning_run;
+  int longest_run[BANKS];
+
+  // measurement window
+  bit measuring;
+  longint window_cycles;
+  longint window_enqueues;
+  longint window_transfers;
+
+  // APB side
+  bit apb_busy;
+  logic [10:0] flow_index_model;
+  longint main_release_time_ps;
+  longint apb_last_start;
+  longint apb_last_end;
+
+  // failure
+  function automatic void fail(string message);
+    $display("BENCH FAIL: %s: %s", test_name, message);
+    $display("  cycle %0d, T %0d, V %0d, held %0d", cycle, model.initialized ? model.now() : -1, model.vtime,
+             model.held_entries());
+    foreach (model.history[i]) begin
+      $display("  %s", model.history[i]);
+    end
+    $error("%s", message);
+    $finish;
+  endfunction
+
+  // clocks
+  initial begin : main_clock
+    clk = 1'b0;
+    wait (clocks_running);
+    forever begin
+      #(clk_low_ns);
+      clk = 1'b1;
+      #(clk_high_ns);
+      clk = 1'b0;
+    end
+  end
+
+  initial begin : apb_clock
+    apb_clk = 1'b0;
+    wait (clocks_running);
+    #(APB_START_NS);
+    forever begin
+      apb_clk = 1'b1;
+      #(APB_HALF_NS);
+      apb_clk = 1'b0;
+      #(APB_HALF_NS);
+    end
+  end
+
+  // cycle loop
+  initial begin : cycle_loop
+    wait (clocks_running);
+    forever begin
+      @(posedge clk);
+      cycle++;
+      #(drive_ns);
+      drive_cycle();
+      #(sample_ns);
+      judge_cycle();
+    end
+  end
+
+  function automatic bit deq_policy();
+    case (deq_mode)
+      DEQ_LOW: return 1'b0;
+      DEQ_HIGH: return 1'b1;
+      DEQ_RANDOM: return rng.chance(deq_percent);
+      default: return cycle >= phase_rise;
+    endcase
+  endfunction
+
+  function automatic void drive_cycle();
+    if (enq_valid && enq_fire_seen) begin
+      enq_valid = 1'b0;
+    end
+    enq_fire_seen = 1'b0;
+    if (!enq_valid && !offers_paused && offers.size() > 0) begin
+      if (!flow_locked[offers[0].flow] && rng.chance(offer_percent)) begin
+        offer_t offer = offers.pop_front();
+        enq_valid = 1'b1;
+        enq_flow = 11'(offer.flow);
+        enq_length = 14'(offer.length);
+      end
+    end
+    if (!enq_valid) begin
+      enq_flow = 11'(rng.below(FLOWS));
+      enq_length = 14'(rng.next());
+    end
+    deq_ready = deq_policy();
+    if (random_inputs) begin
+      enq_valid = rng.chance(50);
+      deq_ready = rng.chance(50);
+    end
+  endfunction
+
+  function automatic void judge_cycle();
+    string mismatch;
+    bit was_initialized = model.initialized;
+    mismatch = model.step(cycle, rst_n, enq_valid, int'(enq_flow), int'(enq_length), deq_ready, enq_ready,
+                          deq_valid, int'(deq_flow));
+    if (mismatch != "") begin
+      fail($sformatf("cycle %0d: %s", cycle, mismatch));
+    end
+    enq_fire_seen = enq_valid && enq_ready;
+
+    // latency bound per bank
+    if (model.last_latency >= 0) begin
+      assert (model.last_latency <= LATENCY_LIMIT)
+      else fail($sformatf("cycle %0d: flow %0d from bank %0d reached deq_valid %0d cycles after its request",
+                          cycle, model.output_queue[0].entry.flow, model.output_queue[0].entry.bank,
+                          model.last_latency));
+    end
+
+    // consecutive wins of one bank
+    if (model.request_fire && model.last_request_released) begin
+      int bank = model.last_released_entry.bank;
+      if (bank == winning_bank) begin
+        winning_run++;
+      end else begin
+        winning_bank = bank;
+        winning_run = 1;
+      end
+      if (winning_run > longest_run[bank]) begin
+        longest_run[bank] = winning_run;
+      end
+    end
+
+    // phase of the next rise
+    if (model.request_fire && deq_mode == DEQ_PHASE) begin
+      int gap = phase_next;
+      phase_next = (phase_next >= phase_longest) ? 1 : phase_next + 1;
+      if (rng.chance(20)) begin
+        gap = rng.range(1, 3 * phase_longest);
+      end
+      phase_rise = cycle + gap;
+    end
+
+    if (measuring) begin
+      window_cycles++;
+      if (model.enq_fire) begin
+        window_enqueues++;
+      end
+      if (model.deq_fire) begin
+        window_transfers++;
+      end
+    end
+
+    if (!was_initialized && model.initialized) begin
+      $display("note: %s: initialization took %0d cycles after rst_n rose", test_name, model.init_cycles);
+    end
+    if (cycle > watchdog_cycles) begin
+      fail($sformatf("watchdog: the run passed %0d cycles", watchdog_cycles));
+    end
+  endfunction
+
+  // pready must drop with the APB reset
+  initial begin : apb_reset_watch
+    wait (clocks_running);
+    forever begin
+      @(posedge apb_clk);
+      #(APB_SAMPLE_NS);
+      if (apb_rst_n === 1'b0 && apb_pready === 1'b1) begin
+        fail("apb_pready is high while apb_rst_n is low");
+      end
+    end
+  end
+
+  // the bus is driven by one process so that the transfer is built once
+  bit apb_request;
+  bit apb_request_write;
+  logic [11:0] apb_request_address;
+  logic [31:0] apb_request_data;
+  logic [31:0] apb_result_data;
+  bit apb_result_error;
+  bit apb_result_aborted;
+
+  initial begin : apb_master
+    int waited;
+    forever begin
+      wait (apb_request);
+      apb_result_data = '0;
+      apb_result_error = 1'b0;
+      apb_result_aborted = 1'b0;
+      waited = 0;
+
+      // setup
+      @(posedge apb_clk);
+      #(APB_DRIVE_NS);
+      if (apb_rst_n !== 1'b1) begin
+        apb_result_aborted = 1'b1;
+        apb_request = 1'b0;
+        continue;
+      end
+      apb_psel = 1'b1;
+      apb_penable = 1'b0;
+      apb_pwrite = apb_request_write;
+      apb_paddr = apb_request_address;
+      apb_pwdata = apb_request_data;
+      apb_last_start = cycle;
+
+      // access
+      @(posedge apb_clk);
+      #(APB_DRIVE_NS);
+      apb_penable = 1'b1;
+      forever begin
+        #(APB_SAMPLE_NS - APB_DRIVE_NS);
+        if (apb_rst_n !== 1'b1) begin
+          apb_result_aborted = 1'b1;
+          break;
+        end
+        if (apb_pready === 1'b1) begin
+          apb_result_data = apb_prdata;
+          apb_result_error = apb_pslverr;
+          break;
+        end
+        waited++;
+        if (waited > APB_TIMEOUT) begin
+          fail($sformatf("APB access to 0x%03h got no apb_pready in %0d cycles", apb_request_address,
+                         APB_TIMEOUT));
+        end
+        @(posedge apb_clk);
+        #(APB_DRIVE_NS);
+      end
+
+      // back to idle
+      if (!apb_result_aborted) begin
+        @(posedge apb_clk);
+        #(APB_DRIVE_NS);
+      end
+      apb_last_end = cycle;
+      apb_psel = 1'b0;
+      apb_penable = 1'b0;
+      apb_pwrite = rng.chance(50);
+      apb_paddr = 12'(rng.next());
+      apb_pwdata = 32'(rng.next());
+      apb_request = 1'b0;
+    end
+  end
+
+  // timed tasks live in a class so that the simulator builds each of them once
+  class bench_steps;
+
+    // waits
+    task automatic wait_cycles(int count);
+      repeat (count) @(posedge clk);
+    endtask
+
+    task automatic wait_initialized();
+      int waited = 0;
+      while (!model.initialized) begin
+        @(posedge clk);
+        waited++;
+        if (waited > 2 * INIT_MAX_CYCLES + 100) begin
+          fail("the scheduler did not finish initialization");
+        end
+      end
+    endtask
+
+    task automatic wait_accepted(longint total);
+      int waited = 0;
+      while (model.enq_total < total) begin
+        @(posedge clk);
+        waited++;
+        if (waited > WAIT_TIMEOUT) begin
+          fail($sformatf("only %0d of %0d enqueues were accepted", model.enq_total, total));
+        end
+      end
+    endtask
+
+    task automatic wait_offers_taken();
+      int waited = 0;
+      while (offers.size() > 0 || enq_valid) begin
+        @(posedge clk);
+        waited++;
+        if (waited > WAIT_TIMEOUT) begin
+          fail($sformatf("%0d offers were never taken", offers.size()));
+        end
+      end
+    endtask
+
+    // full drain
+    task automatic drain();
+      int waited = 0;
+      deq_mode = DEQ_HIGH;
+      while (offers.size() > 0 || enq_valid || model.held_entries() > 0 || model.releases_in_flight() > 0 ||
+             model.output_queue.size() > 0) begin
+        @(posedge clk);
+        waited++;
+        if (waited > WAIT_TIMEOUT) begin
+          fail($sformatf("the scheduler did not drain, %0d entries held", model.held_entries()));
+        end
+      end
+    endtask
+
+    // quiet scheduler
+    task automatic quiesce();
+      int waited = 0;
+      offers_paused = 1'b1;
+      deq_mode = DEQ_LOW;
+      while (!model.quiet() || (enq_valid && model.held_entries() < model.capacity)) begin
+        @(posedge clk);
+        waited++;
+        if (waited > WAIT_TIMEOUT) begin
+          fail("the scheduler did not go quiet");
+        end
+      end
+    endtask
+
+    function automatic void resume(deq_mode_t mode);
+      offers_paused = 1'b0;
+      deq_mode = mode;
+    endfunction
+
+    task automatic apb_transfer(input bit write, input logic [11:0] address, input logic [31:0] data,
+                                output logic [31:0] read_data, output bit error, output bit aborted);
+      while (apb_busy) begin
+        @(posedge apb_clk);
+      end
+      apb_busy = 1'b1;
+      apb_request_write = write;
+      apb_request_address = address;
+      apb_request_data = data;
+      apb_request = 1'b1;
+      wait (!apb_request);
+      read_data = apb_result_data;
+      error = apb_result_error;
+      aborted = apb_result_aborted;
+      apb_busy = 1'b0;
+    endtask
+
+    task automatic apb_read(input logic [11:0] address, output logic [31:0] value, output bit error);
+      bit aborted;
+      apb_transfer(1'b0, address, '0, value, error, aborted);
+      if (aborted) begin
+        fail($sformatf("APB read of 0x%03h was cut by an APB reset", address));
+      end
+    endtask
+
+    task automatic apb_write(input logic [11:0] address, input logic [31:0] value, output bit error);
+      bit aborted;
+      logic [31:0] ignored;
+      apb_transfer(1'b1, address, value, ignored, error, aborted);
+      if (aborted) begin
+        fail($sformatf("APB write of 0x%03h was cut by an APB reset", address));
+      end
+    endtask
+
+    task automatic expect_read(input logic [11:0] address, input logic [31:0] expected, input logic [31:0] mask,
+                               input string name);
+      logic [31:0] value;
+      bit error;
+      apb_read(address, value, error);
+      if (error) begin
+        fail($sformatf("read of %s ended with apb_pslverr", name));
+      end
+      if ((value & mask) !== (expected & mask)) begin
+        fail($sformatf("%s reads 0x%08h, expected 0x%08h", name, value & mask, expected & mask));
+      end
+    endtask
+
+    task automatic expect_error(input bit write, input logic [11:0] address, input string name);
+      logic [31:0] value;
+      bit error;
+      bit aborted;
+      apb_transfer(write, address, 32'(rng.next()), value, error, aborted);
+      if (!aborted && !error) begin
+        fail($sformatf("%s of %s ended without apb_pslverr", write ? "write" : "read", name));
+      end
+    endtask
+
+    task automatic write_index(int flow);
+      bit error;
+      apb_write(ADDR_FLOW_INDEX, 32'(flow), error);
+      if (error) begin
+        fail("write of FLOW_INDEX ended with apb_pslverr");
+      end
+      flow_index_model = 11'(flow);
+    endtask
+
+    // weight and rate writes hold back enqueues of the flow from before apb_psel rises
+    // until the access completes, which orders the two as the model does
+    task automatic lock_flow(int flow);
+      flow_locked[flow] = 1'b1;
+      while (enq_valid && int'(enq_flow) == flow) begin
+        @(posedge clk);
+      end
+    endtask
+
+    task automatic configure_flow(int flow, int weight, int rate);
+      bit error;
+      lock_flow(flow);
+      write_index(flow);
+      apb_write(ADDR_FLOW_WEIGHT, 32'(weight), error);
+      if (error) begin
+        fail($sformatf("write of FLOW_WEIGHT for flow %0d ended with apb_pslverr", flow));
+      end
+      model.set_weight(flow, weight);
+      apb_write(ADDR_FLOW_RATE, 32'(rate), error);
+      if (error) begin
+        fail($sformatf("write of FLOW_RATE for flow %0d ended with apb_pslverr", flow));
+      end
+      model.set_rate(flow, rate);
+      flow_locked[flow] = 1'b0;
+    endtask
+
+    task automatic set_weight(int flow, int weight);
+      bit error;
+      lock_flow(flow);
+      write_index(flow);
+      apb_write(ADDR_FLOW_WEIGHT, 32'(weight), error);
+      if (error) begin
+        fail($sformatf("write of FLOW_WEIGHT for flow %0d ended with apb_pslverr", flow));
+      end
+      model.set_weight(flow, weight);
+      flow_locked[flow] = 1'b0;
+    endtask
+
+    task automatic set_rate(int flow, int rate);
+      bit error;
+      lock_flow(flow);
+      write_index(flow);
+      apb_write(ADDR_FLOW_RATE, 32'(rate), error);
+      if (error) begin
+        fail($sformatf("write of FLOW_RATE for flow %0d ended with apb_pslverr", flow));
+      end
+      model.set_rate(flow, rate);
+      flow_locked[flow] = 1'b0;
+    endtask
+
+    // flow record readback
+    task automatic check_flow(int flow);
+      flow_record_t record = model.flows[flow];
+      logic [31:0] state;
+      state = {10'd0, record.valid, 2'(record.bank), 19'(record.elig)};
+      write_index(flow);
+      expect_read(ADDR_FLOW_WEIGHT, 32'(record.weight), 32'h0000_00FF, $sformatf("FLOW_WEIGHT of flow %0d", flow));
+      expect_read(ADDR_FLOW_RATE, 32'(record.rate), 32'h0000_FFFF, $sformatf("FLOW_RATE of flow %0d", flow));
+      expect_read(ADDR_FLOW_FINISH, 32'(record.finish % RANK_MODULUS), 32'h0003_FFFF,
+                  $sformatf("FLOW_FINISH of flow %0d", flow));
+      if (!record.valid) begin
+        state = '0;
+      end
+      expect_read(ADDR_FLOW_STATE, state, 32'h003F_FFFF, $sformatf("FLOW_STATE of flow %0d", flow));
+    endtask
+
+    // time within the access
+    task automatic check_time();
+      logic [31:0] value;
+      bit error;
+      longint first;
+      longint span;
+      longint offset;
+      apb_read(ADDR_TIME, value, error);
+      if (error) begin
+        fail("read of TIME ended with apb_pslverr");
+      end
+      first = apb_last_start - model.time_zero;
+      span = apb_last_end - apb_last_start;
+      offset = (longint'(value[18:0]) - first) % TIME_MODULUS;
+      if (offset < 0) begin
+        offset += TIME_MODULUS;
+      end
+      if (offset > span) begin
+        fail($sformatf("TIME reads %0d during an access that spanned T %0d to %0d", value[18:0],
+                       first % TIME_MODULUS, (first + span) % TIME_MODULUS));
+      end
+    endtask
+
+    // traffic registers while quiet
+    task automatic check_counters(bit expect_no_stall);
+      logic [31:0] status;
+      bit full = (model.held_entries() >= model.capacity);
+      expect_read(ADDR_ENQ_COUNT, 32'(model.enq_total), '1, "ENQ_COUNT");
+      expect_read(ADDR_DEQ_COUNT, 32'(model.release_total), '1, "DEQ_COUNT");
+      for (int b = 0; b < BANKS; b++) begin
+        expect_read(ADDR_BANK_OCCUPANCY + 12'(4 * b), 32'(model.live[b].size()), 32'h0000_07FF,
+                    $sformatf("BANK_OCCUPANCY%0d", b));
+      end
+      expect_read(ADDR_VTIME, 32'(model.vtime % RANK_MODULUS), 32'h0003_FFFF, "VTIME");
+      status = {26'd0, full, 4'd0, 1'b1};
+      expect_read(ADDR_STATUS, status, 32'h0000_003F, "STATUS");
+      if (expect_no_stall) begin
+        expect_read(ADDR_STALL_COUNT, 32'd0, '1, "STALL_COUNT");
+      end
+      check_time();
+    endtask
+
+    // enqueue count during traffic
+    task automatic check_enq_count_moving(input string name);
+      logic [31:0] value;
+      bit error;
+      longint count_before = model.enq_total;
+      apb_read(ADDR_ENQ_COUNT, value, error);
+      if (error) begin
+        fail($sformatf("read of %s ended with apb_pslverr", name));
+      end
+      if (longint'(value) < count_before || longint'(value) > model.enq_total) begin
+        fail($sformatf("%s reads %0d, outside the %0d to %0d accepted during the access", name, value, count_before,
+                       model.enq_total));
+      end
+    endtask
+
+    // busy stalls against STALL_COUNT
+    task automatic check_stalls();
+      longint stalls;
+      read_counter(ADDR_STALL_COUNT, stalls);
+      $display("note: %s: STALL_COUNT %0d, %0d cycles with an offered enqueue held by a busy bank", test_name,
+               stalls, model.busy_held_cycles);
+      if (stalls < model.busy_held_cycles) begin
+        fail($sformatf("STALL_COUNT is %0d after %0d cycles in which a busy bank held an enqueue", stalls,
+                       model.busy_held_cycles));
+      end
+    endtask
+
+    task automatic read_counter(input logic [11:0] address, output longint value);
+      logic [31:0] data;
+      bit error;
+      apb_read(address, data, error);
+      if (error) begin
+        fail($sformatf("read of 0x%03h ended with apb_pslverr", address));
+      end
+      value = longint'(data);
+    endtask
+
+    // fixed registers and error responses
+    task automatic check_register_map();
+      logic [31:0] value;
+      bit error;
+      expect_read(ADDR_ID, ID_VALUE, '1, "ID");
+      expect_read(ADDR_ID | 12'h003, ID_VALUE, '1, "ID with address bits [1:0] set");
+      expect_error(1'b0, 12'h008, "unlisted 0x008");
+      expect_error(1'b1, 12'h00C, "unlisted 0x00C");
+      expect_error(1'b0, 12'h024, "unlisted 0x024");
+      expect_error(1'b0, 12'h054, "unlisted 0x054");
+      expect_error(1'b1, 12'h078, "unlisted 0x078");
+      expect_error(1'b0, 12'hFFC, "unlisted 0xFFC");
+      expect_error(1'b1, ADDR_ID, "ID");
+      expect_error(1'b1, ADDR_STATUS, "STATUS");
+      expect_error(1'b1, ADDR_FLOW_FINISH, "FLOW_FINISH");
+      expect_error(1'b1, ADDR_FLOW_STATE, "FLOW_STATE");
+      expect_error(1'b1, ADDR_ENQ_COUNT, "ENQ_COUNT");
+      expect_error(1'b1, ADDR_DEQ_COUNT, "DEQ_COUNT");
+      expect_error(1'b1, ADDR_STALL_COUNT, "STALL_COUNT");
+      expect_error(1'b1, ADDR_SPLIT_COUNT, "SPLIT_COUNT");
+      expect_error(1'b1, ADDR_MERGE_COUNT, "MERGE_COUNT");
+      expect_error(1'b1, ADDR_BANK_OCCUPANCY + 12'h008, "BANK_OCCUPANCY2");
+      expect_error(1'b1, ADDR_TIME, "TIME");
+      expect_error(1'b1, ADDR_VTIME, "VTIME");
+      apb_write(ADDR_FLOW_INDEX | 12'h002, 32'hFFFF_F800 | 32'(flow_index_model ^ 11'h5A5), error);
+      if (error) begin
+        fail("write of FLOW_INDEX with address bits [1:0] set ended with apb_pslverr");
+      end
+      flow_index_model = flow_index_model ^ 11'h5A5;
+      expect_read(ADDR_FLOW_INDEX, 32'(flow_index_model), 32'h0000_07FF, "FLOW_INDEX");
+      apb_read(ADDR_MERGE_COUNT, value, error);
+      if (error) begin
+        fail("read of MERGE_COUNT ended with apb_pslverr");
+      end
+      apb_read(ADDR_SPLIT_COUNT, value, error);
+      if (error) begin
+        fail("read of SPLIT_COUNT ended with apb_pslverr");
+      end
+    endtask
+
+    // stimulus helpers
+    function automatic void offer(int flow, int length);
+      offer_t item;
+      item.flow = flow;
+      item.length = length;
+      offers.push_back(item);
+    endfunction
+
+    function automatic int mean_256_length();
+      return rng.range(1, 511);
+    endfunction
+
+    // reset sequences
+    task automatic start_run(bit random_start);
+      rst_n = 1'b1;
+      apb_rst_n = 1'b1;
+      clocks_running = 1'b1;
+      if (random_start) begin
+        random_inputs = 1'b1;
+        apb_psel = rng.chance(50);
+        apb_penable = rng.chance(50);
+        wait_cycles(rng.range(3, 60));
+        random_inputs = 1'b0;
+        enq_valid = 1'b0;
+        apb_psel = 1'b0;
+        apb_penable = 1'b0;
+      end else begin
+        #(0.2);
+      end
+      rst_n = 1'b0;
+      apb_rst_n = 1'b0;
+      #(RESET_MIN_NS + 5.0);
+      wait_cycles(rng.range(0, 20));
+      #(rng.range(0, 1000) * 0.001);
+      apb_rst_n = 1'b1;
+      #(rng.range(0, 15000) * 0.001);
+      rst_n = 1'b1;
+      main_release_time_ps = longint'($realtime * 1000.0);
+      flow_index_model = '0;
+      wait_initialized();
+    endtask
+
+    // main reset inside a cycle
+    task automatic assert_main_reset();
+      @(posedge clk);
+      #(period_ns * (0.25 + 0.5 * rng.range(0, 100) / 100.0));
+      rst_n = 1'b0;
+    endtask
+
+    task automatic release_main_reset();
+      rst_n = 1'b1;
+      main_release_time_ps = longint'($realtime * 1000.0);
+    endtask
+
+    // main-domain access during initialization
+    task automatic expect_main_error_during_init(input logic [11:0] address, input string name);
+      logic [31:0] value;
+      bit error;
+      bit aborted;
+      apb_transfer(1'b0, address, '0, value, error, aborted);
+      if (aborted) begin
+        fail($sformatf("read of %s was cut by an APB reset", name));
+      end
+      if (!error && (rst_n !== 1'b1 ||
+                     longint'($realtime * 1000.0) - main_release_time_ps < longint'(INIT_NS * 1000.0 * 0.85))) begin
+        fail($sformatf("read of %s ended without apb_pslverr while the main domain was initializing", name));
+      end
+    endtask
+
+    // figures
+    function automatic void print_figures();
+      $display("FIGURE deq_latency_cycles %0d", model.worst_latency_all());
+      for (int b = 0; b < BANKS; b++) begin
+        $display("note: bank %0d: worst latency %0d over %0d releases into an empty queue, longest run of wins %0d",
+                 b, model.worst_latency[b], model.timed_releases[b], longest_run[b]);
+      end
+    endfunction
+
+    function automatic void finish_run();
+      assert (model.worst_latency_all() <= LATENCY_LIMIT)
+      else fail($sformatf("dequeue latency reached %0d cycles", model.worst_latency_all()));
+      print_figures();
+      $display("note: %s: %0d cycles, %0d enqueues, %0d releases, %0d requests without release", test_name, cycle,
+               model.enq_total, model.release_total, model.empty_request_total);
+      $display("BENCH PASS");
+      $finish;
+    endfunction
+
+    // workload
+    task automatic run_workload();
+      int configured[$];
+      real enq_rate;
+      real deq_rate;
+      start_run(1'b0);
+
+      // flow set
+      for (int i = 0; i < 16; i++) begin
+        int flow;
+        do begin
+          flow = rng.below(FLOWS);
+        end while (flow inside {configured});
+        configured.push_back(flow);
+        configure_flow(flow, rng.chance(10) ? 0 : rng.range(1, 64), rng.chance(65) ? 0 : rng.range(1, 32));
+      end
+      check_flow(configured[0]);
+
+      // backlog
+      offer_percent = 100;
+      deq_mode = DEQ_LOW;
+      for (int i = 0; i < 320; i++) begin
+        offer(rng.chance(60) ? configured[rng.below(16)] : rng.below(FLOWS), mean_256_length());
+      end
+      wait_accepted(320);
+
+      // steady state with deq_ready high
+      deq_mode = DEQ_HIGH;
+      feeding = 1'b1;
+      fork
+        begin
+          while (feeding) begin
+            @(posedge clk);
+            while (offers.size() < 16) begin
+              offer(rng.chance(60) ? configured[rng.below(16)] : rng.below(FLOWS), mean_256_length());
+            end
+          end
+        end
+        begin
+          wait_cycles(1000);
+          window_cycles = 0;
+          window_enqueues = 0;
+          window_transfers = 0;
+          measuring = 1'b1;
+          wait_cycles(6000);
+          measuring = 1'b0;
+          enq_rate = 1000.0 * window_enqueues / (window_cycles * period_ns);
+          deq_rate = 1000.0 * window_transfers / (window_cycles * period_ns);
+
+          // deq_ready mostly high
+          deq_mode = DEQ_RANDOM;
+          deq_percent = 92;
+          offer_percent = 90;
+          wait_cycles(2000);
+          feeding = 1'b0;
+        end
+      join
+
+      offers.delete();
+      drain();
+      quiesce();
+      check_counters(1'b1);
+      for (int i = 0; i < 3; i++) begin
+        check_flow(configured[i]);
+      end
+      $display("note: %s: %0d enqueues and %0d transfers in a window of %0d cycles", test_name, window_enqueues,
+               window_transfers, window_cycles);
+      $display("FIGURE enq_rate_mops %0.2f", enq_rate);
+      $display("FIGURE deq_rate_mops %0.2f", deq_rate);
+    endtask
+
+    // deq_ready rise at each phase
+    task automatic run_phases();
+      int flows[$];
+      start_run(1'b0);
+      for (int i = 0; i < 12; i++) begin
+        flows.push_back(rng.below(FLOWS));
+        configure_flow(flows[i], rng.range(0, 40), (i % 3 == 0) ? rng.range(4, 40) : 0);
+      end
+      offer_percent = 100;
+      deq_mode = DEQ_LOW;
+      for (int i = 0; i < 60; i++) begin
+        offer(flows[rng.below(12)], mean_256_length());
+      end
+      wait_accepted(60);
+      phase_longest = 14;
+      phase_next = 1;
+      phase_rise = 0;
+      deq_mode = DEQ_PHASE;
+      for (int round = 0; round < 16; round++) begin
+        offer_percent = rng.range(10, 100);
+        for (int i = 0; i < 40; i++) begin
+          offer(rng.chance(70) ? flows[rng.below(12)] : rng.below(FLOWS), mean_256_length());
+        end
+        wait_cycles(rng.range(150, 400));
+        if (round % 4 == 3) begin
+          // full output queue, then each phase
+          deq_mode = DEQ_LOW;
+          wait_cycles(rng.range(20, 60));
+          deq_mode = DEQ_PHASE;
+        end
+      end
+      offer_percent = 100;
+      drain();
+      quiesce();
+      check_counters(1'b0);
+    endtask
+
+    // one bank wins every request
+    task automatic run_one_bank();
+      int low_flows[$];
+      int high_flows[$];
+      int per_bank = 32;
+      start_run(1'b0);
+      for (int i = 0; i < 4; i++) begin
+        low_flows.push_back(i);
+        configure_flow(i, (i < 2) ? 0 : 1, 0);
+        high_flows.push_back(1024 + i);
+        configure_flow(1024 + i, 255, 0);
+      end
+      offer_percent = 100;
+      for (int round = 0; round < 5; round++) begin
+        int winner = (round + 1) % BANKS;
+        deq_mode = DEQ_LOW;
+
+        // an empty scheduler hands entries to the banks in turn
+        for (int i = 0; i < per_bank * BANKS; i++) begin
+          if (i % BANKS == winner) begin
+            offer(low_flows[rng.below(4)], rng.range(1, 3000));
+          end else begin
+            offer(high_flows[rng.below(4)], 502);
+          end
+        end
+        wait_offers_taken();
+        wait_cycles(20);
+        winning_bank = -1;
+        winning_run = 0;
+        longest_run[winner] = 0;
+        drain();
+        if (longest_run[winner] < per_bank) begin
+          fail($sformatf("bank %0d won only %0d requests in a row, the stimulus meant %0d", winner,
+                         longest_run[winner], per_bank));
+        end
+        wait_cycles(rng.range(0, 8));
+      end
+      quiesce();
+      check_counters(1'b0);
+    endtask
+
+    // a full scheduler
+    task automatic run_full();
+      int flows[$];
+      longint splits;
+      start_run(1'b0);
+      model.allow_busy = 1'b1;
+      for (int i = 0; i < 4; i++) begin
+        flows.push_back(rng.below(FLOWS));
+        configure_flow(flows[i], rng.range(1, 8), 0);
+      end
+      offer_percent = 100;
+      deq_mode = DEQ_LOW;
+      for (int i = 0; i < model.capacity + 24; i++) begin
+        offer(rng.chance(25) ? flows[rng.below(4)] : rng.below(FLOWS), mean_256_length());
+      end
+      wait_accepted(model.capacity);
+      wait_cycles(400);
+      quiesce();
+      check_counters(1'b0);
+      read_counter(ADDR_SPLIT_COUNT, splits);
+      if (splits < BANKS * (model.capacity / BANKS / 16 - 1)) begin
+        fail($sformatf("SPLIT_COUNT is %0d with %0d entries held", splits, model.capacity));
+      end
+
+      // limit under traffic
+      resume(DEQ_HIGH);
+      feeding = 1'b1;
+      fork
+        begin
+          while (feeding) begin
+            @(posedge clk);
+            while (offers.size() < 8) begin
+              offer(rng.chance(25) ? flows[rng.below(4)] : rng.below(FLOWS), mean_256_length());
+            end
+          end
+        end
+        begin
+          wait_cycles(900);
+          deq_mode = DEQ_RANDOM;
+          deq_percent = 50;
+          wait_cycles(500);
+          feeding = 1'b0;
+        end
+      join
+      offers.delete();
+      drain();
+      quiesce();
+      check_counters(1'b0);
+      check_stalls();
+    endtask
+
+    // rank window rounds, with no release shortly before a clamp
+    task automatic rank_rounds(int flows[$], int rounds);
+      for (int round = 0; round < rounds; round++) begin
+        deq_mode = DEQ_LOW;
+        wait_cycles(QUIET_AFTER_RELEASE + 8);
+        foreach (flows[i]) begin
+          offer(flows[i], 16383);
+        end
+        for (int i = 0; i < 24; i++) begin
+          offer(flows[rng.below(flows.size())], rng.range(1, 16383));
+        end
+        wait_offers_taken();
+        wait_cycles(16);
+        drain();
+      end
+    endtask
+
+    // tag windows and a long stall
+    task automatic run_windows();
+      int rank_flows[$];
+      longint stall = 24576;
+      int next_flow = 64;
+      void'($value$plusargs("stall_cycles=%d", stall));
+      start_run(1'b0);
+
+      // rank edge and wrap
+      for (int i = 0; i < 4; i++) begin
+        rank_flows.push_back(i);
+        configure_flow(i, 255, 0);
+      end
+      rank_rounds(rank_flows, 5);
+
+      // entries held through the stall
+      for (int i = 0; i < 8; i++) begin
+        configure_flow(next_flow + i, rng.range(0, 255), (i < 3) ? 0 : (i < 6 ? rng.range(100, 3000) : 65535));
+      end
+      deq_mode = DEQ_LOW;
+      offer_percent = 100;
+      for (int i = 0; i < 160; i++) begin
+        offer(next_flow + rng.below(8), rng.range(1, 16383));
+      end
+      wait_offers_taken();
+      next_flow += 8;
+
+      // stall with a trickle
+      for (int i = 0; i < 4; i++) begin
+        configure_flow(next_flow + i, rng.range(0, 64), rng.range(1, 40));
+      end
+      for (longint waited = 0; waited < stall; waited += 1024) begin
+        wait_cycles(1024);
+        if (rng.chance(70)) begin
+          offer(next_flow + rng.below(4), rng.range(1, 16383));
+        end
+      end
+      next_flow += 4;
+      $display("note: %s: deq_ready was low for at least %0d cycles, up to T %0d", test_name, stall, model.now());
+
+      // release the eligible entries
+      deq_mode = DEQ_HIGH;
+      wait_cycles(1200);
+      deq_mode = DEQ_RANDOM;
+      deq_percent = 50;
+      wait_cycles(400);
+
+      // eligibility clamped at the window
+      configure_flow(next_flow, 0, 65535);
+      deq_mode = DEQ_LOW;
+      offer(next_flow, 16383);
+      offer(next_flow + 1, 20);
+      wait_offers_taken();
+      quiesce();
+      check_flow(next_flow);
+      check_counters(1'b0);
+      $display("note: %s: %0d entries left held, eligible up to T %0d", test_name, model.held_entries(),
+               model.now() + TIME_SPAN);
+    endtask
+
+    // one flow-state word with writes between
+    task automatic run_pairs();
+      int touched[$];
+      start_run(1'b0);
+      for (int pair = 0; pair < 6; pair++) begin
+        configure_flow(2 * pair, rng.range(0, 255), rng.range(0, 64));
+        configure_flow(2 * pair + 1, rng.range(0, 255), rng.range(0, 64));
+      end
+      offer_percent = 100;
+      deq_mode = DEQ_RANDOM;
+      deq_percent = 60;
+      for (int round = 0; round < 24; round++) begin
+        int pair = (round < 18) ? rng.below(6) : rng.below(FLOWS / 2);
+        int even = 2 * pair;
+        int written = even + rng.below(2);
+        fork
+          begin
+            wait_cycles(rng.range(0, 70));
+            offer(even, rng.range(1, 2000));
+            offer(even + 1, rng.range(1, 2000));
+            offer(even, rng.range(1, 2000));
+            offer(even + 1, rng.range(1, 2000));
+          end
+          begin
+            if (rng.chance(50)) begin
+              set_weight(written, rng.range(0, 255));
+            end else begin
+              set_rate(written, rng.range(0, 64));
+            end
+          end
+        join
+        wait_offers_taken();
+        if (!(even inside {touched})) begin
+          touched.push_back(even);
+        end
+        if (round % 8 == 7) begin
+          int pick = touched[rng.below(touched.size())];
+          drain();
+          quiesce();
+          check_flow(pick);
+          check_flow(pick + 1);
+          resume(DEQ_RANDOM);
+        end
+      end
+      drain();
+      quiesce();
+      check_counters(1'b0);
+    endtask
+
+    // several enqueues of one flow
+    task automatic run_duplicates();
+      int flows[$];
+      start_run(1'b0);
+      for (int i = 0; i < 8; i++) begin
+        flows.push_back(100 + 3 * i);
+        configure_flow(flows[i], (i < 2) ? 0 : rng.range(1, 32), (i % 2 == 0) ? 0 : rng.range(1, 16));
+      end
+      offer_percent = 100;
+      for (int round = 0; round < 16; round++) begin
+        int flow = flows[round % 8];
+        int count = rng.range(4, 24);
+        deq_mode = (round % 3 == 0) ? DEQ_LOW : DEQ_RANDOM;
+        deq_percent = rng.range(30, 100);
+
+        // every flow once, so that no record falls behind V
+        foreach (flows[i]) begin
+          offer(flows[i], rng.range(1, 64));
+        end
+        for (int i = 0; i < count; i++) begin
+          offer(flow, rng.chance(30) ? 64 : rng.range(1, 4000));
+          if (rng.chance(15)) begin
+            offer(flows[rng.below(8)], rng.range(1, 4000));
+          end
+        end
+        wait_offers_taken();
+        if (round % 4 == 3) begin
+          drain();
+          quiesce();
+          check_flow(flow);
+          resume(DEQ_RANDOM);
+        end
+      end
+      drain();
+      quiesce();
+      check_counters(1'b0);
+    endtask
+
+    // traffic for the resets
+    task automatic background_traffic(int flows[$]);
+      offer_percent = 100;
+      offers_paused = 1'b0;
+      deq_mode = DEQ_RANDOM;
+      deq_percent = 80;
+      while (offers.size() < 64) begin
+        offer(flows[rng.below(flows.size())], mean_256_length());
+      end
+    endtask
+
+    // the main reset alone in mid-traffic
+    task automatic main_reset_alone(int flows[$], real length_ns, bit check_effects);
+      logic [10:0] kept_index;
+      background_traffic(flows);
+      wait_cycles(rng.range(300, 900));
+      kept_index = flow_index_model;
+
+      // a released flow waiting at the reset
+      background_traffic(flows);
+      deq_mode = DEQ_HIGH;
+      for (int waited = 0; model.releases_in_flight() == 0 && waited < 2000; waited++) begin
+        @(posedge clk);
+      end
+      deq_mode = DEQ_LOW;
+      wait_cycles(12);
+      if (model.output_queue.size() == 0) begin
+        fail("no released flow was waiting when the main reset was due");
+      end
+      assert_main_reset();
+      fork
+        begin
+          #(length_ns);
+          release_main_reset();
+        end
+        begin
+          // accesses during the reset
+          expect_main_error_during_init(ADDR_ENQ_COUNT, "ENQ_COUNT");
+          expect_read(ADDR_FLOW_INDEX, 32'(kept_index), 32'h0000_07FF, "FLOW_INDEX during main reset");
+        end
+      join
+      while (offers.size() < 64) begin
+        offer(flows[rng.below(flows.size())], mean_256_length());
+      end
+
+      // access right after the release
+      expect_main_error_during_init(ADDR_DEQ_COUNT, "DEQ_COUNT");
+      wait_initialized();
+      if (check_effects) begin
+        quiesce();
+        expect_read(ADDR_FLOW_INDEX, 32'(kept_index), 32'h0000_07FF, "FLOW_INDEX after main reset");
+        check_counters(1'b1);
+        for (int i = 0; i < 2; i++) begin
+          check_flow(flows[i]);
+        end
+        for (int i = 0; i < 3; i++) begin
+          configure_flow(flows[i], rng.range(0, 60), rng.chance(50) ? 0 : rng.range(1, 200));
+        end
+        resume(DEQ_RANDOM);
+      end
+    endtask
+
+    // the APB reset alone, with a main-domain write in flight
+    task automatic apb_reset_alone(int flows[$], real length_ns);
+      int flow = flows[rng.below(flows.size())];
+      int first_weight = rng.range(0, 255);
+      int second_weight = rng.range(0, 255);
+      logic [31:0] value;
+      bit error;
+      bit aborted;
+      background_traffic(flows);
+      wait_cycles(rng.range(200, 600));
+      lock_flow(flow);
+      write_index(flow);
+      fork
+        begin
+          apb_transfer(1'b1, ADDR_FLOW_WEIGHT, 32'(first_weight), value, error, aborted);
+        end
+        begin
+          @(posedge apb_clk);
+          #(APB_HALF_NS * rng.range(2, 9) + 0.3);
+          apb_rst_n = 1'b0;
+        end
+      join
+      #(length_ns);
+      @(negedge apb_clk);
+      apb_rst_n = 1'b1;
+      flow_index_model = '0;
+
+      // access right after the release
+      check_enq_count_moving("ENQ_COUNT after APB reset");
+      expect_read(ADDR_FLOW_INDEX, 32'd0, 32'h0000_07FF, "FLOW_INDEX after APB reset");
+
+      // cut write done once or never
+      write_index(flow);
+      apb_read(ADDR_FLOW_WEIGHT, value, error);
+      if (error || !(int'(value[7:0]) inside {first_weight, model.flows[flow].weight})) begin
+        fail($sformatf("FLOW_WEIGHT of flow %0d reads %0d after a cut write of %0d over %0d", flow, value[7:0],
+                       first_weight, model.flows[flow].weight));
+      end
+      apb_write(ADDR_FLOW_WEIGHT, 32'(second_weight), error);
+      if (error) begin
+        fail("write of FLOW_WEIGHT after an APB reset ended with apb_pslverr");
+      end
+      model.set_weight(flow, second_weight);
+      wait_cycles(200);
+      expect_read(ADDR_FLOW_WEIGHT, 32'(second_weight), 32'h0000_00FF, "FLOW_WEIGHT written after an APB reset");
+      flow_locked[flow] = 1'b0;
+      offer(flow, mean_256_length());
+    endtask
+
+    // both resets, together
+    task automatic both_resets(int flows[$], real length_ns);
+      real skew = rng.range(0, 100) * 0.01;
+      background_traffic(flows);
+      wait_cycles(rng.range(200, 600));
+      assert_main_reset();
+      #(skew);
+      apb_rst_n = 1'b0;
+      #(length_ns - skew);
+      release_main_reset();
+      #(skew);
+      apb_rst_n = 1'b1;
+      flow_index_model = '0;
+
+      // accesses right after the releases
+      expect_main_error_during_init(ADDR_VTIME, "VTIME");
+      expect_read(ADDR_FLOW_INDEX, 32'd0, 32'h0000_07FF, "FLOW_INDEX after both resets");
+      wait_initialized();
+    endtask
+
+    // reset in an accepting cycle
+    task automatic reset_on_ready(int flows[$]);
+      background_traffic(flows);
+      deq_mode = DEQ_HIGH;
+      wait_cycles(rng.range(100, 300));
+      background_traffic(flows);
+      do begin
+        @(posedge clk);
+        #(drive_ns + 0.01);
+      end while (!(enq_valid && cycle - model.last_enqueue_edge == ENQUEUE_SPACING - 1));
+
+      // enq_ready due in this cycle
+      @(posedge clk);
+      #(drive_ns + period_ns * 0.3);
+      if (!enq_valid) begin
+        fail("the held enqueue went away before the reset");
+      end
+      rst_n = 1'b0;
+      #(RESET_MIN_NS);
+      release_main_reset();
+      wait_initialized();
+    endtask
+
+    task automatic run_resets();
+      int flows[$];
+      start_run(1'b0);
+      for (int i = 0; i < 5; i++) begin
+        flows.push_back(rng.below(FLOWS));
+        configure_flow(flows[i], rng.range(0, 60), rng.chance(50) ? 0 : rng.range(1, 200));
+      end
+      main_reset_alone(flows, 60.0, 1'b1);
+      main_reset_alone(flows, RESET_MIN_NS, 1'b1);
+      apb_reset_alone(flows, 55.0);
+      apb_reset_alone(flows, RESET_MIN_NS);
+      quiesce();
+      check_counters(1'b1);
+      check_register_map();
+      both_resets(flows, RESET_MIN_NS);
+      quiesce();
+      check_counters(1'b1);
+      background_traffic(flows);
+      wait_cycles(800);
+      drain();
+      quiesce();
+      check_counters(1'b1);
+    endtask
+
+    task automatic run_reset_start();
+      int flows[$];
+      start_run(1'b1);
+      for (int i = 0; i < 6; i++) begin
+        flows.push_back(rng.below(FLOWS));
+      end
+      both_resets(flows, RESET_MIN_NS);
+      reset_on_ready(flows);
+      reset_on_ready(flows);
+      both_resets(flows, 45.0 + rng.range(0, 40));
+      main_reset_alone(flows, 40.0 + rng.range(0, 60), 1'b0);
+      background_traffic(flows);
+      wait_cycles(1000);
+      drain();
+      quiesce();
+      check_counters(1'b1);
+    endtask
+
+    // random mixed traffic
+    task automatic run_mixed();
+      int flows[$];
+      start_run(1'b0);
+      for (int i = 0; i < 10; i++) begin
+        flows.push_back(rng.below(FLOWS));
+        configure_flow(flows[i], rng.range(0, 24), rng.chance(60) ? 0 : rng.range(1, 64));
+      end
+      for (int round = 0; round < 12; round++) begin
+        offer_percent = rng.range(5, 100);
+        deq_mode = deq_mode_t'(rng.range(0, 2));
+        deq_percent = rng.range(5, 100);
+        for (int i = 0; i < 80; i++) begin
+          offer(rng.chance(60) ? flows[rng.below(10)] : rng.below(FLOWS), rng.chance(2) ? rng.range(1, 16383) :
+                mean_256_length());
+        end
+        wait_cycles(rng.range(100, 600));
+        if (rng.chance(30)) begin
+          int flow = flows[rng.below(10)];
+          configure_flow(flow, rng.range(0, 24), rng.chance(60) ? 0 : rng.range(1, 64));
+        end
+        if (round % 4 == 3) begin
+          quiesce();
+          check_counters(1'b0);
+          resume(deq_mode);
+        end
+      end
+      offers.delete();
+      drain();
+      quiesce();
+      check_counters(1'b0);
+    endtask
+
+  endclass
+
+  bench_steps steps;
+
+  initial begin : main
+    automatic longint limit = 0;
+    if (!$value$plusargs("test=%s", test_name)) begin
+      test_name = "workload";
+    end
+    if (!$value$plusargs("seed=%d", seed)) begin
+      seed = 1;
+    end
+    if (!$value$plusargs("period_ns=%f", period_ns)) begin
+      period_ns = 1.111;
+    end
+    clk_high_ns = $rtoi(period_ns * 500.0) / 1000.0;
+    clk_low_ns = period_ns - clk_high_ns;
+    drive_ns = 0.1 * period_ns;
+    sample_ns = 0.85 * period_ns;
+    rng = new(longint'(seed));
+    model = new(limoges_pkg::CAPACITY);
+    steps = new();
+    model.trace = $test$plusargs("trace");
+
+    // quiet inputs
+    scan_clk = 1'b0;
+    test_mode = 1'b0;
+    scan_en = 1'b0;
+    scan_si = '0;
+    rst_n = 1'b1;
+    apb_rst_n = 1'b1;
+    enq_valid = 1'b0;
+    enq_flow = '0;
+    enq_length = '0;
+    deq_ready = 1'b0;
+    apb_psel = 1'b0;
+    apb_penable = 1'b0;
+    apb_pwrite = 1'b0;
+    apb_paddr = '0;
+    apb_pwdata = '0;
+    cycle = 0;
+    offers.delete();
+    offers_paused = 1'b0;
+    offer_percent = 100;
+    enq_fire_seen = 1'b0;
+    for (int f = 0; f < FLOWS; f++) begin
+      flow_locked[f] = 1'b0;
+    end
+    deq_mode = DEQ_LOW;
+    deq_percent = 100;
+    phase_rise = 0;
+    phase_next = 1;
+    phase_longest = 12;
+    winning_bank = -1;
+    winning_run = 0;
+    for (int b = 0; b < BANKS; b++) begin
+      longest_run[b] = 0;
+    end
+    random_inputs = 1'b0;
+    measuring = 1'b0;
+    window_cycles = 0;
+    window_enqueues = 0;
+    window_transfers = 0;
+    apb_busy = 1'b0;
+    apb_request = 1'b0;
+    feeding = 1'b0;
+    flow_index_model = '0;
+    apb_last_start = 0;
+    apb_last_end = 0;
+    clocks_running = 1'b0;
+
+    // watchdog in cycles, per run
+    case (test_name)
+      "workload": watchdog_cycles = 60000;
+      "phases": watchdog_cycles = 40000;
+      "onebank": watchdog_cycles = 40000;
+      "full": watchdog_cycles = 40000;
+      "windows": watchdog_cycles = 700000;
+      "pairs": watchdog_cycles = 80000;
+      "duplicates": watchdog_cycles = 40000;
+      "resets": watchdog_cycles = 60000;
+      "reset_start": watchdog_cycles = 40000;
+      "mixed": watchdog_cycles = 60000;
+      default: watchdog_cycles = 1000;
+    endcase
+    if ($value$plusargs("watchdog_cycles=%d", limit)) begin
+      watchdog_cycles = limit;
+    end
+    $display("note: test %s, seed %0d, clk period %0.3f ns, capacity %0d", test_name, seed, period_ns,
+             model.capacity);
+
+    case (test_name)
+      "workload": steps.run_workload();
+      "phases": steps.run_phases();
+      "onebank": steps.run_one_bank();
+      "full": steps.run_full();
+      "windows": steps.run_windows();
+      "pairs": steps.run_pairs();
+      "duplicates": steps.run_duplicates();
+      "resets": steps.run_resets();
+      "reset_start": steps.run_reset_start();
+      "mixed": steps.run_mixed();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+    steps.finish_run();
+  end
+
+endmodule

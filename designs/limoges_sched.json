@@ -7,6 +7,7 @@
     "rtl/common/bit_sync.sv",
     "rtl/common/reset_sync.sv",
     "rtl/bank/sram_64x256.sv",
+    "rtl/bank/bank_descriptor_array.sv",
     "rtl/bank/bank_write_buffer.sv",
     "rtl/bank/sched_bank.sv",
     "rtl/top/register_map_pkg.sv",
@@ -62,16 +63,16 @@
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload",
-      "+test=phases",
-      "+test=one_bank",
-      "+test=full",
-      "+test=windows",
-      "+test=pairs",
-      "+test=duplicates",
-      "+test=reset_main",
-      "+test=reset_apb",
-      "+test=reset_both"
+      "+test=workload +seed=1",
+      "+test=phases +seed=2",
+      "+test=onebank +seed=3",
+      "+test=full +seed=4",
+      "+test=windows +seed=5",
+      "+test=pairs +seed=6",
+      "+test=duplicates +seed=7",
+      "+test=resets +seed=8",
+      "+test=reset_start +seed=9 +verilator+rand+reset+2 +verilator+seed+9",
+      "+test=mixed +seed=10"
     ]
   },
   "spec": "doc/interface.rst",

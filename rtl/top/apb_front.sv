@@ -33,10 +33,12 @@ module apb_front
   logic       local_access;
   logic       finish;
   logic       abort;
+  logic [1:0] settle_count;
+  logic       settled;
 
   // an access starts in its setup cycle, or in its access phase when the setup
   // cycle fell in the last cycles of a reset.
-  assign start = psel && !busy && !pready;
+  assign start = psel && !busy && !pready && settled;
   assign access_address = paddr[11:2];
 
   // address decode
@@ -57,6 +59,18 @@ module apb_front
   assign local_access = pwrite
                       ? access_address == ADDRESS_FLOW_INDEX
                       : access_address inside {ADDRESS_ID, ADDRESS_FLOW_INDEX};
+
+  // the copy of main_ready is invalid for two cycles after this domain's reset,
+  // so an access waits until it has settled instead of ending with an error
+  assign settled = settle_count == 2'd3;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      settle_count <= '0;
+    end else if (!settled) begin
+      settle_count <= settle_count + 2'd1;
+    end
+  end
 
   // handshake with the main domain
   // the request rises only while the acknowledge is low, so a level left over

@@ -95,3 +95,49 @@ test or run that covers it. A row whose test is not yet in place says so.
      - minor
      - Moves are dropped. The free-sublist guarantee rests on merging below four free sublists, since 62 used sublists whose neighbours each hold 17 or more would need over 512 entries.
      - ``full`` run and the bank-level testbench at capacity
+
+Second review
+-------------
+
+A second reading of the plan worked six more cases. The rows give the
+current state of each; those still open stand in ``signoff/pending``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - no.
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 17
+     - A new rank below the oldest live rank is either raised to it, which releases it after a flow of higher tag, or kept, which can put a live rank more than 2^17 from another and break the modular order.
+     - serious
+     - The window's lower edge is the earlier of ``V`` and the oldest live rank, so a new rank is never raised. The top's copy of the oldest live rank does not yet count inserts in flight, so an insert not yet reported can still widen the span. Open.
+     - ``windows`` run for the lower edge; the in-flight case has no test yet
+   * - 18
+     - A flow idle for almost a whole wrap of ``T`` or ``V`` finds its old tags inside the window again and is shaped or ranked from them.
+     - serious
+     - A sweep of the flow records through the read-modify-write path that marks old tags stale. Not built. Open.
+     - none yet; every run is shorter than one wrap
+   * - 19
+     - Repeated enqueues of one flow push its eligibility time past half range, so it compares as past and is released at once.
+     - serious
+     - A new eligibility time is limited to 2^17 - 1 cycles after ``T``, so it never reaches half range. The limit loosens the shaping of such a flow instead of bypassing it.
+     - ``duplicates`` run
+   * - 20
+     - An insert and a dequeue request need one down link in the same cycle, and a delayed insert becomes visible one cycle late.
+     - serious
+     - The insert goes one cycle later with ``dn_late`` set, and the bank delays inserts without it by one cycle, so every insert becomes visible at the same distance.
+     - ``phases`` and ``workload`` runs, where both arrive every four cycles
+   * - 21
+     - A bank that runs out of free sublists raises busy only after the insert that needs a split was accepted, and that insert then misses its visibility time.
+     - serious
+     - Sending the free-sublist count up the link and accepting an enqueue only while it exceeds the inserts in flight. Not built. Open.
+     - none yet
+   * - 22
+     - Equal clamped ranks resolved to the lower bank index let bank 0 win every tie and starve the other banks while the oldest flow waits.
+     - minor
+     - Rotating ties across banks. Not built; ties still go to the lower index. Open.
+     - none yet

@@ -39,3 +39,21 @@ scheme = "reset"
 modes = ["func"]
 from = ["rst_n", "apb_rst_n"]
 reason = "each reset is released through its domain's reset synchronizer"
+
+# scan ports in functional use carry the main-clock budgets
+[[timing.port]]
+name = "scan_s*"
+modes = ["func"]
+input_ns = [0.0, 0.5]
+output_ns = [0.0, 0.555]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 8
+
+# every other port in shift mode carries the scan budget
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 8

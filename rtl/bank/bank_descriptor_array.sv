@@ -5,7 +5,7 @@ module bank_descriptor_array
   input  logic                                         rst_n,
   input  logic                                         scan_en,
 
-  // per descriptor, at most one source: left or right neighbour, bus a or bus b
+  // one source per descriptor, a neighbour or one of the buses
   input  logic [SUBLISTS-1:0]                          take_left,
   input  logic [SUBLISTS-1:0]                          take_right,
   input  logic [SUBLISTS-1:0]                          take_a,
@@ -81,7 +81,7 @@ module bank_descriptor_array
              | ({TW{take_b[d]}} & bus_b_elig);
     end
 
-    // position and address, mask, and tags load on their own clocks
+    // used and address, mask, and tags load on their own clocks
     clock_gate u_place_gate (
       .clk        (clk),
       .enable     (take || !rst_n),

@@ -18,7 +18,7 @@ module bank_write_buffer
   output logic [SUBLIST_ADDR_W-1:0] drain_addr,
   output logic [WORD_W-1:0]         drain_word,
 
-  // newest copy old enough for a request snapshot, and newest copy of all
+  // snapshot copy for requests, newest copy for the engine
   input  logic [SUBLIST_ADDR_W-1:0] snap_addr,
   output logic                      snap_hit,
   output logic [SLOTS-1:0]          snap_slot,
@@ -54,7 +54,7 @@ module bank_write_buffer
     end
   end
 
-  // oldest copy leaves first, three cycles after its commit at the earliest
+  // the oldest copy leaves first, and not before three cycles after its commit
   always_comb begin
     logic [AGE_W-1:0] best;
     logic found;

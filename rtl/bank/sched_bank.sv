@@ -41,7 +41,7 @@ module sched_bank
   typedef logic [S-1:0][EW-1:0] word_t;
   typedef logic [S:0][EW-1:0] wide_t;
 
-  // what is left of a sublist without some entries: the first valid ones and an eligibility summary
+  // rest of a sublist once some entries are left out, kept as its first valid entries and an eligibility summary
   typedef struct packed {
     logic [4:0]         cnt;
     logic [2:0]         pv;
@@ -53,7 +53,7 @@ module sched_bank
     logic [TW-1:0]      tref;
   } stats_t;
 
-  // how one insert moved the entries of its sublist
+  // entry moves of one insert
   typedef struct packed {
     logic [AW-1:0] addr;
     logic [AW-1:0] upper_addr;
@@ -98,7 +98,7 @@ module sched_bank
     return diff[TW-1];
   endfunction
 
-  // a time already eligible stands for every later one, so only two future times are compared
+  // a time already eligible stands for any later one, so only two future times are ever compared
   function automatic logic [TW-1:0] elig_merge(input logic [TW-1:0] a, input logic a_ok,
                                                input logic [TW-1:0] b, input logic b_ok,
                                                input logic [TW-1:0] now, input logic known);
@@ -151,7 +151,7 @@ module sched_bank
     return {x.addr, x.nslot[PW-1:0]};
   endfunction
 
-  // summaries
+  // rest summaries
   function automatic stats_t stats_exclude(input stats_t st, input logic [PW-1:0] p);
     stats_t r;
     r = st;
@@ -239,7 +239,7 @@ module sched_bank
     return c;
   endfunction
 
-  // first three valid entries of a word, by isolating the lowest set bits
+  // first three valid entries
   function automatic stats_t stats_first(input logic [S-1:0] m, input word_t w, input logic [TW-1:0] tref);
     stats_t st;
     logic [S-1:0] rest;
@@ -308,7 +308,7 @@ module sched_bank
   assign req_now = in_valid && in_op == OP_REQUEST;
   assign ins_arrive = in_valid && in_op == OP_INSERT;
 
-  // unmarked inserts wait one cycle, so every insert takes effect one cycle after its slot
+  // unmarked inserts wait one cycle so that every insert takes effect one cycle after its slot
   logic   dly_valid;
   entry_t dly_entry;
 
@@ -391,13 +391,13 @@ module sched_bank
   logic [RW-1:0]   rec_rest_rank;
   logic [TW-1:0]   rec_rest_elig;
 
-  // an extract whose rank and time wait one cycle for a free bus
+  // extract waiting for bus a
   logic            pend_valid;
   logic [AW-1:0]   pend_addr;
   logic [RW-1:0]   pend_rank;
   logic [TW-1:0]   pend_elig;
 
-  // insert committing in this cycle
+  // insert commit of this cycle
   logic            e2_commit;
   xform_t          e2_x;
   logic [IW-1:0]   e2_idx;
@@ -407,7 +407,7 @@ module sched_bank
   desc_t           e2_desc_lo;
   desc_t           e2_desc_hi;
 
-  // the last insert commit, for requests and inserts whose snapshot came before it
+  // last insert commit, for requests and inserts whose snapshot came before it
   logic            hist_valid;
   logic [2:0]      hist_age;
   xform_t          hist_x;
@@ -432,13 +432,13 @@ module sched_bank
   assign resolve_now = outcome_valid && rec_pending;
   assign extract_now = resolve_now && outcome_taken;
 
-  // request stage 1: eligible flags
+  // request search, first stage
   logic [N-1:0]    fix_match;
   logic [AW-1:0]   fix_addr;
   logic            fix_active;
   logic            fix_rest_ok;
 
-  // an outcome known at the snapshot but not yet applied makes that sublist use its rest
+  // an outcome that is known at the snapshot but not yet applied makes its sublist use the rest values
   always_comb begin
     fix_active = 1'b0;
     fix_addr = rec_addr;
@@ -466,7 +466,7 @@ module sched_bank
         f[d] = d_nonempty[d] && time_eligible(d_elig[d], time_now);
       end
     end
-    // a split in this edge adds a descriptor the request must not see
+    // a split in this edge adds a descriptor that the request must not see
     s1_flags_d = f;
     if (e2_commit && e2_x.split) begin
       for (int d = 1; d < N; d++) begin
@@ -502,7 +502,7 @@ module sched_bank
     end
   end
 
-  // held candidate as the request saw it
+  // held candidate at the snapshot
   always_ff @(posedge clk) begin
     s1_time <= time_now;
     s1_flags <= s1_flags_d;
@@ -519,7 +519,7 @@ module sched_bank
     end
   end
 
-  // request stage 2: first eligible sublist
+  // request search, second stage
   logic [N-1:0]  s2_match;
   logic [N-1:0]  s2_fl;
   logic [N-1:0]  s2_first;
@@ -611,7 +611,7 @@ module sched_bank
     .rd  (mem_rd)
   );
 
-  // owner and source of the read made at the previous edge
+  // source of the last read
   logic              rdq_eng;
   logic              rdq_hit;
   logic [WB-1:0]     rdq_slot;
@@ -669,7 +669,7 @@ module sched_bank
   logic [AW-1:0] port_bg_addr;
   logic          port_bg_go;
 
-  // port order: request read, insert read, drain, background read
+  // port order is request read, insert read, drain, background read
   always_comb begin
     mem_ce = 1'b0;
     mem_we = 1'b0;
@@ -712,7 +712,7 @@ module sched_bank
     end
   end
 
-  // request stage 3: read
+  // request read
   logic          rd_valid;
   logic          rd_any;
   logic [TW-1:0] rd_time;
@@ -743,7 +743,7 @@ module sched_bank
     rd_held_pos <= s2_held_pos;
   end
 
-  // eligibility of the word just read, shared by the select, the engine's first stage and the scrub
+  // eligibility of the word read, shared by the select, the engine and the scrub
   logic [TW-1:0]      rw_time;
   logic [S-1:0]       rw_el;
   logic [S-1:0]       rw_raise;
@@ -770,7 +770,7 @@ module sched_bank
     end
   end
 
-  // request stage 4: select with and without the held entry
+  // request select
   logic [S-1:0]       sl_elig;
   logic [S-1:0]       sl_held_bit;
   logic               sl_found_a;
@@ -810,7 +810,7 @@ module sched_bank
     sl_found_a = seen_a;
     sl_found_b = seen_b;
 
-    // first valid entries and eligible count under the snapshot mask
+    // snapshot summary
     sl_stats = stats_first(rd_mask, rd_word, rd_time);
     ne = '0;
     for (int j = 0; j < S; j++) begin
@@ -820,7 +820,7 @@ module sched_bank
     end
     sl_stats.ecnt = ne;
 
-    // earliest time of the entries not yet eligible, second level
+    // earliest future time, second level
     for (int m = 0; m < 4; m++) begin
       sl_t2v[m] = rw_t1v[2*m] || rw_t1v[2*m+1];
       sl_t2[m] = tmin2(rw_t1v[2*m], rw_t1[2*m], rw_t1v[2*m+1], rw_t1[2*m+1]);
@@ -871,7 +871,7 @@ module sched_bank
     sel_t2 <= sl_t2;
   end
 
-  // request stage 5: choice by the held outcome, record of the new candidate
+  // request output and new record
   logic             out_case_held;
   logic             out_take_b;
   logic             out_found;
@@ -901,7 +901,7 @@ module sched_bank
     form_now = sel_valid && !out_case_held && out_found;
     form_keep = sel_valid && out_case_held;
 
-    // snapshot summary without the candidate and a taken held entry
+    // rest without the candidate
     st = sel_stats;
     t3av = sel_t2v[0] || sel_t2v[1];
     t3bv = sel_t2v[2] || sel_t2v[3];
@@ -918,7 +918,7 @@ module sched_bank
     place = {a, p};
     np = '0;
 
-    // an insert into the sublist after the snapshot
+    // insert after the snapshot
     if (hist_valid && hist_age <= 3'd3 && hist_x.addr == sel_addr) begin
       place = remap_entry(a, p, hist_x);
       if (hist_x.split) begin
@@ -940,7 +940,7 @@ module sched_bank
     form_pre_ne = out_case_held ? rec_rest_cnt != 0 : st.cnt != 0;
     form_pre_elig = out_case_held ? rec_rest_elig : stats_min_elig(st);
 
-    // an insert into the sublist in this very edge
+    // insert in this edge
     if (e2_commit && e2_x.addr == a) begin
       place = remap_entry(a, p, e2_x);
       if (e2_x.split) begin
@@ -1039,7 +1039,7 @@ module sched_bank
     is2_int <= is1_int;
   end
 
-  // an insert committed after this search may have made its sublist the right one
+  // an insert committed after this search may have made its own sublist the right target
   logic [IW-1:0] is2_target;
   logic [AW-1:0] is2_target_addr;
   always_comb begin
@@ -1063,7 +1063,7 @@ module sched_bank
     end
   end
 
-  // a nearly full buffer drains in the first read slot of an insert, which still has the second
+  // a nearly full buffer drains in the first read slot of an insert, which still has the second one
   always_comb begin
     port_ins = 1'b0;
     port_ins_yield = 1'b0;
@@ -1106,7 +1106,7 @@ module sched_bank
     end
   end
 
-  // background operation state, shared with the engine
+  // background operation state
   typedef enum logic [2:0] {
     BG_IDLE, BG_READ_A, BG_WAIT_A, BG_STEP, BG_READ_B, BG_WAIT_B, BG_COMMIT
   } bg_state_t;
@@ -1136,7 +1136,7 @@ module sched_bank
   word_t         eng_word;
   logic [S-1:0]  eng_valid;
 
-  // descriptor the engine works on
+  // engine descriptor
   logic [IW-1:0] probe_idx;
   logic [IW-1:0] eng_idx;
   desc_t         eng_desc;
@@ -1160,7 +1160,7 @@ module sched_bank
   assign e1_ins = es_valid && es_read_done && rdq_eng;
   assign e2_ins = es_valid && es_age == 3'd5;
 
-  // first engine stage: place of the new entry and eligibility at the commit edge
+  // engine, first stage
   logic               e1_split;
   logic [4:0]         e1_lo;
   logic [4:0]         e1_hi;
@@ -1211,7 +1211,7 @@ module sched_bank
     e1_eln = time_known && time_eligible(e_elig(es_entry), e1_time);
   end
 
-  // target descriptor taken in the first stage and kept up to date with extracts
+  // target descriptor, kept up to date with extracts
   desc_t              eng_base;
   logic               eng_base_load;
   desc_t              eng_base_d;
@@ -1244,22 +1244,29 @@ module sched_bank
   logic [7:0][TW-1:0] eng_t1;
   logic [TW-1:0]      eng_time;
 
-  always_ff @(posedge clk) begin
-    if (e1_ins) begin
-      eng_split <= e1_split;
-      eng_lo <= e1_lo;
-      eng_hi <= e1_hi;
-      eng_up <= e1_up;
-      eng_bound <= e1_bound;
-      eng_el <= rw_el;
-      eng_eln <= e1_eln;
-      eng_t1v <= rw_t1v;
-      eng_t1 <= rw_t1;
-      eng_time <= e1_time;
-    end
+  logic e1_clk;
+
+  clock_gate u_e1_gate (
+    .clk        (clk),
+    .enable     (e1_ins),
+    .test_enable(scan_en),
+    .gated_clk  (e1_clk)
+  );
+
+  always_ff @(posedge e1_clk) begin
+    eng_split <= e1_split;
+    eng_lo <= e1_lo;
+    eng_hi <= e1_hi;
+    eng_up <= e1_up;
+    eng_bound <= e1_bound;
+    eng_el <= rw_el;
+    eng_eln <= e1_eln;
+    eng_t1v <= rw_t1v;
+    eng_t1 <= rw_t1;
+    eng_time <= e1_time;
   end
 
-  // compaction step of a background operation: close the lowest gap (left) or the highest (right)
+  // compaction step
   logic       step_done;
   logic [4:0] step_h;
   always_comb begin
@@ -1291,7 +1298,7 @@ module sched_bank
     end
   end
 
-  // second engine stage: the shift network, shared with the compaction steps
+  // engine, shift network
   logic               net_step;
   logic               net_up;
   logic [4:0]         net_lo;
@@ -1359,7 +1366,7 @@ module sched_bank
     end
   end
 
-  // descriptor values, word halves and the held record after the insert
+  // engine, second stage
   word_t         e2_word_lo;
   word_t         e2_word_hi;
   logic [AW+PW-1:0] e2_rec_place;
@@ -1403,7 +1410,7 @@ module sched_bank
     e2_old_mask = e2_mask_cur;
     e2_no_free = eng_split && d_used[N-1];
 
-    // ordinary insert: fold the new entry into the descriptor, or into the rest of an extract
+    // ordinary insert
     if (e2_ext_here) begin
       base_ne = rec_rest_cnt != 0;
       base_rank = rec_rest_rank;
@@ -1420,7 +1427,7 @@ module sched_bank
     e2_desc_lo.min_elig = elig_merge(base_elig, base_ne, e_elig(es_entry), 1'b1, time_now, time_known);
     e2_word_lo = e2_nw[S-1:0];
 
-    // split: the old entries divide 8 and 8 by slot, the new one joins its half
+    // the old entries of a split divide 8 and 8 by slot and the new one joins its half
     bound9 = eng_bound == 5'd9;
     n_low = bound9;
     for (int j = 0; j < S; j++) begin
@@ -1494,7 +1501,7 @@ module sched_bank
       e2_desc_lo.min_elig = stats_min_elig(st_lo);
     end
 
-    // held record through this insert
+    // held record
     e2_rec_place = remap_entry(rec_addr, rec_pos, e2_x);
     if (eng_split) begin
       rs = (e2_rec_place[AW+PW-1:PW] == e2_x.upper_addr) ? st_hi : st_lo;
@@ -1509,7 +1516,7 @@ module sched_bank
       e2_rec_elig = elig_merge(rec_rest_elig, rec_rest_cnt != 0, e_elig(es_entry), 1'b1, time_now, time_known);
     end
 
-    // an extract of the same sublist in this edge lands in the new values
+    // extract in the same edge
     if (e2_ext_here) begin
       if (eng_split && e2_rec_place[AW+PW-1:PW] == e2_x.upper_addr) begin
         e2_desc_hi.mask[e2_rec_place[PW-1:0]] = 1'b0;
@@ -1519,7 +1526,7 @@ module sched_bank
     end
   end
 
-  // park queue: inserts behind a split with no free sublist
+  // park queue
   logic [2:0] pq_count;
   entry_t     pq_entry [PQ];
   logic       pq_inflight;
@@ -1538,7 +1545,7 @@ module sched_bank
     ins_eff = 1'b0;
     ins_entry = ext_entry;
     if (ext_ins) begin
-      // only a relaunched insert can sit too close to an arrival, later ones park in order at commit
+      // only a relaunched insert can be too close to an arrival, so later ones park in order at their commit
       if (pq_inflight) begin
         ins_queue_ext = 1'b1;
       end else begin
@@ -1590,7 +1597,7 @@ module sched_bank
     end
   end
 
-  // background operations: reclaim, merge with its compactions, scrub
+  // background operations
   logic          bg_busy_ins;
   logic          reclaim_found;
   logic [IW-1:0] reclaim_idx;
@@ -1619,7 +1626,7 @@ module sched_bank
     end
   end
 
-  // sublists whose layout a background operation must leave alone
+  // sublists a layout change must avoid
   function automatic logic addr_protected(input logic [AW-1:0] a);
     logic r;
     r = 1'b0;
@@ -1632,7 +1639,7 @@ module sched_bank
     return r;
   endfunction
 
-  // the merge scan walks one descriptor a cycle through the engine's descriptor and keeps the previous
+  // the merge scan reads one descriptor a cycle through the engine mux and keeps the previous one
   logic          scan_prev_valid;
   logic          scan_prev_used;
   logic [AW-1:0] scan_prev_addr;
@@ -1670,7 +1677,7 @@ module sched_bank
     end
     bg_commit = 1'b0;
     if (bg_state == BG_COMMIT && !bg_dirty) begin
-      // a layout change waits while a request is in its first two stages
+      // a layout change waits while a request is in its search stages
       if (bg_op == OP_SCRUB) begin
         bg_commit = quiet;
       end else begin
@@ -1802,7 +1809,7 @@ module sched_bank
     scan_prev_mask <= eng_desc.mask;
   end
 
-  // second word of a merge, taken while it is read
+  // second merge descriptor
   always_ff @(posedge clk) begin
     if (bg_state == BG_WAIT_B) begin
       bgb_mask <= eng_desc.mask;
@@ -1811,7 +1818,7 @@ module sched_bank
     end
   end
 
-  // engine word loads, one clock gate per slot
+  // engine word register
   logic [S-1:0] eng_slot_load;
   word_t        eng_word_d;
   logic         eng_valid_load;
@@ -1868,7 +1875,7 @@ module sched_bank
     end
   end
 
-  // commits to the array
+  // array commits
   logic bg_merge_commit;
   logic bg_reclaim_commit;
   logic bg_write_commit;
@@ -1942,7 +1949,7 @@ module sched_bank
       mins_a = fix_match;
     end
 
-    // extract: the mask bit now, rank and time on bus a when it is free
+    // an extract clears its mask bit at once and writes rank and time on bus a when that bus is free
     ext_via_engine = ins_commit && e2_ext_here;
     ext_defer = 1'b0;
     moved = ext_match;
@@ -1968,7 +1975,7 @@ module sched_bank
     end
   end
 
-  // write buffer pushes: the upper half of a split follows one cycle later from the engine registers
+  // the upper half of a split is pushed one cycle later from the engine registers, which still hold it
   assign upper_hit = upper_pend && wb_new_addr == upper_addr;
 
   always_comb begin
@@ -2000,7 +2007,7 @@ module sched_bank
     upper_addr <= d_addr[N-1];
   end
 
-  // record, history and pending extract
+  // record and history
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       rec_valid <= 1'b0;
@@ -2054,14 +2061,24 @@ module sched_bank
       pend_rank <= rec_rest_rank;
       pend_elig <= rec_rest_elig;
     end
-    if (ins_commit) begin
-      hist_x <= e2_x;
-      hist_st_lo <= e2_st_lo;
-      hist_st_hi <= e2_st_hi;
-      hist_rec_live <= form_now || form_keep || (rec_valid && !extract_now);
-      last_idx <= e2_idx;
-      last_mask <= e2_old_mask;
-    end
+  end
+
+  logic hist_clk;
+
+  clock_gate u_hist_gate (
+    .clk        (clk),
+    .enable     (ins_commit),
+    .test_enable(scan_en),
+    .gated_clk  (hist_clk)
+  );
+
+  always_ff @(posedge hist_clk) begin
+    hist_x <= e2_x;
+    hist_st_lo <= e2_st_lo;
+    hist_st_hi <= e2_st_hi;
+    hist_rec_live <= form_now || form_keep || (rec_valid && !extract_now);
+    last_idx <= e2_idx;
+    last_mask <= e2_old_mask;
   end
 
   // up link
@@ -2118,7 +2135,7 @@ module sched_bank
     end
   end
 
-  // the chains are stitched in layout
+  // chains are stitched in layout
   assign scan_so = '0;
 
 endmodule

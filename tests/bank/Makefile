@@ -19,7 +19,7 @@ BENCH := $(BUILD)/sched_bank_tb
 all: $(BENCH)
 
 $(BENCH): $(SOURCES)
-	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -O3 -j $(JOBS) \
+	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -O3 --x-assign fast --x-initial fast -CFLAGS -O2 -j $(JOBS) \
 	  -I$(ROOT)/rtl/common $(SOURCES) --top-module sched_bank_tb -Mdir $(BUILD) -o sched_bank_tb
 
 run: $(BENCH)

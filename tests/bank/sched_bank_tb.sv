@@ -123,7 +123,7 @@ module sched_bank_tb;
     return rank_before(a, b);
   endfunction
 
-  // entry ordering: rank, then arrival
+  // best candidate by rank, then by arrival
   function automatic int best_candidate(longint q, logic [18:0] t);
     int best;
     best = -1;
@@ -136,7 +136,7 @@ module sched_bank_tb;
     return best;
   endfunction
 
-  // reported minimum: entries stored by edge e and not yet extracted
+  // minimum over the entries stored by edge e and not yet extracted
   function automatic int report_min(longint e, output logic [17:0] r);
     int n;
     n = 0;
@@ -204,7 +204,7 @@ module sched_bank_tb;
         offset = $urandom_range(60) - 8;
       end
       e.elig = teff + 19'(offset);
-      e.abs_elig = t0 + eff + offset;
+      e.abs_elig = t0 + eff + longint'(offset);
     end
     return e;
   endfunction
@@ -227,7 +227,7 @@ module sched_bank_tb;
     $display("%0d: phase %s, %0d entries live", edge_n, name, live_count);
   endtask
 
-  // one process per edge: check what the last edge produced, then drive the next edge
+  // each edge checks what the last one produced and then drives the next
   always @(posedge clk) begin
     edge_n <= edge_n + 1;
   end
@@ -235,9 +235,10 @@ module sched_bank_tb;
   always @(posedge clk) begin
     longint e;
     bit req_here;
-    e = edge_n;  // up_* now hold what edge e - 1 produced
+    // the outputs seen here are those of edge e - 1
+    e = edge_n;
 
-    // reference minimum of the state after edge e - 3, recomputed only where it changes
+    // the report shows the state after edge e - 3, recomputed only where it changes
     rep_prev_r = rep_r;
     if (changes.exists(e - 3) || e - 3 - rep_t > 1) begin
       rep_n = report_min(e - 3, rep_r);
@@ -360,7 +361,7 @@ module sched_bank_tb;
         dn_op <= OP_REQUEST;
         dn_payload <= {29'b0, rq.t};
         req_here = 1'b1;
-        next_req = e + 1 + $urandom_range(phase_req_max, phase_req_min);
+        next_req = e + 1 + longint'($urandom_range(phase_req_max, phase_req_min));
       end
       if (ins_waiting) begin
         // held back by a request in the previous cycle
@@ -384,7 +385,7 @@ module sched_bank_tb;
         if (live_count > max_live) max_live = live_count;
         if (eff - last_ins_eff < 4) fail("bench spaced inserts too closely");
         last_ins_eff = eff;
-        next_ins = e + 1 + $urandom_range(phase_ins_gap_max, phase_ins_gap_min);
+        next_ins = e + 1 + longint'($urandom_range(phase_ins_gap_max, phase_ins_gap_min));
         if (req_here) begin
           ins_waiting = 1'b1;
           ins_pending = ne;
@@ -446,7 +447,7 @@ module sched_bank_tb;
     end
   end
 
-  task automatic run(longint edges);
+  task automatic run(int edges);
     repeat (edges) @(posedge clk);
   endtask
 
@@ -459,7 +460,7 @@ module sched_bank_tb;
 
   initial begin
     int seed;
-    longint long_edges;
+    int long_edges;
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     if (!$value$plusargs("long=%d", long_edges)) long_edges = 0;
     void'($urandom(seed));

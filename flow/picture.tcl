@@ -6,4 +6,4 @@ foreach lef $::env(FLOW_LEFS) {
 read_def $results/placed.def
 
 # cells and pins show better without the supply straps
-save_image -resolution 0.1 -display_option {Nets/Power false} -display_option {Nets/Ground false} $results/placed.png
+save_image -resolution 0.2 -display_option {Nets/Power false} -display_option {Nets/Ground false} $results/placed.png

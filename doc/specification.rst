@@ -335,13 +335,27 @@ sorted list per bank.
 Floorplan
 ---------
 
-The floorplan is derived in the floorplan section of the integration notes
-from the first synthesis. The plan is a bank of about 120 x 120 um with two
-sublist macros on its west edge facing east and one on its east edge facing
-west, the engine between their pin edges and the descriptor array beside it,
-and its link, clock and scan pins on the north edge near the east end. The
-top is an L of about 428 x 268 um whose north-east quarter is taken by the
-traffic manager's descriptor memory.
+The bank is square. Its core holds the synthesized standard cells at 54%
+utilization over the core less the three macros and their 2.16 um halos, so
+that its side is ``sqrt(A / 0.54 + 3 * (33.25 + 2.16) * (46.8 + 2.16))``
+for a synthesized cell area ``A``. At the plan's 4,400 um2 that is about
+116 um, and about 122 um once scan, repair and the clock tree add 20%, which
+is the plan's 120 um. At the first full synthesis
+(``A`` = 8,584 um2, run ``bank-1``) it is 145.3 um. Two macros stand on the
+west edge, mirrored so that their pins face east, and one on the east edge
+with its pins facing west, so that the engine lies between the pin edges
+with the descriptor array beside it. The link, clock and scan pins are on
+the north edge near its east end, toward the hub.
+
+The top is an L in a box of three bank widths plus the 56 um dequeue slot
+and one 12 um channel across, and two bank heights plus a channel and a
+16 um strip high. The north-east quarter belongs to the traffic manager's
+descriptor memory. With the planned 120 um bank that is about 428 x 268 um;
+with the 147.4 um bank of run ``bank-1`` it is 512.4 x 325.1 um. All four links end in the
+hub at the notch's inner corner. Bank 2's link runs west in the strip between
+banks 1 and 2 and the notch, because the notch blocks the direct route.
+Channels between partitions are 12 um. The top routes signals on M1 to M7;
+M8 and M9 carry its grid over the whole L.
 
 .. list-table::
    :header-rows: 1

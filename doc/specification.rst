@@ -226,9 +226,6 @@ Descriptor array
    * - ``mask``
      - 16
      - valid entries of the word
-   * - ``count``
-     - 5
-     - number of ones in ``mask``
    * - ``min_rank``
      - 18
      - rank of the first valid entry
@@ -236,6 +233,7 @@ Descriptor array
      - 19
      - earliest eligibility time of the valid entries
 
+The count of a sublist is the number of ones in its mask and is not stored.
 Every entry of a used descriptor ranks at or above every entry of the
 descriptors before it. Inside a word the valid entries are in rank order and
 equal ranks in arrival order. A used descriptor may have count 0; the

@@ -16,9 +16,25 @@ set macro_halo 2.16
 set tap_master TAPCELL_ASAP7_75t_R
 set tap_distance 25
 
-# pins, above the hub
-set pin_edge top
-set pin_layer M5
+# pins, on M4 along vertical edges and on M5 along horizontal ones
+set horizontal_pin_layer M4
+set vertical_pin_layer M5
+set pin_corner_gap 2
+set slot_pins {deq_valid deq_ready deq_flow* clk rst_n scan_clk test_mode scan_en scan_si* scan_so*}
+set apb_pins {apb_*}
+
+# The traffic manager's order, from the north end of the notch's west edge down to its inner
+# corner and then east along its south edge. The first enqueue_west_count pins take the west edge.
+set enqueue_order {
+  enq_valid
+  enq_flow[10] enq_flow[9] enq_flow[8] enq_flow[7] enq_flow[6] enq_flow[5]
+  enq_flow[4] enq_flow[3] enq_flow[2] enq_flow[1] enq_flow[0]
+  enq_length[13] enq_length[12] enq_length[11] enq_length[10] enq_length[9] enq_length[8] enq_length[7]
+  enq_length[6] enq_length[5] enq_length[4] enq_length[3] enq_length[2] enq_length[1] enq_length[0]
+  enq_ready
+}
+set enqueue_west_count 12
+set enqueue_pitch 0.288
 
 # routing and grid
 set min_routing_layer M2
@@ -58,14 +74,23 @@ proc floorplan_outline {} {
   set bank_height [microns [$bank getHeight]]
   set width [snap [expr {3 * $bank_width + $bank_channel + $slot_width + 2 * $core_margin}] $site_width]
   set height [snap [expr {2 * $bank_height + $bank_channel + $north_strip + 2 * $core_margin}] $row_height]
-  set middle_x [snap [expr {$width / 2}] $site_width]
-  set middle_y [snap [expr {$height / 2}] $row_height]
+  lassign [notch_corner $width $height] middle_x middle_y
   puts [format "bank %.3f x %.3f um, die %.3f x %.3f um" $bank_width $bank_height $width $height]
   set margin $core_margin
   set die [list 0 0 $width 0 $width $middle_y $middle_x $middle_y $middle_x $height 0 $height]
   set core [list $margin $margin [expr {$width - $margin}] $margin [expr {$width - $margin}] [expr {$middle_y - $margin}] \
     [expr {$middle_x - $margin}] [expr {$middle_y - $margin}] [expr {$middle_x - $margin}] [expr {$height - $margin}] $margin [expr {$height - $margin}]]
   list $die $core
+}
+
+# inner corner of the notch, for a die of the given size
+proc notch_corner {width height} {
+  list [snap [expr {$width / 2}] $::site_width] [snap [expr {$height / 2}] $::row_height]
+}
+
+proc die_notch_corner {} {
+  set die [[ord::get_db_block] getDieArea]
+  notch_corner [microns [$die xMax]] [microns [$die yMax]]
 }
 
 proc place_at {name x y orientation} {
@@ -93,7 +118,7 @@ proc place_macros {} {
   set memory [[lindex $memories 0] getMaster]
   set memory_width [microns [$memory getWidth]]
   set memory_height [microns [$memory getHeight]]
-  set hub_end [expr {[microns [$die xMax]] / 2 - $margin}]
+  set hub_end [expr {[lindex [die_notch_corner] 0] - $margin}]
   set hub_top [expr {[microns [$die yMax]] - $margin - $memory_height}]
   foreach inst $memories x [list [expr {$slot_start + $macro_halo}] [expr {$slot_end - $macro_halo - $memory_width}] \
       [expr {$slot_start + $macro_halo}] [expr {$hub_end - $memory_width}]] \
@@ -125,11 +150,75 @@ proc define_grid {} {
   add_pdn_connect -grid memories -layers {M4 M5}
 }
 
+# nearest track of a layer to a coordinate, along the given axis
+proc on_track {layer axis value} {
+  set grid [[ord::get_db_block] findTrackGrid [[ord::get_db_tech] findLayer $layer]]
+  set pattern [expr {$axis eq "x" ? [$grid getGridPatternX 0] : [$grid getGridPatternY 0]}]
+  lassign $pattern origin count step
+  set index [expr {max(0, min($count - 1, round(([dbu $value] - $origin) / double($step))))}]
+  microns [expr {$origin + $index * $step}]
+}
+
+proc port_names {patterns} {
+  lmap port [get_ports $patterns] {get_full_name $port}
+}
+
+# The pin placer leaves the notch edges out, so these pins are fixed one by one on tracks a pitch
+# apart, each with its outer end on the notch edge.
+proc place_enqueue_pins {} {
+  global enqueue_order enqueue_west_count enqueue_pitch pin_corner_gap horizontal_pin_layer vertical_pin_layer
+  lassign [die_notch_corner] corner_x corner_y
+  set length 0.084
+  set width 0.024
+  set west [lrange $enqueue_order 0 [expr {$enqueue_west_count - 1}]]
+  set south [lrange $enqueue_order $enqueue_west_count end]
+
+  set y [expr {$corner_y + $pin_corner_gap + ([llength $west] - 1) * $enqueue_pitch}]
+  foreach name $west {
+    place_pin -pin_name [get_full_name [get_ports $name]] -layer $horizontal_pin_layer -pin_size [list $length $width] \
+      -location [list [expr {$corner_x - $length / 2}] [on_track $horizontal_pin_layer y $y]]
+    set y [expr {$y - $enqueue_pitch}]
+  }
+
+  set x [expr {$corner_x + $pin_corner_gap}]
+  foreach name $south {
+    place_pin -pin_name [get_full_name [get_ports $name]] -layer $vertical_pin_layer -pin_size [list $width $length] \
+      -location [list [on_track $vertical_pin_layer x $x] [expr {$corner_y - $length / 2}]]
+    set x [expr {$x + $enqueue_pitch}]
+  }
+}
+
+# enqueue pins at the notch, dequeue, clock and scan pins between the slot's memories, APB pins above bank 3
 proc place_signal_pins {} {
-  set bank [[ord::get_db] findMaster $::bank_master]
-  set die [[ord::get_db_block] getDieArea]
-  set start [expr {$::core_margin + [microns [$bank getWidth]] + 2}]
-  set end [expr {[microns [$die xMax]] / 2 - 2}]
-  set_io_pin_constraint -pin_names [get_ports *] -region $::pin_edge:$start-$end
-  place_pins -hor_layers M4 -ver_layers $::pin_layer
+  global slot_pins apb_pins enqueue_order macro_halo pin_corner_gap
+  set block [ord::get_db_block]
+  set die [$block getDieArea]
+
+  # every port in one group
+  set groups [concat [port_names $slot_pins] [port_names $apb_pins] [port_names $enqueue_order]]
+  if {[llength $groups] != [llength [lsort -unique $groups]]} {
+    error "a port is in more than one pin group"
+  }
+  set loose {}
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] ni {POWER GROUND} && [$bterm getName] ni $groups} {
+      lappend loose [$bterm getName]
+    }
+  }
+  if {[llength $loose]} {
+    error "ports in no pin group: $loose"
+  }
+
+  place_enqueue_pins
+
+  set memories [macro_instances $::memory_master]
+  set start [expr {[microns [[[lindex $memories 0] getBBox] xMax]] + $macro_halo}]
+  set end [expr {[microns [[[lindex $memories 1] getBBox] xMin]] - $macro_halo}]
+  set_io_pin_constraint -pin_names [get_ports $slot_pins] -region bottom:$start-$end
+
+  set start [expr {[microns [[[$block findInst u_bank3] getBBox] yMax]] + $macro_halo}]
+  set end [expr {[microns [$die yMax]] - $pin_corner_gap}]
+  set_io_pin_constraint -pin_names [get_ports $apb_pins] -region left:$start-$end
+
+  place_pins -hor_layers $::horizontal_pin_layer -ver_layers $::vertical_pin_layer
 }

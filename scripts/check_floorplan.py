@@ -1,4 +1,5 @@
 import argparse
+import fnmatch
 import re
 import sys
 import tomllib
@@ -9,13 +10,18 @@ FLIPS_X = {"FN", "S"}
 PHYSICAL = {"CORE WELLTAP", "CORE SPACER", "ENDCAP PRE", "ENDCAP POST", "CORE ANTENNACELL"}
 
 
+# a braced value may run over several lines
 def read_settings(path):
     settings = {}
-    for line in Path(path).read_text().splitlines():
+    lines = iter(Path(path).read_text().splitlines())
+    for line in lines:
         match = re.match(r"set\s+(\w+)\s+(.*?)\s*$", line)
         if match:
-            words = tcl_list(match.group(2))
-            settings[match.group(1)] = words[0] if len(words) == 1 else match.group(2)
+            value = match.group(2)
+            while value.count("{") > value.count("}"):
+                value += " " + next(lines).strip()
+            words = tcl_list(value)
+            settings[match.group(1)] = words[0] if len(words) == 1 else value
     return settings
 
 
@@ -97,8 +103,11 @@ def read_def(path):
     text = Path(path).read_text()
     design = {"rows": [], "components": {}, "pins": {}, "nets": {}, "special_layers": set(), "wire_layers": set()}
     design["units"] = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
-    box = re.search(r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text)
-    design["die"] = tuple(int(value) for value in box.groups())
+    area = re.search(r"^DIEAREA (.*?);", text, re.M).group(1)
+    points = [(int(x), int(y)) for x, y in re.findall(r"\( (-?\d+) (-?\d+) \)", area)]
+    xs, ys = [point[0] for point in points], [point[1] for point in points]
+    design["die"] = (min(xs), min(ys), max(xs), max(ys))
+    design["outline"] = points if len(points) > 2 else []
     for match in re.finditer(r"^ROW \S+ \S+ (-?\d+) (-?\d+) (\S+) DO (\d+) BY (\d+) STEP (\d+) (\d+)", text, re.M):
         x, y, _, count_x, count_y, step_x, step_y = match.groups()
         design["rows"].append(tuple(int(value) for value in (x, y, count_x, count_y, step_x, step_y)))
@@ -153,6 +162,7 @@ class Layout:
         self.core = (min(row[0] for row in self.rows), min(row[1] for row in self.rows),
                      max(row[2] for row in self.rows), max(row[3] for row in self.rows))
         self.halo = self.dbu(self.settings["macro_halo"])
+        self.notch = notch_corner(self.die, self.design["outline"])
         self.macros = {}
         self.failures = []
         self.notes = []
@@ -172,6 +182,16 @@ class Layout:
         return condition
 
 
+# the concave corner of an L whose north-east quarter is cut away, or None for a rectangle
+def notch_corner(die, outline):
+    if not outline:
+        return None
+    inner = [point for point in outline if die[0] < point[0] < die[2] and die[1] < point[1] < die[3]]
+    if len(outline) != 6 or len(inner) != 1 or (die[2], die[3]) in outline:
+        raise SystemExit(f"die outline {outline} is not an L cut in the north-east")
+    return inner[0]
+
+
 def overlap(first, second):
     return first[0] < second[2] and second[0] < first[2] and first[1] < second[3] and second[1] < first[3]
 
@@ -185,6 +205,43 @@ def check_core(layout):
     inset = (margin, margin, -margin, -margin)
     layout.expect(all(abs(layout.core[side] - layout.die[side] - inset[side]) <= layout.site_width for side in range(4)),
                   f"core {tuple(layout.microns(value) for value in layout.core)} is not the die less {layout.microns(margin)} um")
+
+
+# west or east, from the middle of the signal pins and the placed orientation
+def pin_side(layout, master, placed):
+    pins = [rect for pin in layout.masters[master]["pins"].values() if pin["use"] == "SIGNAL" for rect in pin["rects"]]
+    middle = sum((rect[0] + rect[2]) / 2 for rect in pins) / len(pins)
+    west = (middle < layout.masters[master]["size"][0] / 2) != (placed in FLIPS_X)
+    return "west" if west else "east"
+
+
+def component_box(layout, name):
+    master, x, y, placed, status = layout.design["components"][name]
+    width, height = layout.size(master)
+    if placed in {"W", "E", "FW", "FE"}:
+        width, height = height, width
+    return (x, y, x + width, y + height)
+
+
+# banks and memories fixed and apart, and the memories of each pair, in name order, facing each other
+def check_blocks(layout):
+    settings, components = layout.settings, layout.design["components"]
+    for name, component in components.items():
+        if component[0] in layout.masters and layout.masters[component[0]]["class"] == "BLOCK":
+            layout.macros[name] = component_box(layout, name)
+            layout.expect(component[4] in {"FIXED", "FIRM", "COVER"}, f"{name} is {component[4]}, not fixed")
+    boxes = list(layout.macros.items())
+    for index, (name, box) in enumerate(boxes):
+        for other, other_box in boxes[index + 1:]:
+            layout.expect(not overlap(box, other_box), f"{name} overlaps {other}")
+
+    memories = sorted(name for name, component in components.items() if component[0] == settings["memory_master"])
+    layout.expect(len(memories) % 2 == 0, f"{len(memories)} {settings['memory_master']} instances do not make pairs")
+    for first, second in zip(memories[0::2], memories[1::2]):
+        west, east = sorted((first, second), key=lambda name: components[name][1])
+        for name, toward in ((west, "east"), (east, "west")):
+            facing = pin_side(layout, components[name][0], components[name][3])
+            layout.expect(facing == toward, f"{name} has its pins facing {facing}, away from its partner")
 
 
 # each macro flush with its corner of the core, mirrored so that its pins face the core
@@ -206,10 +263,7 @@ def check_macros(layout):
         gap = box[1] - core[1] if along == "south" else core[3] - box[3]
         layout.expect(0 <= gap < layout.row_height, f"{name} is not flush with the {along} edge of the core")
 
-        pins = [rect for pin in layout.masters[master]["pins"].values() if pin["use"] == "SIGNAL" for rect in pin["rects"]]
-        middle = sum((rect[0] + rect[2]) / 2 for rect in pins) / len(pins)
-        west = (middle < layout.masters[master]["size"][0] / 2) != (placed in FLIPS_X)
-        facing = "west" if west else "east"
+        facing = pin_side(layout, master, placed)
         layout.expect(facing != across, f"{name} has its pins facing {facing}, into the {across} edge")
 
     boxes = list(layout.macros.items())
@@ -285,15 +339,85 @@ def check_pins(layout):
     layout.expect({"POWER", "GROUND"} <= uses, "the supply pins are missing")
 
 
+# enqueue pins in their order along the notch, dequeue, clock and scan pins in the dequeue slot, APB pins above bank 3
+def check_top_pins(layout):
+    settings, die, corner = layout.settings, layout.die, layout.notch
+    components = layout.design["components"]
+    banks = sorted(name for name, component in components.items() if component[0] == settings["bank_master"])
+    bank_boxes = [component_box(layout, name) for name in banks]
+    horizontal, vertical = settings["horizontal_pin_layer"], settings["vertical_pin_layer"]
+    reach = layout.row_height
+    gap = layout.dbu(settings["pin_corner_gap"])
+    pitch = layout.dbu(settings["enqueue_pitch"])
+    order = tcl_list(settings["enqueue_order"])
+    west_count = int(settings["enqueue_west_count"])
+    groups = {"slot": tcl_list(settings["slot_pins"]), "apb": tcl_list(settings["apb_pins"])}
+    notch = (corner[0], corner[1], die[2], die[3])
+
+    places = {}
+    for name, pin in layout.design["pins"].items():
+        layers = {shape[0] for shape in pin["shapes"]}
+        if pin["use"] in {"POWER", "GROUND"}:
+            layout.expect(layers == {settings["supply_pin_layer"]}, f"supply pin {name} is on {sorted(layers)}")
+            continue
+        if not layout.expect(pin["place"] is not None, f"pin {name} is not placed"):
+            continue
+        x, y = pin["place"]
+        places[name] = (x, y)
+        where = f"pin {name} at ({layout.microns(x)}, {layout.microns(y)})"
+        for shape in pin["shapes"]:
+            layout.expect(not overlap((x + shape[1], y + shape[2], x + shape[3], y + shape[4]), notch), f"{where} reaches into the notch")
+        owners = [group for group, patterns in groups.items() if any(fnmatch.fnmatchcase(name, pattern) for pattern in patterns)]
+        owners += ["enqueue"] if name in order else []
+        if not layout.expect(len(owners) == 1, f"{where} belongs to {owners or 'no group'}"):
+            continue
+        if owners == ["slot"]:
+            layout.expect(layers == {vertical}, f"pin {name} is on {sorted(layers)}")
+            layout.expect(y <= die[1] + reach and bank_boxes[0][2] <= x <= bank_boxes[1][0],
+                          f"{where} is off the south edge of the dequeue slot")
+        elif owners == ["apb"]:
+            layout.expect(layers == {horizontal}, f"pin {name} is on {sorted(layers)}")
+            layout.expect(x <= die[0] + reach and bank_boxes[3][3] <= y <= die[3], f"{where} is off the west edge above {banks[3]}")
+
+    west = [name for name in order[:west_count] if name in places]
+    south = [name for name in order[west_count:] if name in places]
+    layout.expect(len(west) + len(south) == len(order), f"{len(order) - len(west) - len(south)} enqueue pins are missing")
+    for name in west:
+        x, y = places[name]
+        layers = {shape[0] for shape in layout.design["pins"][name]["shapes"]}
+        layout.expect(layers == {horizontal}, f"pin {name} is on {sorted(layers)}")
+        layout.expect(corner[0] - reach <= x <= corner[0] and corner[1] < y <= corner[1] + gap + west_count * pitch,
+                      f"enqueue pin {name} at ({layout.microns(x)}, {layout.microns(y)}) is off the notch's west edge near its corner")
+    for name in south:
+        x, y = places[name]
+        layers = {shape[0] for shape in layout.design["pins"][name]["shapes"]}
+        layout.expect(layers == {vertical}, f"pin {name} is on {sorted(layers)}")
+        layout.expect(corner[1] - reach <= y <= corner[1] and corner[0] < x <= corner[0] + gap + len(order[west_count:]) * pitch,
+                      f"enqueue pin {name} at ({layout.microns(x)}, {layout.microns(y)}) is off the notch's south edge near its corner")
+    for first, second in zip(west, west[1:]):
+        layout.expect(places[first][1] > places[second][1], f"enqueue pin {first} is not north of {second}")
+    for first, second in zip(south, south[1:]):
+        layout.expect(places[first][0] < places[second][0], f"enqueue pin {first} is not west of {second}")
+    if west and south:
+        layout.notes.append(f"enqueue pins from {west[0]} to {south[-1]} around the notch corner at "
+                            f"({layout.microns(corner[0])}, {layout.microns(corner[1])})")
+
+
 def check_layers(layout, limits):
     top = layout.settings["max_routing_layer"]
     if limits:
         limit = tomllib.loads(Path(limits).read_text())["routing"]["top_layer"]
         layout.expect(layer_level(top) <= layer_level(limit), f"the flow routes up to {top}, above the limit of {limit}")
     design = layout.design
-    used = {shape[0] for pin in design["pins"].values() for shape in pin["shapes"]} | design["special_layers"] | design["wire_layers"]
-    above = sorted(layer for layer in used if layer.startswith("M") and layer_level(layer) > layer_level(top))
+    signal = {shape[0] for pin in design["pins"].values() if pin["use"] not in {"POWER", "GROUND"} for shape in pin["shapes"]}
+    above = sorted(layer for layer in signal | design["wire_layers"] if layer.startswith("M") and layer_level(layer) > layer_level(top))
     layout.expect(not above, f"layers above {top} are used: {above}")
+
+    # the supply grid may rise to its pins
+    supply_top = max(top, layout.settings["supply_pin_layer"], key=layer_level)
+    supply = {shape[0] for pin in design["pins"].values() if pin["use"] in {"POWER", "GROUND"} for shape in pin["shapes"]}
+    above = sorted(layer for layer in supply | design["special_layers"] if layer.startswith("M") and layer_level(layer) > layer_level(supply_top))
+    layout.expect(not above, f"supply layers above {supply_top} are used: {above}")
 
 
 # scan_si[i] to scan_so[i] through every scan flop once, in placement order
@@ -304,7 +428,7 @@ def check_chains(layout):
     scan_flops = {name for name, component in components.items() if component[0].startswith("SDF")}
     skip = [re.compile(".*".join(re.escape(part) for part in pattern.split("*"))) for pattern in tcl_list(settings.get("scan_skip", ""))]
 
-    # the next scan input or the chain's port, through any buffers and inverters on the way
+    # the next scan input or the chain's port, through any buffers and inverters on the way and through a block's own chain
     def follow(net, finish):
         frontier, seen = [net], set()
         while frontier:
@@ -319,6 +443,9 @@ def check_chains(layout):
                     return inst
                 if pin == "A" and re.match(r"(BUF|INV|HB)", components.get(inst, ("",))[0]) and (inst, "Y") in net_of:
                     frontier.append(net_of[(inst, "Y")])
+                chain = re.fullmatch(re.escape(settings["scan_in"]) + r"\[(\d+)\]", pin)
+                if chain and inst in layout.macros and (inst, f"{settings['scan_out']}[{chain.group(1)}]") in net_of:
+                    frontier.append(net_of[(inst, f"{settings['scan_out']}[{chain.group(1)}]")])
         return None
 
     chains = int(settings["scan_chains"])
@@ -354,7 +481,8 @@ def check_chains(layout):
     if hops:
         mean_hop = layout.microns(sum(hops) / len(hops))
         layout.notes.append(f"scan chains of {lengths} flops, {mean_hop:.2f} um apart on average")
-        layout.expect(mean_hop <= float(settings["scan_hop_limit"]), f"chain neighbours lie {mean_hop:.1f} um apart: not in placement order")
+        if "scan_hop_limit" in settings:
+            layout.expect(mean_hop <= float(settings["scan_hop_limit"]), f"chain neighbours lie {mean_hop:.1f} um apart: not in placement order")
 
 
 def main():
@@ -366,12 +494,19 @@ def main():
     parser.add_argument("--limits", help="the level's locked limits, for the top routing layer")
     arguments = parser.parse_args()
 
+    # a partition is checked against its macro places, utilization and pin span, the top against its pin groups
     layout = Layout(arguments)
+    partition = "macro_places" in layout.settings
     check_core(layout)
-    check_macros(layout)
-    check_halos(layout)
-    check_utilization(layout, arguments.netlist)
-    check_pins(layout)
+    if partition:
+        check_macros(layout)
+        check_halos(layout)
+        check_utilization(layout, arguments.netlist)
+        check_pins(layout)
+    else:
+        check_blocks(layout)
+        check_halos(layout)
+        check_top_pins(layout)
     check_layers(layout, arguments.limits)
     check_chains(layout)
 

@@ -34,7 +34,9 @@ module sched_bank
   localparam int TW = TIME_W;
   localparam int FW = FLOW_W;
   localparam int WB = 4;
-  localparam int PQ = 4;
+  // an insert parks 14 cycles after its acceptance and the top's ready falls 3 cycles after a park,
+  // so four more inserts can follow the first one to park
+  localparam int PQ = 5;
   localparam int SCRUB_GAP = 32;
 
   typedef logic [EW-1:0] entry_t;

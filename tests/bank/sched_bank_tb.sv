@@ -91,6 +91,8 @@ module sched_bank_tb;
   longint next_req = 0;
   longint next_ins = 0;
   longint last_ins_eff = -100;
+  int     busy_lag = 0;
+  logic [15:0] busy_seen = '0;
   bit     ins_waiting = 1'b0;
   entry_t ins_pending;
 
@@ -237,6 +239,7 @@ module sched_bank_tb;
     bit req_here;
     // the outputs seen here are those of edge e - 1
     e = edge_n;
+    busy_seen = {busy_seen[14:0], up_busy};
 
     // the report shows the state after edge e - 3, recomputed only where it changes
     rep_prev_r = rep_r;
@@ -296,7 +299,7 @@ module sched_bank_tb;
       if (dut.wb_push && dut.wb_free < 1) begin
         fail("write buffer overflow");
       end
-      if (dut.pq_push && dut.pq_count == 4) fail("park queue overflow");
+      if (dut.pq_push && dut.pq_count == dut.PQ) fail("park queue overflow");
       if (up_split) n_splits++;
       if (up_merge) n_merges++;
       if (up_busy) n_busy++;
@@ -371,7 +374,7 @@ module sched_bank_tb;
         dn_late <= 1'b1;
         dn_payload <= {ins_pending.flow, ins_pending.rank, ins_pending.elig};
         ins_waiting = 1'b0;
-      end else if (phase_inserts && e + 1 >= next_ins && !up_busy && live_count < phase_fill_target
+      end else if (phase_inserts && e + 1 >= next_ins && !busy_seen[busy_lag] && live_count < phase_fill_target
                    && live_count < MAX_ENTRIES) begin
         entry_t ne;
         longint eff;
@@ -432,6 +435,7 @@ module sched_bank_tb;
       hit("insert read delayed", dut.is2_valid && dut.s2_valid);
       hit("late insert", dut.ins_arrive && dut.in_late);
       hit("park", dut.e2_park);
+      hit("park queue filled", dut.pq_push && dut.pq_count == dut.PQ - 1);
       hit("relaunch", dut.launch_now);
       hit("reclaim", dut.bg_commit && dut.bg_op == 0);
       hit("scrub", dut.bg_commit && dut.bg_op == 1);
@@ -474,6 +478,17 @@ module sched_bank_tb;
     repeat (3) @(posedge clk);
     next_req = edge_n + 10;
     next_ins = edge_n + 4;
+
+    // equal ranks keep inserts at the tail and releases at the head, so sublists run out at full rate
+    // the top still sends the inserts it accepted before busy reached its ready, up to 11 cycles after a park
+    busy_lag = 8;
+    set_phase("equal ranks, fill", 12, 30, 4, 4, 0, 0, 0, 0, 0, MAX_ENTRIES, 1, 1);
+    run(2600);
+    set_phase("equal ranks at capacity, late busy", 4, 4, 4, 4, 100, 0, 0, 0, 0, MAX_ENTRIES, 1, 1);
+    run(6000);
+    set_phase("equal ranks, drain", 4, 4, 4, 4, 100, 0, 0, 0, 0, 0, 0, 1);
+    run(2400);
+    busy_lag = 0;
 
     set_phase("light", 6, 12, 6, 16, 50, 200, 10, 5, 10, 40, 1, 1);
     run(3000);

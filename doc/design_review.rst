@@ -93,7 +93,7 @@ test or run that covers it. A row whose test is not yet in place says so.
    * - 16
      - A split of (5, 16, 16) into (5, 8, 9, 16) left a pair of 13 under the move rule, breaking the pair invariant.
      - minor
-     - Moves are dropped. The free-sublist guarantee rests on merging below four free sublists, since 62 used sublists whose neighbours each hold 17 or more would need over 512 entries.
+     - Moves are dropped. The free-sublist guarantee rests on merging below four free sublists, since with 48 sublists and at most 384 entries a bank with no free sublist, or with one, always has two neighbours holding 16 or fewer together (24 or 23 disjoint pairs of 17 would need 408 or 391 entries).
      - ``full`` run and the bank-level testbench at capacity
 
 Second review

@@ -1,8 +1,8 @@
 Interface
 =========
 
-limoges-sched keeps up to ``SUBLISTS * 32`` backlogged flows (2,048 with the
-planned 64 sublists per bank) and releases, on each dequeue, the flow entry of
+limoges-sched keeps up to ``SUBLISTS * 32`` backlogged flows (1,536 with the
+48 sublists per bank that it is built with) and releases, on each dequeue, the flow entry of
 lowest rank whose eligibility time has passed. This document gives what is
 seen at the ports and registers of the top, ``limoges_sched``, and at the bank
 link of its partition, ``sched_bank``. The specification gives the internal
@@ -465,4 +465,6 @@ Link timing, counted from the bank's input register edge ``q``:
   with it low. It is seen by requests that arrive six or more cycles after
   its effective arrival.
 * Requests are at least four cycles apart, and so are inserts.
+* A bank that raises ``up_busy`` may still receive five inserts, which it
+  parks in order and completes after a merge. They are seen once stored.
 * A cycle without a candidate carries a minimum-rank report.

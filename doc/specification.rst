@@ -2,7 +2,7 @@ limoges-sched specification
 ===========================
 
 limoges-sched is the flow scheduler of one 400 Gb/s port of a DPU. It holds
-up to 2,048 backlogged flow entries, each with a rank (a weighted finish tag)
+up to 1,536 backlogged flow entries, each with a rank (a weighted finish tag)
 and an eligibility time (a shaping tag), and on every dequeue it releases the
 entry of lowest rank whose eligibility time has passed. It is built in ASAP7
 at 900 MHz as a top level, ``limoges_sched``, with four instances
@@ -31,7 +31,10 @@ Overview
 
 Each bank holds ``SUBLISTS`` sublists of up to 16 entries, one 768-bit word
 each, striped across its three 256-bit macros. ``SUBLISTS`` is a parameter of
-the package ``limoges_pkg``, 64 as planned and allowed from 48 to 64. The top
+the package ``limoges_pkg``, 64 as planned and allowed from 48 to 64. It is
+set to 48, which comes nearest the planned 25,000 cells a bank: the first
+synthesis gave 61,711 cells at 64 and 52,257 at 48. The bank is still twice
+its planned size at 48. The top
 places each new entry in the least-occupied bank, so no bank holds more than
 ``SUBLISTS * 8`` entries and at least half of every bank's slots stay free for
 splits.

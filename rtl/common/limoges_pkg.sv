@@ -1,7 +1,7 @@
 package limoges_pkg;
 
   // sizing
-  parameter int SUBLISTS = 64;
+  parameter int SUBLISTS = 48;
   parameter int BANKS = 4;
   parameter int ENTRIES_PER_SUBLIST = 16;
   parameter int CAPACITY = SUBLISTS * 32;

@@ -9,21 +9,19 @@ include flow/flow.mk
 
 levels = sched_bank limoges_sched
 
-.PHONY: help bench mutants early ci signoff
+.PHONY: help bench early ci
 
 help:
 	@echo "make model            model-check the ordering rules (outside CI)"
 	@echo "make synth            synthesize both levels"
 	@echo "make place-sched_bank floorplan, scan and placement of the bank, with reports and picture"
-	@echo "make bench            testbench and design checks of each level"
+	@echo "make bench            testbench, mutant and design checks of each level"
 	@echo "make early            constraint checks of each level before routing"
 	@echo "make ci               what continuous integration runs"
 
 # testbench, design and lock checks of each level
 bench: bench-sched_bank bench-limoges_sched
 
-mutants:
-	$(SIGNOFF) run signoff/limoges_sched.toml --only mutants -j $(JOBS) --out build/signoff/limoges_sched.mutants
 
 # constraints of each level against its limits
 early: $(FLOW_BUILD)/sched_bank/placed.def $(FLOW_BUILD)/limoges_sched/synth.v
@@ -33,4 +31,4 @@ early: $(FLOW_BUILD)/sched_bank/placed.def $(FLOW_BUILD)/limoges_sched/synth.v
 ci: bench place-sched_bank check-floorplan-bad early
 
 bench-%:
-	$(SIGNOFF) run signoff/$*.toml --only lock,design,bench -j $(JOBS) --out build/signoff/$*.bench
+	$(SIGNOFF) run signoff/$*.toml --only lock,design,bench,mutants -j $(JOBS) --out build/signoff/$*.bench

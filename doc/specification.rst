@@ -358,6 +358,16 @@ banks 1 and 2 and the notch, because the notch blocks the direct route.
 Channels between partitions are 12 um. The top routes signals on M1 to M7;
 M8 and M9 carry its grid over the whole L.
 
+The enqueue pins sit on the two notch edges near the inner corner, in the
+traffic manager's order: ``enq_valid`` and ``enq_flow[10:0]`` (bit 10
+first) down the notch's west edge toward the corner, then
+``enq_length[13:0]`` (bit 13 first) and ``enq_ready`` east along its south
+edge. ``flow/limoges_sched.tcl`` holds that order, and the floorplan check
+holds the layout to it. The dequeue, clock, reset, test and scan pins sit on
+the south edge in the dequeue slot, and the APB pins, with ``apb_clk`` and
+``apb_rst_n``, on the west edge above bank 3. The two flow-state memories of
+the slot face each other, as do the two in the hub.
+
 .. list-table::
    :header-rows: 1
 

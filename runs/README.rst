@@ -46,9 +46,34 @@ an estimate.
      - not routed
      - 1,260
 
+   * - ``bank-2``
+     - 6de7c7d
+     - ``sched_bank``
+     - detailed placement
+     - 59,974 (52,069 at synthesis)
+     - -20.2
+     - -3.0
+     - +23.5
+     - 0.099
+     - not routed
+     - 8,684
+   * - ``top-2``
+     - 6de7c7d
+     - ``limoges_sched``
+     - detailed placement
+     - 8,395 (7,012 at synthesis)
+     - +19.1
+     - 0
+     - -6.5
+     - n/a
+     - not routed
+     - 1,266
+
 Records
 -------
 
 * ``bank-1.rst``: the first placement of the full bank, which misses the
   placement target and the planned size.
 * ``top-1.rst``: the first placement of the top with the four banks as blocks.
+* ``bank-2.rst``: the bank at 48 sublists with a five-entry park queue,
+  within the placement target, and the top placed against it.

@@ -37,7 +37,7 @@
     },
     {
       "port": "scan_clk",
-      "period_ns": null,
+      "period_ns": 10.0,
       "target_ns": 10.0
     }
   ],
@@ -72,7 +72,9 @@
       "+test=duplicates +seed=7",
       "+test=resets +seed=8",
       "+test=reset_start +seed=9 +verilator+rand+reset+2 +verilator+seed+9",
-      "+test=mixed +seed=10"
+      "+test=mixed +seed=10",
+      "+test=edges +seed=11",
+      "+test=full +seed=12 +spread"
     ]
   },
   "spec": "doc/interface.rst",

@@ -111,6 +111,7 @@ module limoges_sched_tb;
   longint cycle;
   longint watchdog_cycles;
   bit clocks_running;
+  bit clocks_held;
   bit random_inputs;
 
   // enqueue source
@@ -164,6 +165,7 @@ module limoges_sched_tb;
     wait (clocks_running);
     forever begin
       #(clk_low_ns);
+      wait (!clocks_held);
       clk = 1'b1;
       #(clk_high_ns);
       clk = 1'b0;
@@ -175,6 +177,7 @@ module limoges_sched_tb;
     wait (clocks_running);
     #(APB_START_NS);
     forever begin
+      wait (!clocks_held);
       apb_clk = 1'b1;
       #(APB_HALF_NS);
       apb_clk = 1'b0;
@@ -938,16 +941,24 @@ module limoges_sched_tb;
     task automatic run_full();
       int flows[$];
       longint splits;
+      bit spread = $test$plusargs("spread");
+      int share = spread ? 100 : 25;
       start_run(1'b0);
       model.allow_busy = 1'b1;
-      for (int i = 0; i < 4; i++) begin
+
+      // spread ranks land inside the sublists and leave them in every shape
+      for (int i = 0; i < (spread ? 16 : 4); i++) begin
         flows.push_back(rng.below(FLOWS));
-        configure_flow(flows[i], rng.range(1, 8), 0);
+        if (spread) begin
+          configure_flow(flows[i], rng.range(8, 64), rng.chance(70) ? 0 : rng.range(1, 4));
+        end else begin
+          configure_flow(flows[i], rng.range(1, 8), 0);
+        end
       end
       offer_percent = 100;
       deq_mode = DEQ_LOW;
       for (int i = 0; i < model.capacity + 24; i++) begin
-        offer(rng.chance(25) ? flows[rng.below(4)] : rng.below(FLOWS), mean_256_length());
+        offer(rng.chance(share) ? flows[rng.below(flows.size())] : rng.below(FLOWS), mean_256_length());
       end
       wait_accepted(model.capacity);
       wait_cycles(400);
@@ -966,7 +977,7 @@ module limoges_sched_tb;
           while (feeding) begin
             @(posedge clk);
             while (offers.size() < 8) begin
-              offer(rng.chance(25) ? flows[rng.below(4)] : rng.below(FLOWS), mean_256_length());
+              offer(rng.chance(share) ? flows[rng.below(flows.size())] : rng.below(FLOWS), mean_256_length());
             end
           end
         end
@@ -1378,6 +1389,162 @@ module limoges_sched_tb;
       check_counters(1'b0);
     endtask
 
+    // rank edge held by an ineligible entry of one bank
+    task automatic edge_round(int bank, int low_flow, int step_flow, int big_flow);
+      longint released;
+      longint clamped = model.clamped_rank_total;
+      deq_mode = DEQ_LOW;
+      for (int b = 0; b < BANKS; b++) begin
+        offer((b == bank) ? low_flow : step_flow, (b == bank) ? 1000 : 100);
+      end
+      wait_offers_taken();
+      wait_cycles(VISIBLE_AFTER + 4);
+
+      // V passes the held rank
+      released = model.release_total + BANKS - 1;
+      deq_mode = DEQ_HIGH;
+      for (int waited = 0; model.release_total < released; waited++) begin
+        if (waited > 400) begin
+          fail($sformatf("the entries around bank %0d were not released", bank));
+        end
+        @(posedge clk);
+      end
+      quiesce();
+      resume(DEQ_LOW);
+
+      // a second bank reports a higher minimum
+      offer(step_flow, 100);
+      wait_offers_taken();
+      quiesce();
+      resume(DEQ_LOW);
+      for (int i = 0; i < 3; i++) begin
+        offer(big_flow, 16383);
+      end
+      wait_offers_taken();
+      quiesce();
+      if (model.clamped_rank_total == clamped) begin
+        fail($sformatf("no rank reached the edge held by bank %0d", bank));
+      end
+      check_flow(big_flow);
+
+      // the held entry leaves first, so that V ends at the top
+      while (model.now() < model.flows[low_flow].elig) begin
+        @(posedge clk);
+      end
+      drain();
+      quiesce();
+      resume(DEQ_LOW);
+    endtask
+
+    // every bank's first sublists hold only entries due within a few thousand cycles
+    task automatic shaped_front(int shaped[$], int ranked[$]);
+      deq_mode = DEQ_LOW;
+      while (model.now() % 8192 >= 1024) begin
+        @(posedge clk);
+      end
+      for (int round = 0; round < 8; round++) begin
+        foreach (shaped[i]) begin
+          offer(shaped[i], (round == 0) ? rng.range(1500, 2000) : rng.range(1, 60));
+        end
+      end
+      for (int i = 0; i < 8 * BANKS; i++) begin
+        offer(ranked[i % ranked.size()], rng.range(1, 400));
+      end
+      wait_offers_taken();
+      wait_cycles(VISIBLE_AFTER + 4);
+      deq_mode = DEQ_RANDOM;
+      deq_percent = 40;
+      wait_cycles(300);
+      drain();
+      quiesce();
+      check_counters(1'b0);
+      resume(DEQ_LOW);
+    endtask
+
+    // an APB access on the scan clock with the functional clocks stopped
+    task automatic scan_clock_read(input logic [11:0] address, input logic [31:0] expected, input string name);
+      bit done = 1'b0;
+      bit error = 1'b0;
+      logic [31:0] value = '0;
+      repeat (2) begin
+        #5.0 scan_clk = 1'b1;
+        #5.0 scan_clk = 1'b0;
+      end
+      #1.0;
+      apb_psel = 1'b1;
+      apb_penable = 1'b0;
+      apb_pwrite = 1'b0;
+      apb_paddr = address;
+      #4.0 scan_clk = 1'b1;
+      #1.0 apb_penable = 1'b1;
+      for (int waited = 0; waited < APB_TIMEOUT && !done; waited++) begin
+        #4.0 scan_clk = 1'b0;
+        #4.5;
+        if (apb_pready === 1'b1) begin
+          done = 1'b1;
+          value = apb_prdata;
+          error = apb_pslverr;
+        end
+        #0.5 scan_clk = 1'b1;
+        #1.0;
+      end
+      apb_psel = 1'b0;
+      apb_penable = 1'b0;
+      #4.0 scan_clk = 1'b0;
+      if (!done) begin
+        fail($sformatf("APB read of %s on the scan clock got no apb_pready", name));
+      end
+      if (error || value !== expected) begin
+        fail($sformatf("%s reads 0x%08h on the scan clock, expected 0x%08h", name, value, expected));
+      end
+    endtask
+
+    task automatic scan_clock_reads();
+      quiesce();
+      while (apb_busy || apb_psel) begin
+        @(posedge apb_clk);
+      end
+      @(posedge clk);
+      #(drive_ns);
+      enq_valid = 1'b0;
+      deq_ready = 1'b0;
+      clocks_held = 1'b1;
+      #(APB_HALF_NS * 3);
+      test_mode = 1'b1;
+      #(APB_HALF_NS);
+      scan_clock_read(ADDR_ID, ID_VALUE, "ID");
+      scan_clock_read(ADDR_ENQ_COUNT, 32'(model.enq_total), "ENQ_COUNT");
+      scan_clock_read(ADDR_DEQ_COUNT, 32'(model.release_total), "DEQ_COUNT");
+    endtask
+
+    task automatic run_edges();
+      int shaped[$];
+      int ranked[$];
+      int low_flow = 300;
+      int step_flow = 301;
+      int big_flow = 302;
+      start_run(1'b0);
+      configure_flow(low_flow, 0, 256);
+      configure_flow(step_flow, 64, 0);
+      configure_flow(big_flow, 255, 0);
+      offer_percent = 100;
+      for (int bank = 0; bank < BANKS; bank++) begin
+        edge_round(bank, low_flow, step_flow, big_flow);
+      end
+
+      for (int i = 0; i < 12; i++) begin
+        shaped.push_back(400 + i);
+        configure_flow(400 + i, 0, 256);
+      end
+      for (int i = 0; i < 4; i++) begin
+        ranked.push_back(500 + i);
+        configure_flow(500 + i, rng.range(16, 64), 0);
+      end
+      shaped_front(shaped, ranked);
+      check_counters(1'b1);
+      scan_clock_reads();
+    endtask
+
   endclass
 
   bench_steps steps;
@@ -1448,6 +1615,7 @@ module limoges_sched_tb;
     apb_last_start = 0;
     apb_last_end = 0;
     clocks_running = 1'b0;
+    clocks_held = 1'b0;
 
     // watchdog in cycles, per run
     case (test_name)
@@ -1461,6 +1629,7 @@ module limoges_sched_tb;
       "resets": watchdog_cycles = 60000;
       "reset_start": watchdog_cycles = 40000;
       "mixed": watchdog_cycles = 60000;
+      "edges": watchdog_cycles = 60000;
       default: watchdog_cycles = 1000;
     endcase
     if ($value$plusargs("watchdog_cycles=%d", limit)) begin
@@ -1480,6 +1649,7 @@ module limoges_sched_tb;
       "resets": steps.run_resets();
       "reset_start": steps.run_reset_start();
       "mixed": steps.run_mixed();
+      "edges": steps.run_edges();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     steps.finish_run();

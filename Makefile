@@ -6,10 +6,11 @@ JOBS ?= 4
 
 include flow/flow.mk
 -include model/model.mk
+-include scripts/checks.mk
 
 levels = sched_bank limoges_sched
 
-.PHONY: help bench early ci
+.PHONY: help bench early ci signoff layout
 
 help:
 	@echo "make model            model-check the ordering rules (outside CI)"
@@ -17,6 +18,8 @@ help:
 	@echo "make place-sched_bank floorplan, scan and placement of the bank, with reports and picture"
 	@echo "make bench            testbench, mutant and design checks of each level"
 	@echo "make early            constraint checks of each level before routing"
+	@echo "make layout           both levels to GDS and their views, bank first"
+	@echo "make signoff          layout, the sign-off command on each level, then the project's own checks"
 	@echo "make ci               what continuous integration runs"
 
 # testbench, design and lock checks of each level
@@ -32,3 +35,12 @@ ci: bench place-sched_bank check-floorplan-bad early
 
 bench-%:
 	$(SIGNOFF) run signoff/$*.toml --only lock,design,bench,mutants -j $(JOBS) --out build/signoff/$*.bench
+
+# every level from its RTL to GDS, then the sign-off command on each, bank first, and the project's
+# own checks on the results
+layout: layout-sched_bank layout-limoges_sched
+
+signoff: layout
+	$(SIGNOFF) run signoff/sched_bank.toml -j $(JOBS) --out build/signoff/sched_bank
+	$(SIGNOFF) run signoff/limoges_sched.toml -j $(JOBS) --out build/signoff/limoges_sched
+	$(MAKE) own-checks

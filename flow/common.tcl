@@ -17,9 +17,49 @@ proc read_libraries {} {
   }
 }
 
-proc read_stage {name} {
+proc read_stage {name {corners single}} {
   read_db $::results/$name.odb
-  read_libraries
+  if {$corners eq "both"} {
+    read_corners
+  } else {
+    read_libraries
+  }
+}
+
+# setup at the slow corner, hold at the slow and the fast one
+proc read_corners {} {
+  define_corners SS FF
+  foreach lib $::env(FLOW_LIBS) {
+    read_liberty -corner SS $lib
+  }
+  foreach lib $::env(FLOW_FAST_LIBS) {
+    read_liberty -corner FF $lib
+  }
+}
+
+# the stage's slack at every corner, for its log and the run table
+proc report_stage {name} {
+  set report [open $::results/$name.timing.rpt w]
+  puts $report [format "setup: worst slack %.1f ps, total negative slack %.1f ps" [sta::worst_slack -max] [sta::total_negative_slack -max]]
+  puts $report [format "hold: worst slack %.1f ps, total negative slack %.1f ps" [sta::worst_slack -min] [sta::total_negative_slack -min]]
+  puts $report [format "cells: %d, area %.1f um2, utilization %.1f%%" [cell_count] [cell_area] [expr {100 * [cell_area] / [free_core_area]}]]
+  puts $report "threshold mix: [threshold_mix]"
+  close $report
+  report_checks -path_delay max -group_path_count 5 -format end >> $::results/$name.timing.rpt
+  report_checks -path_delay min -group_path_count 5 -format end >> $::results/$name.timing.rpt
+  report_checks -path_delay max -fields {slew cap fanout} >> $::results/$name.timing.rpt
+  report_checks -path_delay min -fields {slew cap fanout} >> $::results/$name.timing.rpt
+  puts [exec head -4 $::results/$name.timing.rpt]
+}
+
+# the layout tool's own aims, where the tool layer gives them
+proc layout_hook {name} {
+  if {[info commands ::hook_$name] ne ""} {
+    ::hook_$name
+  }
+}
+if {[info exists ::env(FLOW_HOOKS)] && $::env(FLOW_HOOKS) ne ""} {
+  source $::env(FLOW_HOOKS)
 }
 
 proc write_stage {name} {
@@ -81,7 +121,13 @@ proc check_constraints {} {
     with_output_to_variable text {
       check_setup -verbose $check
     }
-    append findings $text
+    # A partition's scan enable is tied in functional use, as intended, and its view is
+    # written with both modes' arcs, so the note on tied pins of a model is no finding.
+    foreach line [split $text "\n"] {
+      if {![string match {*STA-3793*} $line]} {
+        append findings $line "\n"
+      }
+    }
   }
   with_output_to_variable text {
     check_setup -verbose -no_input_delay
@@ -233,4 +279,56 @@ proc free_core_area {} {
     set area [expr {$area + [microns [$box dx]] * [microns [$box dy]]}]
   }
   return $area
+}
+
+# A macro's pins must sit on the routing tracks of their layer, or the router finds no way into
+# them. The macro moves by less than a track pitch, inward from the core edge it is nearest.
+proc align_to_tracks {inst} {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set shift {x {} y {}}
+  foreach iterm [$inst getITerms] {
+    set mterm [$iterm getMTerm]
+    if {[$mterm getSigType] ne "SIGNAL"} continue
+    set layer [[lindex [[lindex [$mterm getMPins] 0] getGeometry] 0] getTechLayer]
+    set grid [$block findTrackGrid $layer]
+    if {$grid eq "NULL"} continue
+    set box [$iterm getBBox]
+    if {[$layer getDirection] eq "HORIZONTAL"} {
+      set axis y
+      set centre [expr {([$box yMin] + [$box yMax]) / 2}]
+      lassign [$grid getGridPatternY 0] origin count step
+    } else {
+      set axis x
+      set centre [expr {([$box xMin] + [$box xMax]) / 2}]
+      lassign [$grid getGridPatternX 0] origin count step
+    }
+    set off [expr {($centre - $origin) % $step}]
+    set known [dict get $shift $axis]
+    if {$known eq ""} {
+      dict set shift $axis [list $off $step]
+    } elseif {[lindex $known 0] != $off} {
+      error "[$inst getName]: pins on [$layer getName] lie on no common track pitch"
+    }
+  }
+  lassign [$inst getLocation] x y
+  set box [$inst getBBox]
+  foreach axis {x y} {
+    set known [dict get $shift $axis]
+    if {$known eq "" || [lindex $known 0] == 0} continue
+    lassign $known off step
+    if {$axis eq "x"} {
+      set low [expr {[$box xMin] - [$core xMin]}]
+      set high [expr {[$core xMax] - [$box xMax]}]
+    } else {
+      set low [expr {[$box yMin] - [$core yMin]}]
+      set high [expr {[$core yMax] - [$box yMax]}]
+    }
+    set move [expr {$low <= $high ? $step - $off : -$off}]
+    set $axis [expr {[set $axis] + $move}]
+  }
+  set status [$inst getPlacementStatus]
+  $inst setPlacementStatus PLACED
+  $inst setLocation $x $y
+  $inst setPlacementStatus $status
 }

@@ -15,6 +15,14 @@ kit_libs = $(foreach vt,$(kit_vts), \
   $(kit_lib_dir)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz \
   $(kit_lib_dir)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib \
   $(kit_lib_dir)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz)
+# fast and typical corners for hold repair and the partition's views
+kit_corner_libs = $(foreach vt,$(kit_vts), \
+  $(kit_lib_dir)/asap7sc7p5t_AO_$(vt)_$(1)_nldm_211120.lib.gz \
+  $(kit_lib_dir)/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
+  $(kit_lib_dir)/asap7sc7p5t_OA_$(vt)_$(1)_nldm_211120.lib.gz \
+  $(kit_lib_dir)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib \
+  $(kit_lib_dir)/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz)
+kit_gds = $(foreach vt,R L SL,$(FLOW_PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 kit_lefs = $(FLOW_PLATFORM)/lef/asap7_tech_1x_201209.lef \
   $(foreach vt,R L SL,$(FLOW_PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 
@@ -38,7 +46,8 @@ limoges_sched_macros = fakeram_256x128
 limoges_sched_blocks = sched_bank
 
 kit_macro_libs = $(foreach macro,$($(1)_macros),$(kit_lib_dir)/$(macro).lib)
-macro_libs = $(call kit_macro_libs,$(1)) $(foreach block,$($(1)_blocks),$(FLOW_BUILD)/$(block)/$(block).lib)
+macro_libs = $(call kit_macro_libs,$(1)) $(foreach block,$($(1)_blocks),$(FLOW_BUILD)/$(block)/$(block)_$(2).lib)
+macro_gds = $(foreach block,$($(1)_blocks),$(FLOW_BUILD)/$(block)/final.gds)
 macro_lefs = $(foreach macro,$($(1)_macros),$(FLOW_PLATFORM)/lef/$(macro).lef) \
   $(foreach block,$($(1)_blocks),$(FLOW_BUILD)/$(block)/$(block).lef)
 block_views = $(foreach block,$($(1)_blocks),$(FLOW_BUILD)/$(block)/views.done)
@@ -56,10 +65,12 @@ $(FLOW_BUILD)/%/synth.v: $$($$*_rtl) constraints/%.func.sdc tools/synth.tcl
 
 # layout stages, each from the database of the one before
 layout_env = FLOW_LEVEL=$(1) FLOW_RESULTS=$(FLOW_BUILD)/$(1) FLOW_PLATFORM=$(FLOW_PLATFORM) \
-  FLOW_LIBS="$(strip $(kit_libs) $(call macro_libs,$(1)))" \
+  FLOW_LIBS="$(strip $(kit_libs) $(call macro_libs,$(1),SS))" \
+  FLOW_FAST_LIBS="$(strip $(call kit_corner_libs,FF) $(call macro_libs,$(1),FF))" \
+  FLOW_TYPICAL_LIBS="$(strip $(call kit_corner_libs,TT) $(call macro_libs,$(1),TT))" \
   FLOW_LEFS="$(strip $(kit_lefs) $(call macro_lefs,$(1)))" \
   FLOW_NETLIST=$(FLOW_BUILD)/$(1)/synth.v FLOW_DONT_USE="$(kit_dont_use)"
-layout_run = echo "$(2) of $(1) $(3)"; $(3) $(layout_env) $(LAYOUT) flow/$(2).tcl > $(FLOW_BUILD)/$(1)/$(2)$(4).log 2>&1 \
+layout_run = echo "$(2) of $(1)$(subst _, ,$(4))"; $(3) $(layout_env) $(LAYOUT) flow/$(2).tcl > $(FLOW_BUILD)/$(1)/$(2)$(4).log 2>&1 \
   || (tail -30 $(FLOW_BUILD)/$(1)/$(2)$(4).log; false)
 flow_scripts = flow/common.tcl flow/$$*.tcl
 
@@ -85,9 +96,35 @@ $(FLOW_BUILD)/%/timing_func.rpt: $(FLOW_BUILD)/%/placed.odb flow/report_timing.t
 $(FLOW_BUILD)/%/timing_shift.rpt: $(FLOW_BUILD)/%/placed.odb flow/report_timing.tcl $(flow_scripts) constraints/%.shift.sdc
 	@$(call layout_run,$*,report_timing,FLOW_MODE=shift,_shift)
 
-# early views of a hardened level for its parent
-$(FLOW_BUILD)/%/views.done: $(FLOW_BUILD)/%/placed.odb flow/abstract.tcl $(flow_scripts) constraints/%.func.sdc
-	@$(call layout_run,$*,abstract)
+# clock tree, routing and the final layout
+$(FLOW_BUILD)/%/clock_tree.odb: $(FLOW_BUILD)/%/placed.odb flow/clock_tree.tcl $(flow_scripts) constraints/%.func.sdc
+	@$(call layout_run,$*,clock_tree)
+
+$(FLOW_BUILD)/%/routed.odb: $(FLOW_BUILD)/%/clock_tree.odb flow/route.tcl $(flow_scripts) constraints/%.func.sdc
+	@$(call layout_run,$*,route)
+
+# the last timing misses, mended on the routed database
+$(FLOW_BUILD)/%/eco.odb: $(FLOW_BUILD)/%/routed.odb flow/eco.tcl $(flow_scripts) constraints/%.func.sdc
+	@$(call layout_run,$*,eco)
+
+$(FLOW_BUILD)/%/final.odb: $(FLOW_BUILD)/%/eco.odb flow/finish.tcl $(flow_scripts) constraints/%.func.sdc
+	@$(call layout_run,$*,finish)
+
+# the layout with every cell's own drawing, hardened levels included
+$(FLOW_BUILD)/%/final.gds: $(FLOW_BUILD)/%/final.odb flow/gds.py $$(call macro_gds,$$*)
+	@echo "GDS of $*"
+	@klayout -zz -r flow/gds.py -rd tech=$(FLOW_PLATFORM)/KLayout/asap7.lyt \
+	  -rd lefs="$(strip $(kit_lefs) $(call macro_lefs,$*))" -rd layout_def=$(FLOW_BUILD)/$*/final.def \
+	  -rd gds="$(strip $(kit_gds) $(call macro_gds,$*))" -rd out=$@.part > $(FLOW_BUILD)/$*/gds.log 2>&1 \
+	  || (tail -30 $(FLOW_BUILD)/$*/gds.log; false)
+	@mv $@.part $@
+
+# views of a hardened level for its parent, one corner a run
+view_libs_SS = $(kit_libs) $(call macro_libs,$(1),SS)
+view_libs_TT = $(call kit_corner_libs,TT) $(call macro_libs,$(1),TT)
+view_libs_FF = $(call kit_corner_libs,FF) $(call macro_libs,$(1),FF)
+$(FLOW_BUILD)/%/views.done: $(FLOW_BUILD)/%/final.odb flow/views.tcl $(flow_scripts) constraints/%.func.sdc
+	@$(foreach corner,SS TT FF,$(call layout_run,$*,views,FLOW_VIEW_CORNER=$(corner) FLOW_VIEW_LIBS="$(strip $(call view_libs_$(corner),$*))",_$(corner)) &&) true
 	@touch $@
 
 # picture of the placed layout, from the DEF
@@ -103,7 +140,7 @@ $(FLOW_BUILD)/%/placed.v: $(FLOW_BUILD)/%/placed.odb flow/write_netlist.tcl $(fl
 # the placed netlist against the RTL, with scan shift held off and the chain outputs left out
 equivalence_run = $(EQUIVALENCE) --top $(1) --netlist $(FLOW_BUILD)/$(1)/placed.v --hints $(FLOW_BUILD)/$(1)/stages \
   --work $(FLOW_BUILD)/$(1)/$(2) --threads $(FLOW_THREADS) $(addprefix --clock ,$($(1)_clocks)) \
-  --hold scan_en=0 --remove-port scan_so $(addprefix --lib ,$(kit_libs) $(call macro_libs,$(1))) $(3) \
+  --hold scan_en=0 --remove-port scan_so $(addprefix --lib ,$(kit_libs) $(call macro_libs,$(1),SS)) $(3) \
   $($(1)_rtl) > $(FLOW_BUILD)/$(1)/$(2).log 2>&1
 
 $(FLOW_BUILD)/%/equivalence.rpt: $(FLOW_BUILD)/%/placed.v $$($$*_rtl) tools/equivalence.py
@@ -122,12 +159,14 @@ $(FLOW_BUILD)/sched_bank/floorplan_check.txt: $(FLOW_BUILD)/sched_bank/placed.od
 	@cat $@
 
 .PHONY: synth floorplan place check-floorplan check-floorplan-bad equivalence-sched_bank equivalence-bad
-.PHONY: $(foreach level,$(flow_levels),synth-$(level) floorplan-$(level) place-$(level))
+.PHONY: $(foreach level,$(flow_levels),synth-$(level) floorplan-$(level) place-$(level) layout-$(level))
 
 $(foreach level,$(flow_levels),synth-$(level)): synth-%: $(FLOW_BUILD)/%/synth.v
 $(foreach level,$(flow_levels),floorplan-$(level)): floorplan-%: $(FLOW_BUILD)/%/floorplan.odb
 $(foreach level,$(flow_levels),place-$(level)): place-%: $(FLOW_BUILD)/%/timing_func.rpt $(FLOW_BUILD)/%/timing_shift.rpt \
   $(FLOW_BUILD)/%/placed.png
+$(foreach level,$(flow_levels),layout-$(level)): layout-%: $(FLOW_BUILD)/%/final.gds
+layout-sched_bank: $(FLOW_BUILD)/sched_bank/views.done
 place-sched_bank: $(FLOW_BUILD)/sched_bank/floorplan_check.txt
 
 synth: $(foreach level,$(flow_levels),synth-$(level))
@@ -159,6 +198,7 @@ equivalence-bad: $(FLOW_BUILD)/sched_bank/placed.v
 	  *) tail -30 $(FLOW_BUILD)/sched_bank/equivalence_bad.log; false ;; \
 	esac
 
-.PRECIOUS: $(foreach stage,synth.v floorplan.odb scan.odb global.odb stitched.odb placed.odb placed.v,$(FLOW_BUILD)/%/$(stage))
+.PRECIOUS: $(foreach stage,synth.v floorplan.odb scan.odb global.odb stitched.odb placed.odb placed.v clock_tree.odb routed.odb eco.odb final.odb final.gds,$(FLOW_BUILD)/%/$(stage))
 
 .DEFAULT_GOAL := $(flow_saved_goal)
+.SECONDARY:

@@ -8,7 +8,7 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer
 
 global_placement -timing_driven -routability_driven -density $placement_density
 
-# buffers for slew and load, scan enable among them
+# buffers for slew and load
 estimate_parasitics -placement
 repair_design
 report_worst_slack -max

@@ -49,6 +49,28 @@ set scan_in scan_si
 set scan_out scan_so
 set scan_skip {*sync_stage*}
 
+# ports
+set port_buffer BUFx4_ASAP7_75t_R
+set constant_inputs {test_mode scan_en scan_clk}
+
+# clock tree
+# Each bank's view gives its own tree's delay, which the tree builder balances the banks' clock
+# pins against, so the banks' registers and the top's meet at about the same time.
+set clock_root_buffer BUFx16f_ASAP7_75t_L
+set clock_buffers {BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4f_ASAP7_75t_L}
+set clock_slew_aim 50
+set clock_skew_limit 40
+set clock_ndr none
+set clock_min_layer M3
+
+# repair
+set setup_margin 0
+set hold_margin 8
+
+# routing
+set routing_adjustments {M2 0.4 M3 0.3 M4 0.2 M5 0.2 M6 0.2 M7 0.2}
+set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+
 # timing
 set slvt_limit 0.28
 set asynchronous_inputs {rst_n apb_rst_n}
@@ -95,7 +117,9 @@ proc die_notch_corner {} {
 
 proc place_at {name x y orientation} {
   place_macro -macro_name $name -location [list [snap_down $x $::site_width] [snap_down $y $::row_height]] -orientation $orientation -exact
-  [[ord::get_db_block] findInst $name] setPlacementStatus FIRM
+  set inst [[ord::get_db_block] findInst $name]
+  align_to_tracks $inst
+  $inst setPlacementStatus FIRM
 }
 
 proc place_macros {} {

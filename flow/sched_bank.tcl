@@ -2,8 +2,12 @@ set top_module sched_bank
 set site asap7sc7p5t
 
 # core size
+# Repair, the clock tree and hold buffers added 18% to the synthesized cell area by detailed
+# placement in the first runs, and a few percent more are expected after the tree, so the core
+# is sized for the synthesized area times this growth.
 set target_utilization 0.54
 set utilization_tolerance 0.01
+set placement_growth 1.22
 set core_margin 1.08
 
 # sublist macros, taken by name
@@ -35,6 +39,30 @@ set scan_out scan_so
 set scan_skip {*sync_stage*}
 set scan_hop_limit 5
 
+# clock tree
+# The slew aim at the slow corner, where the tree is built, keeps the typical corner under its
+# 60 ps limit. Registers at the ports must lie within 30 ps of the mean arrival.
+set clock_root_buffer BUFx16f_ASAP7_75t_L
+set clock_buffers {BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4f_ASAP7_75t_L}
+set clock_slew_aim 50
+set clock_skew_limit 40
+set clock_ndr none
+set clock_min_layer M3
+
+# repair
+# Flat timing across the levels reads hold inside a partition a few picoseconds worse than the
+# partition alone, so hold is repaired with that much in hand.
+set setup_margin 0
+set hold_margin 8
+
+# routing
+set routing_adjustments {M2 0.4 M3 0.3 M4 0.2 M5 0.2 M6 0.2}
+set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+
+# ports
+set port_buffer BUFx4_ASAP7_75t_R
+set constant_inputs {scan_en}
+
 # timing
 set slvt_limit 0.28
 set asynchronous_inputs {}
@@ -43,17 +71,17 @@ set setup_target -56
 # placement
 set placement_density 0.68
 
-# A square core holds the synthesized cells at the target utilization, counted over the core less
+# A square core holds the grown cell area at the target utilization, counted over the core less
 # the macros and their halos. Each macro sits in a corner, so its halo adds on two sides only.
 proc floorplan_outline {} {
-  global site_width row_height core_margin target_utilization macro_halo
+  global site_width row_height core_margin target_utilization placement_growth macro_halo
   set halo_area 0
   foreach inst [macro_instances $::macro_master] {
     set master [$inst getMaster]
     set halo_area [expr {$halo_area + ([microns [$master getWidth]] + $macro_halo) * ([microns [$master getHeight]] + $macro_halo)}]
   }
   set synthesized_area [cell_area]
-  set side [expr {sqrt($synthesized_area / $target_utilization + $halo_area)}]
+  set side [expr {sqrt($synthesized_area * $placement_growth / $target_utilization + $halo_area)}]
   set width [expr {ceil($side / $site_width) * $site_width}]
   set height [expr {ceil($side / $row_height) * $row_height}]
   puts [format "cell area %.1f um2, macros with halos %.1f um2, core %.3f x %.3f um" $synthesized_area $halo_area $width $height]
@@ -82,6 +110,7 @@ proc place_macros {} {
       set y [expr {$y + floor(([microns [$core dy]] - [microns [$master getHeight]]) / $row_height) * $row_height}]
     }
     place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
+    align_to_tracks $inst
     $inst setPlacementStatus FIRM
   }
 }

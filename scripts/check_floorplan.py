@@ -289,7 +289,8 @@ def check_halos(layout):
         layout.expect(not inside, f"{len(inside)} cells sit in the halo of {name}, such as {', '.join(inside[:3])}")
 
 
-# the synthesized cells over the core less the macros and their halos, as the floorplan was sized
+# the synthesized cells, grown by the expected repair and tree, over the core less the macros and
+# their halos, as the floorplan was sized
 def check_utilization(layout, netlist):
     core, halo, masters = layout.core, layout.halo, layout.masters
     free = (core[2] - core[0]) * (core[3] - core[1])
@@ -306,8 +307,9 @@ def check_utilization(layout, netlist):
                  if component[0] in masters and masters[component[0]]["class"] not in PHYSICAL | {"BLOCK"})
     target = float(layout.settings["target_utilization"])
     tolerance = float(layout.settings["utilization_tolerance"])
-    utilization = synthesized / free_area
-    layout.notes.append(f"utilization {100 * utilization:.2f}% by the synthesized cells "
+    growth = float(layout.settings["placement_growth"])
+    utilization = synthesized * growth / free_area
+    layout.notes.append(f"utilization {100 * utilization:.2f}% by the synthesized cells times {growth:g} "
                         f"(target {100 * target:g}% +- {100 * tolerance:g}), {100 * placed / free_area:.2f}% as placed")
     layout.expect(abs(utilization - target) <= tolerance,
                   f"utilization {100 * utilization:.2f}% is off the target of {100 * target:g}% +- {100 * tolerance:g}")

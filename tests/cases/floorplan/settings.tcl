@@ -3,6 +3,7 @@ set site asap7sc7p5t
 
 # a few flops beside one macro
 set target_utilization 0.0042
+set placement_growth 1.0
 set utilization_tolerance 0.0005
 set core_margin 1.08
 

@@ -169,8 +169,10 @@ Ranks and times are compared modulo their width. ``a`` is earlier than ``b``
 when ``(a - b) mod 2^n`` is 2^(n-1) or more. Two windows keep every comparison
 exact:
 
-* Rank window. The lower edge ``W`` is the earlier of ``V`` and the oldest
-  live rank. A new rank above ``W + 2^17 - 1`` is set to ``W + 2^17 - 1``.
+* Rank window. For an enqueue accepted at edge ``a``, the lower edge ``W``
+  is the earliest of ``V``, the latest minimum-rank report of each non-empty
+  bank, and the ranks given to the enqueues accepted at edges ``a - 14`` to
+  ``a - 4``. A new rank above ``W + 2^17 - 1`` is set to ``W + 2^17 - 1``.
   Every live rank then lies within 2^17 of every other.
 * Eligibility window. A new eligibility time more than ``2^17 - 1`` after
   ``T_a`` is set to ``T_a + 2^17 - 1``. An entry is eligible for a request
@@ -180,10 +182,13 @@ exact:
   are raised to ``T - 2^17`` by the bank's scrub, which keeps them eligible
   however long they wait.
 
-The oldest live rank that the top uses for ``W`` is the latest minimum-rank
-report of each bank, and may lag the entries by a few cycles. The reference
-model uses the exact value, so the two agree except when a new rank reaches
-the upper edge within a few cycles of a change of the oldest live rank.
+The report that includes a new entry reaches the enqueue unit in time for
+every enqueue accepted 15 or more cycles after the entry's own, and until then
+the entry's rank counts on its own, so ``W`` is never above the oldest live
+rank. A report may still show a released entry for a few cycles, and ``W`` can
+then lie below the oldest live rank. The reference model uses the exact oldest
+live rank, so the two agree except when a new rank reaches the upper edge
+within a few cycles of a release.
 
 Enqueue
 -------
@@ -221,9 +226,15 @@ A dequeue request is issued at edge ``r`` when all of these hold:
 The request carries ``T_r``. Each bank offers its candidate, the lowest-rank
 entry that is visible to the request, not released by an earlier request,
 and eligible at ``T_r``. Within a bank, equal ranks are served in arrival
-order. The top releases the candidate of lowest rank, ties to the lower bank
-index, and sets ``V`` to its rank. If no bank has a candidate the request
-releases nothing.
+order. The top releases the candidate of lowest rank and sets ``V`` to its
+rank. If no bank has a candidate the request releases nothing.
+
+Equal ranks in different banks are served in rotation. Among candidates of
+equal rank the winner is the first bank in the order ``last + 1``,
+``last + 2``, ``last + 3``, ``last`` (modulo 4), where ``last`` is the bank
+that won the most recent request that released an entry. After a main reset
+``last`` is bank 3, so bank 0 comes first. A request that releases nothing
+leaves ``last`` unchanged.
 
 The released flow ID enters the three-entry output queue at edge ``r + 9``,
 so ``deq_valid`` is high in cycle ``r + 10`` when the queue was empty. The
@@ -249,13 +260,13 @@ Where requests meet
    * - an APB write of a flow's weight or rate and an enqueue of that flow
      - an enqueue accepted after the APB access completes uses the new value, one accepted before ``apb_psel`` rose uses the old; between the two the order is free
    * - equal ranks in different banks
-     - the lower bank index is released first
+     - the bank that follows the last winner in rotation is released first
    * - equal ranks in one bank
      - arrival order
    * - a full scheduler (``SUBLISTS * 32`` entries)
      - ``enq_ready`` is low until a release brings the count below the limit
-   * - a split that finds no free sublist
-     - the bank reports busy, ``enq_ready`` is low while any bank is busy, and the insert completes after a merge; the stall counter counts the cycles
+   * - a bank with four or fewer free sublists
+     - the bank reports busy and ``enq_ready`` is low until a merge or a release frees a sublist. Inserts already accepted complete at their usual time, and the stall counter counts the cycles.
    * - a request with no eligible entry anywhere
      - nothing is released; the next request may be issued four cycles later
 
@@ -442,7 +453,7 @@ one cycle.
    * - ``up_busy``
      - out
      - 1
-     - a split is waiting for a free sublist
+     - four or fewer sublists are free
    * - ``up_split``, ``up_merge``
      - out
      - 1
@@ -465,6 +476,8 @@ Link timing, counted from the bank's input register edge ``q``:
   with it low. It is seen by requests that arrive six or more cycles after
   its effective arrival.
 * Requests are at least four cycles apart, and so are inserts.
-* A bank that raises ``up_busy`` may still receive five inserts, which it
-  parks in order and completes after a merge. They are seen once stored.
+* A bank raises ``up_busy`` in the cycle after its free sublists fall to
+  four, and lowers it in the cycle after they rise to five. It may still
+  receive four inserts after ``up_busy`` rises, and each takes effect at its
+  usual time.
 * A cycle without a candidate carries a minimum-rank report.

@@ -142,8 +142,55 @@ a cycle in which no enqueue reads or writes the addressed macro.
 
 Bank choice compares the four occupancy counters and picks the smallest, ties
 to the lower index. Capacity, ``V`` and the lower rank edge ``W`` are kept in
-the same unit. ``W`` is the earlier of ``V`` and the minimum-rank reports of
-the non-empty banks.
+the same unit.
+
+``W`` is the earliest of ``V``, the minimum-rank reports of the non-empty
+banks, and the ranks of the inserts in flight. An insert's rank enters one of
+four in-flight slots when the insert register is loaded at ``a + 5`` and
+stays there for 12 cycles. The earliest slot is registered, and a five-way
+compare of it and the four reports loads the lower-edge register, which the
+new-rank logic compares with ``V``. The entry reaches the lower-edge
+register through its bank's report as follows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - step
+   * - ``a + 14``
+     - insert completes in the bank's descriptors
+   * - ``a + 15``
+     - bank's report register
+   * - ``a + 16``, or ``a + 17`` if a candidate takes the up link
+     - bank output register
+   * - ``a + 17`` or ``a + 18``
+     - the top's report register
+   * - ``a + 18`` or ``a + 19``
+     - lower-edge register
+
+Requests are at least four cycles apart, so a candidate delays a report by
+one cycle at most. The slot reaches the loads of the lower-edge register at
+``a + 7`` to ``a + 18`` and the report covers every load from ``a + 19``, so
+K, the time from the insert register to the first load that is sure to hold
+the report, is 14 cycles. An enqueue accepted at ``a'`` takes its rank at
+``a' + 5`` from the register loaded at ``a' + 4``, which holds the slots of
+the enqueues accepted at ``a' - 14`` to ``a' - 4`` and the reports of every
+earlier one. Enqueues are four cycles apart, so at most four slots are
+in use. An entry cannot be released before ``a + 21`` (a request issued at
+``a + 13`` picks at ``a + 21``), so a slot never holds a released rank.
+
+Suppose every live rank is at or above ``W``. Then every value that joins the
+set ``W`` is taken from is at or above ``W`` too. A new rank is at least
+``V``, which is a member. A new ``V`` is the rank of a live entry. A new
+report is the minimum of a bank's entries, each of which was in a slot or at
+or above the bank's previous report, and both of those stay members until
+the report replaces them. So ``W`` never decreases, and every live rank stays
+at or above it, because it is in a slot or at or above its bank's report. A
+rank is at most ``W + 2^17 - 1`` when it is made, so every live rank lies
+between ``W`` and ``W + 2^17 - 1``, within 2^17 of every other. Without the
+slots a new entry's rank could fall below ``W`` while it waited for its
+report, because releases of other entries raise ``V`` in the meantime, and a
+later rank could then be placed more than 2^17 above it.
 
 Dequeue unit and pick
 ~~~~~~~~~~~~~~~~~~~~~
@@ -188,10 +235,17 @@ the sublist read, because the scheme below relies on the outcome of one
 request reaching the bank in the cycle in which the next request's select
 result is registered.
 
-The pick compares the four candidates by rank modulo 2^18, ties to the lower
-index. Its register drives ``dn_outcome_valid`` and ``dn_outcome_taken`` of
-every link directly, so the outcome of a request issued at ``r`` is in each
-bank's input register at ``r + 9``.
+The pick compares the four candidates by rank modulo 2^18 with one
+comparator per pair of banks. Equal ranks go to the bank that comes first in
+rotation after ``last``, the bank of the most recent release. ``last`` is a
+register loaded from the outcome register at ``r + 9``, before the next pick
+at ``r + 12`` or later, and is 3 after a reset. For a pair of banks
+``lower < upper`` the upper bank wins a tie when ``lower <= last < upper``.
+That term comes from the register, so it adds one gate after the comparator
+and an equality test beside it. The pick's register drives
+``dn_outcome_valid`` and ``dn_outcome_taken`` of every link directly, so the
+outcome of a request issued at ``r`` is in each bank's input register at
+``r + 9``.
 
 APB unit
 ~~~~~~~~
@@ -295,7 +349,7 @@ Sublist engine
      - insert into a sublist with 16 valid entries: halves of 8 and 9 (the new entry counted), the upper half in a free sublist
    * - merge
      - two reads, one write
-     - while fewer than four sublists are free, two neighbours with 16 entries or fewer together are joined
+     - while eight or fewer sublists are free, two neighbours with 16 entries or fewer together are joined
    * - scrub
      - read, write
      - one sublist in turn; eligibility times more than 2^17 behind ``T`` are raised to ``T - 2^17``
@@ -316,8 +370,68 @@ read, the insert read and write, and one access for a split, merge or scrub.
 Merges and scrubs give way to inserts and wait for a window in which no insert
 is between its search and its completion.
 
-If a split finds no free sublist, ``up_busy`` is raised until a merge frees
-one. Busy never holds a dequeue request.
+Free sublists and busy
+~~~~~~~~~~~~~~~~~~~~~~
+
+A bank raises ``up_busy`` while ``R`` = 4 or fewer of its sublists are free,
+so every insert that reaches it finds a free sublist if it needs a split and
+completes at its usual time. Used descriptors are contiguous from position 0,
+so the test is the ``used`` bit of descriptor ``SUBLISTS - 5``.
+
+``R`` is the number of inserts that the top can still send after ``up_busy``
+rises. An insert accepted at ``a`` completes at ``a + 14``, and inserts
+complete in the order of acceptance. If its split leaves four sublists free,
+``up_busy`` is registered at ``a + 15``, the top's copy at ``a + 16`` and
+``enq_ready`` at ``a + 17``, so ``enq_ready`` is low from cycle ``a + 18``.
+Enqueues are four cycles apart, so up to four more are accepted at ``a + 4``
+to ``a + 17``, and each needs at most one free sublist. Put the other way, an
+enqueue accepted at ``a`` saw more than ``R`` sublists free at ``a - 3``, and
+at most four inserts, those accepted in the 17 cycles before it, complete
+between then and its own completion. The bank's park queue has five places
+for the same count (the first insert to find no free sublist and four behind
+it). It is kept as a guard only, and simulation stops with an error if an
+insert enters it.
+
+Merges start while eight or fewer sublists are free, ahead of busy, so that
+busy is rare. A merge scan that ends without a merge gives the scrub one turn
+before the next scan, so that a bank held busy with no pair to merge still
+scrubs its eligibility times.
+
+A bank holds at most ``SUBLISTS * 8`` = 384 entries, and a busy bank has ``u``
+= 44 or more used sublists, each holding at least one entry once reclaims are
+done. If no two neighbours can be merged, every neighbouring pair holds 17
+entries or more, which takes at least ``17 * u / 2`` entries for even ``u``
+and ``17 * (u - 1) / 2 + 1`` for odd ``u``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - used sublists
+     - free
+     - fewest entries with no mergeable pair
+   * - 44
+     - 4
+     - 374
+   * - 45
+     - 3
+     - 375
+   * - 46
+     - 2
+     - 391
+   * - 47
+     - 1
+     - 392
+   * - 48
+     - 0
+     - 408
+
+A mergeable pair therefore always exists when two or fewer sublists are
+free, and in a busy bank that holds 373 entries or fewer. A bank with 374 to
+384 entries in 44 or 45 sublists can have none, for example sublists of 9
+and 8 entries in turn. It then stays busy until releases empty a sublist or
+bring a pair down to 16 entries, and a merge or reclaim frees a sublist.
+``enq_ready`` stays low meanwhile and ``STALL_COUNT`` counts the cycles.
+Busy never holds a dequeue request.
 
 Dequeue ordering
 ----------------

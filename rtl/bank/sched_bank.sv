@@ -34,8 +34,10 @@ module sched_bank
   localparam int TW = TIME_W;
   localparam int FW = FLOW_W;
   localparam int WB = 4;
-  // an insert parks 14 cycles after its acceptance and the top's ready falls 3 cycles after a park,
-  // so four more inserts can follow the first one to park
+  // an insert completes 14 cycles after its acceptance and the top's ready falls 3 cycles after busy rises,
+  // so four more inserts can follow the split that leaves this many sublists free
+  localparam int RESERVE = 4;
+  // the park queue is only a guard, and a simulation check flags any use of it
   localparam int PQ = 5;
   localparam int SCRUB_GAP = 32;
 
@@ -1599,25 +1601,44 @@ module sched_bank
     end
   end
 
+`ifndef SYNTHESIS
+  // checked only after a reset, because a random start state may hold a park
+  bit reset_seen;
+
+  initial reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end else if (reset_seen && (e2_park || ins_queue_ext)) begin
+      $error("sched_bank: an insert parked, so the free-sublist reserve was too small");
+    end
+  end
+`endif
+
   // background operations
   logic          bg_busy_ins;
   logic          reclaim_found;
   logic [IW-1:0] reclaim_idx;
-  logic [IW:0]   used_count;
+  logic [IW-1:0] scrub_next;
   logic          few_free;
+  logic          reserve_reached;
+  logic          scan_rest;
   logic [IW-1:0] scan_idx;
   logic [IW-1:0] scrub_idx;
   logic [5:0]    scrub_wait;
 
   assign bg_busy_ins = ext_ins || launch_now || ins_pipe_busy;
-  assign probe_idx = few_free ? scan_idx : scrub_idx;
+  assign probe_idx = (few_free && !scan_rest) ? scan_idx : scrub_idx;
+
+  // used descriptors are contiguous from position 0, so one bit tells each free-sublist count
+  assign reserve_reached = d_used[N - 1 - RESERVE];
+  assign few_free = d_used[N - 1 - 2 * RESERVE];
+
+  // used descriptors are contiguous from position 0, so the scrub wraps after the last used one
+  assign scrub_next = (int'(scrub_idx) == N - 1 || !d_used[scrub_idx + IW'(1)]) ? '0 : scrub_idx + IW'(1);
 
   always_comb begin
-    used_count = '0;
-    for (int d = 0; d < N; d++) begin
-      used_count = used_count + {{IW{1'b0}}, d_used[d]};
-    end
-    few_free = used_count > (IW+1)'(N - 4);
     reclaim_found = 1'b0;
     reclaim_idx = '0;
     for (int d = N - 1; d >= 0; d--) begin
@@ -1727,7 +1748,8 @@ module sched_bank
               bg_op <= OP_RECLAIM;
               bg_idx <= reclaim_idx;
               bg_state <= BG_COMMIT;
-            end else if (few_free && merge_ok && !addr_protected(probe_a_addr) && !addr_protected(probe_b_addr)) begin
+            end else if (few_free && !scan_rest && merge_ok && !addr_protected(probe_a_addr)
+                         && !addr_protected(probe_b_addr)) begin
               bg_idx <= scan_idx - IW'(1);
               scan_idx <= scan_idx - IW'(1);
               bg_addr_a <= probe_a_addr;
@@ -1745,16 +1767,16 @@ module sched_bank
                 bg_addr_a <= probe_b_addr;
               end
               bg_state <= BG_READ_A;
-            end else if (few_free) begin
+            end else if (few_free && !scan_rest) begin
               scan_idx <= (int'(scan_idx) == N - 1) ? '0 : scan_idx + IW'(1);
-            end else if (time_known && scrub_wait == '0 && (IW+1)'(scrub_idx) < used_count
+            end else if (time_known && scrub_wait == '0 && d_used[scrub_idx]
                          && eng_desc.used && eng_desc.mask != '0) begin
               bg_op <= OP_SCRUB;
               bg_idx <= scrub_idx;
               bg_addr_a <= eng_desc.addr;
               bg_state <= BG_READ_A;
             end else if (scrub_wait == '0) begin
-              scrub_idx <= ((IW+1)'(scrub_idx) + (IW+1)'(1) >= used_count) ? '0 : scrub_idx + IW'(1);
+              scrub_idx <= scrub_next;
             end
           end
         end
@@ -1784,7 +1806,7 @@ module sched_bank
           if (bg_commit) begin
             bg_state <= BG_IDLE;
             if (bg_op == OP_SCRUB) begin
-              scrub_idx <= ((IW+1)'(scrub_idx) + (IW+1)'(1) >= used_count) ? '0 : scrub_idx + IW'(1);
+              scrub_idx <= scrub_next;
               scrub_wait <= 6'(SCRUB_GAP - 1);
             end
           end else if (bg_clear) begin
@@ -1796,12 +1818,17 @@ module sched_bank
     end
   end
 
+  // a merge scan that ends without a merge gives the scrub one turn, so that a bank held busy still scrubs
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       scan_prev_valid <= 1'b0;
+      scan_rest <= 1'b0;
     end else begin
-      scan_prev_valid <= bg_state == BG_IDLE && !bg_busy_ins && !reclaim_found && few_free && !merge_ok
-                         && int'(scan_idx) != N - 1;
+      scan_prev_valid <= bg_state == BG_IDLE && !bg_busy_ins && !reclaim_found && few_free && !scan_rest
+                         && !merge_ok && int'(scan_idx) != N - 1;
+      if (bg_state == BG_IDLE && !bg_busy_ins && !reclaim_found) begin
+        scan_rest <= few_free && !scan_rest && int'(scan_idx) == N - 1;
+      end
     end
   end
 
@@ -2131,7 +2158,7 @@ module sched_bank
         up_rank <= rep_rank;
         up_flow <= '0;
       end
-      up_busy <= pq_count != '0 || pq_push || pq_inflight;
+      up_busy <= reserve_reached || pq_count != '0 || pq_push || pq_inflight;
       up_split <= ins_commit && eng_split;
       up_merge <= bg_merge_commit;
     end

@@ -66,6 +66,8 @@ module dequeue_unit
 
   logic                                 pick_enable;
   logic [BANKS-1:0]                     candidate_valid;
+  logic [1:0]                           last_winner;
+  logic [BANKS-1:0][BANKS-1:0]          upper_first;
   logic [FLOW_W-1:0]                    pick_flow;
   logic                                 outcome_valid;
   logic [BANKS-1:0]                     outcome_taken;
@@ -182,11 +184,28 @@ module dequeue_unit
     end
   end
 
-  lowest_rank u_pick_order (
-    .valid(candidate_valid),
-    .rank(capture_rank),
-    .first(pick_taken)
-  );
+  // equal ranks go first to the bank after the last one that released, wrapping.
+  // the tie term comes from a register, so it adds only one gate after each comparator.
+  always_comb begin
+    upper_first = '0;
+    for (int upper = 1; upper < BANKS; upper++) begin
+      for (int lower = 0; lower < upper; lower++) begin
+        upper_first[upper][lower] = rank_before(capture_rank[upper], capture_rank[lower])
+                                 || (capture_rank[upper] == capture_rank[lower]
+                                     && 2'(lower) <= last_winner && last_winner < 2'(upper));
+      end
+    end
+    for (int i = 0; i < BANKS; i++) begin
+      pick_taken[i] = candidate_valid[i];
+      for (int j = 0; j < BANKS; j++) begin
+        if (j < i) begin
+          pick_taken[i] = pick_taken[i] && (!candidate_valid[j] || upper_first[i][j]);
+        end else if (j > i) begin
+          pick_taken[i] = pick_taken[i] && (!candidate_valid[j] || !upper_first[j][i]);
+        end
+      end
+    end
+  end
 
   always_comb begin
     pick_rank = '0;
@@ -212,6 +231,19 @@ module dequeue_unit
   always_ff @(posedge clk) begin
     if (pick_found) begin
       released_flow <= pick_flow;
+    end
+  end
+
+  // after a reset bank 0 comes first
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      last_winner <= 2'(BANKS - 1);
+    end else begin
+      for (int b = 0; b < BANKS; b++) begin
+        if (outcome_taken[b]) begin
+          last_winner <= 2'(b);
+        end
+      end
     end
   end
 

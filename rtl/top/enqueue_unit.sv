@@ -45,6 +45,10 @@ module enqueue_unit
   localparam int ELIG_DISTANCE_W = ELIG_STEP_W + 1;
   localparam logic [RANK_W-1:0] RANK_REACH = RANK_W'(RANK_WINDOW - 1);
   localparam logic [TIME_W-1:0] TIME_REACH = TIME_W'(TIME_WINDOW - 1);
+  // a new entry reaches the lower-edge register through its bank's report 14 edges after the insert
+  // register at the latest, so its rank stays in a slot, one register ahead, until then
+  localparam int FLIGHT_SLOTS = 4;
+  localparam logic [3:0] FLIGHT_LAST_AGE = 4'd11;
 
   logic                          accepted;
   logic                          ready_next;
@@ -89,10 +93,20 @@ module enqueue_unit
   logic [RANK_STEP_W-1:0]        rank_step;
   logic [ELIG_STEP_W-1:0]        elig_step;
 
-  logic [BANKS-1:0]              report_first;
   logic                          low_valid;
   logic [RANK_W-1:0]             low_rank;
-  logic [RANK_W-1:0]             report_low;
+  logic [BANKS:0]                edge_valid;
+  logic [BANKS:0][RANK_W-1:0]    edge_rank;
+  logic [BANKS:0]                edge_first;
+  logic [RANK_W-1:0]             edge_low;
+
+  logic [FLIGHT_SLOTS-1:0]              flight_valid;
+  logic [FLIGHT_SLOTS-1:0][RANK_W-1:0]  flight_rank;
+  logic [FLIGHT_SLOTS-1:0][3:0]         flight_age;
+  logic [1:0]                           flight_next;
+  logic [FLIGHT_SLOTS-1:0]              flight_first;
+  logic                                 flight_low_valid;
+  logic [RANK_W-1:0]                    flight_low;
 
   logic                          finish_ahead;
   logic                          edge_from_report;
@@ -231,17 +245,75 @@ module enqueue_unit
     elig_step <= rate_product[RATE_PRODUCT_W-1:RATE_SHIFT];
   end
 
-  // lowest non-empty bank report
-  lowest_rank u_report_order (
-    .valid(report_valid),
-    .rank(report_rank),
-    .first(report_first)
+  // ranks of inserts not yet in a report
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      flight_valid <= '0;
+      flight_next <= '0;
+    end else begin
+      for (int i = 0; i < FLIGHT_SLOTS; i++) begin
+        if (stage[5] && flight_next == 2'(i)) begin
+          flight_valid[i] <= 1'b1;
+        end else if (flight_age[i] == FLIGHT_LAST_AGE) begin
+          flight_valid[i] <= 1'b0;
+        end
+      end
+      if (stage[5]) begin
+        flight_next <= flight_next + 2'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < FLIGHT_SLOTS; i++) begin
+      if (stage[5] && flight_next == 2'(i)) begin
+        flight_rank[i] <= new_finish;
+        flight_age[i] <= '0;
+      end else if (flight_valid[i]) begin
+        flight_age[i] <= flight_age[i] + 4'd1;
+      end
+    end
+  end
+
+  lowest_rank u_flight_order (
+    .valid(flight_valid),
+    .rank(flight_rank),
+    .first(flight_first)
+  );
+
+  // the earliest in-flight rank is registered, so that the lower edge takes one compare
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      flight_low_valid <= 1'b0;
+    end else begin
+      flight_low_valid <= |flight_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < FLIGHT_SLOTS; i++) begin
+      if (flight_first[i]) begin
+        flight_low <= flight_rank[i];
+      end
+    end
+  end
+
+  // lower rank edge, from the reports of non-empty banks and the inserts in flight
+  assign edge_valid = {flight_low_valid, report_valid};
+  assign edge_rank = {flight_low, report_rank};
+
+  lowest_rank #(
+    .COUNT(BANKS + 1)
+  ) u_report_order (
+    .valid(edge_valid),
+    .rank(edge_rank),
+    .first(edge_first)
   );
 
   always_comb begin
-    report_low = '0;
-    for (int i = 0; i < BANKS; i++) begin
-      report_low = report_low | (report_rank[i] & {RANK_W{report_first[i]}});
+    edge_low = '0;
+    for (int i = 0; i <= BANKS; i++) begin
+      edge_low = edge_low | (edge_rank[i] & {RANK_W{edge_first[i]}});
     end
   end
 
@@ -249,12 +321,12 @@ module enqueue_unit
     if (!rst_n) begin
       low_valid <= 1'b0;
     end else begin
-      low_valid <= |report_valid;
+      low_valid <= |edge_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    low_rank <= report_low;
+    low_rank <= edge_low;
   end
 
   // new rank, edge a + 5

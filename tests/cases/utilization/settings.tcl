@@ -1,0 +1,1 @@
+set macro_halo 2.16

@@ -127,11 +127,16 @@ $(FLOW_BUILD)/%/views.done: $(FLOW_BUILD)/%/final.odb flow/views.tcl $(flow_scri
 	@$(foreach corner,SS TT FF,$(call layout_run,$*,views,FLOW_VIEW_CORNER=$(corner) FLOW_VIEW_LIBS="$(strip $(call view_libs_$(corner),$*))",_$(corner)) &&) true
 	@touch $@
 
-# picture of the placed layout, from the DEF
+# pictures of the placed and the final layout, from the DEF
 $(FLOW_BUILD)/%/placed.png: $(FLOW_BUILD)/%/placed.odb flow/picture.tcl
-	@echo "picture of $*"
-	@$(call layout_env,$*) QT_QPA_PLATFORM=offscreen openroad -exit -no_splash -no_init flow/picture.tcl \
-	  > $(FLOW_BUILD)/$*/picture.log 2>&1 || (tail -30 $(FLOW_BUILD)/$*/picture.log; false)
+	@echo "picture of $* placed"
+	@$(call layout_env,$*) FLOW_PICTURE_STAGE=placed QT_QPA_PLATFORM=offscreen openroad -exit -no_splash -no_init \
+	  flow/picture.tcl > $(FLOW_BUILD)/$*/picture.log 2>&1 || (tail -30 $(FLOW_BUILD)/$*/picture.log; false)
+
+$(FLOW_BUILD)/%/final.png: $(FLOW_BUILD)/%/final.odb flow/picture.tcl
+	@echo "picture of $* final"
+	@$(call layout_env,$*) FLOW_PICTURE_STAGE=final QT_QPA_PLATFORM=offscreen openroad -exit -no_splash -no_init \
+	  flow/picture.tcl > $(FLOW_BUILD)/$*/picture_final.log 2>&1 || (tail -30 $(FLOW_BUILD)/$*/picture_final.log; false)
 
 # netlist of the placed layout
 $(FLOW_BUILD)/%/placed.v: $(FLOW_BUILD)/%/placed.odb flow/write_netlist.tcl $(flow_scripts)
@@ -165,7 +170,7 @@ $(foreach level,$(flow_levels),synth-$(level)): synth-%: $(FLOW_BUILD)/%/synth.v
 $(foreach level,$(flow_levels),floorplan-$(level)): floorplan-%: $(FLOW_BUILD)/%/floorplan.odb
 $(foreach level,$(flow_levels),place-$(level)): place-%: $(FLOW_BUILD)/%/timing_func.rpt $(FLOW_BUILD)/%/timing_shift.rpt \
   $(FLOW_BUILD)/%/placed.png
-$(foreach level,$(flow_levels),layout-$(level)): layout-%: $(FLOW_BUILD)/%/final.gds
+$(foreach level,$(flow_levels),layout-$(level)): layout-%: $(FLOW_BUILD)/%/final.gds $(FLOW_BUILD)/%/final.png
 layout-sched_bank: $(FLOW_BUILD)/sched_bank/views.done
 place-sched_bank: $(FLOW_BUILD)/sched_bank/floorplan_check.txt
 

@@ -25,7 +25,7 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # repair at both corners
-repair_design
+repair_design_all
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement

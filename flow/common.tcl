@@ -332,3 +332,15 @@ proc align_to_tracks {inst} {
   $inst setLocation $x $y
   $inst setPlacementStatus $status
 }
+
+# Inputs that the functional constraints hold constant, scan enable among them, still switch in
+# another mode, so their nets are repaired for slew and load with that hold lifted.
+proc repair_design_all {} {
+  foreach port $::constant_inputs {
+    unset_case_analysis [get_ports $port]
+  }
+  repair_design
+  foreach port $::constant_inputs {
+    set_case_analysis 0 [get_ports $port]
+  }
+}

@@ -7,21 +7,16 @@ set_dont_use $::env(FLOW_DONT_USE)
 set_routing_layers -signal $min_routing_layer-$max_routing_layer
 
 # A buffer at every port that switches. Inputs that the functional constraints hold constant are
-# left out by buffer_ports, so they get theirs by hand, and the hold is lifted while the design
-# is repaired, so that scan enable gets its buffer tree. This comes after the chains are
-# stitched, so that the scan ports are buffered too.
+# left out by buffer_ports, so they get theirs by hand. This comes after the chains are stitched,
+# so that the scan ports are buffered too.
 buffer_ports -inputs -outputs -buffer_cell $port_buffer
 foreach port $constant_inputs {
-  unset_case_analysis [get_ports $port]
   insert_buffer -net $port -buffer_cell $port_buffer -buffer_name ${port}_port_buffer -net_name ${port}_buffered
 }
 
 # repair with the chains in place
 estimate_parasitics -placement
-repair_design
-foreach port $constant_inputs {
-  set_case_analysis 0 [get_ports $port]
-}
+repair_design_all
 repair_timing -setup
 
 # legal placement

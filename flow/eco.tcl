@@ -17,7 +17,7 @@ report_stage routed
 # The last misses are mended on the extracted wires. Only new and changed cells move, and only
 # their nets are routed again.
 global_route -start_incremental
-repair_design
+repair_design_all
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement

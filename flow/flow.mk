@@ -100,7 +100,10 @@ $(FLOW_BUILD)/%/timing_shift.rpt: $(FLOW_BUILD)/%/placed.odb flow/report_timing.
 $(FLOW_BUILD)/%/clock_tree.odb: $(FLOW_BUILD)/%/placed.odb flow/clock_tree.tcl $(flow_scripts) constraints/%.func.sdc
 	@$(call layout_run,$*,clock_tree)
 
-$(FLOW_BUILD)/%/routed.odb: $(FLOW_BUILD)/%/clock_tree.odb flow/route.tcl $(flow_scripts) constraints/%.func.sdc
+$(FLOW_BUILD)/%/shift_hold.odb: $(FLOW_BUILD)/%/clock_tree.odb flow/shift_hold.tcl $(flow_scripts) constraints/%.shift.sdc
+	@$(call layout_run,$*,shift_hold)
+
+$(FLOW_BUILD)/%/routed.odb: $(FLOW_BUILD)/%/shift_hold.odb flow/route.tcl $(flow_scripts) constraints/%.func.sdc
 	@$(call layout_run,$*,route)
 
 # the last timing misses, mended on the routed database
@@ -203,7 +206,7 @@ equivalence-bad: $(FLOW_BUILD)/sched_bank/placed.v
 	  *) tail -30 $(FLOW_BUILD)/sched_bank/equivalence_bad.log; false ;; \
 	esac
 
-.PRECIOUS: $(foreach stage,synth.v floorplan.odb scan.odb global.odb stitched.odb placed.odb placed.v clock_tree.odb routed.odb eco.odb final.odb final.gds,$(FLOW_BUILD)/%/$(stage))
+.PRECIOUS: $(foreach stage,synth.v floorplan.odb scan.odb global.odb stitched.odb placed.odb placed.v clock_tree.odb shift_hold.odb routed.odb eco.odb final.odb final.gds,$(FLOW_BUILD)/%/$(stage))
 
 .DEFAULT_GOAL := $(flow_saved_goal)
 .SECONDARY:

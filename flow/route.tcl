@@ -1,6 +1,6 @@
 source [file join [file dirname [info script]] common.tcl]
 
-read_stage clock_tree both
+read_stage shift_hold both
 set ::clock_tree_built 1
 read_constraints func
 set_propagated_clock [all_clocks]
@@ -18,7 +18,7 @@ estimate_parasitics -global_routing
 report_stage global_route
 
 # repair on the global routes
-repair_design
+repair_design_all
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement

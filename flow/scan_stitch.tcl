@@ -21,18 +21,51 @@ foreach inst [$block getInsts] {
   }
 }
 
-# serpentine through stripes of 20 rows, east and west in turn
+# the net at the head of a flop's clock, through clock gates and buffers
+proc clock_root {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  while {$net ne "NULL"} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq ""} {
+      break
+    }
+    set cell [$driver getInst]
+    set master [[$cell getMaster] getName]
+    if {[string match ICG* $master]} {
+      set net [[$cell findITerm CLK] getNet]
+    } elseif {[string match BUF* $master]} {
+      set net [[$cell findITerm A] getNet]
+    } else {
+      break
+    }
+  }
+  expr {$net eq "NULL" ? "" : [$net getName]}
+}
+
+# Flops are grouped by clock, smallest group first, so that a chain changes clock trees at most
+# once in shift mode and every chain ends in the main clock's group, beside the banks that it
+# feeds. Within a group the chain runs in a serpentine through stripes of 20 rows.
 set stripe [expr {20 * [[[lindex [$block getRows] 0] getSite] getHeight]}]
-set keyed {}
+set groups {}
 foreach inst $rising {
   lassign [center $inst] x y
   set band [expr {$y / $stripe}]
   set along [expr {$band % 2 ? -$x : $x}]
-  lappend keyed [list $band $along $inst]
+  dict lappend groups [clock_root $inst] [list $band $along $inst]
 }
 set order $falling
-foreach entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {
-  lappend order [lindex $entry 2]
+foreach root [lsort -command {apply {{a b} {
+  expr {[llength [dict get $::groups $a]] - [llength [dict get $::groups $b]]}
+}}} [dict keys $groups]] {
+  puts "clock group $root: [llength [dict get $groups $root]] flops"
+  foreach entry [lsort -integer -index 0 [lsort -integer -index 1 [dict get $groups $root]]] {
+    lappend order [lindex $entry 2]
+  }
 }
 
 proc port_net {name index} {

@@ -51,8 +51,10 @@ set clock_min_layer M3
 
 # repair
 # Flat timing across the levels reads hold inside a partition a few picoseconds worse than the
-# partition alone, so hold is repaired with that much in hand.
-set setup_margin 0
+# partition alone, so hold is repaired with that much in hand. Setup keeps 10 ps in hand, since
+# the timing view that the top reads is written from the flow's own extraction, which read the
+# first routed bank 6 ps worse than the sign-off command did.
+set setup_margin 10
 set hold_margin 8
 
 # routing

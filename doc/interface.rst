@@ -97,7 +97,7 @@ Top ports
      - in
      - 32
      - ``apb_clk``
-     - write data
+     - write data; bits [31:16] are ignored
    * - ``apb_prdata``
      - out
      - 32
@@ -112,7 +112,7 @@ Top ports
      - in
      - 1
      -
-     - 0 in functional use; 1 selects ``scan_clk`` for both clocks and bypasses the reset synchronizers
+     - 0 in functional use; 1 selects ``scan_clk`` for both clocks, so the reset synchronizers pass each reset after two ``scan_clk`` edges
    * - ``scan_en``
      - in
      - 1
@@ -273,7 +273,9 @@ Where requests meet
 Registers
 ---------
 
-Every register is reached over APB. Accesses to the main domain cross by a
+Every register is reached over APB. An access starts in the first cycle with
+``apb_psel`` high, and ``apb_pready`` rises no earlier than the access phase,
+so ``apb_penable`` is not decoded. Accesses to the main domain cross by a
 four-phase handshake and take about six APB cycles. Unlisted addresses,
 writes to read-only registers and any main-domain access while the main
 domain is in reset or initializing end with ``apb_pslverr`` high.

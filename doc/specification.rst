@@ -68,8 +68,12 @@ assertion. Every other register is reset synchronously from its output,
 because the ASAP7 scan flop has no asynchronous reset. ``enq_ready`` and
 ``apb_pready`` are ANDed with the synchronizer output, so that neither can
 complete a transfer at the first edge of a reset that asserts mid-cycle. In
-test mode the synchronizers are bypassed and the resets follow ``rst_n`` and
-``apb_rst_n``. The bank's ``rst_n`` is a top register.
+test mode the synchronizers run on ``scan_clk``, so each reset follows its
+port after two scan clock edges and stays controllable from it. The
+synchronizers have no test bypass: ASAP7 has no mux cell, and a bypass built
+from gates keeps a path from the raw reset to every synchronously reset
+register in functional use, which the crossing check rightly refuses. The
+bank's ``rst_n`` is a top register.
 
 Clock gates are ``clock_gate`` wrappers around ``ICGx1_ASAP7_75t_R`` with
 the test enable on ``scan_en``. The descriptor array, the engine's word
@@ -450,17 +454,19 @@ sorted list per bank.
 Floorplan
 ---------
 
-The bank is square. Its core holds the synthesized standard cells at 54%
-utilization over the core less the three macros and their 2.16 um halos, so
-that its side is ``sqrt(A / 0.54 + 3 * (33.25 + 2.16) * (46.8 + 2.16))``
-for a synthesized cell area ``A``. At the plan's 4,400 um2 that is about
-116 um, and about 122 um once scan, repair and the clock tree add 20%, which
-is the plan's 120 um. At the first full synthesis
-(``A`` = 8,584 um2, run ``bank-1``) it is 145.3 um. Two macros stand on the
-west edge, mirrored so that their pins face east, and one on the east edge
-with its pins facing west, so that the engine lies between the pin edges
-with the descriptor array beside it. The link, clock and scan pins are on
-the north edge near its east end, toward the hub.
+The bank is square. Its standard-cell utilization, the area of logic,
+buffers, clock tree and taps over the core less the three macros and their
+2.16 um halos, is 54% as placed. Scan flops, repair, port buffers and the
+clock tree add about 22% to the synthesized cell area ``A``, so the core's
+side is ``sqrt(1.22 * A / 0.54 + 3 * (33.25 + 2.16) * (46.8 + 2.16))``. At
+the plan's 4,400 um2 that is about 122 um, the plan's 120 um. At 48
+sublists (``A`` = 7,324 um2, run ``bank-3``) it is 147.5 um, and the final
+layout holds 54.1%. Two macros stand on the west edge, mirrored so that their
+pins face east, and one on the east edge with its pins facing west, so that
+the engine lies between the pin edges with the descriptor array beside it.
+Each macro sits in its corner of the core, moved by less than one track pitch
+so that its M4 pins lie on M4 routing tracks. The link, clock and scan pins
+are on the north edge near its east end, toward the hub.
 
 The top is an L in a box of three bank widths plus the 56 um dequeue slot
 and one 12 um channel across, and two bank heights plus a channel and a
@@ -506,3 +512,69 @@ the slot face each other, as do the two in the hub.
    * - hub
      - north of the slot, east of bank 3
      - link registers, pick, enqueue and APB units, flow-state memories 2 and 3
+
+Physical implementation
+-----------------------
+
+Both levels follow the same stages, each saved as a database and each
+restartable from the one before: floorplan and grid, scan flop swap, global
+placement, scan stitching by location, port buffers and detailed placement,
+clock tree with timing repair, global and detailed routing, repair on the
+extracted wires, and fill. Every port that switches has a buffer. Scan enable,
+which the functional constraints hold at 0, gets its port buffer and buffer
+tree with that hold lifted.
+
+Setup is repaired at SS (0.63 V, 100 C) and hold at SS and FF together, with
+8 ps of hold in hand inside the bank, because timing across both levels reads
+hold inside a partition a few picoseconds worse than the partition alone.
+
+The clock tree is built at SS from low-Vt buffers (``BUFx16f`` at the root,
+``BUFx12f`` to ``BUFx4f`` below) with a slew aim of 50 ps at the registers,
+which keeps the typical corner under its 60 ps limit, and a skew limit of
+40 ps. The tree is estimated on M5, whose resistance per micron is well under
+the kit's clock-wire figure. After the tree the constraints are read again,
+so that every port budget counts from the registers' mean clock arrival.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - registers
+     - clock buffers
+     - latency at SS
+     - skew at SS
+     - largest register slew at SS
+   * - ``sched_bank`` (run ``bank-3``)
+     - 8,824
+     - 293
+     - 247 to 262 ps
+     - 15 ps
+     - 49.7 ps
+   * - ``limoges_sched`` (run ``top-3``), ``clk``
+     - 1,656 sinks, four banks and four memories among them
+     - 146
+     - 114 to 569 ps, banks' own trees included
+     - balanced against each bank's latency
+     - 49.5 ps
+   * - ``limoges_sched`` (run ``top-3``), ``apb_clk``
+     - 83
+     - 14
+     - 173 to 310 ps
+     - 137 ps
+     - 31.9 ps
+
+The top's tree builder reads each bank's clock latency from the bank's
+timing view and balances the bank clock pins against the top's own
+registers, so that a link register at either end sees about the same clock.
+
+The bank routes signals on M2 to M6 and the top on M2 to M7. Global routing
+keeps back 40% of M2, 30% of M3 and 20% of the upper layers for pin access
+and detailed routing. The bank's supply pins are its M6 straps; the top joins
+them from M7 and carries its own grid on M8 and M9 over the whole L.
+
+A partition's timing views are written once for each corner (SS, TT and FF),
+each in a run with only that corner's libraries loaded, from the functional
+constraints without the port driving cell and without the scan-enable hold,
+so that the view keeps the arcs of both modes. Its abstract blocks every
+layer that it uses, so the top routes over a bank on M7 only.
+

@@ -1,7 +1,6 @@
 module reset_sync (
   input  logic clk,
   input  logic rst_n_in,
-  input  logic test_mode,
   output logic rst_n_out
 );
 
@@ -18,7 +17,6 @@ module reset_sync (
     end
   end
 
-  // test mode bypass keeps the reset controllable from the port
-  assign rst_n_out = test_mode ? rst_n_in : sync_stage2;
+  assign rst_n_out = sync_stage2;
 
 endmodule

@@ -113,14 +113,12 @@ module limoges_sched
   reset_sync u_main_reset_sync (
     .clk(main_clk),
     .rst_n_in(rst_n),
-    .test_mode(test_mode),
     .rst_n_out(main_rst_n)
   );
 
   reset_sync u_apb_reset_sync (
     .clk(bus_clk),
     .rst_n_in(apb_rst_n),
-    .test_mode(test_mode),
     .rst_n_out(bus_rst_n)
   );
 

@@ -344,3 +344,20 @@ proc repair_design_all {} {
     set_case_analysis 0 [get_ports $port]
   }
 }
+
+# the buffer on each port stays through every later repair
+proc hold_port_buffers {} {
+  set held 0
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[string match BUF* [[$inst getMaster] getName]]} {
+        $inst setDoNotTouch 1
+        incr held
+      }
+    }
+  }
+  puts "port buffers held: $held"
+}

@@ -13,6 +13,8 @@ buffer_ports -inputs -outputs -buffer_cell $port_buffer
 foreach port $constant_inputs {
   insert_buffer -net $port -buffer_cell $port_buffer -buffer_name ${port}_port_buffer -net_name ${port}_buffered
 }
+# timing repair would otherwise take a port buffer out of a late path
+hold_port_buffers
 
 # repair with the chains in place
 estimate_parasitics -placement

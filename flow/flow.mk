@@ -110,7 +110,10 @@ $(FLOW_BUILD)/%/routed.odb: $(FLOW_BUILD)/%/shift_hold.odb flow/route.tcl $(flow
 $(FLOW_BUILD)/%/eco.odb: $(FLOW_BUILD)/%/routed.odb flow/eco.tcl $(flow_scripts) constraints/%.func.sdc
 	@$(call layout_run,$*,eco)
 
-$(FLOW_BUILD)/%/final.odb: $(FLOW_BUILD)/%/eco.odb flow/finish.tcl $(flow_scripts) constraints/%.func.sdc
+$(FLOW_BUILD)/%/eco_shift.odb: $(FLOW_BUILD)/%/eco.odb flow/eco_shift.tcl $(flow_scripts) constraints/%.shift.sdc
+	@$(call layout_run,$*,eco_shift)
+
+$(FLOW_BUILD)/%/final.odb: $(FLOW_BUILD)/%/eco_shift.odb flow/finish.tcl $(flow_scripts) constraints/%.func.sdc
 	@$(call layout_run,$*,finish)
 
 # the layout with every cell's own drawing, hardened levels included
@@ -206,7 +209,7 @@ equivalence-bad: $(FLOW_BUILD)/sched_bank/placed.v
 	  *) tail -30 $(FLOW_BUILD)/sched_bank/equivalence_bad.log; false ;; \
 	esac
 
-.PRECIOUS: $(foreach stage,synth.v floorplan.odb scan.odb global.odb stitched.odb placed.odb placed.v clock_tree.odb shift_hold.odb routed.odb eco.odb final.odb final.gds,$(FLOW_BUILD)/%/$(stage))
+.PRECIOUS: $(foreach stage,synth.v floorplan.odb scan.odb global.odb stitched.odb placed.odb placed.v clock_tree.odb shift_hold.odb routed.odb eco.odb eco_shift.odb final.odb final.gds,$(FLOW_BUILD)/%/$(stage))
 
 .DEFAULT_GOAL := $(flow_saved_goal)
 .SECONDARY:

@@ -34,7 +34,7 @@ early: $(FLOW_BUILD)/sched_bank/placed.def $(FLOW_BUILD)/limoges_sched/synth.v
 ci: bench place-sched_bank check-floorplan-bad early
 
 bench-%:
-	$(SIGNOFF) run signoff/$*.toml --only lock,design,bench,mutants -j $(JOBS) --out build/signoff/$*.bench
+	$(SIGNOFF) run signoff/$*.toml --only lock,design,bench,mutants,coverage -j $(JOBS) --out build/signoff/$*.bench
 
 # every level from its RTL to GDS, then the sign-off command on each, bank first, and the project's
 # own checks on the results

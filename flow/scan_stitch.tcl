@@ -111,18 +111,29 @@ proc prune {inst} {
   }
 }
 
-# A chain that already feeds scan inputs of a hardened level ends on them. One that feeds
-# nothing ends on its scan output port, through a buffer of its own.
+# Where the RTL links a chain through hardened levels from the scan input port to the scan
+# output port, this level's flops follow the last of them, so that every pin of a hardened level
+# keeps its RTL connection. Otherwise the chain starts at the scan input port. Either way it ends
+# on the scan output port through a buffer of its own.
 set count [llength $order]
 set buffer [$db findMaster BUFx2_ASAP7_75t_R]
 set lengths {}
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
   set first [expr {$chain * $count / $scan_chains}]
   set last [expr {($chain + 1) * $count / $scan_chains - 1}]
-  set net [port_net $scan_in $chain]
-  set onward [$net getITerms]
-  foreach iterm $onward {
-    $iterm disconnect
+  set out [port_net $scan_out $chain]
+  set block_pin ""
+  foreach iterm [$out getITerms] {
+    if {[$iterm isOutputSignal] && [[[$iterm getInst] getMaster] isBlock]} {
+      set block_pin $iterm
+    }
+  }
+  if {$block_pin ne ""} {
+    $block_pin disconnect
+    set net [odb::dbNet_create $block scan_link_out_$chain]
+    $block_pin connect $net
+  } else {
+    set net [port_net $scan_in $chain]
   }
   for {set position $first} {$position <= $last} {incr position} {
     set inst [lindex $order $position]
@@ -134,25 +145,18 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
   if {[string match *sync_stage1* [$tail getName]]} {
     error "chain $chain ends on the synchronizer stage [$tail getName]"
   }
-  if {[llength $onward]} {
-    foreach iterm $onward {
-      $iterm connect $net
+  foreach iterm [$out getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+      $iterm disconnect
+      prune $driver
     }
-  } else {
-    set out [port_net $scan_out $chain]
-    foreach iterm [$out getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver [$iterm getInst]
-        $iterm disconnect
-        prune $driver
-      }
-    }
-    set port_buffer [odb::dbInst_create $block $buffer scan_out_buffer_$chain]
-    [$port_buffer findITerm A] connect $net
-    [$port_buffer findITerm Y] connect $out
-    $port_buffer setLocation [[$tail getBBox] xMin] [[$tail getBBox] yMin]
-    $port_buffer setPlacementStatus PLACED
   }
+  set port_buffer [odb::dbInst_create $block $buffer scan_out_buffer_$chain]
+  [$port_buffer findITerm A] connect $net
+  [$port_buffer findITerm Y] connect $out
+  $port_buffer setLocation [[$tail getBBox] xMin] [[$tail getBBox] yMin]
+  $port_buffer setPlacementStatus PLACED
   lappend lengths [expr {$last - $first + 1}]
 }
 puts "scan chains: $lengths flops"

@@ -30,7 +30,7 @@ lib = { slow = "build/sched_bank/sched_bank_SS.lib", typical = "build/sched_bank
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
-ports = ["scan_so*", "scan_si*", "u_bank*/scan_si*"]
+ports = ["scan_so*", "scan_si*"]
 stage = "layout"
 reason = "scan flops and chains are put in after the floorplan"
 

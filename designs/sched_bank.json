@@ -25,49 +25,26 @@
     "sync": true
   },
   "bench": {
-    "top": "limoges_sched_tb",
+    "top": "sched_bank_tb",
     "files": [
-      "rtl/common/limoges_pkg.sv",
-      "rtl/common/clock_gate.sv",
-      "rtl/common/clock_mux.sv",
-      "rtl/common/bit_sync.sv",
-      "rtl/common/reset_sync.sv",
-      "rtl/bank/sram_64x256.sv",
-      "rtl/bank/bank_descriptor_array.sv",
-      "rtl/bank/bank_write_buffer.sv",
-      "rtl/bank/sched_bank.sv",
-      "rtl/top/register_map_pkg.sv",
-      "rtl/top/sram_256x128.sv",
-      "rtl/top/flow_state.sv",
-      "rtl/top/lowest_rank.sv",
-      "rtl/top/enqueue_unit.sv",
-      "rtl/top/dequeue_unit.sv",
-      "rtl/top/event_counter.sv",
-      "rtl/top/counters.sv",
-      "rtl/top/apb_front.sv",
-      "rtl/top/apb_back.sv",
-      "rtl/top/apb_unit.sv",
-      "rtl/top/limoges_sched.sv",
-      "tb/limoges_model.sv",
-      "tb/limoges_sched_tb.sv"
+      "tests/bank/sched_bank_tb.sv"
     ],
     "inc": [],
     "data": [],
     "seconds": 40,
-    "instance": "dut.u_bank0",
     "plusargs": [
       "+test=workload +seed=1",
       "+test=phases +seed=2",
-      "+test=onebank +seed=3",
-      "+test=full +seed=4",
-      "+test=windows +seed=5",
-      "+test=pairs +seed=6",
-      "+test=duplicates +seed=7",
+      "+test=capacity +seed=3",
+      "+test=sublists +seed=4",
+      "+test=merges +seed=5",
+      "+test=eligibility +seed=6",
+      "+test=positions +seed=7",
       "+test=resets +seed=8",
-      "+test=reset_start +seed=9 +verilator+rand+reset+2 +verilator+seed+9",
+      "+test=late +seed=9 +verilator+rand+reset+2 +verilator+seed+9",
       "+test=mixed +seed=10",
-      "+test=edges +seed=11",
-      "+test=full +seed=12 +spread"
+      "+test=long +seed=11",
+      "+test=mixed +seed=12"
     ]
   },
   "spec": "doc/specification.rst",

@@ -18,11 +18,6 @@ sdc = ["constraints/sched_bank.shift.sdc"]
 name = "fakeram7_64x256"
 model = ["sim/models/fakeram7_64x256.sv"]
 
-# the flow-state memory of the top, for the top's testbench that tests the bank in place
-[[macro]]
-name = "fakeram_256x128"
-model = ["sim/models/fakeram_256x128.sv"]
-
 # link budgets: 35% of the period inside the bank, 65% outside
 [[timing.port]]
 name = "*"

@@ -1,7 +1,9 @@
 ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
 BUILD ?= $(ROOT)/build/bank_rtl/sim
+TEST ?= phases
 SEED ?= 1
-SEEDS ?= 1 2 3 4 5 6 7 8
+SEEDS ?= 1 2 3 4
+TESTS ?= workload phases capacity sublists merges eligibility positions late resets mixed
 LONG ?= 420000
 JOBS ?= 4
 
@@ -19,21 +21,22 @@ BENCH := $(BUILD)/sched_bank_tb
 all: $(BENCH)
 
 $(BENCH): $(SOURCES)
-	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -O3 --x-assign fast --x-initial fast -CFLAGS -O2 -j $(JOBS) \
+	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -O3 -CFLAGS -O2 -j $(JOBS) \
 	  -I$(ROOT)/rtl/common $(SOURCES) --top-module sched_bank_tb -Mdir $(BUILD) -o sched_bank_tb
 
 run: $(BENCH)
-	$(BENCH) +verilator+quiet +seed=$(SEED)
+	$(BENCH) +verilator+quiet +test=$(TEST) +seed=$(SEED)
 
-# each seed runs on its own, so a failure names its seed
+# each test and seed runs on its own, so a failure names both
 seeds: $(BENCH)
-	@fail=0; for s in $(SEEDS); do \
-	  if $(BENCH) +verilator+quiet +seed=$$s | grep -q "^BENCH PASS"; then echo "seed $$s passed"; \
-	  else echo "seed $$s failed"; fail=1; fi; \
-	done; exit $$fail
+	@fail=0; for t in $(TESTS); do for s in $(SEEDS); do \
+	  if $(BENCH) +verilator+quiet +test=$$t +seed=$$s | grep -q "^BENCH PASS"; then \
+	    echo "$$t seed $$s passed"; \
+	  else echo "$$t seed $$s failed"; fail=1; fi; \
+	done; done; exit $$fail
 
 long: $(BENCH)
-	$(BENCH) +verilator+quiet +seed=$(SEED) +long=$(LONG)
+	$(BENCH) +verilator+quiet +test=long +seed=$(SEED) +long=$(LONG)
 
 clean:
 	rm -rf $(BUILD)

@@ -1,8 +1,12 @@
 module sched_bank_tb;
   import limoges_pkg::*;
 
+  timeunit 1ns;
+  timeprecision 1ps;
+
   localparam int MAX_ENTRIES = SUBLISTS * 8;
-  localparam longint WATCHDOG_EDGES = 64'd4_000_000;
+  localparam int FAR_OFFSET = (1 << 17) - 16;
+  localparam int BUSY_LIMIT = 4000;
 
   logic        clk = 1'b0;
   logic        rst_n = 1'b0;
@@ -21,7 +25,12 @@ module sched_bank_tb;
   logic        up_merge;
   logic [3:0]  scan_so;
 
-  always #1 clk = ~clk;
+  real period_ns;
+
+  initial begin
+    if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 1.111;
+    forever #(period_ns / 2.0) clk = ~clk;
+  end
 
   sched_bank dut (
     .clk             (clk),
@@ -53,10 +62,17 @@ module sched_bank_tb;
     longint      visible;
     longint      gone;
     bit          removed;
-    bit          parked;
   } entry_t;
 
   entry_t entries[$];
+
+  // inserts given in full
+  typedef struct {
+    logic [17:0] rank;
+    longint      abs_elig;
+  } scripted_t;
+
+  scripted_t script[$];
 
   typedef struct {
     longint      arrive;
@@ -72,45 +88,78 @@ module sched_bank_tb;
 
   outcome_t outcomes[$];
 
-  // stimulus settings of the running phase
-  int  phase_req_min;
-  int  phase_req_max;
-  int  phase_ins_gap_min;
-  int  phase_ins_gap_max;
-  int  phase_taken_pct;
-  int  phase_rank_spread;
-  int  phase_equal_pct;
-  int  phase_dup_pct;
-  int  phase_far_pct;
-  int  phase_fill_target;
-  bit  phase_inserts;
-  bit  phase_requests;
+  // rank draws
+  typedef enum int {RANK_SPREAD, RANK_RISING, RANK_NEAR, RANK_FALLING} rank_mode_t;
+
+  // eligibility draws
+  typedef enum int {ELIG_MIX, ELIG_BANDS, ELIG_FALLING} elig_mode_t;
+
+  typedef struct {
+    string      name;
+    int         req_min;
+    int         req_max;
+    int         gap_min;
+    int         gap_max;
+    int         pause_pct;
+    int         pause_max;
+    int         taken_pct;
+    rank_mode_t rank_mode;
+    int         spread;
+    int         equal_pct;
+    int         dup_pct;
+    elig_mode_t elig_mode;
+    int         near_pct;
+    int         near_max;
+    int         far_pct;
+    int         band_ranks;
+    int         elig_span;
+    int         fill;
+    int         busy_lag;
+    bit         inserts;
+    bit         requests;
+  } phase_t;
+
+  phase_t ph;
+
+  string  test_name;
+  int     seed;
+  longint watchdog_edges;
 
   longint edge_n = 0;
   longint t0 = 0;
   longint next_req = 0;
   longint next_ins = 0;
   longint last_ins_eff = -100;
-  int     busy_lag = 0;
   logic [15:0] busy_seen = '0;
   bit     ins_waiting = 1'b0;
   entry_t ins_pending;
+  bit     driving = 1'b0;
+  bit     rst_prev = 1'b0;
+  bit     busy_prev = 1'b0;
+  bit     split_prev = 1'b0;
+  int     busy_run = 0;
+
+  // insert completions
+  bit     commit_edge[longint];
+  longint prev_ins_eff = -100;
 
   int errors = 0;
   int n_requests = 0;
   int n_found = 0;
   int n_taken = 0;
   int n_inserts = 0;
+  int n_late = 0;
   int n_splits = 0;
   int n_merges = 0;
   int n_busy = 0;
   int n_reports = 0;
+  int n_resets = 0;
   int live_count = 0;
   int max_live = 0;
-  longint min_gap_req = 1000;
   logic [17:0] rank_base = 18'd0;
+  logic [17:0] rank_last = 18'd0;
 
-  // edges at which the reference contents change
+  // edges at which the model changes
   bit          changes[longint];
   int          rep_n = 0;
   logic [17:0] rep_r = '0;
@@ -121,32 +170,26 @@ module sched_bank_tb;
     return 19'((t0 + e) % (64'd1 << 19));
   endfunction
 
-  function automatic bit rank_ahead(logic [17:0] a, logic [17:0] b);
-    return rank_before(a, b);
-  endfunction
-
   // best candidate by rank, then by arrival
-  function automatic int best_candidate(longint q, logic [18:0] t);
+  function automatic int best_candidate(longint q);
     int best;
     best = -1;
     for (int i = 0; i < entries.size(); i++) begin
-      if (entries[i].removed) continue;
-      if (entries[i].parked || entries[i].visible > q) continue;
+      if (entries[i].removed || entries[i].visible > q) continue;
       if (entries[i].abs_elig > t0 + q) continue;
-      if (best < 0 || rank_ahead(entries[i].rank, entries[best].rank)) best = i;
+      if (best < 0 || rank_before(entries[i].rank, entries[best].rank)) best = i;
     end
     return best;
   endfunction
 
-  // minimum over the entries stored by edge e and not yet extracted
+  // report minimum after edge e
   function automatic int report_min(longint e, output logic [17:0] r);
     int n;
     n = 0;
     r = '0;
     for (int i = 0; i < entries.size(); i++) begin
-      if (entries[i].parked || entries[i].visible > e) continue;
-      if (entries[i].gone <= e) continue;
-      if (n == 0 || rank_ahead(entries[i].rank, r)) r = entries[i].rank;
+      if (entries[i].visible > e || entries[i].gone <= e) continue;
+      if (n == 0 || rank_before(entries[i].rank, r)) r = entries[i].rank;
       n++;
     end
     return n;
@@ -155,78 +198,158 @@ module sched_bank_tb;
   function automatic void fail(string msg);
     errors++;
     $display("%0d: ERROR %s", edge_n, msg);
-    $display("BENCH FAIL");
+    $display("BENCH FAIL: %s seed %0d: %s", test_name, seed, msg);
     $error("%s", msg);
     $finish;
   endfunction
 
-  function automatic logic [17:0] live_min_rank();
-    logic [17:0] r;
+  function automatic int live_index(int k);
+    int n;
+    n = 0;
+    foreach (entries[i]) begin
+      if (entries[i].removed) continue;
+      if (n == k) return i;
+      n++;
+    end
+    return -1;
+  endfunction
+
+  function automatic bit live_min(output logic [17:0] r);
     bit any;
     any = 1'b0;
     r = rank_base;
     foreach (entries[i]) begin
       if (entries[i].removed) continue;
-      if (!any || rank_ahead(entries[i].rank, r)) r = entries[i].rank;
+      if (!any || rank_before(entries[i].rank, r)) r = entries[i].rank;
       any = 1'b1;
     end
-    return any ? r : rank_base;
+    return any;
+  endfunction
+
+  // rank window
+  function automatic logic [17:0] window_rank(logic [17:0] r);
+    logic [17:0] low;
+    logic [17:0] edge_w;
+    edge_w = rank_base;
+    if (live_min(low) && rank_before(low, rank_base)) edge_w = low;
+    if (rank_before(r, rank_base)) r = rank_base;
+    if (18'(r - edge_w) > 18'(RANK_WINDOW - 1)) r = edge_w + 18'(RANK_WINDOW - 1);
+    return r;
+  endfunction
+
+  function automatic int elig_offset(logic [17:0] rank);
+    int roll;
+    int band;
+    case (ph.elig_mode)
+      ELIG_BANDS: begin
+        // neighbouring ranks share a time, so each sublist gets its own
+        band = int'(18'(rank - rank_base)) / ph.band_ranks;
+        if ($urandom_range(99) < 20) return $urandom_range(16) - 8;
+        return (band * 97 + seed * 13) % ph.near_max - 8;
+      end
+      ELIG_FALLING: begin
+        if ($urandom_range(99) < 15) return $urandom_range(ph.near_max);
+        roll = ph.near_max - int'(longint'(18'(rank - rank_base)) * ph.near_max / ph.elig_span);
+        return (roll < -8 ? -8 : roll) + $urandom_range(8);
+      end
+      default: begin
+        roll = $urandom_range(99);
+        if (roll < ph.far_pct) return ph.near_max + $urandom_range(FAR_OFFSET - ph.near_max);
+        if (roll < ph.far_pct + ph.near_pct) return 1 + $urandom_range(ph.near_max - 1);
+        return $urandom_range(24) - 8;
+      end
+    endcase
   endfunction
 
   function automatic entry_t make_entry(longint eff);
     entry_t e;
-    int live[$];
     int pick;
-    logic [18:0] teff;
     int offset;
-    foreach (entries[i]) if (!entries[i].removed) live.push_back(i);
-    teff = time_at(eff);
+    logic [17:0] low;
     e.removed = 1'b0;
-    e.parked = 1'b0;
     e.gone = 64'h7fff_ffff_ffff_ffff;
-    if (live.size() != 0 && $urandom_range(99) < phase_dup_pct) begin
-      pick = live[$urandom_range(live.size() - 1)];
+    e.flow = 11'($urandom);
+    if (script.size() != 0) begin
+      scripted_t sc;
+      sc = script.pop_front();
+      e.rank = sc.rank;
+      e.abs_elig = sc.abs_elig;
+      if (e.abs_elig < t0 + eff - 8) e.abs_elig = t0 + eff - 8;
+      if (e.abs_elig > t0 + eff + FAR_OFFSET) e.abs_elig = t0 + eff + FAR_OFFSET;
+      e.elig = 19'(e.abs_elig % (64'd1 << 19));
+      rank_last = e.rank;
+      return e;
+    end
+    if (live_count != 0 && $urandom_range(99) < ph.dup_pct) begin
+      pick = live_index($urandom_range(live_count - 1));
       e.flow = entries[pick].flow;
       e.rank = entries[pick].rank;
-      e.elig = entries[pick].elig;
       e.abs_elig = entries[pick].abs_elig;
-    end else begin
-      e.flow = 11'($urandom);
-      if (live.size() != 0 && $urandom_range(99) < phase_equal_pct) begin
-        e.rank = entries[live[$urandom_range(live.size() - 1)]].rank;
-      end else begin
-        logic [17:0] low;
-        low = live_min_rank();
-        if (rank_ahead(low, rank_base) && 18'(rank_base - low) < 18'(65536)) low = rank_base;
-        e.rank = low + 18'($urandom_range(phase_rank_spread));
-      end
-      if ($urandom_range(99) < phase_far_pct) begin
-        offset = $urandom_range(131071 - 16) - 8;
-      end else begin
-        offset = $urandom_range(60) - 8;
-      end
-      e.elig = teff + 19'(offset);
-      e.abs_elig = t0 + eff + longint'(offset);
+      // a time long past is never sent, as the top starts every time at its own acceptance
+      if (e.abs_elig < t0 + eff - 8) e.abs_elig = t0 + eff - 8;
+      e.elig = 19'(e.abs_elig % (64'd1 << 19));
+      return e;
     end
+    if (live_count != 0 && $urandom_range(99) < ph.equal_pct) begin
+      e.rank = entries[live_index($urandom_range(live_count - 1))].rank;
+    end else begin
+      case (ph.rank_mode)
+        RANK_RISING: e.rank = rank_last + 18'($urandom_range(ph.spread));
+        RANK_NEAR: begin
+          if (live_count == 0) e.rank = rank_base + 18'($urandom_range(ph.spread));
+          else e.rank = entries[live_index($urandom_range(live_count - 1))].rank + 18'($urandom_range(4)) - 18'd2;
+        end
+        RANK_FALLING: begin
+          if (!live_min(low)) low = rank_base + 18'(ph.spread);
+          e.rank = low - 18'($urandom_range(ph.spread));
+        end
+        default: begin
+          if ($urandom_range(1) == 0 && live_min(low) && rank_before(rank_base, low)) e.rank = low;
+          else e.rank = rank_base;
+          e.rank = e.rank + 18'($urandom_range(ph.spread));
+        end
+      endcase
+    end
+    e.rank = window_rank(e.rank);
+    rank_last = e.rank;
+    offset = elig_offset(e.rank);
+    if (offset > FAR_OFFSET) offset = FAR_OFFSET;
+    e.elig = time_at(eff) + 19'(offset);
+    e.abs_elig = t0 + eff + longint'(offset);
     return e;
   endfunction
 
-  task automatic set_phase(string name, int req_min, int req_max, int gap_min, int gap_max,
-                           int taken, int spread, int equal, int dup, int far, int fill,
-                           bit inserts, bit reqs);
-    phase_req_min = req_min;
-    phase_req_max = req_max;
-    phase_ins_gap_min = gap_min;
-    phase_ins_gap_max = gap_max;
-    phase_taken_pct = taken;
-    phase_rank_spread = spread;
-    phase_equal_pct = equal;
-    phase_dup_pct = dup;
-    phase_far_pct = far;
-    phase_fill_target = fill;
-    phase_inserts = inserts;
-    phase_requests = reqs;
-    $display("%0d: phase %s, %0d entries live", edge_n, name, live_count);
+  function automatic phase_t base_phase(string name);
+    phase_t p;
+    p.name = name;
+    p.req_min = 4;
+    p.req_max = 12;
+    p.gap_min = 4;
+    p.gap_max = 12;
+    p.pause_pct = 0;
+    p.pause_max = 0;
+    p.taken_pct = 50;
+    p.rank_mode = RANK_SPREAD;
+    p.spread = 2000;
+    p.equal_pct = 10;
+    p.dup_pct = 5;
+    p.elig_mode = ELIG_MIX;
+    p.near_pct = 10;
+    p.near_max = 400;
+    p.far_pct = 10;
+    p.band_ranks = 64;
+    p.elig_span = 2000;
+    p.fill = 300;
+    p.busy_lag = 0;
+    p.inserts = 1'b1;
+    p.requests = 1'b1;
+    return p;
+  endfunction
+
+  task automatic run_phase(phase_t p, int edges);
+    ph = p;
+    $display("%0d: phase %s, %0d entries live", edge_n, p.name, live_count);
+    repeat (edges) @(posedge clk);
   endtask
 
   // each edge checks what the last one produced and then drives the next
@@ -237,9 +360,11 @@ module sched_bank_tb;
   always @(posedge clk) begin
     longint e;
     bit req_here;
+    bit out_reset;
     // the outputs seen here are those of edge e - 1
     e = edge_n;
     busy_seen = {busy_seen[14:0], up_busy};
+    out_reset = !rst_prev && e >= 2;
 
     // the report shows the state after edge e - 3, recomputed only where it changes
     rep_prev_r = rep_r;
@@ -249,7 +374,13 @@ module sched_bank_tb;
     end
     rep_t = e - 3;
 
-    if (rst_n) begin
+    if (out_reset) begin
+      if (up_kind != KIND_MIN_RANK || up_valid || up_rank != '0 || up_flow != '0 || up_busy || up_split
+          || up_merge) begin
+        fail($sformatf("outputs %b %b %h %h %b %b %b in reset", up_kind, up_valid, up_rank, up_flow, up_busy,
+                       up_split, up_merge));
+      end
+    end else if (driving) begin
       // candidates and reports
       if (requests.size() != 0 && requests[0].arrive + 6 == e) begin
         request_t rq;
@@ -257,9 +388,11 @@ module sched_bank_tb;
         rq = requests.pop_front();
         n_requests++;
         if (up_kind != KIND_CANDIDATE) fail($sformatf("no candidate for request at %0d", rq.arrive));
-        b = best_candidate(rq.arrive, rq.t);
+        b = best_candidate(rq.arrive);
         if (b < 0) begin
           if (up_valid) fail($sformatf("request at %0d: unexpected candidate %0h/%0h", rq.arrive, up_flow, up_rank));
+          if (up_rank != '0 || up_flow != '0) fail($sformatf("request at %0d: no candidate, but rank %0h flow %0h",
+                                                              rq.arrive, up_rank, up_flow));
         end else begin
           if (!up_valid) begin
             fail($sformatf("request at %0d: missing candidate %0h/%0h", rq.arrive, entries[b].flow, entries[b].rank));
@@ -272,17 +405,17 @@ module sched_bank_tb;
           outcome_t oc;
           oc.due = rq.arrive + 8;
           oc.taken = 1'b0;
-          if (b >= 0 && up_valid) begin
+          if (b >= 0 && $urandom_range(99) < ph.taken_pct) begin
             n_found++;
-            if ($urandom_range(99) < phase_taken_pct) begin
-              oc.taken = 1'b1;
-              entries[b].removed = 1'b1;
-              entries[b].gone = rq.arrive + 9;
-              changes[rq.arrive + 9] = 1'b1;
-              rank_base = entries[b].rank;
-              live_count--;
-              n_taken++;
-            end
+            oc.taken = 1'b1;
+            entries[b].removed = 1'b1;
+            entries[b].gone = rq.arrive + 9;
+            changes[rq.arrive + 9] = 1'b1;
+            rank_base = entries[b].rank;
+            live_count--;
+            n_taken++;
+          end else if (b >= 0) begin
+            n_found++;
           end
           outcomes.push_back(oc);
         end
@@ -290,19 +423,41 @@ module sched_bank_tb;
         fail("candidate without a request");
       end else begin
         n_reports++;
+        if (up_flow != '0) fail($sformatf("report carries flow %0h", up_flow));
         if (up_valid != (rep_n != 0)) begin
           fail($sformatf("report valid %0b, expected %0b", up_valid, rep_n != 0));
         end else if (rep_n != 0 && up_rank != rep_r && up_rank != rep_prev_r) begin
           fail($sformatf("report rank %0h, expected %0h", up_rank, rep_r));
+        end else if (rep_n == 0 && up_rank != '0) begin
+          fail($sformatf("empty report carries rank %0h", up_rank));
         end
       end
-      if (dut.wb_push && dut.wb_free < 1) begin
-        fail("write buffer overflow");
+
+      // events
+      if (up_split) begin
+        n_splits++;
+        if (!commit_edge.exists(e)) fail("split without an insert completing");
       end
-      if (dut.pq_push && dut.pq_count == dut.PQ) fail("park queue overflow");
-      if (up_split) n_splits++;
-      if (up_merge) n_merges++;
-      if (up_busy) n_busy++;
+      if (up_merge) begin
+        n_merges++;
+        // an insert holds the engine from the cycle after its effective arrival to its completion
+        if ((e >= last_ins_eff + 2 && e <= last_ins_eff + 7)
+            || (e >= prev_ins_eff + 2 && e <= prev_ins_eff + 7)) begin
+          fail("merge while an insert is in flight");
+        end
+        if (up_split) fail("split and merge together");
+      end
+      commit_edge.delete(e);
+      // free sublists only run short through a split
+      if (up_busy && !busy_prev && !split_prev) fail("busy rose without a split");
+      if (up_busy) begin
+        n_busy++;
+        // below this count a busy bank always has a pair to merge
+        if (live_count < 17 * (SUBLISTS - 4) / 2) busy_run++;
+        if (busy_run > BUSY_LIMIT) fail($sformatf("busy for %0d cycles", busy_run));
+      end else begin
+        busy_run = 0;
+      end
 
       // drop entries nobody can see any more
       if (e % 256 == 0) begin
@@ -312,50 +467,26 @@ module sched_bank_tb;
         entries = keep;
       end
     end
-
-    // parked inserts are seen once stored
-    if (rst_n && dut.e2_park && !dut.es_int) begin
-      for (int i = 0; i < entries.size(); i++) begin
-        if (!entries[i].parked && entries[i].visible == e && !entries[i].removed) begin
-          entries[i].parked = 1'b1;
-          break;
-        end
-      end
-    end
-    if (rst_n && dut.ins_queue_ext) begin
-      for (int i = 0; i < entries.size(); i++) begin
-        if (!entries[i].parked && entries[i].visible == e + 5 && !entries[i].removed) begin
-          entries[i].parked = 1'b1;
-          break;
-        end
-      end
-    end
-    if (rst_n && dut.ins_commit && dut.es_int) begin
-      for (int i = 0; i < entries.size(); i++) begin
-        if (entries[i].parked) begin
-          entries[i].parked = 1'b0;
-          entries[i].visible = e;
-          changes[e] = 1'b1;
-          break;
-        end
-      end
-    end
+    rst_prev = rst_n;
+    busy_prev = up_busy;
+    split_prev = up_split;
 
     // drive the next edge
     dn_valid <= 1'b0;
     dn_op <= 1'b0;
     dn_late <= 1'b0;
+    dn_payload <= '0;
     dn_outcome_valid <= 1'b0;
     dn_outcome_taken <= 1'b0;
     req_here = 1'b0;
-    if (rst_n) begin
+    if (rst_n && driving) begin
       if (outcomes.size() != 0 && outcomes[0].due == e + 1) begin
         outcome_t oc;
         oc = outcomes.pop_front();
         dn_outcome_valid <= 1'b1;
         dn_outcome_taken <= oc.taken;
       end
-      if (phase_requests && e + 1 >= next_req) begin
+      if (ph.requests && e + 1 >= next_req) begin
         request_t rq;
         rq.arrive = e + 1;
         rq.t = time_at(e + 1);
@@ -364,7 +495,7 @@ module sched_bank_tb;
         dn_op <= OP_REQUEST;
         dn_payload <= {29'b0, rq.t};
         req_here = 1'b1;
-        next_req = e + 1 + longint'($urandom_range(phase_req_max, phase_req_min));
+        next_req = e + 1 + longint'($urandom_range(ph.req_max, ph.req_min));
       end
       if (ins_waiting) begin
         // held back by a request in the previous cycle
@@ -374,24 +505,30 @@ module sched_bank_tb;
         dn_late <= 1'b1;
         dn_payload <= {ins_pending.flow, ins_pending.rank, ins_pending.elig};
         ins_waiting = 1'b0;
-      end else if (phase_inserts && e + 1 >= next_ins && !busy_seen[busy_lag] && live_count < phase_fill_target
+      end else if (ph.inserts && e + 1 >= next_ins && !busy_seen[ph.busy_lag] && live_count < ph.fill
                    && live_count < MAX_ENTRIES) begin
         entry_t ne;
         longint eff;
+        int gap;
         eff = e + 2;
         ne = make_entry(eff);
         ne.visible = eff + 6;
         changes[eff + 6] = 1'b1;
+        commit_edge[eff + 7] = 1'b1;
         entries.push_back(ne);
         live_count++;
         n_inserts++;
         if (live_count > max_live) max_live = live_count;
         if (eff - last_ins_eff < 4) fail("bench spaced inserts too closely");
+        prev_ins_eff = last_ins_eff;
         last_ins_eff = eff;
-        next_ins = e + 1 + longint'($urandom_range(phase_ins_gap_max, phase_ins_gap_min));
+        gap = $urandom_range(ph.gap_max, ph.gap_min);
+        if (ph.pause_pct != 0 && $urandom_range(99) < ph.pause_pct) gap = gap + $urandom_range(ph.pause_max);
+        next_ins = e + 1 + longint'(gap);
         if (req_here) begin
           ins_waiting = 1'b1;
           ins_pending = ne;
+          n_late++;
         end else begin
           dn_valid <= 1'b1;
           dn_op <= OP_INSERT;
@@ -401,137 +538,453 @@ module sched_bank_tb;
       end
     end
 
-    if (e > WATCHDOG_EDGES) fail("watchdog");
+    if (e > watchdog_edges) fail($sformatf("watchdog at %0d cycles", watchdog_edges));
   end
 
-  // corner cases reached inside the bank
-  int cov[string];
-
-  function automatic void hit(string name, bit cond);
-    if (cond) begin
-      if (!cov.exists(name)) cov[name] = 0;
-      cov[name]++;
-    end
-  endfunction
-
-  always @(posedge clk) begin
-    if (rst_n) begin
-      hit("form after an insert", dut.form_now && dut.hist_valid && dut.hist_age <= 3 && dut.hist_x.addr == dut.sel_addr && !dut.hist_x.split);
-      hit("form after a split", dut.form_now && dut.hist_valid && dut.hist_age <= 3 && dut.hist_x.addr == dut.sel_addr && dut.hist_x.split);
-      hit("form with an insert", dut.form_now && dut.ins_commit && dut.e2_x.addr == dut.form_pre_addr && !dut.eng_split);
-      hit("form with a split", dut.form_now && dut.ins_commit && dut.e2_x.addr == dut.form_pre_addr && dut.eng_split);
-      hit("held returned again", dut.form_keep);
-      hit("held taken, next from same sublist", dut.form_now && dut.out_take_b && dut.sel_held_in_read);
-      hit("held ahead of read sublist", dut.sel_valid && dut.sel_held_valid && dut.sel_held_before);
-      hit("extract with insert in same sublist", dut.extract_now && dut.ins_commit && dut.e2_ext_here);
-      hit("extract deferred", dut.ext_defer);
-      hit("outcome known at snapshot", dut.req_now && dut.fix_active && !dut.pend_valid);
-      hit("deferred extract at snapshot", dut.req_now && dut.pend_valid);
-      hit("insert in first search stage", dut.s1_valid && dut.last_valid);
-      hit("split in first search stage", dut.req_now && dut.ins_commit && dut.eng_split);
-      hit("record moved by insert", dut.ins_commit && dut.e2_rec_here && !dut.eng_split);
-      hit("record moved by split", dut.ins_commit && dut.e2_rec_here && dut.eng_split);
-      hit("insert after split, target moved", dut.is2_valid && dut.is2_seen.valid && dut.is2_seen.split && dut.is2_target != dut.is2_idx);
-      hit("insert read delayed", dut.is2_valid && dut.s2_valid);
-      hit("late insert", dut.ins_arrive && dut.in_late);
-      hit("park", dut.e2_park);
-      hit("park queue filled", dut.pq_push && dut.pq_count == dut.PQ - 1);
-      hit("relaunch", dut.launch_now);
-      hit("reclaim", dut.bg_commit && dut.bg_op == 0);
-      hit("scrub", dut.bg_commit && dut.bg_op == 1);
-      hit("compact left", dut.bg_commit && dut.bg_op == 2);
-      hit("compact right", dut.bg_commit && dut.bg_op == 3);
-      hit("merge", dut.bg_commit && dut.bg_op == 4);
-      hit("background abort", dut.bg_state != 0 && dut.bg_clear);
-      hit("request read from buffer", dut.rd_valid && dut.rdq_hit);
-      hit("insert read from buffer", dut.e1_ins && dut.rdq_hit);
-      hit("drain before insert read", dut.is2_valid && dut.port_ins_yield);
-      hit("split into two free buffer slots", dut.ins_commit && dut.eng_split && dut.wb_free == 2);
-      hit("upper half read right after its split", dut.upper_hit && dut.rdq_eng == 0 && (dut.port_ins || dut.port_bg_go));
-    end
-  end
-
-  task automatic run(int edges);
-    repeat (edges) @(posedge clk);
+  // reset in mid traffic
+  task automatic bank_reset(int low_edges);
+    @(negedge clk);
+    rst_n = 1'b0;
+    driving = 1'b0;
+    ins_waiting = 1'b0;
+    entries.delete();
+    requests.delete();
+    outcomes.delete();
+    changes.delete();
+    commit_edge.delete();
+    rep_t = -10;
+    live_count = 0;
+    n_resets++;
+    repeat (low_edges) @(posedge clk);
+    @(negedge clk);
+    rst_n = 1'b1;
+    @(posedge clk);
+    driving = 1'b1;
+    next_req = edge_n + 2;
+    next_ins = edge_n + 3;
   endtask
 
-  task automatic drain_requests();
-    phase_inserts = 1'b0;
-    repeat (40) @(posedge clk);
-    phase_requests = 1'b0;
-    repeat (20) @(posedge clk);
+  // release every eligible entry
+  task automatic drain(int edges);
+    phase_t p;
+    p = base_phase("drain");
+    p.inserts = 1'b0;
+    p.taken_pct = 100;
+    p.req_min = 4;
+    p.req_max = 4;
+    run_phase(p, edges);
+  endtask
+
+  // steady traffic at the bank's share of the full rate, for power
+  task automatic test_workload();
+    phase_t p;
+    p = base_phase("ramp");
+    p.req_max = 4; p.gap_max = 8; p.taken_pct = 10; p.fill = 240;
+    run_phase(p, 4000);
+    p = base_phase("steady");
+    p.req_max = 4; p.gap_max = 28; p.taken_pct = 25; p.spread = 1500; p.near_pct = 10; p.far_pct = 5;
+    p.fill = 300;
+    run_phase(p, 40000);
+  endtask
+
+  task automatic test_phases();
+    phase_t p;
+    p = base_phase("light");
+    p.req_min = 6; p.req_max = 12; p.gap_min = 6; p.gap_max = 16; p.spread = 200; p.fill = 40;
+    run_phase(p, 3000);
+    p = base_phase("close");
+    p.req_max = 5; p.gap_max = 5; p.spread = 100; p.equal_pct = 20; p.dup_pct = 10; p.fill = 60;
+    run_phase(p, 6000);
+    p = base_phase("equal ranks");
+    p.req_max = 8; p.gap_max = 8; p.taken_pct = 40; p.spread = 4; p.equal_pct = 40; p.dup_pct = 20;
+    p.far_pct = 5; p.fill = 100;
+    run_phase(p, 6000);
+    p = base_phase("tight");
+    p.req_max = 4; p.gap_max = 4; p.spread = 40; p.equal_pct = 30; p.dup_pct = 10; p.far_pct = 5; p.fill = 30;
+    run_phase(p, 5000);
+    p.name = "tight, all taken";
+    p.taken_pct = 100;
+    run_phase(p, 3000);
+    p.name = "tight, none taken";
+    p.taken_pct = 0; p.req_max = 5; p.gap_max = 5; p.fill = 60;
+    run_phase(p, 3000);
+    p = base_phase("fill");
+    p.req_min = 8; p.req_max = 30; p.gap_max = 4; p.taken_pct = 5; p.spread = 3000; p.far_pct = 20;
+    p.fill = MAX_ENTRIES;
+    run_phase(p, 8000);
+    p.name = "full churn";
+    p.req_min = 4; p.req_max = 12; p.gap_max = 12; p.taken_pct = 50;
+    run_phase(p, 8000);
+    p.name = "full, tight";
+    p.req_max = 4; p.gap_max = 4; p.far_pct = 10;
+    run_phase(p, 6000);
+    drain(4000);
+    p = base_phase("refill");
+    p.gap_max = 6; p.taken_pct = 40; p.spread = 500; p.equal_pct = 20; p.dup_pct = 10; p.far_pct = 30;
+    p.fill = MAX_ENTRIES - 20;
+    run_phase(p, 6000);
+    p = base_phase("mixed");
+    p.dup_pct = 10; p.far_pct = 20;
+    run_phase(p, 6000);
+  endtask
+
+  // equal ranks go to the tail and releases empty the head, so the free sublists run out at full rate
+  task automatic test_capacity();
+    phase_t p;
+    p = base_phase("equal ranks, fill");
+    p.req_min = 12; p.req_max = 30; p.gap_max = 4; p.taken_pct = 0; p.spread = 0; p.equal_pct = 0;
+    p.dup_pct = 0; p.near_pct = 0; p.far_pct = 0; p.fill = MAX_ENTRIES; p.busy_lag = 8;
+    run_phase(p, 2600);
+    p.name = "equal ranks at capacity";
+    p.req_min = 4; p.req_max = 4; p.taken_pct = 100;
+    run_phase(p, 6000);
+    drain(2400);
+    // sublists of eight packed low, and nothing released, so only merges can clear busy
+    p = base_phase("rising ranks, merges alone");
+    p.rank_mode = RANK_RISING; p.spread = 3; p.req_max = 8; p.gap_max = 4; p.taken_pct = 0; p.equal_pct = 0;
+    p.dup_pct = 0; p.near_pct = 0; p.far_pct = 0; p.fill = 17 * (SUBLISTS - 4) / 2 - 8;
+    run_phase(p, 7000);
+    drain(2000);
+    p = base_phase("rising ranks at capacity");
+    p.rank_mode = RANK_RISING; p.spread = 3; p.req_max = 4; p.gap_max = 4; p.taken_pct = 0;
+    p.fill = MAX_ENTRIES; p.busy_lag = 8; p.near_pct = 0; p.far_pct = 0;
+    run_phase(p, 2000);
+    p.name = "rising ranks, churn";
+    p.taken_pct = 100; p.req_max = 6;
+    run_phase(p, 6000);
+    p = base_phase("random ranks at capacity");
+    p.req_max = 4; p.gap_max = 4; p.taken_pct = 60; p.spread = 3000; p.fill = MAX_ENTRIES; p.busy_lag = 8;
+    run_phase(p, 10000);
+    drain(4000);
+  endtask
+
+  // rising ranks leave sublists of eight; six of them are filled and then split back to back, the last four after
+  // busy rises, while the old tail is emptied, so that all 48 are used and the last one is reclaimed
+  task automatic top_sublists();
+    phase_t p;
+    scripted_t sc;
+    logic [17:0] ranks[$];
+    longint filled;
+    longint ready;
+    int n;
+    n = 8 * (SUBLISTS - 6) + 1;
+    filled = t0 + edge_n + 4 * n + 16;
+    ready = filled + 4 * 54 + 3000;
+    sc.rank = rank_base;
+    for (int i = 0; i < n; i++) begin
+      sc.rank = sc.rank + 18'($urandom_range(4, 1));
+      sc.abs_elig = (i >= n - 9) ? filled : ready;
+      script.push_back(sc);
+      ranks.push_back(sc.rank);
+    end
+    sc.abs_elig = ready;
+    for (int j = 0; j < 6; j++) begin
+      sc.rank = ranks[8 * j + 7];
+      repeat (8) script.push_back(sc);
+    end
+    for (int j = 0; j < 6; j++) begin
+      sc.rank = ranks[8 * j + 7];
+      script.push_back(sc);
+    end
+    p = base_phase("top sublists");
+    p.gap_max = 4; p.req_max = 6; p.taken_pct = 100; p.fill = MAX_ENTRIES; p.busy_lag = 8;
+    run_phase(p, 4 * (n + 54) + 40);
+    if (script.size() != 0) fail($sformatf("%0d scripted inserts not sent", script.size()));
+    p.name = "head waiting";
+    p.inserts = 1'b0;
+    run_phase(p, int'(ready - t0 - edge_n));
+    drain(2000);
+  endtask
+
+  // every sublist in use, each with its own eligibility time, so the first eligible one can sit anywhere
+  task automatic test_sublists();
+    phase_t p;
+    top_sublists();
+    p = base_phase("rising fill, bands");
+    p.rank_mode = RANK_RISING; p.spread = 24; p.equal_pct = 5; p.dup_pct = 0; p.elig_mode = ELIG_BANDS;
+    p.band_ranks = 100; p.near_max = 3000; p.gap_max = 4; p.req_max = 6; p.taken_pct = 0; p.fill = MAX_ENTRIES;
+    run_phase(p, 2400);
+    p.name = "bands, a few taken";
+    p.taken_pct = 20; p.gap_max = 40; p.req_max = 8;
+    run_phase(p, 6000);
+    p.name = "bands, near ranks";
+    p.rank_mode = RANK_NEAR; p.taken_pct = 40; p.gap_max = 8;
+    run_phase(p, 8000);
+    p = base_phase("falling times");
+    p.elig_mode = ELIG_FALLING; p.spread = 4000; p.elig_span = 4000; p.near_max = 2500; p.taken_pct = 30;
+    p.gap_max = 6; p.req_max = 8; p.fill = MAX_ENTRIES;
+    run_phase(p, 10000);
+    p.name = "falling times, all taken";
+    p.taken_pct = 100; p.inserts = 1'b0;
+    run_phase(p, 3000);
+    drain(3000);
+    p = base_phase("rising fill, falling times");
+    p.rank_mode = RANK_RISING; p.spread = 24; p.elig_mode = ELIG_FALLING; p.elig_span = 4600; p.near_max = 4000;
+    p.gap_max = 4; p.req_max = 8; p.taken_pct = 0; p.fill = MAX_ENTRIES; p.busy_lag = 8;
+    run_phase(p, 2000);
+    p.name = "tail sublists first";
+    p.taken_pct = 100; p.gap_max = 24;
+    run_phase(p, 8000);
+    p = base_phase("bands again");
+    p.rank_mode = RANK_RISING; p.spread = 16; p.elig_mode = ELIG_BANDS; p.band_ranks = 60; p.near_max = 1500;
+    p.gap_max = 4; p.req_max = 5; p.taken_pct = 10; p.fill = MAX_ENTRIES;
+    run_phase(p, 6000);
+    drain(6000);
+  endtask
+
+  // 41 sublists of nine entries, none of them mergeable, except that the first drops to one entry and the second
+  // is filled and loses its third one; the pair is then mergeable only after the second is compacted
+  task automatic compaction_merge();
+    phase_t p;
+    scripted_t sc;
+    logic [17:0] ranks[$];
+    longint released;
+    longint ready;
+    int n;
+    int merges_before;
+    n = 8 * 40 + 1;
+    released = t0 + edge_n + 4 * (n + 47) + 40;
+    ready = released + 6000;
+    sc.rank = rank_base;
+    for (int i = 0; i < n; i++) begin
+      sc.rank = sc.rank + 18'($urandom_range(4, 1));
+      sc.abs_elig = (i >= 1 && i <= 7) || i == 10 ? released : ready;
+      script.push_back(sc);
+      ranks.push_back(sc.rank);
+    end
+    for (int j = 0; j < 40; j++) begin
+      sc.rank = ranks[8 * j + 7];
+      sc.abs_elig = j == 0 ? released : ready;
+      script.push_back(sc);
+    end
+    sc.rank = ranks[15];
+    sc.abs_elig = ready;
+    repeat (7) script.push_back(sc);
+    p = base_phase("sublists of nine");
+    p.gap_max = 4; p.req_max = 8; p.taken_pct = 100; p.fill = MAX_ENTRIES;
+    run_phase(p, 4 * (n + 47) + 20);
+    if (script.size() != 0) fail($sformatf("%0d scripted inserts not sent", script.size()));
+    merges_before = n_merges;
+    p.name = "releases inside the first two";
+    p.inserts = 1'b0;
+    run_phase(p, int'(released - t0 - edge_n) + 2000);
+    if (n_merges == merges_before) fail("no merge after the first two sublists became mergeable");
+    run_phase(p, int'(ready - t0 - edge_n));
+    drain(2000);
+  endtask
+
+  // holes from releases inside sublists, then quiet spells in which merges, compaction and reclaim run
+  task automatic test_merges();
+    phase_t p;
+    compaction_merge();
+    for (int round = 0; round < 4; round++) begin
+      p = base_phase("fill with waiting entries");
+      p.gap_max = 4; p.req_max = 8; p.taken_pct = 20; p.spread = 3000; p.near_pct = 40; p.near_max = 1500;
+      p.far_pct = 10; p.fill = MAX_ENTRIES - $urandom_range(40); p.busy_lag = (round % 2) * 8;
+      run_phase(p, 3000);
+      p.name = "releases from inside sublists";
+      p.inserts = 1'b0; p.taken_pct = 100; p.req_max = 4;
+      run_phase(p, 1500 + $urandom_range(1500));
+      p.name = "churn with pauses";
+      p.inserts = 1'b1; p.taken_pct = 60; p.gap_max = 8; p.pause_pct = 10; p.pause_max = 200;
+      run_phase(p, 6000);
+      p.name = "quiet";
+      p.inserts = 1'b0; p.requests = 1'b0;
+      run_phase(p, 600);
+    end
+    drain(3000);
+  endtask
+
+  // low ranks wait longest, so requests pass over the head and take entries further on
+  task automatic test_eligibility();
+    phase_t p;
+    p = base_phase("falling times, fill");
+    p.elig_mode = ELIG_FALLING; p.spread = 3000; p.elig_span = 3000; p.near_max = 1200; p.gap_max = 4; p.req_max = 6;
+    p.taken_pct = 0; p.fill = 320;
+    run_phase(p, 3000);
+    p.name = "falling times, none taken";
+    p.gap_max = 12;
+    run_phase(p, 4000);
+    p.name = "falling times, some taken";
+    p.taken_pct = 30;
+    run_phase(p, 8000);
+    p.name = "falling times, all taken";
+    p.taken_pct = 100; p.req_max = 4;
+    run_phase(p, 6000);
+    p = base_phase("near times");
+    p.near_pct = 70; p.near_max = 300; p.far_pct = 5; p.spread = 800; p.taken_pct = 50; p.req_max = 5;
+    p.gap_max = 6; p.fill = 200;
+    run_phase(p, 10000);
+    p.name = "near times, none taken";
+    p.taken_pct = 0;
+    run_phase(p, 4000);
+    drain(2000);
+    // every entry waits, so split halves often hold no eligible entry and take their time from the waiting ones
+    p = base_phase("future times only");
+    p.near_pct = 100; p.near_max = 6000; p.far_pct = 0; p.spread = 3000; p.taken_pct = 100; p.gap_max = 4;
+    p.req_max = 4; p.fill = MAX_ENTRIES;
+    run_phase(p, 2000);
+    p.name = "future times, churn";
+    p.gap_max = 8; p.req_max = 6;
+    run_phase(p, 8000);
+    drain(4000);
+  endtask
+
+  // ranks next to live entries put new ones at every position of a sublist, full ones included
+  task automatic test_positions();
+    phase_t p;
+    p = base_phase("near ranks, fill");
+    p.rank_mode = RANK_NEAR; p.spread = 4000; p.equal_pct = 15; p.dup_pct = 10; p.gap_max = 4; p.req_max = 10;
+    p.taken_pct = 10; p.fill = MAX_ENTRIES;
+    run_phase(p, 4000);
+    p.name = "near ranks, churn";
+    p.taken_pct = 50; p.gap_max = 8; p.req_max = 8;
+    run_phase(p, 14000);
+    p.name = "near ranks, small";
+    p.fill = 48; p.taken_pct = 70; p.req_max = 4; p.gap_max = 4;
+    run_phase(p, 8000);
+    p = base_phase("falling ranks");
+    p.rank_mode = RANK_FALLING; p.spread = 30; p.gap_max = 6; p.req_max = 6; p.taken_pct = 20; p.fill = 200;
+    run_phase(p, 6000);
+    p = base_phase("equal and duplicate");
+    p.equal_pct = 60; p.dup_pct = 30; p.spread = 8; p.gap_max = 5; p.req_max = 5; p.fill = 300;
+    run_phase(p, 8000);
+    drain(3000);
+  endtask
+
+  // inserts meet requests at every offset, and many are sent late
+  task automatic test_late();
+    phase_t p;
+    for (int k = 0; k < 8; k++) begin
+      p = base_phase("fixed spacing");
+      p.req_max = 4; p.gap_max = 4; p.taken_pct = 30 + 10 * k; p.fill = 100 + 30 * k; p.near_pct = 20;
+      p.near_max = 200;
+      next_ins = edge_n + 5 + longint'(k % 4);
+      run_phase(p, 2500);
+    end
+    p = base_phase("close spacing");
+    p.req_max = 6; p.gap_max = 6; p.taken_pct = 60; p.near_pct = 20; p.near_max = 200; p.fill = MAX_ENTRIES;
+    p.busy_lag = 8;
+    run_phase(p, 12000);
+    drain(3000);
+  endtask
+
+  task automatic test_resets();
+    phase_t p;
+    for (int k = 0; k < 8; k++) begin
+      p = base_phase("before reset");
+      p.req_max = 4 + 4 * (k % 3); p.gap_max = 4 + 2 * (k % 4); p.taken_pct = 20 + 10 * k; p.near_pct = 20;
+      p.fill = (k % 2 == 0) ? MAX_ENTRIES : 100;
+      p.rank_mode = (k % 3 == 1) ? RANK_RISING : RANK_SPREAD;
+      p.spread = (p.rank_mode == RANK_RISING) ? 4 : 2000;
+      p.busy_lag = (k % 2) * 8;
+      run_phase(p, 2000 + $urandom_range(4000));
+      bank_reset(2 + $urandom_range(6));
+    end
+    // rising ranks at capacity make the bank busy, and the reset then comes while it is
+    for (int k = 0; k < 2; k++) begin
+      p = base_phase("busy at reset");
+      p.rank_mode = RANK_RISING; p.spread = 3; p.equal_pct = 0; p.dup_pct = 0; p.req_max = 4; p.gap_max = 4;
+      p.taken_pct = 0; p.near_pct = 0; p.far_pct = 0; p.fill = MAX_ENTRIES; p.busy_lag = 8;
+      ph = p;
+      for (int i = 0; i < 3000 && !up_busy; i++) @(posedge clk);
+      bank_reset(2);
+    end
+    test_mixed(8);
+  endtask
+
+  // a random sequence of the phases above
+  task automatic test_mixed(int count);
+    phase_t p;
+    for (int k = 0; k < count; k++) begin
+      p = base_phase("random");
+      p.req_max = 4 + $urandom_range(8);
+      p.gap_max = 4 + $urandom_range(12);
+      p.pause_pct = $urandom_range(1) * 5;
+      p.pause_max = 300;
+      p.taken_pct = $urandom_range(100);
+      p.rank_mode = rank_mode_t'($urandom_range(3));
+      p.spread = (p.rank_mode == RANK_RISING || p.rank_mode == RANK_FALLING) ? 1 + $urandom_range(30)
+                                                                             : 100 + $urandom_range(4000);
+      p.equal_pct = $urandom_range(30);
+      p.dup_pct = $urandom_range(15);
+      p.elig_mode = elig_mode_t'($urandom_range(2));
+      p.near_pct = $urandom_range(50);
+      p.near_max = 100 + $urandom_range(2000);
+      p.far_pct = $urandom_range(20);
+      p.band_ranks = 20 + $urandom_range(200);
+      p.elig_span = 100 + $urandom_range(5000);
+      p.fill = 20 + $urandom_range(MAX_ENTRIES - 20);
+      p.busy_lag = $urandom_range(1) * 8;
+      run_phase(p, 1000 + $urandom_range(4000));
+    end
+    drain(3000);
+  endtask
+
+  // nothing is released for longer than 3 * 2^17 cycles, so only the scrub keeps entries eligible
+  task automatic test_long(int wait_edges);
+    phase_t p;
+    p = base_phase("fill");
+    p.taken_pct = 10; p.gap_max = 6; p.near_pct = 20; p.far_pct = 5; p.fill = 300;
+    run_phase(p, 3000);
+    p.name = "long wait";
+    p.inserts = 1'b0; p.requests = 1'b0;
+    run_phase(p, wait_edges);
+    p.name = "after the wait";
+    p.inserts = 1'b1; p.requests = 1'b1; p.taken_pct = 50; p.req_max = 6;
+    run_phase(p, 2000);
+    drain(2000);
   endtask
 
   initial begin
-    int seed;
     int long_edges;
+    if (!$value$plusargs("test=%s", test_name)) test_name = "phases";
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     if (!$value$plusargs("long=%d", long_edges)) long_edges = 0;
+    watchdog_edges = 1_000_000 + longint'(long_edges);
+    if ($value$plusargs("watchdog=%d", watchdog_edges)) $display("watchdog at %0d cycles", watchdog_edges);
     void'($urandom(seed));
     t0 = longint'($urandom_range(524287));
     rank_base = 18'($urandom);
-    $display("seed %0d, time origin %0d, rank origin %0h", seed, t0, rank_base);
-    set_phase("reset", 4, 4, 4, 4, 0, 0, 0, 0, 0, 0, 0, 0);
+    rank_last = rank_base;
+    ph = base_phase("reset");
+    ph.inserts = 1'b0;
+    ph.requests = 1'b0;
+    $display("test %s, seed %0d, period %0.3f ns, time origin %0d, rank origin %0h", test_name, seed, period_ns,
+             t0, rank_base);
     repeat (5) @(posedge clk);
     @(negedge clk);
     rst_n = 1'b1;
     repeat (3) @(posedge clk);
+    driving = 1'b1;
     next_req = edge_n + 10;
     next_ins = edge_n + 4;
 
-    // equal ranks keep inserts at the tail and releases at the head, so sublists run out at full rate
-    // the top still sends the inserts it accepted before busy reached its ready, up to 11 cycles after a park
-    busy_lag = 8;
-    set_phase("equal ranks, fill", 12, 30, 4, 4, 0, 0, 0, 0, 0, MAX_ENTRIES, 1, 1);
-    run(2600);
-    set_phase("equal ranks at capacity, late busy", 4, 4, 4, 4, 100, 0, 0, 0, 0, MAX_ENTRIES, 1, 1);
-    run(6000);
-    set_phase("equal ranks, drain", 4, 4, 4, 4, 100, 0, 0, 0, 0, 0, 0, 1);
-    run(2400);
-    busy_lag = 0;
+    case (test_name)
+      "workload": test_workload();
+      "phases": test_phases();
+      "capacity": test_capacity();
+      "sublists": test_sublists();
+      "merges": test_merges();
+      "eligibility": test_eligibility();
+      "positions": test_positions();
+      "late": test_late();
+      "resets": test_resets();
+      "mixed": test_mixed(16);
+      "long": test_long(long_edges != 0 ? long_edges : 392_000);
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+    drain(200);
+    ph.requests = 1'b0;
+    repeat (20) @(posedge clk);
 
-    set_phase("light", 6, 12, 6, 16, 50, 200, 10, 5, 10, 40, 1, 1);
-    run(3000);
-    set_phase("close", 4, 5, 4, 5, 50, 100, 20, 10, 10, 60, 1, 1);
-    run(6000);
-    set_phase("equal ranks", 4, 8, 4, 8, 40, 4, 40, 20, 5, 100, 1, 1);
-    run(6000);
-    set_phase("tight", 4, 4, 4, 4, 50, 40, 30, 10, 5, 30, 1, 1);
-    run(5000);
-    set_phase("tight, all taken", 4, 4, 4, 4, 100, 40, 30, 10, 5, 30, 1, 1);
-    run(3000);
-    set_phase("tight, none taken", 4, 5, 4, 5, 0, 40, 30, 10, 5, 60, 1, 1);
-    run(3000);
-    set_phase("fill", 8, 30, 4, 4, 5, 3000, 10, 5, 20, MAX_ENTRIES, 1, 1);
-    run(8000);
-    set_phase("full churn", 4, 12, 4, 12, 50, 3000, 10, 5, 20, MAX_ENTRIES, 1, 1);
-    run(12000);
-    set_phase("full, tight", 4, 4, 4, 4, 50, 3000, 10, 5, 10, MAX_ENTRIES, 1, 1);
-    run(6000);
-    set_phase("drain", 4, 6, 4, 4, 90, 3000, 10, 5, 20, 0, 0, 1);
-    run(6000);
-    set_phase("refill", 4, 12, 4, 6, 40, 500, 20, 10, 30, MAX_ENTRIES - 20, 1, 1);
-    run(10000);
-    set_phase("mixed", 4, 12, 4, 12, 50, 2000, 10, 10, 20, 300, 1, 1);
-    run(10000);
-    if (long_edges != 0) begin
-      // nothing is released for longer than 3 * 2^17 cycles, so only the scrub keeps entries eligible
-      set_phase("long wait", 4, 12, 4, 12, 0, 2000, 5, 5, 0, 300, 0, 0);
-      run(long_edges);
-      set_phase("long drain", 4, 8, 4, 12, 70, 2000, 5, 5, 10, 0, 0, 1);
-      run(8000);
-    end
-    drain_requests();
-
-    $display("requests %0d, candidates %0d, taken %0d, inserts %0d, reports %0d", n_requests, n_found,
-             n_taken, n_inserts, n_reports);
-    $display("splits %0d, merges %0d, busy cycles %0d, most entries %0d", n_splits, n_merges, n_busy, max_live);
-    foreach (cov[name]) $display("  %-40s %0d", name, cov[name]);
-    if (errors != 0) begin
-      $display("BENCH FAIL");
-    end else begin
-      $display("BENCH PASS");
-    end
+    $display("requests %0d, candidates %0d, taken %0d, inserts %0d (%0d late), reports %0d", n_requests, n_found,
+             n_taken, n_inserts, n_late, n_reports);
+    $display("splits %0d, merges %0d, busy cycles %0d, resets %0d, most entries %0d", n_splits, n_merges, n_busy,
+             n_resets, max_live);
+    $display("FIGURE cycles %0d", edge_n);
+    if (errors != 0) $display("BENCH FAIL");
+    else $display("BENCH PASS");
     $finish;
   end
 

@@ -74,7 +74,7 @@
       "+test=reset_start +seed=9 +verilator+rand+reset+2 +verilator+seed+9",
       "+test=mixed +seed=10",
       "+test=edges +seed=11",
-      "+test=full +seed=12 +spread"
+      "+test=crowd +seed=12"
     ]
   },
   "spec": "doc/interface.rst",

@@ -100,6 +100,7 @@ package limoges_model_pkg;
     entry_t live[BANKS][$];
     longint vtime;
     longint vtime_before_last;
+    int last_winner;
     longint last_request_edge;
     bit last_request_released;
     entry_t last_released_entry;
@@ -118,15 +119,22 @@ package limoges_model_pkg;
     longint clamped_rank_total;
     longint clamped_elig_total;
 
+    // with this option a record whose tags fell out of the compared range restarts from V and T,
+    // as a sweep of idle records would make it, and without it such stimulus is refused
+    bit restart_stale;
+    longint stale_restarts;
+
     // busy stalls
     bit allow_busy;
     int busy_run;
     longint busy_cycles;
     longint busy_held_cycles;
 
-    // latency per bank
+    // latency and releases per bank, over the whole run
     int worst_latency[BANKS];
     longint timed_releases[BANKS];
+    longint bank_releases[BANKS];
+    longint bank_inserts[BANKS];
     bit head_timed;
     bit head_from_empty;
 
@@ -145,6 +153,8 @@ package limoges_model_pkg;
       this.capacity = capacity;
       judging = 0;
       allow_busy = 0;
+      restart_stale = 0;
+      stale_restarts = 0;
       trace = 0;
       in_reset = 0;
       initialized = 0;
@@ -152,6 +162,8 @@ package limoges_model_pkg;
       for (int b = 0; b < BANKS; b++) begin
         worst_latency[b] = 0;
         timed_releases[b] = 0;
+        bank_releases[b] = 0;
+        bank_inserts[b] = 0;
       end
       clear_state();
     endfunction
@@ -166,6 +178,7 @@ package limoges_model_pkg;
       end
       vtime = 0;
       vtime_before_last = 0;
+      last_winner = BANKS - 1;
       last_request_edge = -1000;
       last_request_released = 0;
       last_release_edge = -1000;
@@ -221,9 +234,9 @@ package limoges_model_pkg;
     endfunction
 
     function bit quiet();
-      return initialized && (cycle - time_zero > QUIET_AFTER_INIT) && (pending.size() == 0) &&
-             (cycle - last_request_edge > QUIET_AFTER_RELEASE) &&
-             (cycle - last_enqueue_edge > QUIET_AFTER_RELEASE);
+      return initialized && (cycle - time_zero > longint'(QUIET_AFTER_INIT)) && (pending.size() == 0) &&
+             (cycle - last_request_edge > longint'(QUIET_AFTER_RELEASE)) &&
+             (cycle - last_enqueue_edge > longint'(QUIET_AFTER_RELEASE));
     endfunction
 
     function void set_weight(int flow, int weight);
@@ -240,21 +253,21 @@ package limoges_model_pkg;
     function bit enq_ready_rule();
       longint unsettled = 0;
       foreach (pending[i]) begin
-        if (pending[i].issued > cycle - HELD_COUNT_LAG && pending[i].released) begin
+        if (pending[i].issued > cycle - longint'(HELD_COUNT_LAG) && pending[i].released) begin
           unsettled++;
         end
       end
-      if (cycle - last_enqueue_edge < ENQUEUE_SPACING) begin
+      if (cycle - last_enqueue_edge < longint'(ENQUEUE_SPACING)) begin
         return 0;
       end
-      return (enq_total - (release_total - unsettled)) < capacity;
+      return (enq_total - (release_total - unsettled)) < longint'(capacity);
     endfunction
 
     function bit request_rule(bit deq_ready);
       if (!deq_ready) begin
         return 0;
       end
-      if (cycle - last_request_edge < REQUEST_SPACING) begin
+      if (cycle - last_request_edge < longint'(REQUEST_SPACING)) begin
         return 0;
       end
       return (output_queue.size() + pending.size()) < QUEUE_DEPTH;
@@ -306,7 +319,7 @@ package limoges_model_pkg;
           return "deq_valid is high before initialization is done";
         end
         if (!dut_enq_ready) begin
-          if (cycle - release_cycle > INIT_MAX_CYCLES) begin
+          if (cycle - release_cycle > longint'(INIT_MAX_CYCLES)) begin
             return $sformatf("enq_ready is still low %0d cycles after rst_n rose", cycle - release_cycle);
           end
           return "";
@@ -390,7 +403,7 @@ package limoges_model_pkg;
         head_timed = 0;
         head_from_empty = 0;
       end
-      if (pending.size() > 0 && pending[0].issued == cycle - QUEUE_WRITE_AFTER) begin
+      if (pending.size() > 0 && pending[0].issued == cycle - longint'(QUEUE_WRITE_AFTER)) begin
         request_t written = pending.pop_front();
         if (written.released) begin
           if (output_queue.size() == 0) begin
@@ -403,40 +416,66 @@ package limoges_model_pkg;
       return mismatch;
     endfunction
 
+    // bank of an enqueue accepted in this cycle: fewest entries, ties to the lower index
+    function int choose_bank();
+      int counts[BANKS];
+      int bank = 0;
+      for (int b = 0; b < BANKS; b++) begin
+        counts[b] = live[b].size();
+      end
+      if (last_request_edge > cycle - longint'(STATE_VIEW_LAG) && last_request_released) begin
+        counts[last_released_entry.bank]++;
+      end
+      for (int b = 1; b < BANKS; b++) begin
+        if (counts[b] < counts[bank]) begin
+          bank = b;
+        end
+      end
+      return bank;
+    endfunction
+
     // an accepted enqueue sees V and the bank counts as left by requests issued four or
     // more cycles earlier, and requests are four cycles apart, so only the latest one can be
     // too recent
     function string accept(int flow, int length);
       flow_record_t record = flows[flow];
       longint arrival_time = now();
-      bit recent = (last_request_edge > cycle - STATE_VIEW_LAG);
+      bit recent = (last_request_edge > cycle - longint'(STATE_VIEW_LAG));
       longint seen_vtime = recent ? vtime_before_last : vtime;
       longint start_rank;
       longint start_elig;
       longint rank;
       longint elig;
       longint lower_edge;
-      int counts[BANKS];
       int bank;
       entry_t entry;
       string problem = "";
 
       // the hardware orders F against V and E against T modulo their widths, so a record
       // left idle too long would be misordered there, while the wide values here are not
+      bit stale_rank = 0;
+      bit stale_elig = 0;
       if (record.valid) begin
         if (seen_vtime - record.finish >= RANK_SPAN || record.finish - seen_vtime >= RANK_SPAN) begin
+          stale_rank = 1;
           problem = $sformatf("flow %0d has F %0d and V is %0d, which the modular compare cannot order",
                               flow, record.finish, seen_vtime);
         end
         if (arrival_time - record.elig >= TIME_MODULUS / 2) begin
+          stale_elig = 1;
           problem = $sformatf("flow %0d has E %0d and T is %0d, which the modular compare cannot order",
                               flow, record.elig, arrival_time);
         end
       end
+      if (restart_stale && (stale_rank || stale_elig)) begin
+        note($sformatf("flow %0d restarts from V and T: %s", flow, problem));
+        problem = "";
+        stale_restarts++;
+      end
 
       // tags
-      start_rank = record.valid ? record.finish : seen_vtime;
-      start_elig = record.valid ? record.elig : arrival_time;
+      start_rank = (record.valid && !(restart_stale && stale_rank)) ? record.finish : seen_vtime;
+      start_elig = (record.valid && !(restart_stale && stale_elig)) ? record.elig : arrival_time;
       if (seen_vtime > start_rank) begin
         start_rank = seen_vtime;
       end
@@ -461,7 +500,7 @@ package limoges_model_pkg;
       if (rank > lower_edge + RANK_SPAN - 1) begin
         rank = lower_edge + RANK_SPAN - 1;
         clamped_rank_total++;
-        if (cycle - last_release_edge <= QUIET_AFTER_RELEASE && problem == "") begin
+        if (cycle - last_release_edge <= longint'(QUIET_AFTER_RELEASE) && problem == "") begin
           problem = $sformatf("flow %0d reaches the rank edge %0d cycles after a release (the lagging-edge case)",
                               flow, cycle - last_release_edge);
         end
@@ -473,19 +512,7 @@ package limoges_model_pkg;
         clamped_elig_total++;
       end
 
-      // bank choice
-      for (int b = 0; b < BANKS; b++) begin
-        counts[b] = live[b].size();
-      end
-      if (recent && last_request_released) begin
-        counts[last_released_entry.bank]++;
-      end
-      bank = 0;
-      for (int b = 1; b < BANKS; b++) begin
-        if (counts[b] < counts[bank]) begin
-          bank = b;
-        end
-      end
+      bank = choose_bank();
 
       flows[flow].finish = rank;
       flows[flow].elig = elig;
@@ -494,6 +521,7 @@ package limoges_model_pkg;
       entry = '{flow: flow, rank: rank, elig: elig, accepted: cycle, arrival: arrival_count, bank: bank};
       arrival_count++;
       live[bank].push_back(entry);
+      bank_inserts[bank]++;
       enq_total++;
       last_enqueue_edge = cycle;
       note($sformatf("enqueue flow %0d length %0d: rank %0d, eligible at %0d, bank %0d", flow, length, rank,
@@ -514,7 +542,7 @@ package limoges_model_pkg;
       for (int b = 0; b < BANKS; b++) begin
         best_index[b] = -1;
         foreach (live[b][i]) begin
-          if (live[b][i].accepted <= cycle - VISIBLE_AFTER && live[b][i].elig <= request_time) begin
+          if (live[b][i].accepted <= cycle - longint'(VISIBLE_AFTER) && live[b][i].elig <= request_time) begin
             if (best_index[b] < 0) begin
               best_index[b] = i;
             end else if (live[b][i].rank < live[b][best_index[b]].rank) begin
@@ -527,8 +555,9 @@ package limoges_model_pkg;
         end
       end
 
-      // pick
-      for (int b = 0; b < BANKS; b++) begin
+      // pick, equal ranks in turn from the bank after the last winner
+      for (int turn = 1; turn <= BANKS; turn++) begin
+        int b = (last_winner + turn) % BANKS;
         if (best_index[b] >= 0) begin
           if (winner < 0) begin
             winner = b;
@@ -550,6 +579,8 @@ package limoges_model_pkg;
         vtime = request.entry.rank;
         last_released_entry = request.entry;
         last_release_edge = cycle;
+        last_winner = winner;
+        bank_releases[winner]++;
         release_total++;
         note($sformatf("request at T %0d releases flow %0d, rank %0d, bank %0d", request_time,
                        request.entry.flow, request.entry.rank, winner));

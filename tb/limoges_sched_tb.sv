@@ -32,6 +32,7 @@ module limoges_sched_tb;
   localparam real INIT_NS = 300.0;
   localparam int APB_TIMEOUT = 64;
   localparam int WAIT_TIMEOUT = 400000;
+  localparam int SPARE_FIRST = 1200;
 
   typedef struct {
     int flow;
@@ -42,7 +43,8 @@ module limoges_sched_tb;
     DEQ_LOW,
     DEQ_HIGH,
     DEQ_RANDOM,
-    DEQ_PHASE
+    DEQ_PHASE,
+    DEQ_SCRIPT
   } deq_mode_t;
 
   // ports
@@ -129,6 +131,15 @@ module limoges_sched_tb;
   int phase_next;
   int phase_longest;
 
+  // directed sequences
+  bit script_ready[longint];
+  int request_log[longint];
+  bit steering;
+  int steer_bank;
+  int next_spare;
+  offer_t steer_offers[$];
+  offer_t filler_offers[$];
+
   // release tracking
   int winning_bank;
   int winning_run;
@@ -203,6 +214,7 @@ module limoges_sched_tb;
       DEQ_LOW: return 1'b0;
       DEQ_HIGH: return 1'b1;
       DEQ_RANDOM: return rng.chance(deq_percent);
+      DEQ_SCRIPT: return script_ready.exists(cycle);
       default: return cycle >= phase_rise;
     endcase
   endfunction
@@ -212,6 +224,24 @@ module limoges_sched_tb;
       enq_valid = 1'b0;
     end
     enq_fire_seen = 1'b0;
+
+    // entries for one bank while it is the fewest-held, fillers otherwise
+    if (!enq_valid && !offers_paused && steering) begin
+      offer_t offer;
+      bit chosen = 1'b0;
+      if (model.choose_bank() == steer_bank && steer_offers.size() > 0) begin
+        offer = steer_offers.pop_front();
+        chosen = 1'b1;
+      end else if (model.choose_bank() != steer_bank && filler_offers.size() > 0) begin
+        offer = filler_offers.pop_front();
+        chosen = 1'b1;
+      end
+      if (chosen) begin
+        enq_valid = 1'b1;
+        enq_flow = 11'(offer.flow);
+        enq_length = 14'(offer.length);
+      end
+    end
     if (!enq_valid && !offers_paused && offers.size() > 0) begin
       if (!flow_locked[offers[0].flow] && rng.chance(offer_percent)) begin
         offer_t offer = offers.pop_front();
@@ -240,6 +270,9 @@ module limoges_sched_tb;
       fail($sformatf("cycle %0d: %s", cycle, mismatch));
     end
     enq_fire_seen = enq_valid && enq_ready;
+    if (model.request_fire) begin
+      request_log[cycle] = model.last_request_released ? model.last_released_entry.flow : -1;
+    end
 
     // latency bound per bank
     if (model.last_latency >= 0) begin
@@ -270,7 +303,7 @@ module limoges_sched_tb;
       if (rng.chance(20)) begin
         gap = rng.range(1, 3 * phase_longest);
       end
-      phase_rise = cycle + gap;
+      phase_rise = cycle + longint'(gap);
     end
 
     if (measuring) begin
@@ -770,11 +803,18 @@ module limoges_sched_tb;
     endtask
 
     // figures
+    // latency counts only releases into an empty output queue
     function automatic void print_figures();
       $display("FIGURE deq_latency_cycles %0d", model.worst_latency_all());
       for (int b = 0; b < BANKS; b++) begin
-        $display("note: bank %0d: worst latency %0d over %0d releases into an empty queue, longest run of wins %0d",
-                 b, model.worst_latency[b], model.timed_releases[b], longest_run[b]);
+        if (model.timed_releases[b] > 0) begin
+          $display("latency bank %0d: %0d cycles", b, model.worst_latency[b]);
+        end else if (model.bank_releases[b] > 0) begin
+          $display("note: bank %0d released %0d entries, none into an empty output queue", b,
+                   model.bank_releases[b]);
+        end
+        $display("note: bank %0d: %0d releases, %0d into an empty queue, longest run of wins %0d", b,
+                 model.bank_releases[b], model.timed_releases[b], longest_run[b]);
       end
     endfunction
 
@@ -960,12 +1000,12 @@ module limoges_sched_tb;
       for (int i = 0; i < model.capacity + 24; i++) begin
         offer(rng.chance(share) ? flows[rng.below(flows.size())] : rng.below(FLOWS), mean_256_length());
       end
-      wait_accepted(model.capacity);
+      wait_accepted(longint'(model.capacity));
       wait_cycles(400);
       quiesce();
       check_counters(1'b0);
       read_counter(ADDR_SPLIT_COUNT, splits);
-      if (splits < BANKS * (model.capacity / BANKS / 16 - 1)) begin
+      if (splits < longint'(BANKS) * (longint'(model.capacity) / longint'(BANKS) / 16 - 1)) begin
         fail($sformatf("SPLIT_COUNT is %0d with %0d entries held", splits, model.capacity));
       end
 
@@ -1017,6 +1057,7 @@ module limoges_sched_tb;
     task automatic run_windows();
       int rank_flows[$];
       longint stall = 24576;
+      longint clamped;
       int next_flow = 64;
       void'($value$plusargs("stall_cycles=%d", stall));
       start_run(1'b0);
@@ -1068,6 +1109,25 @@ module limoges_sched_tb;
       wait_offers_taken();
       quiesce();
       check_flow(next_flow);
+
+      // repeated enqueues of one flow push E toward half range, and the record ahead of T stays the base
+      clamped = model.clamped_elig_total;
+      configure_flow(next_flow + 2, 0, 625);
+      for (int i = 0; i < 5; i++) begin
+        offer(next_flow + 2, 16383);
+      end
+      take_offers();
+      quiesce();
+      check_flow(next_flow + 2);
+      wait_cycles(200);
+      offer(next_flow + 2, 100);
+      take_offers();
+      quiesce();
+      check_flow(next_flow + 2);
+      if (model.clamped_elig_total - clamped != 2) begin
+        fail($sformatf("%0d eligibility times reached the window edge, the sequence needs 2",
+                       model.clamped_elig_total - clamped));
+      end
       check_counters(1'b0);
       $display("note: %s: %0d entries left held, eligible up to T %0d", test_name, model.held_entries(),
                model.now() + TIME_SPAN);
@@ -1300,7 +1360,7 @@ module limoges_sched_tb;
       do begin
         @(posedge clk);
         #(drive_ns + 0.01);
-      end while (!(enq_valid && cycle - model.last_enqueue_edge == ENQUEUE_SPACING - 1));
+      end while (!(enq_valid && cycle - model.last_enqueue_edge == longint'(ENQUEUE_SPACING) - 1));
 
       // enq_ready due in this cycle
       @(posedge clk);
@@ -1401,7 +1461,7 @@ module limoges_sched_tb;
       wait_cycles(VISIBLE_AFTER + 4);
 
       // V passes the held rank
-      released = model.release_total + BANKS - 1;
+      released = model.release_total + longint'(BANKS) - 1;
       deq_mode = DEQ_HIGH;
       for (int waited = 0; model.release_total < released; waited++) begin
         if (waited > 400) begin
@@ -1412,8 +1472,9 @@ module limoges_sched_tb;
       quiesce();
       resume(DEQ_LOW);
 
-      // a second bank reports a higher minimum
+      // two more banks report higher minimums, the later bank the lower one
       offer(step_flow, 100);
+      offer(spare_flow(), 64);
       wait_offers_taken();
       quiesce();
       resume(DEQ_LOW);
@@ -1442,7 +1503,7 @@ module limoges_sched_tb;
       while (model.now() % 8192 >= 1024) begin
         @(posedge clk);
       end
-      for (int round = 0; round < 8; round++) begin
+      for (int round = 0; round < 11; round++) begin
         foreach (shaped[i]) begin
           offer(shaped[i], (round == 0) ? rng.range(1500, 2000) : rng.range(1, 60));
         end
@@ -1542,7 +1603,807 @@ module limoges_sched_tb;
       end
       shaped_front(shaped, ranked);
       check_counters(1'b1);
+      run_ordering_cases();
+      check_counters(1'b1);
       scan_clock_reads();
+    endtask
+
+
+    // directed sequences
+    task automatic next_drive();
+      @(posedge clk);
+      #(drive_ns * 0.5);
+    endtask
+
+    task automatic wait_judged(longint at);
+      while (model.cycle < at) begin
+        @(posedge clk);
+      end
+    endtask
+
+    // a flow that no enqueue has used, so its record starts from V and T
+    function automatic int spare_flow();
+      int flow;
+      do begin
+        flow = next_spare;
+        next_spare = (next_spare >= FLOWS - 1) ? SPARE_FIRST : next_spare + 1;
+      end while (model.flows[flow].valid);
+      return flow;
+    endfunction
+
+    // an offer ahead of all others, and the edge at which it was taken
+    task automatic enqueue_one(int flow, int length, output longint accepted);
+      longint taken = model.enq_total;
+      int waited = 0;
+      offer_t item;
+      item.flow = flow;
+      item.length = length;
+      offers.push_front(item);
+      offers_paused = 1'b0;
+      offer_percent = 100;
+      while (model.enq_total == taken) begin
+        @(posedge clk);
+        waited++;
+        if (waited > 2 * BUSY_LIMIT) begin
+          fail($sformatf("the enqueue of flow %0d was not taken", flow));
+        end
+      end
+      accepted = model.last_enqueue_edge;
+    endtask
+
+    task automatic enqueue_at(longint at, int flow, int length);
+      longint accepted;
+      wait_judged(at - 1);
+      enqueue_one(flow, length, accepted);
+      if (accepted != at) begin
+        fail($sformatf("flow %0d was taken at edge %0d, the sequence needs %0d", flow, accepted, at));
+      end
+    endtask
+
+    // deq_ready stays high for the three cycles after a request, in which no other request can
+    // be issued, so that the output queue drains between scripted requests
+    function automatic void request_at(longint at);
+      deq_mode = DEQ_SCRIPT;
+
+      // a full output queue left by earlier requests gives up its head one cycle ahead
+      if (script_ready.size() == 0 && model.pending.size() == 0 && model.output_queue.size() >= QUEUE_DEPTH) begin
+        script_ready[at - 1] = 1'b1;
+      end
+      for (longint ready = at; ready < at + longint'(REQUEST_SPACING); ready++) begin
+        script_ready[ready] = 1'b1;
+      end
+    endfunction
+
+    function automatic void request_run(longint first, int count);
+      for (int i = 0; i < count; i++) begin
+        request_at(first + REQUEST_SPACING * i);
+      end
+    endfunction
+
+    task automatic take_offers();
+      offers_paused = 1'b0;
+      wait_offers_taken();
+    endtask
+
+    // the model's release for a scripted request, -1 for none
+    task automatic expect_request(longint at, int flow, input string name);
+      wait_judged(at);
+      if (!request_log.exists(at)) begin
+        fail($sformatf("%s: no request was issued at edge %0d", name, at));
+      end
+      if (request_log[at] != flow) begin
+        fail($sformatf("%s: the request at edge %0d releases flow %0d, the sequence needs %0d", name, at,
+                       request_log[at], flow));
+      end
+    endtask
+
+    task automatic expect_bank(int flow, int bank, input string name);
+      if (model.flows[flow].bank != bank) begin
+        fail($sformatf("%s: flow %0d went to bank %0d, the sequence needs bank %0d", name, flow,
+                       model.flows[flow].bank, bank));
+      end
+    endtask
+
+    task automatic end_case();
+      wait_cycles(QUEUE_WRITE_AFTER + 4);
+      script_ready.delete();
+      drain();
+      quiesce();
+    endtask
+
+    // With every bank equally held, each round of four enqueues gives each bank one entry in index
+    // order. The target's entries rank lowest and leave, so the other banks end up depth entries ahead.
+    task automatic hold_others(int target, int depth, int high_flow);
+      longint first;
+      for (int b = 0; b < BANKS; b++) begin
+        if (model.live[b].size() != model.live[0].size()) begin
+          fail("hold_others needs every bank equally held");
+        end
+      end
+      deq_mode = DEQ_LOW;
+      for (int round = 0; round < depth; round++) begin
+        for (int b = 0; b < BANKS; b++) begin
+          offer((b == target) ? spare_flow() : high_flow, (b == target) ? 1 : 400);
+        end
+      end
+      take_offers();
+      wait_cycles(VISIBLE_AFTER);
+      script_ready.delete();
+      deq_mode = DEQ_SCRIPT;
+      first = cycle + 2;
+      request_run(first, depth);
+      wait_judged(first + REQUEST_SPACING * depth);
+      quiesce();
+      script_ready.delete();
+      for (int b = 0; b < BANKS; b++) begin
+        if (b != target && model.live[b].size() < model.live[target].size() + depth) begin
+          fail($sformatf("bank %0d holds %0d entries, bank %0d holds %0d", b, model.live[b].size(), target,
+                         model.live[target].size()));
+        end
+      end
+      deq_mode = DEQ_SCRIPT;
+    endtask
+
+    // extract seen too late
+    task automatic case_extract_bypass();
+      int flow = spare_flow();
+      longint a;
+      deq_mode = DEQ_SCRIPT;
+      next_drive();
+      enqueue_one(flow, 100, a);
+      request_at(a + 13);
+      request_at(a + 17);
+      request_at(a + 21);
+      expect_request(a + 13, flow, "extract bypass");
+      expect_request(a + 17, -1, "extract bypass");
+      expect_request(a + 21, -1, "extract bypass");
+      end_case();
+    endtask
+
+    // held entry moved under a select
+    task automatic case_track_held(int step_flow, int high_flow);
+      int low = spare_flow();
+      longint a;
+      hold_others(0, 2, high_flow);
+      next_drive();
+      enqueue_one(step_flow, 50, a);
+      enqueue_at(a + 6, low, 100);
+      expect_bank(step_flow, 0, "track held");
+      expect_bank(low, 0, "track held");
+      request_at(a + 13);
+      request_at(a + 18);
+      request_at(a + 22);
+      expect_request(a + 13, step_flow, "track held");
+      wait_judged(a + 18);
+      if (request_log[a + 18] == low || request_log[a + 18] == step_flow) begin
+        fail("track held: the request at a + 18 released an entry it cannot see or one already taken");
+      end
+      expect_request(a + 22, low, "track held");
+      end_case();
+    endtask
+
+    // minimum-rank report after an extract
+    // The report, and with it the lower rank edge, must move to the rest of the sublist, which shows
+    // in the rank that the upper edge gives a new entry.
+    task automatic case_record_min_rank(int middle_flow, int upper_flow, int big_flow, int high_flow);
+      int low = spare_flow();
+      longint first;
+      next_drive();
+      offer(low, 100);
+      offer(middle_flow, 100);
+      offer(high_flow, 4000);
+      offer(high_flow, 4000);
+      offer(upper_flow, 300);
+      take_offers();
+      expect_bank(low, 0, "min-rank report");
+      expect_bank(middle_flow, 1, "min-rank report");
+      expect_bank(upper_flow, 0, "min-rank report");
+      wait_cycles(VISIBLE_AFTER);
+      deq_mode = DEQ_SCRIPT;
+      first = cycle + 2;
+      request_at(first);
+      request_at(first + longint'(REQUEST_SPACING));
+      expect_request(first, low, "min-rank report");
+      expect_request(first + longint'(REQUEST_SPACING), middle_flow, "min-rank report");
+      quiesce();
+      script_ready.delete();
+      for (int i = 0; i < 3; i++) begin
+        offer(big_flow, 16383);
+      end
+      take_offers();
+      quiesce();
+      check_flow(big_flow);
+      end_case();
+    endtask
+
+    // insert search older than the previous insert
+    task automatic case_late_insert_search(int high_flow);
+      int flows[$];
+      hold_others(0, 18, high_flow);
+      for (int i = 0; i < 18; i++) begin
+        flows.push_back(spare_flow());
+        offer(flows[i], 64);
+      end
+      take_offers();
+      foreach (flows[i]) begin
+        expect_bank(flows[i], 0, "late insert search");
+      end
+      end_case();
+    endtask
+
+    // insert and request on one link in the same edge
+    task automatic case_link_collision(int high_flow, bit early);
+      int first = spare_flow();
+      int second = spare_flow();
+      longint a;
+      hold_others(0, 2, high_flow);
+      next_drive();
+      enqueue_one(first, 64, a);
+      enqueue_at(a + 4, second, 64);
+      expect_bank(first, 0, "link collision");
+      expect_bank(second, 0, "link collision");
+      request_at(a + 6);
+      if (early) begin
+        request_at(a + 12);
+        request_at(a + 16);
+        request_at(a + 20);
+      end else begin
+        request_at(a + 13);
+        request_at(a + 17);
+      end
+      wait_judged(a + 6);
+      if (!request_log.exists(a + 6)) begin
+        fail("link collision: no request was issued in the edge of the insert");
+      end
+      if (early) begin
+        wait_judged(a + 12);
+        if (request_log[a + 12] == first) begin
+          fail("link collision: the model releases the insert before its visibility");
+        end
+        expect_request(a + 16, first, "link collision");
+        expect_request(a + 20, second, "link collision");
+      end else begin
+        expect_request(a + 13, first, "link collision");
+        expect_request(a + 17, second, "link collision");
+      end
+      end_case();
+    endtask
+
+    // new rank between V and the oldest live rank
+    // V falls below the live ranks when a low entry that was not yet eligible leaves after higher ones.
+    task automatic case_rank_below(int shaped_flow, int chain_flow, int between_flow, int big_flow);
+      longint first;
+      longint base = model.vtime;
+      next_drive();
+      offer(shaped_flow, 1500);
+      offer(chain_flow, 1000);
+      for (int i = 0; i < 7; i++) begin
+        offer(chain_flow, 100);
+      end
+      take_offers();
+      wait_cycles(VISIBLE_AFTER);
+      deq_mode = DEQ_SCRIPT;
+      first = cycle + 2;
+      request_run(first, 4);
+      for (int i = 0; i < 4; i++) begin
+        expect_request(first + REQUEST_SPACING * i, chain_flow, "rank below the oldest");
+      end
+      if (model.vtime != base + 1300) begin
+        fail($sformatf("rank below the oldest: V is %0d, the sequence needs %0d", model.vtime, base + 1300));
+      end
+      while (model.now() < model.flows[shaped_flow].elig + 2) begin
+        @(posedge clk);
+      end
+      first = cycle + 2;
+      request_at(first);
+      expect_request(first, shaped_flow, "rank below the oldest");
+      quiesce();
+      script_ready.delete();
+      offer(between_flow, 700);
+      for (int i = 0; i < 3; i++) begin
+        offer(big_flow, 16383);
+      end
+      take_offers();
+      quiesce();
+      if (model.flows[between_flow].finish != base + 700) begin
+        fail("rank below the oldest: the new rank does not fall between V and the oldest live rank");
+      end
+      check_flow(between_flow);
+      check_flow(big_flow);
+      end_case();
+    endtask
+
+    // equal ranks across banks at the upper edge and below it
+    task automatic case_clamped_ties(int big_flows[$]);
+      longint clamped = model.clamped_rank_total;
+      next_drive();
+      for (int round = 0; round < 4; round++) begin
+        foreach (big_flows[i]) begin
+          offer(big_flows[i], 16383);
+        end
+      end
+      offer(big_flows[0], 16383);
+      take_offers();
+      quiesce();
+      if (model.clamped_rank_total - clamped != 2 * big_flows.size() + 1) begin
+        fail($sformatf("clamped ties: %0d ranks reached the edge", model.clamped_rank_total - clamped));
+      end
+      end_case();
+    endtask
+
+    // equal ranks across banks at the full rate of both ports
+    // The bank that just released is the least held and takes the next entry, so only rotation
+    // serves the other banks.
+    task automatic case_equal_ties();
+      longint served[BANKS];
+      longint total = 0;
+      for (int i = 0; i < 2 * BANKS; i++) begin
+        offer(spare_flow(), rng.range(1, 2000));
+      end
+      take_offers();
+      wait_cycles(VISIBLE_AFTER);
+      for (int b = 0; b < BANKS; b++) begin
+        served[b] = model.bank_releases[b];
+      end
+      deq_mode = DEQ_HIGH;
+      feeding = 1'b1;
+      fork
+        begin
+          while (feeding) begin
+            @(posedge clk);
+            while (offers.size() < 4) begin
+              offer(spare_flow(), rng.range(1, 2000));
+            end
+          end
+        end
+        begin
+          wait_cycles(400);
+          feeding = 1'b0;
+        end
+      join
+      offers.delete();
+      for (int b = 0; b < BANKS; b++) begin
+        served[b] = model.bank_releases[b] - served[b];
+        total += served[b];
+      end
+      $display("note: %s: equal ranks served %0d, %0d, %0d and %0d times by banks 0 to 3", test_name, served[0],
+               served[1], served[2], served[3]);
+      for (int b = 1; b < BANKS; b++) begin
+        if (served[b] * 2 * BANKS < total) begin
+          fail($sformatf("equal ranks: bank %0d served %0d of %0d releases", b, served[b], total));
+        end
+      end
+      end_case();
+    endtask
+
+    task automatic run_ordering_cases();
+      int step_flow = 610;
+      int middle_flow = 612;
+      int upper_flow = 614;
+      int big_flow = 616;
+      int high_flow = 618;
+      int shaped_flow = 620;
+      int chain_flow = 622;
+      int between_flow = 624;
+      int window_big = 626;
+      int tie_flows[$] = '{630, 632, 634, 636};
+      set_weight(step_flow, 64);
+      set_weight(middle_flow, 64);
+      set_weight(upper_flow, 64);
+      set_weight(big_flow, 255);
+      set_weight(high_flow, 64);
+      set_rate(shaped_flow, 256);
+      set_weight(chain_flow, 64);
+      set_weight(between_flow, 64);
+      set_weight(window_big, 255);
+      foreach (tie_flows[i]) begin
+        set_weight(tie_flows[i], 255);
+      end
+      drain();
+      quiesce();
+      case_extract_bypass();
+      case_track_held(step_flow, high_flow);
+      case_record_min_rank(middle_flow, upper_flow, big_flow, high_flow);
+      case_late_insert_search(high_flow);
+      case_link_collision(high_flow, 1'b0);
+      case_link_collision(high_flow, 1'b1);
+      case_rank_below(shaped_flow, chain_flow, between_flow, window_big);
+      case_equal_ties();
+      case_clamped_ties(tie_flows);
+      deq_mode = DEQ_LOW;
+    endtask
+
+    // tail splits of a bank whose inserts all rise in rank and whose tail sublist never loses an entry
+    function automatic longint tail_splits(longint inserts);
+      return (inserts < 17) ? 0 : (inserts - 17) / 8 + 1;
+    endfunction
+
+    // rising ranks at the full rate of both ports, with a backlog that keeps every tail sublist
+    // out of reach of the requests
+    task automatic rising_splits(int flow);
+      longint splits_before;
+      longint merges_before;
+      longint splits;
+      longint merges;
+      longint inserts[BANKS];
+      longint expected = 0;
+      set_weight(flow, 1);
+      drain();
+      quiesce();
+      read_counter(ADDR_SPLIT_COUNT, splits_before);
+      read_counter(ADDR_MERGE_COUNT, merges_before);
+      for (int b = 0; b < BANKS; b++) begin
+        inserts[b] = model.bank_inserts[b];
+      end
+      offer_percent = 100;
+      deq_mode = DEQ_LOW;
+      for (int i = 0; i < 160; i++) begin
+        offer(flow, 64);
+      end
+      take_offers();
+      deq_mode = DEQ_HIGH;
+      feeding = 1'b1;
+      fork
+        begin
+          while (feeding) begin
+            @(posedge clk);
+            while (offers.size() < 8) begin
+              offer(flow, 64);
+            end
+          end
+        end
+        begin
+          wait_cycles(1600);
+          feeding = 1'b0;
+        end
+      join
+      offers.delete();
+      drain();
+      quiesce();
+      for (int b = 0; b < BANKS; b++) begin
+        expected += tail_splits(model.bank_inserts[b] - inserts[b]);
+      end
+      read_counter(ADDR_SPLIT_COUNT, splits);
+      read_counter(ADDR_MERGE_COUNT, merges);
+      $display("note: %s: rising ranks gave %0d splits and %0d merges, %0d splits expected", test_name,
+               splits - splits_before, merges - merges_before, expected);
+      if (splits - splits_before != expected) begin
+        fail($sformatf("SPLIT_COUNT rose by %0d under rising ranks, the sublist rule gives %0d",
+                       splits - splits_before, expected));
+      end
+      if (merges != merges_before) begin
+        fail($sformatf("MERGE_COUNT rose by %0d with no bank near its sublist limit", merges - merges_before));
+      end
+    endtask
+
+    // offers for one bank while it is the least held, with fillers in the others
+    task automatic steer(int bank);
+      int waited = 0;
+      steer_bank = bank;
+      steering = 1'b1;
+      offers_paused = 1'b0;
+      while (steer_offers.size() > 0 || enq_valid) begin
+        @(posedge clk);
+        waited++;
+        if (waited > WAIT_TIMEOUT) begin
+          fail($sformatf("%0d entries for bank %0d were never placed", steer_offers.size(), bank));
+        end
+      end
+      steering = 1'b0;
+    endtask
+
+    // release the entries of one flow that requests can reach now, one request each
+    task automatic release_flow(int flow, input string name);
+      int count = 0;
+      longint first;
+      foreach (model.live[b]) begin
+        foreach (model.live[b][i]) begin
+          if (model.live[b][i].flow == flow) begin
+            count++;
+          end
+        end
+      end
+      wait_cycles(VISIBLE_AFTER);
+      script_ready.delete();
+      deq_mode = DEQ_SCRIPT;
+      first = cycle + 2;
+      request_run(first, count);
+      for (int i = 0; i < count; i++) begin
+        expect_request(first + REQUEST_SPACING * i, flow, name);
+      end
+      quiesce();
+      script_ready.delete();
+    endtask
+
+    // One bank is brought near its sublist limit with full sublists and one-entry sublists, then
+    // takes inserts four cycles apart that split full sublists while requests run. Each new entry
+    // ranks lowest of the eligible ones, so the model expects it from the first request that can see it.
+    task automatic crowded_bank(int crowded);
+      int filler = 710;
+      int low = 712;
+      int chain_a = 714;
+      int chain_b = 716;
+      int chain_c = 718;
+      int chain_d = 720;
+      int probe = 722;
+      longint base;
+      longint release_edge;
+      longint splits_before;
+      longint merges_before;
+      longint splits;
+      longint merges;
+      longint target;
+      longint previous;
+      longint stalls_before;
+      longint stalls;
+      longint held_before;
+      int lead;
+      set_rate(filler, 141);
+      set_rate(low, 109);
+      configure_flow(chain_a, 64, 141);
+      configure_flow(chain_b, 64, 141);
+      set_weight(chain_c, 128);
+      configure_flow(chain_d, 128, 100);
+      set_weight(probe, 128);
+      drain();
+      quiesce();
+      read_counter(ADDR_SPLIT_COUNT, splits_before);
+      read_counter(ADDR_MERGE_COUNT, merges_before);
+      base = model.vtime;
+      filler_offers.delete();
+      filler_offers.push_back('{flow: filler, length: 16383});
+      for (int i = 0; i < 1400; i++) begin
+        filler_offers.push_back('{flow: filler, length: 1});
+      end
+
+      // a low entry that becomes eligible after the build
+      steer_offers.push_back('{flow: low, length: 16383});
+      steer(crowded);
+
+      // full sublists
+      // Chain a rises one unit an entry and chain b repeats its ranks. The lead gives the first rank
+      // of descriptor 12 bit 1, so a stored first rank without that bit would draw the chain b entry
+      // two below it into the wrong sublist.
+      lead = 16380;
+      while (((base + longint'(lead) + 95) & 2) == 0) begin
+        lead++;
+      end
+      steer_offers.push_back('{flow: chain_a, length: lead});
+      for (int i = 0; i < 111; i++) begin
+        steer_offers.push_back('{flow: chain_a, length: 1});
+      end
+      steer_offers.push_back('{flow: chain_b, length: lead});
+      for (int i = 0; i < 111; i++) begin
+        steer_offers.push_back('{flow: chain_b, length: 1});
+      end
+      steer(crowded);
+
+      // one-entry sublists, from one chain d entry in each eight and chain c leaving
+      for (int batch = 0; batch < 3; batch++) begin
+        for (int group = 0; group < 8; group++) begin
+          steer_offers.push_back('{flow: chain_d, length: (batch == 0 && group == 0) ? 16383 : 32});
+          for (int i = 0; i < 7; i++) begin
+            steer_offers.push_back('{flow: chain_c, length: (batch == 0 && group == 0 && i == 0) ? 16383 : 4});
+          end
+        end
+        steer(crowded);
+        quiesce();
+        release_flow(chain_c, "one-entry sublists");
+      end
+      $display("note: %s: bank %0d is crowded, the banks hold %0d, %0d, %0d and %0d entries", test_name, crowded,
+               model.live[0].size(), model.live[1].size(), model.live[2].size(), model.live[3].size());
+
+      // V back down to the low entry
+      while (model.now() < model.flows[low].elig + 2) begin
+        @(posedge clk);
+      end
+      release_edge = cycle + 2;
+      request_at(release_edge);
+      expect_request(release_edge, low, "crowded bank");
+      quiesce();
+      script_ready.delete();
+      if (model.vtime != base) begin
+        fail($sformatf("crowded bank: V is %0d after the low entry left, the sequence needs %0d", model.vtime, base));
+      end
+      for (int b = 0; b < BANKS; b++) begin
+        if (b != crowded && model.live[b].size() < model.live[crowded].size() + 21) begin
+          fail($sformatf("crowded bank: bank %0d holds %0d entries against %0d", b, model.live[b].size(),
+                         model.live[crowded].size()));
+        end
+      end
+      if (model.flows[chain_a].elig < model.now() + 400 || model.flows[chain_b].elig < model.now() + 400) begin
+        fail("crowded bank: the full sublists become eligible before the splits");
+      end
+
+      // splits into full sublists with requests running, the last ones held by the busy bank
+      read_counter(ADDR_STALL_COUNT, stalls_before);
+      held_before = model.busy_held_cycles;
+      previous = base;
+      deq_mode = DEQ_HIGH;
+      for (int j = 1; j <= 12; j++) begin
+        target = base + longint'(lead) + longint'(8 * j + 3);
+        if ((target - base) % 2 != 0) begin
+          target++;
+        end
+        offer(probe, int'((target - previous) / 2));
+        previous = target;
+      end
+      for (int i = 0; i < 8; i++) begin
+        offer(spare_flow(), 64);
+      end
+      take_offers();
+      wait_cycles(VISIBLE_AFTER + QUEUE_WRITE_AFTER + 8);
+      if (model.flows[probe].bank != crowded) begin
+        fail("crowded bank: the splitting entries left the crowded bank");
+      end
+      deq_mode = DEQ_LOW;
+      quiesce();
+      read_counter(ADDR_STALL_COUNT, stalls);
+      $display("note: %s: bank %0d busy, STALL_COUNT rose by %0d, %0d cycles held an offered enqueue", test_name,
+               crowded, stalls - stalls_before, model.busy_held_cycles - held_before);
+      if (model.busy_held_cycles == held_before) begin
+        fail("crowded bank: no enqueue waited for the busy bank");
+      end
+      if (stalls - stalls_before < model.busy_held_cycles - held_before) begin
+        fail($sformatf("STALL_COUNT rose by %0d over %0d cycles in which bank %0d held an enqueue",
+                       stalls - stalls_before, model.busy_held_cycles - held_before, crowded));
+      end
+
+      // everything leaves once eligible
+      while (model.now() < model.flows[filler].elig + 2 || model.now() < model.flows[chain_a].elig + 2 ||
+             model.now() < model.flows[chain_b].elig + 2 || model.now() < model.flows[chain_d].elig + 2) begin
+        @(posedge clk);
+      end
+      filler_offers.delete();
+      drain();
+      quiesce();
+      read_counter(ADDR_SPLIT_COUNT, splits);
+      read_counter(ADDR_MERGE_COUNT, merges);
+      $display("note: %s: the crowded bank phase gave %0d splits and %0d merges", test_name, splits - splits_before,
+               merges - merges_before);
+      if (splits - splits_before < 12) begin
+        fail($sformatf("crowded bank: SPLIT_COUNT rose by only %0d", splits - splits_before));
+      end
+      if (merges == merges_before) begin
+        fail("crowded bank: no merge after the bank passed its sublist limit");
+      end
+    endtask
+
+    // about three quarters of the capacity at one rank from a shaped flow whose times grow along the
+    // arrival order, then two chains on the same higher ranks that fill their sublists to 16. Every
+    // shaped sublist holds eight entries after its split, so no bank gets past its free-sublist
+    // reserve without merges, and once requests start the first eligible sublist of each bank moves
+    // from deep in the bank to its front while the full sublists leave in the gaps.
+    task automatic equal_fill();
+      int shaped = 730;
+      int lower = 732;
+      int upper = 734;
+      int shaped_count = model.capacity * 35 / 48;
+      longint merges_before;
+      longint merges;
+      set_rate(shaped, 128);
+      set_weight(lower, 64);
+      set_weight(upper, 64);
+      read_counter(ADDR_MERGE_COUNT, merges_before);
+      deq_mode = DEQ_LOW;
+      offer_percent = 100;
+      for (int i = 0; i < shaped_count; i++) begin
+        offer(shaped, (i == 0) ? 16383 : 12);
+      end
+      for (int i = 0; i < (model.capacity - shaped_count) / 2; i++) begin
+        offer(lower, 1);
+      end
+      for (int i = 0; i < (model.capacity - shaped_count) / 2; i++) begin
+        offer(upper, 1);
+      end
+      take_offers();
+      quiesce();
+      expect_read(ADDR_STATUS, 32'h0000_0021, 32'h0000_0021, "STATUS with the scheduler full");
+      for (int b = 0; b < BANKS; b++) begin
+        expect_read(ADDR_BANK_OCCUPANCY + 12'(4 * b), 32'(model.live[b].size()), 32'h0000_07FF,
+                    $sformatf("BANK_OCCUPANCY%0d", b));
+      end
+      read_counter(ADDR_MERGE_COUNT, merges);
+      $display("note: %s: the fill to capacity took %0d merges", test_name, merges - merges_before);
+      if (merges - merges_before < longint'(BANKS)) begin
+        fail($sformatf("MERGE_COUNT rose by %0d while every bank passed its sublist reserve", merges - merges_before));
+      end
+      foreach (model.live[b]) begin
+        foreach (model.live[b][i]) begin
+          if (model.live[b][i].flow == shaped && model.live[b][i].elig <= model.now()) begin
+            fail("fill to capacity: shaped entries became eligible during the fill");
+          end
+        end
+      end
+
+      // requests start with the first shaped entry, so that the ready entries leave only in the
+      // gaps that the shaped ones leave, all through the sweep
+      while (model.now() + 16 < model.flows[shaped].elig - 6 * (longint'(shaped_count) - 1)) begin
+        @(posedge clk);
+      end
+      drain();
+      quiesce();
+    endtask
+
+    task automatic run_crowd();
+      start_run(1'b0);
+      model.allow_busy = 1'b1;
+      rising_splits(700);
+      crowded_bank(0);
+      crowded_bank(1);
+      equal_fill();
+      check_counters(1'b0);
+      check_stalls();
+    endtask
+
+    // A flow left idle across almost a whole wrap of V or T finds its old tags inside the window.
+    // The model restarts such a record from V and T, which the hardware does not yet do.
+    task automatic run_wrap();
+      string part = "both";
+      int idle_rank = 800;
+      int neighbour = 802;
+      int big_flow = 804;
+      int idle_time = 806;
+      void'($value$plusargs("wrap=%s", part));
+      start_run(1'b0);
+      model.restart_stale = 1'b1;
+      offer_percent = 100;
+      if (part != "time") begin
+        set_weight(idle_rank, 64);
+        set_weight(neighbour, 64);
+        set_weight(big_flow, 255);
+        offer(idle_rank, 1000);
+        offers_paused = 1'b0;
+        wait_offers_taken();
+        drain();
+        quiesce();
+
+        // four releases of 65,274 units move V 1,048 short of a wrap past the idle record
+        for (int i = 0; i < 4; i++) begin
+          offer(big_flow, 16383);
+          offers_paused = 1'b0;
+          wait_offers_taken();
+          drain();
+          quiesce();
+        end
+        $display("note: %s: V is %0d, flow %0d last ranked %0d", test_name, model.vtime, idle_rank,
+                 model.flows[idle_rank].finish);
+        offer(idle_rank, 100);
+        offer(neighbour, 500);
+        offers_paused = 1'b0;
+        wait_offers_taken();
+        quiesce();
+        drain();
+        quiesce();
+      end
+      if (part != "rank") begin
+        set_rate(idle_time, 256);
+        offer(idle_time, 1000);
+        offers_paused = 1'b0;
+        wait_offers_taken();
+        while (model.now() < model.flows[idle_time].elig + 2) begin
+          @(posedge clk);
+        end
+        drain();
+        quiesce();
+
+        // T comes within 1,000 cycles of the idle record's time from below
+        $display("note: %s: waiting %0d cycles for T to wrap", test_name,
+                 model.flows[idle_time].elig + TIME_MODULUS - 1000 - model.now());
+        while (model.now() < model.flows[idle_time].elig + TIME_MODULUS - 1000) begin
+          wait_cycles(1024);
+        end
+        offer(idle_time, 256);
+        offer(spare_flow(), 64);
+        offers_paused = 1'b0;
+        wait_offers_taken();
+        wait_cycles(VISIBLE_AFTER);
+        deq_mode = DEQ_HIGH;
+        wait_cycles(400);
+        drain();
+        quiesce();
+      end
+      $display("note: %s: %0d records restarted from V and T", test_name, model.stale_restarts);
     endtask
 
   endclass
@@ -1611,6 +2472,9 @@ module limoges_sched_tb;
     apb_busy = 1'b0;
     apb_request = 1'b0;
     feeding = 1'b0;
+    steering = 1'b0;
+    steer_bank = 0;
+    next_spare = SPARE_FIRST;
     flow_index_model = '0;
     apb_last_start = 0;
     apb_last_end = 0;
@@ -1630,6 +2494,8 @@ module limoges_sched_tb;
       "reset_start": watchdog_cycles = 40000;
       "mixed": watchdog_cycles = 60000;
       "edges": watchdog_cycles = 60000;
+      "crowd": watchdog_cycles = 60000;
+      "wrap": watchdog_cycles = 1200000;
       default: watchdog_cycles = 1000;
     endcase
     if ($value$plusargs("watchdog_cycles=%d", limit)) begin
@@ -1650,6 +2516,8 @@ module limoges_sched_tb;
       "reset_start": steps.run_reset_start();
       "mixed": steps.run_mixed();
       "edges": steps.run_edges();
+      "crowd": steps.run_crowd();
+      "wrap": steps.run_wrap();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     steps.finish_run();

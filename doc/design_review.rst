@@ -114,30 +114,30 @@ current state of each; those still open stand in ``signoff/pending``.
    * - 17
      - A new rank below the oldest live rank is either raised to it, which releases it after a flow of higher tag, or kept, which can put a live rank more than 2^17 from another and break the modular order.
      - serious
-     - The window's lower edge is the earlier of ``V`` and the oldest live rank, so a new rank is never raised. The top's copy of the oldest live rank does not yet count inserts in flight, so an insert not yet reported can still widen the span. Open.
-     - ``windows`` run for the lower edge; the in-flight case has no test yet
+     - The window's lower edge is the earliest of ``V``, the banks' minimum-rank reports and the ranks of inserts not yet in a report, so a new rank is never raised, the edge never decreases, and every live rank stays within 2^17 of every other. Fixed.
+     - ``edges`` run (a new rank between ``V`` and the oldest live rank, then a flow at the upper edge) and ``windows`` run
    * - 18
      - A flow idle for almost a whole wrap of ``T`` or ``V`` finds its old tags inside the window again and is shaped or ranked from them.
      - serious
-     - A sweep of the flow records through the read-modify-write path that marks old tags stale. Not built. Open.
-     - none yet; every run is shorter than one wrap
+     - A sweep of the flow records through the read-modify-write path that marks old tags stale. Not built. A sweep alone bounds only the time side: ``V`` can pass 2^17 in a few releases of long segments at high weight, faster than any sweep of 2,048 records. Open, listed in ``signoff/pending``.
+     - ``+test=wrap`` (outside the sign-off list), which fails for both ``V`` and ``T``
    * - 19
      - Repeated enqueues of one flow push its eligibility time past half range, so it compares as past and is released at once.
      - serious
      - A new eligibility time is limited to 2^17 - 1 cycles after ``T``, so it never reaches half range. The limit loosens the shaping of such a flow instead of bypassing it.
-     - ``duplicates`` run
+     - ``duplicates`` run, and the ``windows`` run, which clamps one flow's ``E`` twice and checks that the record ahead of ``T`` is kept
    * - 20
      - An insert and a dequeue request need one down link in the same cycle, and a delayed insert becomes visible one cycle late.
      - serious
      - The insert goes one cycle later with ``dn_late`` set, and the bank delays inserts without it by one cycle, so every insert becomes visible at the same distance.
-     - ``phases`` and ``workload`` runs, where both arrive every four cycles
+     - ``edges`` run (a request due in the cycle of an insert, then requests at ``a + 12``, ``a + 13``, ``a + 16``, ``a + 17`` and ``a + 20``), and the ``phases`` and ``workload`` runs
    * - 21
      - A bank that runs out of free sublists raises busy only after the insert that needs a split was accepted, and that insert then misses its visibility time.
      - serious
-     - Sending the free-sublist count up the link and accepting an enqueue only while it exceeds the inserts in flight. Not built. Open.
-     - none yet
+     - A bank reports busy while four or fewer sublists are free, the most inserts the top can still send after busy rises, and merges start at eight free. Every accepted insert then finds a free sublist and is seen at its stated time. Fixed without a new link field.
+     - ``crowd`` run (banks 0 and 1 filled to 48 of 48 sublists, then twelve splitting inserts with requests running), and the bank bench's ``capacity`` and ``sublists`` runs
    * - 22
      - Equal clamped ranks resolved to the lower bank index let bank 0 win every tie and starve the other banks while the oldest flow waits.
      - minor
-     - Rotating ties across banks. Not built; ties still go to the lower index. Open.
-     - none yet
+     - Equal ranks in different banks go to the first bank after the last winner; within a bank they stay in arrival order, and the reference model places entries as the top does. Fixed.
+     - ``edges`` run (equal and clamped ranks at full rate, checking that banks 1 to 3 are served)

@@ -337,7 +337,7 @@ domain is in reset or initializing end with ``apb_pslverr`` high.
      - ``STALL_COUNT``
      - RO
      - [31:0]
-     - cycles in which a busy bank held enqueues
+     - cycles in which any bank reports busy, which hold ``enq_ready`` low whether or not an enqueue is offered
    * - 0x04C
      - ``SPLIT_COUNT``
      - RO

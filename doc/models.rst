@@ -372,6 +372,27 @@ None of these is in the interface or the specification yet.
 * Extracts, inserts and engine operations that complete on the same edge see
   each other in that order (Dequeue ordering).
 
+Where each counterexample is tested
+-----------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - counterexample
+     - test
+   * - ``EXTRACT_BYPASS``
+     - top testbench, ``edges`` run; the fault it targets is caught first by the same run's shaped-front round
+   * - ``TRACK_HELD``
+     - ``edges`` run, held entry moved under a select
+   * - ``RECORD_MIN_RANK``
+     - ``edges`` run, minimum-rank report after an extract, seen through a clamped rank
+   * - ``LATE_INSERT_SEARCH``
+     - ``edges`` run, 18 entries of one rank in arrival order
+   * - ``SPACING_AT_EFFECTIVE``
+     - ``edges`` run, an insert and a request on one down link in the same edge
+   * - ``PARK_SPLIT``, ``QUEUE_INSERTS``, ``QUEUE_BEHIND_SPLIT``, ``SEEN_AFTER_BUSY``
+     - no longer reachable: a bank now reports busy while four or fewer sublists are free, so no accepted insert waits for a split. The ``crowd`` run and the bank bench's ``capacity`` and ``sublists`` runs drive the bank to that reserve, and the bank stops the simulation with an error if an insert is ever parked
+
 What is left weak
 -----------------
 

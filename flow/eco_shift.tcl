@@ -1,8 +1,8 @@
 source [file join [file dirname [info script]] common.tcl]
 
-# The functional repairs after the tree can take away hold cells that only shift mode needs, so
-# shift-mode hold is mended once more on the routed and extracted layout.
-read_stage eco both
+# Routing moves the clock trees' latencies a little, so shift-mode hold is mended once more on the
+# routed and extracted layout, before the last functional repair.
+read_stage routed both
 set ::clock_tree_built 1
 read_constraints shift
 set_propagated_clock [all_clocks]

@@ -1,6 +1,6 @@
 source [file join [file dirname [info script]] common.tcl]
 
-read_stage eco_shift both
+read_stage eco both
 set ::clock_tree_built 1
 read_constraints func
 set_propagated_clock [all_clocks]

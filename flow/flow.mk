@@ -107,13 +107,13 @@ $(FLOW_BUILD)/%/routed.odb: $(FLOW_BUILD)/%/shift_hold.odb flow/route.tcl $(flow
 	@$(call layout_run,$*,route)
 
 # the last timing misses, mended on the routed database
-$(FLOW_BUILD)/%/eco.odb: $(FLOW_BUILD)/%/routed.odb flow/eco.tcl $(flow_scripts) constraints/%.func.sdc
+$(FLOW_BUILD)/%/eco.odb: $(FLOW_BUILD)/%/eco_shift.odb flow/eco.tcl $(flow_scripts) constraints/%.func.sdc
 	@$(call layout_run,$*,eco)
 
-$(FLOW_BUILD)/%/eco_shift.odb: $(FLOW_BUILD)/%/eco.odb flow/eco_shift.tcl $(flow_scripts) constraints/%.shift.sdc
+$(FLOW_BUILD)/%/eco_shift.odb: $(FLOW_BUILD)/%/routed.odb flow/eco_shift.tcl $(flow_scripts) constraints/%.shift.sdc
 	@$(call layout_run,$*,eco_shift)
 
-$(FLOW_BUILD)/%/final.odb: $(FLOW_BUILD)/%/eco_shift.odb flow/finish.tcl $(flow_scripts) constraints/%.func.sdc
+$(FLOW_BUILD)/%/final.odb: $(FLOW_BUILD)/%/eco.odb flow/finish.tcl $(flow_scripts) constraints/%.func.sdc
 	@$(call layout_run,$*,finish)
 
 # the layout with every cell's own drawing, hardened levels included

@@ -64,7 +64,7 @@ set clock_ndr none
 set clock_min_layer M3
 
 # repair
-set setup_margin 0
+set setup_margin 10
 set hold_margin 8
 
 # routing

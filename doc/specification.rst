@@ -460,8 +460,8 @@ buffers, clock tree and taps over the core less the three macros and their
 clock tree add about 22% to the synthesized cell area ``A``, so the core's
 side is ``sqrt(1.22 * A / 0.54 + 3 * (33.25 + 2.16) * (46.8 + 2.16))``. At
 the plan's 4,400 um2 that is about 122 um, the plan's 120 um. At 48
-sublists (``A`` = 7,324 um2, run ``bank-3``) it is 147.5 um, and the final
-layout holds 54.1%. Two macros stand on the west edge, mirrored so that their
+sublists (``A`` = 7,324 um2, run ``bank-6``) it is 147.5 um, and the final
+layout holds 54.4%. Two macros stand on the west edge, mirrored so that their
 pins face east, and one on the east edge with its pins facing west, so that
 the engine lies between the pin edges with the descriptor array beside it.
 Each macro sits in its corner of the core, moved by less than one track pitch
@@ -472,7 +472,7 @@ The top is an L in a box of three bank widths plus the 56 um dequeue slot
 and one 12 um channel across, and two bank heights plus a channel and a
 16 um strip high. The north-east quarter belongs to the traffic manager's
 descriptor memory. With the planned 120 um bank that is about 428 x 268 um;
-with the 147.4 um bank of run ``bank-1`` it is 512.4 x 325.1 um. All four links end in the
+with the 149.6 um bank die of run ``bank-6`` it is 519.0 x 329.9 um. All four links end in the
 hub at the notch's inner corner. Bank 2's link runs west in the strip between
 banks 1 and 2 and the notch, because the notch blocks the direct route.
 Channels between partitions are 12 um. The top routes signals on M1 to M7;
@@ -519,14 +519,25 @@ Physical implementation
 Both levels follow the same stages, each saved as a database and each
 restartable from the one before: floorplan and grid, scan flop swap, global
 placement, scan stitching by location, port buffers and detailed placement,
-clock tree with timing repair, global and detailed routing, repair on the
-extracted wires, and fill. Every port that switches has a buffer. Scan enable,
+clock tree with timing repair, shift-mode hold repair, global and detailed
+routing, shift-mode hold repair on the extracted wires, functional repair on
+the extracted wires, and fill. Every port that switches has a buffer. Scan enable,
 which the functional constraints hold at 0, gets its port buffer and buffer
 tree with that hold lifted.
 
-Setup is repaired at SS (0.63 V, 100 C) and hold at SS and FF together, with
-8 ps of hold in hand inside the bank, because timing across both levels reads
-hold inside a partition a few picoseconds worse than the partition alone.
+Setup is repaired at SS (0.63 V, 100 C) with 10 ps in hand, and hold at SS
+and FF together with 8 ps in hand, because timing across both levels reads
+hold inside a partition a few picoseconds worse than the partition alone. In
+shift mode the scan clock reaches the registers through the trees of both
+functional clocks, whose latencies differ, so hold is also repaired with the
+shift constraints, once after the tree and once on the routed layout. The
+functional repair comes last and may resize those hold cells but not remove
+them, since the functional constraints cannot see the paths that they serve.
+
+Each scan chain of the top follows the RTL's link through the four banks and
+then takes the top's own flops, grouped by clock with the bus clock's first,
+so that it changes clock trees once and ends beside its scan output. No
+chain ends on a synchronizer stage, which stays off the chains.
 
 The clock tree is built at SS from low-Vt buffers (``BUFx16f`` at the root,
 ``BUFx12f`` to ``BUFx4f`` below) with a slew aim of 50 ps at the registers,
@@ -544,24 +555,24 @@ so that every port budget counts from the registers' mean clock arrival.
      - latency at SS
      - skew at SS
      - largest register slew at SS
-   * - ``sched_bank`` (run ``bank-3``)
-     - 8,824
-     - 293
-     - 247 to 262 ps
-     - 15 ps
-     - 49.7 ps
-   * - ``limoges_sched`` (run ``top-3``), ``clk``
+   * - ``sched_bank`` (run ``bank-6``)
+     - 8,825 sinks
+     - 310
+     - 243 to 260 ps
+     - 17 ps
+     - 50.0 ps
+   * - ``limoges_sched`` (run ``top-6``), ``clk``
      - 1,656 sinks, four banks and four memories among them
-     - 146
-     - 114 to 569 ps, banks' own trees included
+     - 112
+     - 68 to 549 ps, banks' own trees included
      - balanced against each bank's latency
-     - 49.5 ps
-   * - ``limoges_sched`` (run ``top-3``), ``apb_clk``
+     - 49.2 ps
+   * - ``limoges_sched`` (run ``top-6``), ``apb_clk``
      - 83
-     - 14
-     - 173 to 310 ps
-     - 137 ps
-     - 31.9 ps
+     - 22
+     - 239 to 524 ps
+     - 285 ps
+     - 33.5 ps
 
 The top's tree builder reads each bank's clock latency from the bank's
 timing view and balances the bank clock pins against the top's own

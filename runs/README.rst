@@ -2,12 +2,17 @@ Runs
 ====
 
 Each row is one run of the flow from a clean build folder at the commit
-named. Placement timing is at SS with 5% OCV, 35 ps setup uncertainty and
-ideal clocks; hold is before the clock tree and means little yet. Overflow is
-the placer's final density overflow; no level has been routed, so there is
-no routing overflow or DRC count yet. The SRAMs have only a typical timing
-view, so every path through them rests on that view with a 10% derate and is
-an estimate.
+named. Timing is at SS for setup and at the worst corner for hold, with 5%
+OCV, 35 ps setup and 8 ps hold uncertainty; up to detailed placement the
+clocks are ideal, after it they are propagated through the tree. Figures
+marked (flow) are the flow's own, on its own extraction; the others are the
+sign-off command's. Overflow is global routing's last overflow, or the
+placer's density overflow before routing. DRC is the detailed router's count
+of violations inside the die; the top's router also reports 54 markers where
+enqueue pins touch the notch of the L, which no wire can mend and which the
+sign-off command's routing check does not count. Every path through an SRAM
+rests on its typical-only view with a 10% derate, so the timing figures are
+estimates.
 
 .. list-table::
    :header-rows: 1
@@ -15,8 +20,8 @@ an estimate.
    * - run
      - commit
      - level
-     - stage
-     - cells
+     - stage reached
+     - cells (at synthesis)
      - WNS (ps)
      - TNS (ns)
      - hold (ps)
@@ -31,7 +36,7 @@ an estimate.
      - -169.4
      - -187.9
      - +25.5
-     - 0.099
+     - 0.099 (placer)
      - not routed
      - 9,962
    * - ``top-1``
@@ -45,7 +50,6 @@ an estimate.
      - n/a
      - not routed
      - 1,260
-
    * - ``bank-2``
      - 6de7c7d
      - ``sched_bank``
@@ -54,7 +58,7 @@ an estimate.
      - -20.2
      - -3.0
      - +23.5
-     - 0.099
+     - 0.099 (placer)
      - not routed
      - 8,684
    * - ``top-2``
@@ -68,6 +72,94 @@ an estimate.
      - n/a
      - not routed
      - 1,266
+   * - ``bank-3``
+     - 98e103d
+     - ``sched_bank``
+     - GDS, sign-off without the function group: 21 checks pass
+     - 62,915 (51,726)
+     - +5.5
+     - 0
+     - +9.0
+     - 27 tracks
+     - 0
+     - 8,946
+   * - ``top-3``
+     - 98e103d
+     - ``limoges_sched``
+     - GDS, sign-off without decks and function group: 6 checks fail
+     - 12,945 (7,888)
+     - +101.0
+     - 0
+     - -181.2 (shift)
+     - 2 tracks
+     - 0
+     - 1,740
+   * - ``bank-4``
+     - 8c52160
+     - ``sched_bank``
+     - GDS, whole sign-off stopped after 24 checks, all passing
+     - 62,778 (51,726)
+     - +15.6 (flow)
+     - 0
+     - +9.6 (flow)
+     - not recorded
+     - 0
+     - 8,950
+   * - ``top-4``
+     - 8c52160
+     - ``limoges_sched``
+     - GDS, sign-off without decks and function group: 3 checks fail
+     - 14,522
+     - +33.8
+     - 0
+     - -74.4 (shift)
+     - not recorded
+     - 0
+     - n/a
+   * - ``bank-5``
+     - 64fa9b3
+     - ``sched_bank``
+     - GDS, not signed off
+     - 63,560 (51,726)
+     - +13.2 (flow)
+     - 0
+     - +10.5 (flow)
+     - not recorded
+     - 0
+     - 9,003
+   * - ``top-5``
+     - 64fa9b3
+     - ``limoges_sched``
+     - GDS, sign-off without decks and function group: 1 check fails
+     - n/a
+     - -0.9
+     - -0.9
+     - met
+     - not recorded
+     - 0
+     - n/a
+   * - ``bank-6``
+     - f90bc35
+     - ``sched_bank``
+     - GDS, whole sign-off
+     - 63,891 (51,726)
+     - +13.5 (flow)
+     - 0
+     - +10.5 (flow)
+     - 19 tracks
+     - 0
+     - 9,010
+   * - ``top-6``
+     - f90bc35
+     - ``limoges_sched``
+     - GDS, whole sign-off
+     - 14,958 (7,791)
+     - +17.9 (flow)
+     - 0
+     - +25.5 (flow)
+     - 3 tracks
+     - 0
+     - 1,892
 
 Records
 -------
@@ -77,3 +169,14 @@ Records
 * ``top-1.rst``: the first placement of the top with the four banks as blocks.
 * ``bank-2.rst``: the bank at 48 sublists with a five-entry park queue,
   within the placement target, and the top placed against it.
+* ``bank-3.rst``: the bank to GDS, with the core sized for its cells after
+  repair, macro pins on the routing tracks and the scrub's count removed from
+  the worst path; its first sign-off run.
+* ``top-3.rst``: the top to GDS and its first sign-off run, with six failed
+  checks and their causes.
+* ``top-4.rst``: runs ``top-4`` and ``top-5``, which took shift-mode hold,
+  port buffers and the banks' scan inputs to sign-off.
+* ``final-6.rst``: the sign-off runs of ``bank-6`` and ``top-6``.
+
+``sched_bank_final.png`` and ``limoges_sched_final.png`` show the layouts of
+``bank-6`` and ``top-6``, without the supply straps.

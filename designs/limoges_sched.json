@@ -14,6 +14,7 @@
     "rtl/top/sram_256x128.sv",
     "rtl/top/flow_state.sv",
     "rtl/top/lowest_rank.sv",
+    "rtl/top/release_map.sv",
     "rtl/top/enqueue_unit.sv",
     "rtl/top/dequeue_unit.sv",
     "rtl/top/event_counter.sv",

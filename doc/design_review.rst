@@ -119,8 +119,8 @@ current state of each; those still open stand in ``signoff/pending``.
    * - 18
      - A flow idle for almost a whole wrap of ``T`` or ``V`` finds its old tags inside the window again and is shaped or ranked from them.
      - serious
-     - A sweep of the flow records through the read-modify-write path that marks old tags stale. Not built. A sweep alone bounds only the time side: ``V`` can pass 2^17 in a few releases of long segments at high weight, faster than any sweep of 2,048 records. Open, listed in ``signoff/pending``.
-     - ``+test=wrap`` (outside the sign-off list), which fails for both ``V`` and ``T``
+     - A release map of one bit a flow marks a record old once the flow is released, and an old record restarts from ``V`` and ``T``. A sweep of the records was rejected, because ``V`` can pass 2^17 in a few releases of long segments at high weight, faster than any sweep of 2,048 records. A duplicate still compares its stored ``E`` modulo 2^19, which the interface states. Fixed.
+     - ``wrap`` run (an idle flow across almost a whole wrap of ``V`` and of ``T``) and the cutoff cases of the ``edges`` run
    * - 19
      - Repeated enqueues of one flow push its eligibility time past half range, so it compares as past and is released at once.
      - serious

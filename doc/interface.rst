@@ -154,9 +154,22 @@ When an enqueue of flow ``f`` with length ``L`` is accepted in cycle ``a``:
 * The eligibility time is ``E' = max(T_a, E) + floor(L * c / 256)``, and the
   flow's ``E`` becomes ``E'``.
 * A record whose valid bit is 0 takes ``F = V`` and ``E = T_a``.
+* A record is old, and also takes ``F = V`` and ``E = T_a``, when a request
+  issued at or after edge ``a' - 4`` and at or before edge ``a - 5``
+  released the flow, where ``a'`` is the edge at which the flow's previous
+  enqueue was accepted.
 
 ``V`` is the value after every release by requests issued at or before edge
 ``a - 4``. ``T_a`` is the time in cycle ``a``.
+
+The traffic manager enqueues a flow again only after its release, so every
+such enqueue starts from ``V`` and ``T_a``, however long the flow was idle.
+Only a duplicate, an enqueue that follows its flow's previous one with no
+release between them, uses the stored tags. Its ``F`` is then the rank of a
+held entry and lies inside the rank window. Its stored ``E`` is compared with
+``T_a`` modulo 2^19, so once ``T`` has passed that ``E`` by 2^18 cycles or
+more, it reads as later than ``T_a`` and the new eligibility time is taken
+from it.
 
 A rank unit is 64 byte-weights, so a 1,500-byte segment of weight 1 adds 23
 units and weight 0 adds none. The largest increment is

@@ -132,7 +132,7 @@ Enqueue unit
    * - ``a + 3``
      - ``max(V, F)``, ``max(T, E)`` and the partial products of ``L * w`` and ``L * c``
    * - ``a + 4``
-     - products summed
+     - products summed; release map read, and the record taken as old if the flow was released since its previous enqueue
    * - ``a + 5``
      - new ``F`` and ``E`` with their window limits, bank choice, occupancy counted
    * - ``a + 6``
@@ -143,6 +143,17 @@ write rewrites both halves. Enqueues and APB accesses share one
 read-modify-write path that compares word addresses (flow ID bits [10:1])
 and builds each write from the newest value of both halves. APB accesses take
 a cycle in which no enqueue reads or writes the addressed macro.
+
+The release map holds one bit for each of the 2,048 flows. The release
+register sets the released flow's bit, one edge after the pick, and the
+enqueue's build at ``a + 5`` clears its own flow's bit. At ``a + 4`` the bit
+of the flow being enqueued is read, together with the release register for
+the pick at ``a + 3``, so every release by a request issued up to ``a - 5``
+counts. A set and a clear of one bit at the same edge leave it set, because
+that release came after the enqueue had read the map. An old record takes
+``V`` and ``T_a`` as its tags, so a flow that was idle across any number of
+wraps of ``V`` or ``T`` never compares its stored tags. The bits are in 64
+groups of 32, each behind its own clock gate, and a main reset clears them.
 
 Bank choice compares the four occupancy counters and picks the smallest, ties
 to the lower index. Capacity, ``V`` and the lower rank edge ``W`` are kept in

@@ -35,6 +35,7 @@ module dequeue_unit
   output logic [BANKS-1:0]              pick_taken,
   output logic [RANK_W-1:0]             pick_rank,
   output logic                          released,
+  output logic [FLOW_W-1:0]             released_flow,
   output logic [BANKS-1:0]              report_valid,
   output logic [BANKS-1:0][RANK_W-1:0]  report_rank,
   output logic [BANKS-1:0]              bank_busy,
@@ -71,7 +72,6 @@ module dequeue_unit
   logic [FLOW_W-1:0]                    pick_flow;
   logic                                 outcome_valid;
   logic [BANKS-1:0]                     outcome_taken;
-  logic [FLOW_W-1:0]                    released_flow;
 
   logic                                 queue_clk;
   logic                                 queue_load;

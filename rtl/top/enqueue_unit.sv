@@ -19,6 +19,7 @@ module enqueue_unit
   input  logic [BANKS-1:0]             pick_taken,
   input  logic [RANK_W-1:0]            pick_rank,
   input  logic                         released,
+  input  logic [FLOW_W-1:0]            released_flow,
 
   output logic [5:1]                   stage,
   output logic [FLOW_W-1:0]            stage_flow,
@@ -79,6 +80,8 @@ module enqueue_unit
   logic [TIME_W-1:0]             tags_elig_limit;
   logic [1:0][LEN_W+3:0]         weight_part;
   logic [3:0][LEN_W+3:0]         rate_part;
+  logic                          tags_released;
+  logic                          tags_old;
 
   logic [WEIGHT_PRODUCT_W-1:0]   weight_product;
   logic [RATE_PRODUCT_W-1:0]     rate_product;
@@ -219,6 +222,23 @@ module enqueue_unit
     end
   end
 
+  // old record, edge a + 4
+  // the map holds releases up to edge a + 2 and the release register the one at a + 3,
+  // so releases by requests issued up to a - 5 count
+  release_map u_release_map (
+    .clk(clk),
+    .rst_n(rst_n),
+    .scan_en(scan_en),
+    .set_valid(released),
+    .set_flow(released_flow),
+    .clear_valid(stage[5]),
+    .clear_flow(steps_flow),
+    .read_flow(tags_flow),
+    .read_bit(tags_released)
+  );
+
+  assign tags_old = tags_released || (released && released_flow == tags_flow);
+
   // products summed, edge a + 4
   assign weight_product = WEIGHT_PRODUCT_W'(weight_part[0])
                         + {weight_part[1], 4'b0};
@@ -236,10 +256,10 @@ module enqueue_unit
 
   always_ff @(posedge steps_clk) begin
     steps_flow <= tags_flow;
-    steps_known <= tags_known;
+    steps_known <= tags_known && !tags_old;
     steps_finish <= tags_finish;
-    steps_elig_base <= tags_later ? tags_elig : tags_time;
-    steps_elig_gap <= tags_later ? tags_ahead : '0;
+    steps_elig_base <= (tags_later && !tags_old) ? tags_elig : tags_time;
+    steps_elig_gap <= (tags_later && !tags_old) ? tags_ahead : '0;
     steps_elig_limit <= tags_elig_limit;
     rank_step <= weight_product[WEIGHT_PRODUCT_W-1:RANK_SHIFT];
     elig_step <= rate_product[RATE_PRODUCT_W-1:RATE_SHIFT];

@@ -59,6 +59,7 @@ module limoges_sched
   logic [BANKS-1:0]              pick_taken;
   logic [RANK_W-1:0]             pick_rank;
   logic                          released;
+  logic [FLOW_W-1:0]             released_flow;
   logic [BANKS-1:0]              report_valid;
   logic [BANKS-1:0][RANK_W-1:0]  report_rank;
   logic [BANKS-1:0]              bank_busy;
@@ -169,6 +170,7 @@ module limoges_sched
     .pick_taken(pick_taken),
     .pick_rank(pick_rank),
     .released(released),
+    .released_flow(released_flow),
     .stage(enq_stage),
     .stage_flow(enq_stage_flow),
     .record(record),
@@ -214,6 +216,7 @@ module limoges_sched
     .pick_taken(pick_taken),
     .pick_rank(pick_rank),
     .released(released),
+    .released_flow(released_flow),
     .report_valid(report_valid),
     .report_rank(report_rank),
     .bank_busy(bank_busy),

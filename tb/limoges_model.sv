@@ -9,6 +9,7 @@ package limoges_model_pkg;
   localparam int ENQUEUE_SPACING = 4;
   localparam int REQUEST_SPACING = 4;
   localparam int STATE_VIEW_LAG = 4;
+  localparam int OLD_RECORD_LAG = 5;
   localparam int HELD_COUNT_LAG = 10;
   localparam int VISIBLE_AFTER = 13;
   localparam int QUEUE_WRITE_AFTER = 9;
@@ -119,10 +120,11 @@ package limoges_model_pkg;
     longint clamped_rank_total;
     longint clamped_elig_total;
 
-    // with this option a record whose tags fell out of the compared range restarts from V and T,
-    // as a sweep of idle records would make it, and without it such stimulus is refused
-    bit restart_stale;
-    longint stale_restarts;
+    // edges of each flow's latest enqueue and latest two releases
+    longint latest_enqueue[FLOWS];
+    longint latest_release[FLOWS];
+    longint earlier_release[FLOWS];
+    longint old_records;
 
     // busy stalls
     bit allow_busy;
@@ -153,8 +155,6 @@ package limoges_model_pkg;
       this.capacity = capacity;
       judging = 0;
       allow_busy = 0;
-      restart_stale = 0;
-      stale_restarts = 0;
       trace = 0;
       in_reset = 0;
       initialized = 0;
@@ -172,6 +172,9 @@ package limoges_model_pkg;
     function void clear_state();
       for (int f = 0; f < FLOWS; f++) begin
         flows[f] = '{finish: 0, elig: 0, weight: 0, rate: 0, bank: 0, valid: 1'b0};
+        latest_enqueue[f] = -1000;
+        latest_release[f] = -1000;
+        earlier_release[f] = -1000;
       end
       for (int b = 0; b < BANKS; b++) begin
         live[b].delete();
@@ -193,6 +196,7 @@ package limoges_model_pkg;
       empty_request_total = 0;
       clamped_rank_total = 0;
       clamped_elig_total = 0;
+      old_records = 0;
       head_timed = 0;
       head_from_empty = 0;
       busy_run = 0;
@@ -434,6 +438,28 @@ package limoges_model_pkg;
       return bank;
     endfunction
 
+    // The release of the flow that an enqueue accepted at edge a counts, the latest by a request
+    // issued at or before a - 5. Requests are four cycles apart, so only the latest release can be later.
+    function longint counted_release(int flow, longint a);
+      return (latest_release[flow] <= a - longint'(OLD_RECORD_LAG)) ? latest_release[flow] : earlier_release[flow];
+    endfunction
+
+    // old record, released by a request issued from a' - 4 to a - 5
+    function bit old_record(int flow, longint a);
+      return flows[flow].valid && (counted_release(flow, a) >= latest_enqueue[flow] - longint'(STATE_VIEW_LAG));
+    endfunction
+
+    // The rank that an enqueue accepted at edge a starts from, before its increment and the
+    // window. It holds for edges up to three cycles after the latest one judged, because the
+    // enqueue sees only requests issued four or more cycles earlier.
+    function longint rank_start(int flow, longint a);
+      longint seen_vtime = (last_request_edge > a - longint'(STATE_VIEW_LAG)) ? vtime_before_last : vtime;
+      if (flows[flow].valid && !old_record(flow, a) && flows[flow].finish > seen_vtime) begin
+        return flows[flow].finish;
+      end
+      return seen_vtime;
+    endfunction
+
     // an accepted enqueue sees V and the bank counts as left by requests issued four or
     // more cycles earlier, and requests are four cycles apart, so only the latest one can be
     // too recent
@@ -451,31 +477,30 @@ package limoges_model_pkg;
       entry_t entry;
       string problem = "";
 
-      // the hardware orders F against V and E against T modulo their widths, so a record
-      // left idle too long would be misordered there, while the wide values here are not
-      bit stale_rank = 0;
-      bit stale_elig = 0;
-      if (record.valid) begin
+      bit old = old_record(flow, cycle);
+      bit current = record.valid && !old;
+      if (old) begin
+        old_records++;
+        note($sformatf("flow %0d is old, released by the request at cycle %0d, and restarts from V and T", flow,
+                       counted_release(flow, cycle)));
+      end
+
+      // A duplicate's tags are ordered modulo their widths, which the wide values here do not
+      // imitate, so stimulus that would be misordered there is refused.
+      if (current) begin
         if (seen_vtime - record.finish >= RANK_SPAN || record.finish - seen_vtime >= RANK_SPAN) begin
-          stale_rank = 1;
           problem = $sformatf("flow %0d has F %0d and V is %0d, which the modular compare cannot order",
                               flow, record.finish, seen_vtime);
         end
         if (arrival_time - record.elig >= TIME_MODULUS / 2) begin
-          stale_elig = 1;
-          problem = $sformatf("flow %0d has E %0d and T is %0d, which the modular compare cannot order",
+          problem = $sformatf("flow %0d has E %0d and T is %0d, which the modular compare reads as later",
                               flow, record.elig, arrival_time);
         end
       end
-      if (restart_stale && (stale_rank || stale_elig)) begin
-        note($sformatf("flow %0d restarts from V and T: %s", flow, problem));
-        problem = "";
-        stale_restarts++;
-      end
 
       // tags
-      start_rank = (record.valid && !(restart_stale && stale_rank)) ? record.finish : seen_vtime;
-      start_elig = (record.valid && !(restart_stale && stale_elig)) ? record.elig : arrival_time;
+      start_rank = current ? record.finish : seen_vtime;
+      start_elig = current ? record.elig : arrival_time;
       if (seen_vtime > start_rank) begin
         start_rank = seen_vtime;
       end
@@ -518,6 +543,7 @@ package limoges_model_pkg;
       flows[flow].elig = elig;
       flows[flow].bank = bank;
       flows[flow].valid = 1;
+      latest_enqueue[flow] = cycle;
       entry = '{flow: flow, rank: rank, elig: elig, accepted: cycle, arrival: arrival_count, bank: bank};
       arrival_count++;
       live[bank].push_back(entry);
@@ -577,6 +603,8 @@ package limoges_model_pkg;
         request.entry = live[winner][best_index[winner]];
         live[winner].delete(best_index[winner]);
         vtime = request.entry.rank;
+        earlier_release[request.entry.flow] = latest_release[request.entry.flow];
+        latest_release[request.entry.flow] = cycle;
         last_released_entry = request.entry;
         last_release_edge = cycle;
         last_winner = winner;

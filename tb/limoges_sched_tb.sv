@@ -139,6 +139,8 @@ module limoges_sched_tb;
   int next_spare;
   offer_t steer_offers[$];
   offer_t filler_offers[$];
+  longint placed_ranks[$];
+  int placed_flow;
 
   // release tracking
   int winning_bank;
@@ -241,6 +243,24 @@ module limoges_sched_tb;
         enq_flow = 11'(offer.flow);
         enq_length = 14'(offer.length);
       end
+    end
+
+    // An entry for a given rank takes its length when offered. It is accepted at the next free
+    // enqueue slot unless a bank is busy, and what it sees then is already judged.
+    if (!enq_valid && !offers_paused && placed_ranks.size() > 0) begin
+      longint slot = model.last_enqueue_edge + longint'(ENQUEUE_SPACING);
+      longint step;
+      if (slot < cycle) begin
+        slot = cycle;
+      end
+      step = placed_ranks.pop_front() - model.rank_start(placed_flow, slot);
+      if (step * 64 % model.flows[placed_flow].weight != 0 || step * 64 / model.flows[placed_flow].weight < 1 ||
+          step * 64 / model.flows[placed_flow].weight > 16383) begin
+        fail($sformatf("cycle %0d: no length of flow %0d gives a step of %0d units", cycle, placed_flow, step));
+      end
+      enq_valid = 1'b1;
+      enq_flow = 11'(placed_flow);
+      enq_length = 14'(step * 64 / model.flows[placed_flow].weight);
     end
     if (!enq_valid && !offers_paused && offers.size() > 0) begin
       if (!flow_locked[offers[0].flow] && rng.chance(offer_percent)) begin
@@ -1976,6 +1996,60 @@ module limoges_sched_tb;
       end_case();
     endtask
 
+    // A duplicate after a release of its flow by the request at a - lead. The release is counted
+    // for this enqueue up to a - 5, so the new rank starts from V (base + 300), and from a - 4 it is
+    // left to the next one and the rank follows the held duplicate (base + 700). The other flow's
+    // entry at base + 600 then leaves third in the first case and second in the other.
+    task automatic case_release_before(int flow, int other, int lead);
+      longint base = model.vtime;
+      longint first;
+      longint released;
+      longint accepted;
+      string name = $sformatf("release at a - %0d", lead);
+      next_drive();
+      enqueue_one(flow, 100, first);
+      enqueue_at(first + 4, flow, 400);
+      enqueue_at(first + 8, other, 600);
+      released = first + 21;
+      request_at(released);
+      expect_request(released, flow, name);
+      accepted = released + longint'(lead);
+      enqueue_at(accepted, flow, 200);
+      request_run(accepted + VISIBLE_AFTER, 3);
+      end_case();
+      check_flow(flow);
+      if (model.flows[flow].finish != base + ((lead >= OLD_RECORD_LAG) ? 300 : 700)) begin
+        fail($sformatf("%s: the last rank of flow %0d is V + %0d", name, flow, model.flows[flow].finish - base));
+      end
+    endtask
+
+    // A release by the request at a' - lead, between two enqueues of the flow at a' and a' + 8.
+    // From a' - 4 it counts for the enqueue at a' + 8, whose record is then old (base + 300), and
+    // at a' - 5 it was counted by the enqueue at a' itself, so the one at a' + 8 is a duplicate
+    // (base + 700).
+    task automatic case_release_between(int flow, int other, int lead);
+      longint base = model.vtime;
+      longint first;
+      longint released;
+      longint previous;
+      string name = $sformatf("release at a' - %0d", lead);
+      next_drive();
+      enqueue_one(flow, 100, first);
+      enqueue_at(first + 4, other, 600);
+      released = first + 17;
+      request_at(released);
+      expect_request(released, flow, name);
+      previous = released + longint'(lead);
+      enqueue_at(previous, flow, 400);
+      enqueue_at(previous + 8, flow, 200);
+      request_run(previous + 8 + VISIBLE_AFTER, 3);
+      end_case();
+      check_flow(flow);
+      if (model.flows[flow].finish != base + ((lead <= STATE_VIEW_LAG) ? 300 : 700)) begin
+        fail($sformatf("%s: the last rank of flow %0d is V + %0d", name, flow, model.flows[flow].finish - base));
+      end
+    endtask
+
     task automatic run_ordering_cases();
       int step_flow = 610;
       int middle_flow = 612;
@@ -1987,6 +2061,8 @@ module limoges_sched_tb;
       int between_flow = 624;
       int window_big = 626;
       int tie_flows[$] = '{630, 632, 634, 636};
+      int released_flow = 640;
+      int other_flow = 642;
       set_weight(step_flow, 64);
       set_weight(middle_flow, 64);
       set_weight(upper_flow, 64);
@@ -1999,6 +2075,8 @@ module limoges_sched_tb;
       foreach (tie_flows[i]) begin
         set_weight(tie_flows[i], 255);
       end
+      set_weight(released_flow, 64);
+      set_weight(other_flow, 64);
       drain();
       quiesce();
       case_extract_bypass();
@@ -2010,6 +2088,10 @@ module limoges_sched_tb;
       case_rank_below(shaped_flow, chain_flow, between_flow, window_big);
       case_equal_ties();
       case_clamped_ties(tie_flows);
+      case_release_before(released_flow, other_flow, 5);
+      case_release_before(released_flow, other_flow, 4);
+      case_release_between(released_flow, other_flow, 4);
+      case_release_between(released_flow, other_flow, 5);
       deq_mode = DEQ_LOW;
     endtask
 
@@ -2041,6 +2123,10 @@ module limoges_sched_tb;
         offer(flow, 64);
       end
       take_offers();
+
+      // The flow is released while it is fed, so most of its records are old and their ranks
+      // start from V. The longest segment adds 255 units, more than the backlog spans, so every
+      // new rank is still the highest.
       deq_mode = DEQ_HIGH;
       feeding = 1'b1;
       fork
@@ -2048,7 +2134,7 @@ module limoges_sched_tb;
           while (feeding) begin
             @(posedge clk);
             while (offers.size() < 8) begin
-              offer(flow, 64);
+              offer(flow, 16383);
             end
           end
         end
@@ -2133,7 +2219,6 @@ module limoges_sched_tb;
       longint splits;
       longint merges;
       longint target;
-      longint previous;
       longint stalls_before;
       longint stalls;
       longint held_before;
@@ -2218,15 +2303,16 @@ module limoges_sched_tb;
       // splits into full sublists with requests running, the last ones held by the busy bank
       read_counter(ADDR_STALL_COUNT, stalls_before);
       held_before = model.busy_held_cycles;
-      previous = base;
+      // Each probe entry is released while later ones are offered, so its record is often old, and
+      // its length is fitted to the start it will see.
       deq_mode = DEQ_HIGH;
+      placed_flow = probe;
       for (int j = 1; j <= 12; j++) begin
         target = base + longint'(lead) + longint'(8 * j + 3);
         if ((target - base) % 2 != 0) begin
           target++;
         end
-        offer(probe, int'((target - previous) / 2));
-        previous = target;
+        placed_ranks.push_back(target);
       end
       for (int i = 0; i < 8; i++) begin
         offer(spare_flow(), 64);
@@ -2336,8 +2422,9 @@ module limoges_sched_tb;
       check_stalls();
     endtask
 
-    // A flow left idle across almost a whole wrap of V or T finds its old tags inside the window.
-    // The model restarts such a record from V and T, which the hardware does not yet do.
+    // A flow left idle across almost a whole wrap of V or T would find its stored tags inside the
+    // window, where the modular compare takes them as later than V or T. The release since its last
+    // enqueue makes the record old, so it must restart from V and T.
     task automatic run_wrap();
       string part = "both";
       int idle_rank = 800;
@@ -2346,7 +2433,6 @@ module limoges_sched_tb;
       int idle_time = 806;
       void'($value$plusargs("wrap=%s", part));
       start_run(1'b0);
-      model.restart_stale = 1'b1;
       offer_percent = 100;
       if (part != "time") begin
         set_weight(idle_rank, 64);
@@ -2403,7 +2489,7 @@ module limoges_sched_tb;
         drain();
         quiesce();
       end
-      $display("note: %s: %0d records restarted from V and T", test_name, model.stale_restarts);
+      $display("note: %s: %0d old records restarted from V and T", test_name, model.old_records);
     endtask
 
   endclass

@@ -1,10 +1,13 @@
 # klayout -zz -r flow/gds.py -rd tech=LYT -rd lefs="A.lef B.lef" -rd layout_def=D.def -rd gds="C.gds ..." -rd out=O.gds
+import os
+
 import pya
 
 technology = pya.Technology()
 technology.load(tech)
 options = technology.load_layout_options
-options.lefdef_config.lef_files = lefs.split()
+# the reader takes relative LEF paths from the DEF's folder
+options.lefdef_config.lef_files = [os.path.abspath(path) for path in lefs.split()]
 options.lefdef_config.macro_resolution_mode = 1
 options.lefdef_config.read_lef_with_def = False
 

@@ -572,18 +572,18 @@ so that every port budget counts from the registers' mean clock arrival.
      - 243 to 260 ps
      - 17 ps
      - 50.0 ps
-   * - ``limoges_sched`` (run ``top-6``), ``clk``
-     - 1,656 sinks, four banks and four memories among them
-     - 112
-     - 68 to 549 ps, banks' own trees included
+   * - ``limoges_sched`` (run ``top-7``), ``clk``
+     - 3,704 sinks, four banks and four memories among them
+     - 463
+     - 60 to 527 ps, banks' own trees included
      - balanced against each bank's latency
      - 49.2 ps
-   * - ``limoges_sched`` (run ``top-6``), ``apb_clk``
+   * - ``limoges_sched`` (run ``top-7``), ``apb_clk``
      - 83
-     - 22
-     - 239 to 524 ps
-     - 285 ps
-     - 33.5 ps
+     - 25
+     - 240 to 576 ps
+     - 336 ps
+     - 24.9 ps
 
 The top's tree builder reads each bank's clock latency from the bank's
 timing view and balances the bank clock pins against the top's own

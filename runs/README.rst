@@ -160,6 +160,17 @@ estimates.
      - 3 tracks
      - 0
      - 1,892
+   * - ``top-7``
+     - 3857b11
+     - ``limoges_sched``
+     - GDS, whole sign-off: gatesim, drc, lvs and record fail, mutants open
+     - 28,276 (15,918)
+     - +51.3
+     - 0
+     - +21.4
+     - not recorded
+     - 0
+     - 3,852
 
 Records
 -------
@@ -177,6 +188,8 @@ Records
 * ``top-4.rst``: runs ``top-4`` and ``top-5``, which took shift-mode hold,
   port buffers and the banks' scan inputs to sign-off.
 * ``final-6.rst``: the sign-off runs of ``bank-6`` and ``top-6``.
+* ``final-7.rst``: the bank's signed-off run, the release map in ``top-7``,
+  the top's whole run and the GDS merge fault it found.
 
 ``sched_bank_final.png`` and ``limoges_sched_final.png`` show the layouts of
-``bank-6`` and ``top-6``, without the supply straps.
+``bank-6`` and ``top-7``, without the supply straps.

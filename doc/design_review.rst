@@ -43,7 +43,7 @@ test or run that covers it. A row whose test is not yet in place says so.
    * - 6
      - A shaped flow waiting 10 us while ``V`` rises by 2^17 compares as later than every new rank, and eligible entries waiting 2^18 time units read as not eligible.
      - serious
-     - Live ranks are kept within 2^17 of the rank window's lower edge, new eligibility times at most 2^17 ahead, old eligibility times raised by the scrub, stale records restart from ``V`` and ``T``. Units and ranges are derived in the interface.
+     - Live ranks are kept within 2^17 of the rank window's lower edge, new eligibility times at most 2^17 ahead, old eligibility times raised by the scrub, records of released flows restart from ``V`` and ``T`` (case 18). Units and ranges are derived in the interface.
      - testbench run ``windows`` (tags across the window edges, a long ``deq_ready`` stall)
    * - 7
      - Repeated enqueues of one backlogged flow add entries and push its tags ahead.

@@ -85,9 +85,14 @@ paths made absolute (3c5dba9) the banks sit at their DEF places. A run of
 .. code-block:: text
 
    PASS  lvs          7 of 7 items passed, 1199 s
+   FAIL  drc          3 of 4 items passed, 4521 s
+           fail rule/M4.S.2: 218 of 'Min. horizontal spacing between M4 : 40nm' at (187.86, 61.07) in limoges_sched, (187.84, 61.07) in limoges_sched, (187.86, 62.22) in limoges_sched and 215 more; stock blocks have none
+           note: the deck ran on 344 of the die's 1716 windows; --seed draws others
+   PASS  levels       1 of 1 items passed, 1 s
 
-Its drc had not finished when this record was written, so the top's drc on
-the mended GDS is unchecked.
+The remaining drc markers lie in the dequeue slot, near the flow-state
+memories' M4 pins, and their cause is not yet found. The deck judged 344 of
+the die's 1,716 windows.
 
 The gate-level ``edges`` run fails in both netlists at its APB reads on the
 scan clock. The simulator's dataflow optimization computes the test half of

@@ -91,3 +91,10 @@ min = 225.0
 [[goal]]
 figure = "bench_max_deq_latency_cycles"
 max = 11
+
+# outline at RTL freeze: the bounding box of the L at 1.6:1, two 150.5 um banks, a 12 um
+# channel, the 16 um strip under the notch and a 1.08 um margin high (331.2 um), 1.6 times
+# that wide (530.0 um)
+[[goal]]
+figure = "die_area_um2"
+max = 175600

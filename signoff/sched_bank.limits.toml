@@ -29,3 +29,10 @@ uncertainty_ns = [0.008, 0.035]
 [[timing.clock]]
 name = "*"
 uncertainty_ns = [0.008, 0.035]
+
+# outline at RTL freeze: the square core that 54% standard-cell utilization gives for
+# 9,073.6 um2 of cells and taps beside three 33.25 x 46.8 um macros with 2.16 um halos,
+# plus a 1.08 um margin on each side (150.5 um die)
+[[goal]]
+figure = "die_area_um2"
+max = 22700

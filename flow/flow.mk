@@ -159,17 +159,17 @@ $(FLOW_BUILD)/%/equivalence.rpt: $(FLOW_BUILD)/%/placed.v $$($$*_rtl) tools/equi
 	@$(call equivalence_run,$*,equivalence,--report $@) || (tail -30 $(FLOW_BUILD)/$*/equivalence.log; false)
 	@cat $@
 
-# the bank's floorplan, pins, macros and chains against its settings
-check_floorplan = python3 scripts/check_floorplan.py --lef $(strip $(kit_lefs) $(call macro_lefs,sched_bank))
-$(FLOW_BUILD)/sched_bank/floorplan_check.txt: $(FLOW_BUILD)/sched_bank/placed.odb scripts/check_floorplan.py \
-  flow/sched_bank.tcl signoff/sched_bank.limits.toml
-	@$(check_floorplan) --settings flow/sched_bank.tcl --def $(FLOW_BUILD)/sched_bank/placed.def \
-	  --netlist $(FLOW_BUILD)/sched_bank/synth.v --limits signoff/sched_bank.limits.toml > $@.part \
+# each level's floorplan, pins, macros and chains against its settings
+check_floorplan = python3 scripts/check_floorplan.py --lef $(strip $(kit_lefs) $(call macro_lefs,$(1)))
+$(FLOW_BUILD)/%/floorplan_check.txt: $(FLOW_BUILD)/%/placed.odb scripts/check_floorplan.py flow/%.tcl \
+  signoff/%.limits.toml $$(call block_views,$$*)
+	@$(call check_floorplan,$*) --settings flow/$*.tcl --def $(FLOW_BUILD)/$*/placed.def \
+	  --netlist $(FLOW_BUILD)/$*/synth.v --limits signoff/$*.limits.toml > $@.part \
 	  || (cat $@.part; rm $@.part; false)
 	@mv $@.part $@
 	@cat $@
 
-.PHONY: synth floorplan place check-floorplan check-floorplan-bad equivalence-sched_bank equivalence-bad
+.PHONY: synth floorplan place check-floorplan check-floorplan-bad check-floorplan-top-bad equivalence-sched_bank equivalence-bad
 .PHONY: $(foreach level,$(flow_levels),synth-$(level) floorplan-$(level) place-$(level) layout-$(level))
 
 $(foreach level,$(flow_levels),synth-$(level)): synth-%: $(FLOW_BUILD)/%/synth.v
@@ -178,24 +178,34 @@ $(foreach level,$(flow_levels),place-$(level)): place-%: $(FLOW_BUILD)/%/timing_
   $(FLOW_BUILD)/%/placed.png
 $(foreach level,$(flow_levels),layout-$(level)): layout-%: $(FLOW_BUILD)/%/final.gds $(FLOW_BUILD)/%/final.png
 layout-sched_bank: $(FLOW_BUILD)/sched_bank/views.done
-place-sched_bank: $(FLOW_BUILD)/sched_bank/floorplan_check.txt
+$(foreach level,$(flow_levels),place-$(level)): place-%: $(FLOW_BUILD)/%/floorplan_check.txt
 
 synth: $(foreach level,$(flow_levels),synth-$(level))
 floorplan: $(foreach level,$(flow_levels),floorplan-$(level))
 place: $(foreach level,$(flow_levels),place-$(level))
-check-floorplan: $(FLOW_BUILD)/sched_bank/floorplan_check.txt
+check-floorplan: $(foreach level,$(flow_levels),$(FLOW_BUILD)/$(level)/floorplan_check.txt)
 equivalence-sched_bank: $(FLOW_BUILD)/sched_bank/equivalence.rpt
 
 # the checker passes a small good layout and refuses the same layout with a mirrored macro
 floorplan_case = tests/cases/floorplan
 check-floorplan-bad:
-	@$(check_floorplan) --settings $(floorplan_case)/settings.tcl --netlist $(floorplan_case)/netlist.v \
+	@$(call check_floorplan,sched_bank) --settings $(floorplan_case)/settings.tcl --netlist $(floorplan_case)/netlist.v \
 	  --def $(floorplan_case)/good.def
-	@if $(check_floorplan) --settings $(floorplan_case)/settings.tcl --netlist $(floorplan_case)/netlist.v \
+	@if $(call check_floorplan,sched_bank) --settings $(floorplan_case)/settings.tcl --netlist $(floorplan_case)/netlist.v \
 	  --def $(floorplan_case)/bad.def; then \
 	  echo "check_floorplan passed a faulty layout"; false; \
 	else \
 	  echo "check_floorplan refused the faulty layout, as it should"; \
+	fi
+
+# and refuses the placed top with its notch corner one site west of the middle
+check-floorplan-top-bad: $(FLOW_BUILD)/limoges_sched/floorplan_check.txt
+	@python3 scripts/shift_notch.py --sites 1 $(FLOW_BUILD)/limoges_sched/placed.def $(FLOW_BUILD)/limoges_sched/notch_bad.def
+	@if $(call check_floorplan,limoges_sched) --settings flow/limoges_sched.tcl --netlist $(FLOW_BUILD)/limoges_sched/synth.v \
+	  --def $(FLOW_BUILD)/limoges_sched/notch_bad.def --limits signoff/limoges_sched.limits.toml | grep "^FAIL notch corner"; then \
+	  echo "check_floorplan refused the shifted notch, as it should"; \
+	else \
+	  echo "check_floorplan passed a shifted notch"; false; \
 	fi
 
 # the check refuses the placed bank with one gate changed

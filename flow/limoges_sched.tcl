@@ -2,11 +2,14 @@ set top_module limoges_sched
 set site asap7sc7p5t
 
 # outline, from the size of a bank
+# The height follows from two banks, the channel and the strip under the notch, and the width is
+# 1.6 times that. Whatever the three south-leg banks and the channel leave of the width goes to
+# the dequeue slot.
 set core_margin 1.08
 set bank_master sched_bank
 set bank_channel 12
-set slot_width 56
 set north_strip 16
+set outline_ratio 1.6
 
 # flow-state macros, two in the dequeue slot and two in the hub
 set memory_master fakeram_256x128
@@ -90,19 +93,31 @@ proc snap_down {value step} {
 # The top is an L. Banks 0 and 3 are stacked in the west, banks 1 and 2 stand in the south leg,
 # and the north-east quarter is left to the traffic manager's memory.
 proc floorplan_outline {} {
-  global site_width row_height core_margin bank_channel slot_width north_strip
+  global site_width row_height core_margin bank_channel north_strip outline_ratio
   set bank [[ord::get_db] findMaster $::bank_master]
   set bank_width [microns [$bank getWidth]]
   set bank_height [microns [$bank getHeight]]
-  set width [snap [expr {3 * $bank_width + $bank_channel + $slot_width + 2 * $core_margin}] $site_width]
-  set height [snap [expr {2 * $bank_height + $bank_channel + $north_strip + 2 * $core_margin}] $row_height]
+
+  # even site and row counts put the notch corner exactly at the middle of each side
+  set height [expr {ceil((2 * $bank_height + $bank_channel + $north_strip + 2 * $core_margin) / (2 * $row_height)) * 2 * $row_height}]
+  set width [snap [expr {$outline_ratio * $height}] [expr {2 * $site_width}]]
+  set slot_width [expr {$width - 3 * $bank_width - $bank_channel - 2 * $core_margin}]
   lassign [notch_corner $width $height] middle_x middle_y
-  puts [format "bank %.3f x %.3f um, die %.3f x %.3f um" $bank_width $bank_height $width $height]
+  puts [format "bank %.3f x %.3f um, die %.3f x %.3f um (%.4f:1), dequeue slot %.3f um" \
+    $bank_width $bank_height $width $height [expr {$width / $height}] $slot_width]
+
   set margin $core_margin
   set die [list 0 0 $width 0 $width $middle_y $middle_x $middle_y $middle_x $height 0 $height]
   set core [list $margin $margin [expr {$width - $margin}] $margin [expr {$width - $margin}] [expr {$middle_y - $margin}] \
     [expr {$middle_x - $margin}] [expr {$middle_y - $margin}] [expr {$middle_x - $margin}] [expr {$height - $margin}] $margin [expr {$height - $margin}]]
   list $die $core
+}
+
+# dequeue slot, for a die that already stands
+proc die_slot_width {} {
+  set die [[ord::get_db_block] getDieArea]
+  set bank [[ord::get_db] findMaster $::bank_master]
+  expr {[microns [$die xMax]] - 3 * [microns [$bank getWidth]] - $::bank_channel - 2 * $::core_margin}
 }
 
 # inner corner of the notch, for a die of the given size
@@ -123,7 +138,7 @@ proc place_at {name x y orientation} {
 }
 
 proc place_macros {} {
-  global core_margin bank_channel slot_width macro_halo
+  global core_margin bank_channel macro_halo
   set block [ord::get_db_block]
   set die [$block getDieArea]
   set bank [[ord::get_db] findMaster $::bank_master]
@@ -131,7 +146,7 @@ proc place_macros {} {
   set bank_height [microns [$bank getHeight]]
   set margin $core_margin
   set slot_start [expr {$margin + $bank_width}]
-  set slot_end [expr {$slot_start + $slot_width}]
+  set slot_end [expr {$slot_start + [die_slot_width]}]
   place_at u_bank0 $margin $margin R0
   place_at u_bank3 $margin [expr {$margin + $bank_height + $bank_channel}] MX
   place_at u_bank1 $slot_end $margin MY

@@ -244,6 +244,30 @@ def check_blocks(layout):
             layout.expect(facing == toward, f"{name} has its pins facing {facing}, away from its partner")
 
 
+# A 1.6:1 box, as high as two banks, the channel, the strip and the margins, with the notch
+# exactly its north-east quarter. Even site and row counts make the halves exact, so the height may
+# stand up to two rows above the need and the width within one site of the ratio.
+def check_outline(layout):
+    settings, die = layout.settings, layout.die
+    width, height = die[2] - die[0], die[3] - die[1]
+    bank_height = layout.size(settings["bank_master"])[1]
+    needed = 2 * bank_height + layout.dbu(settings["bank_channel"]) + layout.dbu(settings["north_strip"]) \
+        + 2 * layout.dbu(settings["core_margin"])
+    ratio = float(settings["outline_ratio"])
+    layout.expect(abs(width - ratio * height) <= layout.site_width,
+                  f"outline {layout.microns(width)} x {layout.microns(height)} um is {width / height:.4f}:1, "
+                  f"more than one site off {ratio}:1")
+    layout.expect(0 <= height - needed < 2 * layout.row_height,
+                  f"outline height {layout.microns(height)} um is not within a row pair above the "
+                  f"{layout.microns(needed)} um that the banks, channel, strip and margins need")
+    middle = (die[0] + width / 2, die[1] + height / 2)
+    layout.expect(layout.notch is not None and tuple(layout.notch) == middle,
+                  f"notch corner {tuple(layout.microns(value) for value in layout.notch or ())} is not the middle "
+                  f"({layout.microns(middle[0])}, {layout.microns(middle[1])}) of the box")
+    layout.notes.append(f"outline {layout.microns(width)} x {layout.microns(height)} um, {width / height:.4f}:1, "
+                        f"notch corner at ({layout.microns(middle[0])}, {layout.microns(middle[1])})")
+
+
 # each macro flush with its corner of the core, mirrored so that its pins face the core
 def check_macros(layout):
     settings, core = layout.settings, layout.core
@@ -506,6 +530,7 @@ def main():
         check_utilization(layout, arguments.netlist)
         check_pins(layout)
     else:
+        check_outline(layout)
         check_blocks(layout)
         check_halos(layout)
         check_top_pins(layout)

@@ -27,7 +27,7 @@ estimate_parasitics -placement
 # repair at both corners
 repair_design_all
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_hold
 detailed_placement
 optimize_mirroring
 check_placement -verbose

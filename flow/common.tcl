@@ -58,6 +58,17 @@ proc layout_hook {name} {
     ::hook_$name
   }
 }
+
+# Hold is repaired against the clock uncertainty widened by the margin, with the repair's own
+# margin at hold_repair_margin, so that ends which meet the widened check are left as they are.
+set hold_uncertainty 8
+set hold_repair_margin 0
+proc repair_hold {} {
+  set_clock_uncertainty -hold [expr {$::hold_uncertainty + $::hold_margin}] [all_clocks]
+  repair_timing -hold -hold_margin $::hold_repair_margin
+  set_clock_uncertainty -hold $::hold_uncertainty [all_clocks]
+}
+
 if {[info exists ::env(FLOW_HOOKS)] && $::env(FLOW_HOOKS) ne ""} {
   source $::env(FLOW_HOOKS)
 }

@@ -20,7 +20,7 @@ report_stage eco_start
 global_route -start_incremental
 repair_design_all
 repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal
-repair_timing -hold -hold_margin $hold_margin
+repair_hold
 detailed_placement
 check_placement -verbose
 global_route -end_incremental

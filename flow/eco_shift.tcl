@@ -16,7 +16,7 @@ read_spef $results/eco_shift.spef
 report_stage eco_shift_before
 
 global_route -start_incremental
-repair_timing -hold -hold_margin $hold_margin
+repair_hold
 detailed_placement
 check_placement -verbose
 global_route -end_incremental

@@ -21,9 +21,11 @@ foreach inst [$block getInsts] {
   }
 }
 
-# the net at the head of a flop's clock, through clock gates and buffers
-proc clock_root {inst} {
+# the net at the head of a flop's clock, through clock gates and buffers, and the first clock gate
+# on the way
+proc clock_source {inst} {
   set net [[$inst findITerm CLK] getNet]
+  set gate ""
   while {$net ne "NULL"} {
     set driver ""
     foreach iterm [$net getITerms] {
@@ -37,6 +39,9 @@ proc clock_root {inst} {
     set cell [$driver getInst]
     set master [[$cell getMaster] getName]
     if {[string match ICG* $master]} {
+      if {$gate eq ""} {
+        set gate [$cell getName]
+      }
       set net [[$cell findITerm CLK] getNet]
     } elseif {[string match BUF* $master]} {
       set net [[$cell findITerm A] getNet]
@@ -44,27 +49,60 @@ proc clock_root {inst} {
       break
     }
   }
-  expr {$net eq "NULL" ? "" : [$net getName]}
+  list [expr {$net eq "NULL" ? "" : [$net getName]}] $gate
+}
+
+# serpentine through stripes of 20 rows
+set stripe [expr {20 * [[[lindex [$block getRows] 0] getSite] getHeight]}]
+proc serpentine_key {x y} {
+  set band [expr {$y / $::stripe}]
+  list $band [expr {$band % 2 ? -$x : $x}]
+}
+
+proc serpentine {entries} {
+  lsort -integer -index 0 [lsort -integer -index 1 $entries]
 }
 
 # Flops are grouped by clock, smallest group first, so that a chain changes clock trees at most
 # once in shift mode and every chain ends in the main clock's group, beside the banks that it
-# feeds. Within a group the chain runs in a serpentine through stripes of 20 rows.
-set stripe [expr {20 * [[[lindex [$block getRows] 0] getSite] getHeight]}]
+# feeds. Within a clock, the flops behind one clock gate stay together, because the tree builder
+# balances gated branches only coarsely and links between them needed hold padding. The gates'
+# groups follow each other in a serpentine by their centres, and so do the flops of each.
 set groups {}
 foreach inst $rising {
+  lassign [clock_source $inst] root gate
   lassign [center $inst] x y
-  set band [expr {$y / $stripe}]
-  set along [expr {$band % 2 ? -$x : $x}]
-  dict lappend groups [clock_root $inst] [list $band $along $inst]
+  dict lappend groups $root [list $gate $x $y $inst]
 }
 set order $falling
 foreach root [lsort -command {apply {{a b} {
   expr {[llength [dict get $::groups $a]] - [llength [dict get $::groups $b]]}
 }}} [dict keys $groups]] {
-  puts "clock group $root: [llength [dict get $groups $root]] flops"
-  foreach entry [lsort -integer -index 0 [lsort -integer -index 1 [dict get $groups $root]]] {
-    lappend order [lindex $entry 2]
+  set branches {}
+  foreach entry [dict get $groups $root] {
+    dict lappend branches [lindex $entry 0] [lrange $entry 1 3]
+  }
+  set centres {}
+  dict for {gate members} $branches {
+    set sum_x 0
+    set sum_y 0
+    foreach member $members {
+      set sum_x [expr {$sum_x + [lindex $member 0]}]
+      set sum_y [expr {$sum_y + [lindex $member 1]}]
+    }
+    set count [llength $members]
+    lappend centres [concat [serpentine_key [expr {$sum_x / $count}] [expr {$sum_y / $count}]] [list $gate]]
+  }
+  puts "clock group $root: [llength [dict get $groups $root]] flops behind [dict size $branches] gates or none"
+  foreach centre [serpentine $centres] {
+    set entries {}
+    foreach member [dict get $branches [lindex $centre 2]] {
+      lassign $member x y inst
+      lappend entries [concat [serpentine_key $x $y] [list $inst]]
+    }
+    foreach entry [serpentine $entries] {
+      lappend order [lindex $entry 2]
+    }
   }
 }
 

@@ -14,7 +14,7 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer
 layout_hook constraints_read
 estimate_parasitics -placement
 
-repair_timing -hold -hold_margin $hold_margin
+repair_hold
 detailed_placement
 check_placement -verbose
 check_supply

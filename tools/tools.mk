@@ -9,7 +9,7 @@ SYNTHESIZE = SYNTH_EFFORT=$(SYNTH_EFFORT) $(GATESYN) tools/synth.tcl
 
 # $(LAYOUT) SCRIPT
 LAYOUT_EFFORT ?= normal
-LAYOUT = $(LAYPNR) -exit -no_splash -threads $(FLOW_THREADS) -effort $(LAYOUT_EFFORT)
+LAYOUT = FLOW_HOOKS=tools/layout_hooks.tcl $(LAYPNR) -exit -no_splash -threads $(FLOW_THREADS) -effort $(LAYOUT_EFFORT)
 
 # $(EQUIVALENCE) --top T --netlist NETLIST --hints STAGES --work DIR --lib LIB.. --clock CLK.. [options] RTL...
 EQUIVALENCE_BUDGET ?= 1800

@@ -124,6 +124,31 @@ proc output_net {inst pin} {
   return $net
 }
 
+# the hardened level's output that drives a net, through the buffers that repair put in after
+# synthesis, or "" when a cell of this level drives it
+proc block_source {net} {
+  while {$net ne "NULL"} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    set cell [$driver getInst]
+    if {[[$cell getMaster] isBlock]} {
+      return $driver
+    }
+    if {![string match BUF* [[$cell getMaster] getName]]} {
+      return ""
+    }
+    set net [[$cell findITerm A] getNet]
+  }
+  return ""
+}
+
 # cells left driving nothing once the scan outputs are rewired
 proc prune {inst} {
   foreach iterm [$inst getITerms] {
@@ -160,12 +185,7 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
   set first [expr {$chain * $count / $scan_chains}]
   set last [expr {($chain + 1) * $count / $scan_chains - 1}]
   set out [port_net $scan_out $chain]
-  set block_pin ""
-  foreach iterm [$out getITerms] {
-    if {[$iterm isOutputSignal] && [[[$iterm getInst] getMaster] isBlock]} {
-      set block_pin $iterm
-    }
-  }
+  set block_pin [block_source $out]
   if {$block_pin ne ""} {
     $block_pin disconnect
     set net [odb::dbNet_create $block scan_link_out_$chain]

@@ -454,9 +454,9 @@ def check_chains(layout):
     scan_flops = {name for name, component in components.items() if component[0].startswith("SDF")}
     skip = [re.compile(".*".join(re.escape(part) for part in pattern.split("*"))) for pattern in tcl_list(settings.get("scan_skip", ""))]
 
-    # the next scan input or the chain's port, through any buffers and inverters on the way and through a block's own chain
-    def follow(net, finish):
-        frontier, seen = [net], set()
+    # every next scan input, block chain or the chain's port that a net reaches through buffers and inverters
+    def follow(net, finish, index):
+        frontier, seen, found = [net], set(), []
         while frontier:
             current = frontier.pop()
             if current in seen:
@@ -464,31 +464,48 @@ def check_chains(layout):
             seen.add(current)
             for inst, pin in design["nets"][current]:
                 if inst == "PIN" and pin == finish:
-                    return "end"
-                if inst in scan_flops and pin == "SI":
-                    return inst
-                if pin == "A" and re.match(r"(BUF|INV|HB)", components.get(inst, ("",))[0]) and (inst, "Y") in net_of:
+                    found.append(("end", None))
+                elif inst in scan_flops and pin == "SI":
+                    found.append(("flop", inst))
+                elif inst in layout.macros and pin == f"{settings['scan_in']}[{index}]":
+                    found.append(("block", inst))
+                elif pin == "A" and re.match(r"(BUF|INV|HB)", components.get(inst, ("",))[0]) and (inst, "Y") in net_of:
                     frontier.append(net_of[(inst, "Y")])
-                chain = re.fullmatch(re.escape(settings["scan_in"]) + r"\[(\d+)\]", pin)
-                if chain and inst in layout.macros and (inst, f"{settings['scan_out']}[{chain.group(1)}]") in net_of:
-                    frontier.append(net_of[(inst, f"{settings['scan_out']}[{chain.group(1)}]")])
-        return None
+        return found
 
+    # A chain passes each hardened block once, through the block's chain of the same index, so a net
+    # that reaches two successors has lost the part of the chain behind one of them.
     chains = int(settings["scan_chains"])
+    blocks = sorted(name for name in layout.macros if f"{settings['scan_in']}[0]" in layout.masters[components[name][0]]["pins"])
     visited, lengths, hops = set(), [], []
     for index in range(chains):
         start = ("PIN", f"{settings['scan_in']}[{index}]")
         finish = f"{settings['scan_out']}[{index}]"
         if not layout.expect(start in net_of, f"no net on {start[1]}"):
             continue
-        net, previous, length = net_of[start], None, 0
+        net, previous, length, passed = net_of[start], None, 0, []
         while True:
-            step = follow(net, finish)
-            if step == "end":
+            found = follow(net, finish, index)
+            if len(found) > 1:
+                names = ", ".join(name or "the port" for _, name in found)
+                layout.failures.append(f"chain {index} forks after {length} flops, to {names}")
+                break
+            if not found:
+                layout.failures.append(f"chain {index} breaks after {length} flops")
+                break
+            kind, step = found[0]
+            if kind == "end":
                 lengths.append(length)
                 break
-            if step is None or step in visited:
-                layout.failures.append(f"chain {index} breaks after {length} flops")
+            if kind == "block":
+                passed.append(step)
+                output = (step, f"{settings['scan_out']}[{index}]")
+                if not layout.expect(output in net_of, f"chain {index} stops at {step}, whose scan output drives nothing"):
+                    break
+                net = net_of[output]
+                continue
+            if step in visited:
+                layout.failures.append(f"chain {index} meets {step} a second time")
                 break
             visited.add(step)
             if previous:
@@ -498,6 +515,7 @@ def check_chains(layout):
                 break
             net = net_of[(step, "QN")]
         layout.expect(previous is None or "sync_stage1" not in previous, f"chain {index} ends on the synchronizer stage {previous}")
+        layout.expect(sorted(passed) == blocks, f"chain {index} passes {', '.join(passed) or 'no block'}, not each of {', '.join(blocks)} once")
     layout.expect(len(lengths) == chains, f"{len(lengths)} whole chains, not {chains}")
     layout.expect(visited == scan_flops, f"{len(scan_flops - visited)} scan flops are on no chain")
     for pattern in skip:

@@ -2,6 +2,7 @@
   "top": "sched_bank",
   "files": [
     "rtl/common/limoges_pkg.sv",
+    "rtl/bank/bank_common_pkg.sv",
     "rtl/common/clock_gate.sv",
     "rtl/common/clock_mux.sv",
     "rtl/common/bit_sync.sv",
@@ -9,6 +10,17 @@
     "rtl/bank/sram_64x256.sv",
     "rtl/bank/bank_descriptor_array.sv",
     "rtl/bank/bank_write_buffer.sv",
+    "rtl/bank/bank_link_input.sv",
+    "rtl/bank/bank_request_search.sv",
+    "rtl/bank/bank_insert_search.sv",
+    "rtl/bank/bank_select.sv",
+    "rtl/bank/bank_held_candidate.sv",
+    "rtl/bank/bank_store_port.sv",
+    "rtl/bank/bank_sublist_engine.sv",
+    "rtl/bank/bank_maintenance.sv",
+    "rtl/bank/bank_descriptor_commit.sv",
+    "rtl/bank/bank_park_queue.sv",
+    "rtl/bank/bank_up_link.sv",
     "rtl/bank/sched_bank.sv"
   ],
   "inc": [],

@@ -301,7 +301,7 @@ Descriptor array
    * - ``min_rank``
      - 18
      - rank of the first valid entry
-   * - ``min_elig``
+   * - ``min_eligibility``
      - 19
      - earliest eligibility time of the valid entries
 
@@ -318,9 +318,9 @@ Both searches are a compare of all descriptors and a priority encode over two
 stages, ending at the sublist address.
 
 * Dequeue: the first and second used descriptors with an eligible
-  ``min_elig``. For the sublist of the held candidate the test uses the rest
-  of that sublist (below). If the held candidate is the only eligible entry of
-  the first such sublist, the second one is read.
+  ``min_eligibility``. For the sublist of the held candidate the test uses
+  the rest of that sublist (below). If the held candidate is the only
+  eligible entry of the first such sublist, the second one is read.
 * Insert: the last used descriptor with a non-zero count whose ``min_rank``
   is not above the new rank; if none, position 0; if no descriptor is used,
   the first free one.
@@ -338,8 +338,8 @@ outcome stays in a register until the next select has used it.
 The select finds the first valid eligible entry of the word read, with and
 without the held entry, and the output stage chooses once the outcome is
 known. A taken candidate is removed by clearing its mask bit and updating
-count, ``min_rank`` and ``min_elig`` from the rest of the sublist, which the
-record holds, so an extract takes no memory access.
+count, ``min_rank`` and ``min_eligibility`` from the rest of the sublist,
+which the record holds, so an extract takes no memory access.
 
 A request sees the descriptors as they were at its first search stage, and
 reads the sublist word as it was then, so an insert that completes while the
@@ -448,14 +448,113 @@ bring a pair down to 16 entries, and a merge or reclaim frees a sublist.
 ``enq_ready`` stays low meanwhile and ``STALL_COUNT`` counts the cycles.
 Busy never holds a dequeue request.
 
+Cells by unit
+~~~~~~~~~~~~~
+
+``sched_bank`` instantiates one module for each unit. The figures below come
+from a synthesis of the bank that keeps the hierarchy, at the commit that
+splits the bank into these modules. Kept borders stop logic from being shared
+between units, so that run gives 53,833 standard cells (7,527.2 um2) against
+51,219 for the flat synthesis of the same RTL. The three macros of the store
+add 4,552.2 um2. Shares are of the standard cells.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - module
+     - cells
+     - area um2
+     - share
+   * - link input
+     - ``bank_link_input``
+     - 360
+     - 53.6
+     - 0.7%
+   * - descriptor array
+     - ``bank_descriptor_array``
+     - 13,491
+     - 1,932.6
+     - 25.1%
+   * - descriptor writes
+     - ``bank_descriptor_commit``
+     - 1,931
+     - 182.1
+     - 3.6%
+   * - request search
+     - ``bank_request_search``
+     - 6,193
+     - 751.6
+     - 11.5%
+   * - insert search
+     - ``bank_insert_search``
+     - 2,120
+     - 297.6
+     - 3.9%
+   * - select
+     - ``bank_select``
+     - 5,821
+     - 699.2
+     - 10.8%
+   * - held candidate and history
+     - ``bank_held_candidate``
+     - 1,168
+     - 180.2
+     - 2.2%
+   * - sublist store port, without the write buffer
+     - ``bank_store_port``
+     - 1,656
+     - 224.5
+     - 3.1%
+   * - write buffer
+     - ``bank_write_buffer``
+     - 7,563
+     - 1,448.2
+     - 14.0%
+   * - sublist engine
+     - ``bank_sublist_engine``
+     - 10,227
+     - 1,344.8
+     - 19.0%
+   * - merge scan, scrub and reclaim
+     - ``bank_maintenance``
+     - 1,416
+     - 161.6
+     - 2.6%
+   * - park queue
+     - ``bank_park_queue``
+     - 1,077
+     - 149.1
+     - 2.0%
+   * - up link
+     - ``bank_up_link``
+     - 706
+     - 91.8
+     - 1.3%
+   * - partition top
+     - ``sched_bank``
+     - 104
+     - 10.0
+     - 0.2%
+
+The bank is about twice the plan's 25,000 cells mainly because three units
+hold whole words in flip-flops. The descriptor array keeps 48 descriptors of 60 bits, each with a
+five-way source select. The write buffer keeps four 768-bit words, and the
+engine keeps a word register with its shift network, split halves and rest
+summaries. These three take 58% of the cells, and the bank's 8,822 registers
+alone are over a third of the planned figure. The request search and the
+select, which compare every descriptor or every entry of a word in one cycle,
+take another 22%. The flat synthesis of the RTL as frozen gives 51,726
+cells.
+
 Dequeue ordering
 ----------------
 
 A bank returns, for each request, the lowest-rank entry eligible at the
 request's ``T`` among the entries that are visible to it and not taken by an
 earlier request. Sublists are in rank order and each word is sorted, so the
-first eligible entry of the first sublist with an eligible ``min_elig`` is
-that entry. The held candidate is the only entry whose state is unknown to the
+first eligible entry of the first sublist with an eligible
+``min_eligibility`` is that entry. The held candidate is the only entry whose state is unknown to the
 search, and the select covers both of its outcomes. Extracts, inserts and
 engine operations each complete in one cycle, and requests see a consistent
 copy of the descriptors and the words, so the order equals that of the

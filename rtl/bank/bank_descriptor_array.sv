@@ -8,77 +8,81 @@ module bank_descriptor_array
   // one source per descriptor, a neighbour or one of the buses
   input  logic [SUBLISTS-1:0]                          take_left,
   input  logic [SUBLISTS-1:0]                          take_right,
-  input  logic [SUBLISTS-1:0]                          take_a,
-  input  logic [SUBLISTS-1:0]                          take_b,
-  input  logic [SUBLISTS-1:0]                          mins_a,
+  input  logic [SUBLISTS-1:0]                          take_primary,
+  input  logic [SUBLISTS-1:0]                          take_upper,
+  input  logic [SUBLISTS-1:0]                          tags_primary,
   input  logic [SUBLISTS-1:0][ENTRIES_PER_SUBLIST-1:0] clear,
 
-  input  logic                                         bus_a_used,
-  input  logic [SUBLIST_ADDR_W-1:0]                    bus_a_addr,
-  input  logic [ENTRIES_PER_SUBLIST-1:0]               bus_a_mask,
-  input  logic [RANK_W-1:0]                            bus_a_rank,
-  input  logic [TIME_W-1:0]                            bus_a_elig,
-  input  logic [SUBLIST_ADDR_W-1:0]                    bus_b_addr,
-  input  logic [ENTRIES_PER_SUBLIST-1:0]               bus_b_mask,
-  input  logic [RANK_W-1:0]                            bus_b_rank,
-  input  logic [TIME_W-1:0]                            bus_b_elig,
-  input  logic [SUBLIST_ADDR_W-1:0]                    tail_addr,
+  input  logic                                         primary_used,
+  input  logic [SUBLIST_ADDR_W-1:0]                    primary_address,
+  input  logic [ENTRIES_PER_SUBLIST-1:0]               primary_mask,
+  input  logic [RANK_W-1:0]                            primary_rank,
+  input  logic [TIME_W-1:0]                            primary_eligibility,
+  input  logic [SUBLIST_ADDR_W-1:0]                    upper_address,
+  input  logic [ENTRIES_PER_SUBLIST-1:0]               upper_mask,
+  input  logic [RANK_W-1:0]                            upper_rank,
+  input  logic [TIME_W-1:0]                            upper_eligibility,
+  input  logic [SUBLIST_ADDR_W-1:0]                    tail_address,
 
   output logic [SUBLISTS-1:0]                          used,
-  output logic [SUBLISTS-1:0][SUBLIST_ADDR_W-1:0]      addr,
+  output logic [SUBLISTS-1:0]                          occupied,
+  output logic [SUBLISTS-1:0][SUBLIST_ADDR_W-1:0]      address,
   output logic [SUBLISTS-1:0][ENTRIES_PER_SUBLIST-1:0] mask,
   output logic [SUBLISTS-1:0][RANK_W-1:0]              min_rank,
-  output logic [SUBLISTS-1:0][TIME_W-1:0]              min_elig
+  output logic [SUBLISTS-1:0][TIME_W-1:0]              min_eligibility
 );
 
-  localparam int N = SUBLISTS;
-  localparam int AW = SUBLIST_ADDR_W;
-  localparam int S = ENTRIES_PER_SUBLIST;
-  localparam int RW = RANK_W;
-  localparam int TW = TIME_W;
+  for (genvar d = 0; d < SUBLISTS; d++) begin : g_descriptor
+    localparam int LEFT = (d > 0) ? d - 1 : 0;
+    localparam int RIGHT = (d < SUBLISTS - 1) ? d + 1 : d;
+    localparam bit LAST = d == SUBLISTS - 1;
 
-  for (genvar d = 0; d < N; d++) begin : g_desc
-    localparam int L = (d > 0) ? d - 1 : 0;
-    localparam int R = (d < N - 1) ? d + 1 : d;
-    localparam bit LAST = d == N - 1;
-
-    logic            take;
-    logic            take_l;
-    logic            take_r;
-    logic            take_n;
-    logic            take_t;
-    logic            used_q;
-    logic [AW-1:0]   addr_q;
-    logic [S-1:0]    mask_q;
-    logic [RW-1:0]   rank_q;
-    logic [TW-1:0]   elig_q;
-    logic            used_d;
-    logic [AW-1:0]   addr_d;
-    logic [S-1:0]    mask_d;
-    logic [RW-1:0]   rank_d;
-    logic [TW-1:0]   elig_d;
-    logic            place_clk;
-    logic            mask_clk;
-    logic            tags_clk;
+    logic                           take;
+    logic                           take_from_left;
+    logic                           take_from_right;
+    logic                           take_tags;
+    logic                           take_tail;
+    logic                           used_q;
+    logic [SUBLIST_ADDR_W-1:0]      address_q;
+    logic [ENTRIES_PER_SUBLIST-1:0] mask_q;
+    logic [RANK_W-1:0]              rank_q;
+    logic [TIME_W-1:0]              eligibility_q;
+    logic                           used_d;
+    logic [SUBLIST_ADDR_W-1:0]      address_d;
+    logic [ENTRIES_PER_SUBLIST-1:0] mask_d;
+    logic [RANK_W-1:0]              rank_d;
+    logic [TIME_W-1:0]              eligibility_d;
+    logic                           place_clk;
+    logic                           mask_clk;
+    logic                           tags_clk;
 
     // the tail descriptor takes the freed one where its right neighbour would be
-    assign take_l = take_left[d] && d > 0;
-    assign take_r = take_right[d] && !LAST;
-    assign take_t = take_right[d] && LAST;
-    assign take_n = take_a[d] || mins_a[d];
-    assign take = take_left[d] || take_right[d] || take_a[d] || take_b[d];
+    assign take_from_left = take_left[d] && d > 0;
+    assign take_from_right = take_right[d] && !LAST;
+    assign take_tail = take_right[d] && LAST;
+    assign take_tags = take_primary[d] || tags_primary[d];
+    assign take = take_left[d] || take_right[d] || take_primary[d] || take_upper[d];
 
     always_comb begin
-      used_d = (take_l && used[L]) || (take_r && used[R]) || (take_a[d] && bus_a_used) || take_b[d];
-      addr_d = ({AW{take_l}} & addr[L]) | ({AW{take_r}} & addr[R]) | ({AW{take_t}} & tail_addr)
-             | ({AW{take_a[d]}} & bus_a_addr) | ({AW{take_b[d]}} & bus_b_addr);
-      mask_d = ({S{take_l}} & mask[L]) | ({S{take_r}} & mask[R]) | ({S{take_a[d]}} & bus_a_mask)
-             | ({S{take_b[d]}} & bus_b_mask) | ({S{!take}} & mask_q);
+      used_d = (take_from_left && used[LEFT]) || (take_from_right && used[RIGHT])
+             || (take_primary[d] && primary_used) || take_upper[d];
+      address_d = ({SUBLIST_ADDR_W{take_from_left}} & address[LEFT])
+                | ({SUBLIST_ADDR_W{take_from_right}} & address[RIGHT])
+                | ({SUBLIST_ADDR_W{take_tail}} & tail_address)
+                | ({SUBLIST_ADDR_W{take_primary[d]}} & primary_address)
+                | ({SUBLIST_ADDR_W{take_upper[d]}} & upper_address);
+      mask_d = ({ENTRIES_PER_SUBLIST{take_from_left}} & mask[LEFT])
+             | ({ENTRIES_PER_SUBLIST{take_from_right}} & mask[RIGHT])
+             | ({ENTRIES_PER_SUBLIST{take_primary[d]}} & primary_mask)
+             | ({ENTRIES_PER_SUBLIST{take_upper[d]}} & upper_mask)
+             | ({ENTRIES_PER_SUBLIST{!take}} & mask_q);
       mask_d = mask_d & ~clear[d];
-      rank_d = ({RW{take_l}} & min_rank[L]) | ({RW{take_r}} & min_rank[R]) | ({RW{take_n}} & bus_a_rank)
-             | ({RW{take_b[d]}} & bus_b_rank);
-      elig_d = ({TW{take_l}} & min_elig[L]) | ({TW{take_r}} & min_elig[R]) | ({TW{take_n}} & bus_a_elig)
-             | ({TW{take_b[d]}} & bus_b_elig);
+      rank_d = ({RANK_W{take_from_left}} & min_rank[LEFT]) | ({RANK_W{take_from_right}} & min_rank[RIGHT])
+             | ({RANK_W{take_tags}} & primary_rank) | ({RANK_W{take_upper[d]}} & upper_rank);
+      eligibility_d = ({TIME_W{take_from_left}} & min_eligibility[LEFT])
+                    | ({TIME_W{take_from_right}} & min_eligibility[RIGHT])
+                    | ({TIME_W{take_tags}} & primary_eligibility)
+                    | ({TIME_W{take_upper[d]}} & upper_eligibility);
     end
 
     // used and address, mask, and tags load on their own clocks
@@ -98,7 +102,7 @@ module bank_descriptor_array
 
     clock_gate u_tags_gate (
       .clk        (clk),
-      .enable     (take || mins_a[d]),
+      .enable     (take || tags_primary[d]),
       .test_enable(scan_en),
       .gated_clk  (tags_clk)
     );
@@ -106,10 +110,10 @@ module bank_descriptor_array
     always_ff @(posedge place_clk) begin
       if (!rst_n) begin
         used_q <= 1'b0;
-        addr_q <= AW'(d);
+        address_q <= SUBLIST_ADDR_W'(d);
       end else begin
         used_q <= used_d;
-        addr_q <= addr_d;
+        address_q <= address_d;
       end
     end
 
@@ -124,14 +128,15 @@ module bank_descriptor_array
     // tags are written whenever a descriptor becomes used
     always_ff @(posedge tags_clk) begin
       rank_q <= rank_d;
-      elig_q <= elig_d;
+      eligibility_q <= eligibility_d;
     end
 
     assign used[d] = used_q;
-    assign addr[d] = addr_q;
+    assign occupied[d] = used_q && mask_q != '0;
+    assign address[d] = address_q;
     assign mask[d] = mask_q;
     assign min_rank[d] = rank_q;
-    assign min_elig[d] = elig_q;
+    assign min_eligibility[d] = eligibility_q;
   end
 
 endmodule

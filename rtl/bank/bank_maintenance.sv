@@ -1,0 +1,322 @@
+module bank_maintenance
+  import limoges_pkg::*;
+  import bank_common_pkg::*;
+(
+  input  logic                                         clk,
+  input  logic                                         rst_n,
+
+  input  logic                                         time_known,
+
+  // inserts and requests in flight
+  input  logic                                         external_insert,
+  input  logic                                         park_launch,
+  input  logic                                         insert_busy,
+  input  logic                                         request_now,
+  input  logic                                         stage1_valid,
+  input  logic                                         outcome_valid,
+  input  logic                                         extract_now,
+  input  logic                                         upper_pending,
+  input  logic [2:0]                                   free_slots,
+
+  // sublists a layout change must avoid
+  input  logic                                         record_valid,
+  input  logic [SUBLIST_ADDR_W-1:0]                    record_address,
+  input  logic                                         deferred_valid,
+  input  logic [SUBLIST_ADDR_W-1:0]                    deferred_address,
+  input  logic                                         stage1_held_valid,
+  input  logic [SUBLIST_ADDR_W-1:0]                    stage1_held_address,
+  input  logic                                         stage2_valid,
+  input  logic [SUBLIST_ADDR_W-1:0]                    stage2_address,
+  input  logic                                         read_valid,
+  input  logic [SUBLIST_ADDR_W-1:0]                    read_address,
+  input  logic                                         select_read,
+  input  logic [SUBLIST_ADDR_W-1:0]                    select_address,
+
+  // descriptor array and engine
+  input  logic [SUBLISTS-1:0]                          used,
+  input  logic [SUBLISTS-1:0][ENTRIES_PER_SUBLIST-1:0] mask,
+  input  descriptor_t                                  engine_descriptor,
+  input  logic                                         step_done,
+  input  logic                                         read_granted,
+
+  output logic [INDEX_W-1:0]                           probe_index,
+  output logic                                         read_request,
+  output logic [SUBLIST_ADDR_W-1:0]                    read_request_address,
+  output logic                                         scrub,
+  output logic                                         compact_low,
+  output logic                                         step_active,
+  output logic                                         first_arrives,
+  output logic                                         second_arrives,
+  output logic [POSITION_W-1:0]                        first_last_slot,
+  output logic                                         abandon,
+
+  // commits
+  output logic                                         merge_commit,
+  output logic                                         reclaim_commit,
+  output logic                                         write_commit,
+  output logic                                         word_commit,
+  output logic [INDEX_W-1:0]                           operation_index,
+  output logic [SUBLIST_ADDR_W-1:0]                    first_address,
+  output logic [SUBLIST_ADDR_W-1:0]                    second_address,
+  output logic [ENTRIES_PER_SUBLIST-1:0]               second_mask,
+  output logic [RANK_W-1:0]                            second_rank,
+  output logic [TIME_W-1:0]                            second_eligibility
+);
+
+  localparam int SCRUB_GAP = 32;
+
+  typedef enum logic [2:0] {
+    IDLE, READ_FIRST, WAIT_FIRST, STEP, READ_SECOND, WAIT_SECOND, COMMIT
+  } state_t;
+
+  localparam logic [2:0] RECLAIM      = 3'd0;
+  localparam logic [2:0] SCRUB        = 3'd1;
+  localparam logic [2:0] COMPACT_LOW  = 3'd2;
+  localparam logic [2:0] COMPACT_HIGH = 3'd3;
+  localparam logic [2:0] MERGE        = 3'd4;
+
+  state_t     state;
+  logic [2:0] operation;
+  logic       dirty;
+  logic       commit;
+  logic       second_read;
+
+  assign second_read = state == READ_SECOND || state == WAIT_SECOND;
+
+  logic               insert_pending;
+  logic               reclaim_found;
+  logic [INDEX_W-1:0] reclaim_index;
+  logic [INDEX_W-1:0] scrub_next;
+  logic               few_free;
+  logic               scan_rest;
+  logic [INDEX_W-1:0] scan_index;
+  logic [INDEX_W-1:0] scrub_index;
+  logic [5:0]         scrub_wait;
+  logic [INDEX_W-1:0] idle_index;
+
+  assign insert_pending = external_insert || park_launch || insert_busy;
+  assign idle_index = (few_free && !scan_rest) ? scan_index : scrub_index;
+
+  // the engine shows the descriptor that the operation works on
+  always_comb begin
+    if (state == IDLE) probe_index = idle_index;
+    else if (second_read) probe_index = operation_index + INDEX_W'(1);
+    else probe_index = operation_index;
+  end
+
+  // used descriptors are contiguous from position 0, so one bit tells the free-sublist count
+  assign few_free = used[SUBLISTS - 1 - 2 * RESERVE];
+
+  // used descriptors are contiguous from position 0, so the scrub wraps after the last used one
+  assign scrub_next = (int'(scrub_index) == SUBLISTS - 1 || !used[scrub_index + INDEX_W'(1)])
+                      ? '0 : scrub_index + INDEX_W'(1);
+
+  always_comb begin
+    reclaim_found = 1'b0;
+    reclaim_index = '0;
+    for (int d = SUBLISTS - 1; d >= 0; d--) begin
+      if (used[d] && mask[d] == '0) begin
+        reclaim_found = 1'b1;
+        reclaim_index = INDEX_W'(d);
+      end
+    end
+  end
+
+  function automatic logic address_protected(input logic [SUBLIST_ADDR_W-1:0] sublist);
+    logic result;
+    result = 1'b0;
+    if (record_valid && record_address == sublist) result = 1'b1;
+    if (deferred_valid && deferred_address == sublist) result = 1'b1;
+    if (stage2_valid && stage2_address == sublist) result = 1'b1;
+    if (read_valid && read_address == sublist) result = 1'b1;
+    if (select_read && select_address == sublist) result = 1'b1;
+    if (stage1_held_valid && stage1_held_address == sublist) result = 1'b1;
+    return result;
+  endfunction
+
+  // the merge scan reads one descriptor a cycle through the engine and keeps the previous one
+  logic                           previous_valid;
+  logic                           previous_used;
+  logic [SUBLIST_ADDR_W-1:0]      previous_address;
+  logic [ENTRIES_PER_SUBLIST-1:0] previous_mask;
+  logic [4:0]                     previous_count;
+  logic                           mergeable;
+
+  always_comb begin
+    previous_count = count_ones(previous_mask);
+    mergeable = previous_valid && previous_used && engine_descriptor.used
+                && ({1'b0, previous_count} + {1'b0, count_ones(engine_descriptor.mask)}) <= 6'd16;
+  end
+
+  always_comb begin
+    logic quiet;
+    logic blocked;
+    quiet = !insert_pending && !outcome_valid && !deferred_valid && !upper_pending && free_slots >= 3'd3;
+    if (operation == RECLAIM) begin
+      blocked = address_protected(engine_descriptor.address) || !engine_descriptor.used
+                || engine_descriptor.mask != '0;
+    end else begin
+      blocked = address_protected(first_address) || (operation == MERGE && address_protected(second_address));
+    end
+    commit = 1'b0;
+    if (state == COMMIT && !dirty) begin
+      // a layout change waits while a request is in its search stages
+      if (operation == SCRUB) begin
+        commit = quiet;
+      end else begin
+        commit = quiet && !request_now && !stage1_valid && !blocked;
+      end
+    end
+    abandon = insert_pending || dirty || (state == COMMIT && operation == RECLAIM && !commit);
+  end
+
+  always_comb begin
+    read_request = 1'b0;
+    read_request_address = first_address;
+    if (!insert_pending) begin
+      if (state == READ_FIRST) begin
+        read_request = 1'b1;
+      end else if (state == READ_SECOND) begin
+        read_request = 1'b1;
+        read_request_address = second_address;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      state <= IDLE;
+      operation <= RECLAIM;
+      operation_index <= '0;
+      first_address <= '0;
+      second_address <= '0;
+      first_last_slot <= '0;
+      dirty <= 1'b0;
+      scan_index <= '0;
+      scrub_index <= '0;
+      scrub_wait <= '0;
+    end else begin
+      if (scrub_wait != '0) scrub_wait <= scrub_wait - 6'd1;
+      if (state != IDLE && extract_now && (record_address == first_address || record_address == second_address)) begin
+        dirty <= 1'b1;
+      end
+      case (state)
+        IDLE: begin
+          dirty <= 1'b0;
+          if (!insert_pending) begin
+            if (reclaim_found) begin
+              operation <= RECLAIM;
+              operation_index <= reclaim_index;
+              state <= COMMIT;
+            end else if (few_free && !scan_rest && mergeable && !address_protected(previous_address)
+                         && !address_protected(engine_descriptor.address)) begin
+              operation_index <= scan_index - INDEX_W'(1);
+              scan_index <= scan_index - INDEX_W'(1);
+              first_address <= previous_address;
+              second_address <= engine_descriptor.address;
+              first_last_slot <= last_set(previous_mask)[POSITION_W-1:0];
+              // a merge needs the first word packed low and the second packed high
+              if (last_set(previous_mask)[POSITION_W-1:0] < first_set(engine_descriptor.mask)[POSITION_W-1:0]
+                  || previous_mask == '0 || engine_descriptor.mask == '0) begin
+                operation <= MERGE;
+              end else if (previous_mask != ENTRIES_PER_SUBLIST'((32'd1 << previous_count) - 32'd1)) begin
+                operation <= COMPACT_LOW;
+              end else begin
+                operation <= COMPACT_HIGH;
+                operation_index <= scan_index;
+                first_address <= engine_descriptor.address;
+              end
+              state <= READ_FIRST;
+            end else if (few_free && !scan_rest) begin
+              scan_index <= (int'(scan_index) == SUBLISTS - 1) ? '0 : scan_index + INDEX_W'(1);
+            end else if (time_known && scrub_wait == '0 && used[scrub_index]
+                         && engine_descriptor.used && engine_descriptor.mask != '0) begin
+              operation <= SCRUB;
+              operation_index <= scrub_index;
+              first_address <= engine_descriptor.address;
+              state <= READ_FIRST;
+            end else if (scrub_wait == '0) begin
+              scrub_index <= scrub_next;
+            end
+          end
+        end
+        READ_FIRST: begin
+          if (abandon) state <= IDLE;
+          else if (read_granted) state <= WAIT_FIRST;
+        end
+        WAIT_FIRST: begin
+          if (abandon) state <= IDLE;
+          else if (operation == MERGE) state <= READ_SECOND;
+          else if (operation == SCRUB) state <= COMMIT;
+          else state <= STEP;
+        end
+        STEP: begin
+          if (abandon) state <= IDLE;
+          else if (step_done) state <= COMMIT;
+        end
+        READ_SECOND: begin
+          if (abandon) state <= IDLE;
+          else if (read_granted) state <= WAIT_SECOND;
+        end
+        WAIT_SECOND: begin
+          if (abandon) state <= IDLE;
+          else state <= COMMIT;
+        end
+        COMMIT: begin
+          if (commit) begin
+            state <= IDLE;
+            if (operation == SCRUB) begin
+              scrub_index <= scrub_next;
+              scrub_wait <= 6'(SCRUB_GAP - 1);
+            end
+          end else if (abandon) begin
+            state <= IDLE;
+          end
+        end
+        default: state <= IDLE;
+      endcase
+    end
+  end
+
+  // a merge scan that ends without a merge gives the scrub one turn, so that a bank held busy still scrubs
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      previous_valid <= 1'b0;
+      scan_rest <= 1'b0;
+    end else begin
+      previous_valid <= state == IDLE && !insert_pending && !reclaim_found && few_free && !scan_rest
+                        && !mergeable && int'(scan_index) != SUBLISTS - 1;
+      if (state == IDLE && !insert_pending && !reclaim_found) begin
+        scan_rest <= few_free && !scan_rest && int'(scan_index) == SUBLISTS - 1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    previous_used <= engine_descriptor.used;
+    previous_address <= engine_descriptor.address;
+    previous_mask <= engine_descriptor.mask;
+  end
+
+  // second merge descriptor
+  always_ff @(posedge clk) begin
+    if (state == WAIT_SECOND) begin
+      second_mask <= engine_descriptor.mask;
+      second_rank <= engine_descriptor.min_rank;
+      second_eligibility <= engine_descriptor.min_eligibility;
+    end
+  end
+
+  // controls of the engine
+  assign scrub = operation == SCRUB;
+  assign compact_low = operation == COMPACT_LOW;
+  assign step_active = state == STEP;
+  assign first_arrives = state == WAIT_FIRST && !abandon;
+  assign second_arrives = state == WAIT_SECOND && !abandon;
+
+  assign merge_commit = commit && operation == MERGE;
+  assign reclaim_commit = commit && operation == RECLAIM;
+  assign write_commit = commit && operation != RECLAIM && operation != MERGE;
+  assign word_commit = commit && operation != RECLAIM;
+
+endmodule

@@ -1,0 +1,176 @@
+module bank_store_port
+  import limoges_pkg::*;
+  import bank_common_pkg::*;
+(
+  input  logic                      clk,
+  input  logic                      rst_n,
+  input  logic                      scan_en,
+
+  // reads, in priority order
+  input  logic                      request_read,
+  input  logic [SUBLIST_ADDR_W-1:0] request_address,
+  input  logic                      insert_read,
+  input  logic                      insert_yield,
+  input  logic [SUBLIST_ADDR_W-1:0] insert_address,
+  input  logic                      maintenance_read,
+  input  logic [SUBLIST_ADDR_W-1:0] maintenance_address,
+  output logic                      maintenance_granted,
+
+  // words to write
+  input  logic                      commit,
+  input  logic                      commit_split,
+  input  logic [SUBLIST_ADDR_W-1:0] commit_address,
+  input  word_t                     commit_lower_word,
+  input  word_t                     commit_upper_word,
+  input  logic [SUBLIST_ADDR_W-1:0] tail_address,
+  input  logic                      maintenance_write,
+  input  logic [SUBLIST_ADDR_W-1:0] maintenance_write_address,
+  input  word_t                     engine_word,
+
+  output logic [WORD_W-1:0]         read_word,
+  output logic                      read_for_engine,
+  output logic                      drain_ready,
+  output logic [2:0]                free_slots,
+  output logic                      upper_pending
+);
+
+  localparam int BUFFER_SLOTS = 4;
+
+  logic                      memory_enable;
+  logic                      memory_write;
+  logic [SUBLIST_ADDR_W-1:0] memory_address;
+  logic [WORD_W-1:0]         memory_word;
+  logic [WORD_W-1:0]         buffer_word;
+  logic [WORD_W-1:0]         drain_word;
+
+  sram_64x256 u_store (
+    .clk (clk),
+    .ce  (memory_enable),
+    .we  (memory_write),
+    .addr(memory_address),
+    .wd  (drain_word),
+    .rd  (memory_word)
+  );
+
+  // source of the last read
+  logic                    read_hit;
+  logic [BUFFER_SLOTS-1:0] read_slot;
+
+  logic                      push;
+  logic [SUBLIST_ADDR_W-1:0] push_address;
+  logic [WORD_W-1:0]         push_word;
+  logic [BUFFER_SLOTS-1:0]   push_slot;
+  logic [SUBLIST_ADDR_W-1:0] upper_address;
+  logic                      upper_hit;
+  logic                      drain;
+  logic [SUBLIST_ADDR_W-1:0] drain_address;
+  logic                      snapshot_hit;
+  logic [BUFFER_SLOTS-1:0]   snapshot_slot;
+  logic [SUBLIST_ADDR_W-1:0] newest_address;
+  logic                      newest_hit;
+  logic [BUFFER_SLOTS-1:0]   newest_slot;
+
+  bank_write_buffer #(
+    .SLOTS(BUFFER_SLOTS)
+  ) u_write_buffer (
+    .clk             (clk),
+    .rst_n           (rst_n),
+    .scan_en         (scan_en),
+    .push            (push),
+    .push_address    (push_address),
+    .push_word       (push_word),
+    .push_late       (upper_pending),
+    .push_slot       (push_slot),
+    .drain           (drain),
+    .drain_ready     (drain_ready),
+    .drain_address   (drain_address),
+    .drain_word      (drain_word),
+    .snapshot_address(request_address),
+    .snapshot_hit    (snapshot_hit),
+    .snapshot_slot   (snapshot_slot),
+    .newest_address  (newest_address),
+    .newest_hit      (newest_hit),
+    .newest_slot     (newest_slot),
+    .word_select     (read_slot),
+    .word_out        (buffer_word),
+    .free_slots      (free_slots)
+  );
+
+  assign read_word = read_hit ? buffer_word : memory_word;
+
+  // port order is request read, insert read, drain, background read
+  always_comb begin
+    memory_enable = 1'b0;
+    memory_write = 1'b0;
+    memory_address = '0;
+    drain = 1'b0;
+    maintenance_granted = 1'b0;
+    newest_address = insert_read ? insert_address : maintenance_address;
+    if (request_read) begin
+      memory_enable = 1'b1;
+      memory_address = request_address;
+    end else if (insert_read && !insert_yield) begin
+      memory_enable = 1'b1;
+      memory_address = insert_address;
+    end else if (drain_ready) begin
+      memory_enable = 1'b1;
+      memory_write = 1'b1;
+      memory_address = drain_address;
+      drain = 1'b1;
+    end else if (maintenance_read) begin
+      memory_enable = 1'b1;
+      memory_address = maintenance_address;
+      maintenance_granted = 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      read_for_engine <= 1'b0;
+      read_hit <= 1'b0;
+      read_slot <= '0;
+    end else begin
+      read_for_engine <= !request_read && ((insert_read && !insert_yield) || maintenance_granted);
+      if (request_read) begin
+        read_hit <= snapshot_hit;
+        read_slot <= snapshot_slot;
+      end else begin
+        read_hit <= ((insert_read && !insert_yield) || maintenance_granted) && (newest_hit || upper_hit);
+        read_slot <= upper_hit ? push_slot : newest_slot;
+      end
+    end
+  end
+
+  // the upper half of a split is pushed one cycle later from the engine registers, which still hold it
+  assign upper_hit = upper_pending && newest_address == upper_address;
+
+  always_comb begin
+    push = 1'b0;
+    push_address = commit_address;
+    push_word = commit_lower_word;
+    if (upper_pending) begin
+      push = 1'b1;
+      push_address = upper_address;
+      push_word = commit_upper_word;
+    end else if (commit) begin
+      push = 1'b1;
+    end else if (maintenance_write) begin
+      push = 1'b1;
+      push_address = maintenance_write_address;
+      push_word = engine_word;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      upper_pending <= 1'b0;
+    end else begin
+      upper_pending <= commit && commit_split;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    upper_address <= tail_address;
+  end
+
+endmodule

@@ -2063,6 +2063,7 @@ module limoges_sched_tb;
       int tie_flows[$] = '{630, 632, 634, 636};
       int released_flow = 640;
       int other_flow = 642;
+      int high_group_flow = 1759;
       set_weight(step_flow, 64);
       set_weight(middle_flow, 64);
       set_weight(upper_flow, 64);
@@ -2077,6 +2078,7 @@ module limoges_sched_tb;
       end
       set_weight(released_flow, 64);
       set_weight(other_flow, 64);
+      set_weight(high_group_flow, 64);
       drain();
       quiesce();
       case_extract_bypass();
@@ -2092,6 +2094,11 @@ module limoges_sched_tb;
       case_release_before(released_flow, other_flow, 4);
       case_release_between(released_flow, other_flow, 4);
       case_release_between(released_flow, other_flow, 5);
+
+      // old record in a high group of the release map
+      // The release is 12 cycles ahead of the enqueue, past the bypass of the latest pick, so that
+      // only the flow's bit in the map can make the record old.
+      case_release_before(high_group_flow, other_flow, 12);
       deq_mode = DEQ_LOW;
     endtask
 

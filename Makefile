@@ -7,6 +7,7 @@ JOBS ?= 4
 include flow/flow.mk
 -include model/model.mk
 -include scripts/checks.mk
+-include scripts/handoff.mk
 
 levels = sched_bank limoges_sched
 
@@ -20,6 +21,7 @@ help:
 	@echo "make early            constraint checks of each level before routing"
 	@echo "make layout           both levels to GDS and their views, bank first"
 	@echo "make signoff          layout, the sign-off command on each level, then the project's own checks"
+	@echo "make handoff          hand-off views of both levels, each read back as an integrator would"
 	@echo "make ci               what continuous integration runs"
 
 # testbench, design and lock checks of each level

@@ -117,6 +117,7 @@ module sched_bank_tb;
     int         busy_lag;
     bit         inserts;
     bit         requests;
+    bit         scripted_only;
   } phase_t;
 
   phase_t ph;
@@ -138,6 +139,7 @@ module sched_bank_tb;
   bit     busy_prev = 1'b0;
   bit     split_prev = 1'b0;
   int     busy_run = 0;
+  int     request_budget = -1;
 
   // insert completions
   bit     commit_edge[longint];
@@ -343,6 +345,7 @@ module sched_bank_tb;
     p.busy_lag = 0;
     p.inserts = 1'b1;
     p.requests = 1'b1;
+    p.scripted_only = 1'b0;
     return p;
   endfunction
 
@@ -486,8 +489,9 @@ module sched_bank_tb;
         dn_outcome_valid <= 1'b1;
         dn_outcome_taken <= oc.taken;
       end
-      if (ph.requests && e + 1 >= next_req) begin
+      if (ph.requests && request_budget != 0 && e + 1 >= next_req) begin
         request_t rq;
+        if (request_budget > 0) request_budget--;
         rq.arrive = e + 1;
         rq.t = time_at(e + 1);
         requests.push_back(rq);
@@ -506,7 +510,7 @@ module sched_bank_tb;
         dn_payload <= {ins_pending.flow, ins_pending.rank, ins_pending.elig};
         ins_waiting = 1'b0;
       end else if (ph.inserts && e + 1 >= next_ins && !busy_seen[ph.busy_lag] && live_count < ph.fill
-                   && live_count < MAX_ENTRIES) begin
+                   && live_count < MAX_ENTRIES && (!ph.scripted_only || script.size() != 0)) begin
         entry_t ne;
         longint eff;
         int gap;
@@ -830,9 +834,54 @@ module sched_bank_tb;
     drain(4000);
   endtask
 
+  // a sublist of 16 rising entries loses its head to requests four cycles apart, and one more entry, ranked just below
+  // entry `below`, completes between the search and the select of the last request
+  task automatic held_sublist_insert(string name, int request_count, int below, int offset);
+    phase_t p;
+    scripted_t sc;
+    logic [17:0] ranks[16];
+    longint first;
+    if (live_count != 0) fail($sformatf("%s needs an empty bank, %0d entries live", name, live_count));
+    sc.abs_elig = t0 + edge_n;
+    for (int i = 0; i < 16; i++) begin
+      ranks[i] = rank_base + 18'(4 * (i + 1));
+      sc.rank = ranks[i];
+      script.push_back(sc);
+    end
+    p = base_phase(name);
+    p.requests = 1'b0; p.gap_min = 4; p.gap_max = 4; p.scripted_only = 1'b1; p.taken_pct = 100; p.fill = MAX_ENTRIES;
+    next_ins = edge_n + 2;
+    run_phase(p, 4 * 16 + 20);
+
+    first = edge_n + 10;
+    request_budget = request_count;
+    next_req = first;
+    next_ins = first + 4 * (request_count - 1) + offset;
+    sc.rank = ranks[below] - 18'd2;
+    sc.abs_elig = t0 + next_ins;
+    script.push_back(sc);
+    p.requests = 1'b1; p.req_min = 4; p.req_max = 4; p.gap_min = 1000; p.gap_max = 1000;
+    run_phase(p, 4 * request_count + 80);
+    if (script.size() != 0) fail($sformatf("%s: insert not sent", name));
+    request_budget = -1;
+    drain(4 * 17 + 40);
+  endtask
+
+  // a split that keeps the taken held entry beside the new candidate, and an insert into the empty head of a sublist
+  // whose rest is its last entry alone
+  task automatic held_sublist_cases();
+    for (int offset = -7; offset <= -2; offset++) begin
+      held_sublist_insert($sformatf("split under the held entry, offset %0d", offset), 2, 6, offset);
+    end
+    for (int offset = -7; offset <= -2; offset++) begin
+      held_sublist_insert($sformatf("insert at the head of a drained sublist, offset %0d", offset), 15, 12, offset);
+    end
+  endtask
+
   // ranks next to live entries put new ones at every position of a sublist, full ones included
   task automatic test_positions();
     phase_t p;
+    held_sublist_cases();
     p = base_phase("near ranks, fill");
     p.rank_mode = RANK_NEAR; p.spread = 4000; p.equal_pct = 15; p.dup_pct = 10; p.gap_max = 4; p.req_max = 10;
     p.taken_pct = 10; p.fill = MAX_ENTRIES;

@@ -188,7 +188,9 @@ exact:
   ``a - 4``. A new rank above ``W + 2^17 - 1`` is set to ``W + 2^17 - 1``.
   Every live rank then lies within 2^17 of every other.
 * Eligibility window. A new eligibility time more than ``2^17 - 1`` after
-  ``T_a`` is set to ``T_a + 2^17 - 1``. An entry is eligible for a request
+  ``T_a`` is set to ``T_a + 2^17 - 1``. The distance is that of the exact sum
+  ``max(T_a, E) + floor(L * c / 256)``, before it is taken modulo 2^19, so a
+  step of 2^19 or more is limited too. An entry is eligible for a request
   carrying time ``T`` when ``(T - E) mod 2^19`` is below
   ``2^19 - 2^17``, that is when ``E`` is not in the next 2^17 cycles.
   Eligibility times of live entries that fall more than 2^17 behind ``T``
@@ -267,7 +269,7 @@ Where requests meet
    * - case
      - outcome
    * - two enqueues of one flow, or of flows ``2n`` and ``2n+1`` (one flow-state word), four cycles apart
-     - the second uses the first one's new ``F`` and ``E``; both records are kept
+     - the second uses the first one's new ``F`` and ``E``, unless a release of the flow falls in the second one's old-record window, which restarts it from ``V`` and ``T_a``; both records are kept
    * - an enqueue and a dequeue request in flight together
      - the visibility rule above decides; a request issued before ``a + 13`` never returns the new entry
    * - an APB write of a flow's weight or rate and an enqueue of that flow
@@ -379,7 +381,8 @@ domain is in reset or initializing end with ``apb_pslverr`` high.
 
 ``FLOW_INDEX`` lives in the APB domain and keeps its value across a main
 reset. Weight and rate writes rewrite the flow's record through the same
-read-modify-write path as enqueues. Counters clear on a main reset.
+read-modify-write path as enqueues, and leave its valid bit, ``F`` and ``E``
+as they were. Counters clear on a main reset.
 
 Resets and initialization
 -------------------------

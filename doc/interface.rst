@@ -173,10 +173,10 @@ from it.
 
 A rank unit is 64 byte-weights, so a 1,500-byte segment of weight 1 adds 23
 units and weight 0 adds none. The largest increment is
-``16383 * 255 / 64 = 65,274``, below 2^16. A time unit is one cycle, and a
+``16383 * 255 / 64 = 65,276``, below 2^16. A time unit is one cycle, and a
 rate unit is 1/256 cycle per byte. A flow with rate ``c`` is shaped to
 ``256 / c`` bytes a cycle, or ``230.4 / c`` GB/s, and ``c = 0`` leaves it
-unshaped. Rates 1 to 2,047 keep every segment's step below 2^17 cycles.
+unshaped. Rates 1 to 2,048 keep every segment's step below 2^17 cycles.
 
 Ranks and times are compared modulo their width. ``a`` is earlier than ``b``
 when ``(a - b) mod 2^n`` is 2^(n-1) or more. Two windows keep every comparison
@@ -202,8 +202,9 @@ every enqueue accepted 15 or more cycles after the entry's own, and until then
 the entry's rank counts on its own, so ``W`` is never above the oldest live
 rank. A report may still show a released entry for a few cycles, and ``W`` can
 then lie below the oldest live rank. The reference model uses the exact oldest
-live rank, so the two agree except when a new rank reaches the upper edge
-within a few cycles of a release.
+live rank, so the two disagree when a new rank reaches the upper edge and a
+request issued at ``a - 9`` or later released the oldest entry; the ``window_edge``
+run shows it at 8 and 9 cycles, and the order then differs from the model's.
 
 Enqueue
 -------

@@ -150,7 +150,10 @@ proc place_macros {} {
   place_at u_bank0 $margin $margin R0
   place_at u_bank3 $margin [expr {$margin + $bank_height + $bank_channel}] MX
   place_at u_bank1 $slot_end $margin MY
-  place_at u_bank2 [expr {$slot_end + $bank_width + $bank_channel}] $margin MY
+
+  # bank 2 counts its channel from where bank 1 landed on the site grid
+  set bank1_end [expr {[microns [[[$block findInst u_bank1] getBBox] xMax]]}]
+  place_at u_bank2 [expr {$bank1_end + $bank_channel}] $margin MY
 
   # memories face each other across the slot and across the hub
   set memories [macro_instances $::memory_master]

@@ -1148,9 +1148,59 @@ module limoges_sched_tb;
         fail($sformatf("%0d eligibility times reached the window edge, the sequence needs 2",
                        model.clamped_elig_total - clamped));
       end
+
+      large_rates(next_flow + 4);
+      resume(DEQ_HIGH);
+      wait_cycles(400);
+      quiesce();
+      for (int i = 0; i < 8; i++) begin
+        if (live_entries(next_flow + 4 + i) != 1) begin
+          fail($sformatf("flow %0d of a large rate left before its eligibility time", next_flow + 4 + i));
+        end
+      end
       check_counters(1'b0);
       $display("note: %s: %0d entries left held, eligible up to T %0d", test_name, model.held_entries(),
                model.now() + TIME_SPAN);
+    endtask
+
+    function automatic int live_entries(int flow);
+      int count = 0;
+      foreach (model.live[b]) begin
+        foreach (model.live[b][i]) begin
+          if (model.live[b][i].flow == flow) begin
+            count++;
+          end
+        end
+      end
+      return count;
+    endfunction
+
+    // Rates from 2,048 up give steps of 2^16 to over 2^21 cycles. Each must be held to the
+    // eligibility window on the exact sum, since a step taken modulo 2^19 can land just behind T.
+    task automatic large_rates(int first_flow);
+      int rates[4] = '{2048, 8192, 16384, 65535};
+      int lengths[2] = '{8192, 16383};
+      longint clamped = model.clamped_elig_total;
+      for (int i = 0; i < 8; i++) begin
+        configure_flow(first_flow + i, 0, rates[i / 2]);
+      end
+      deq_mode = DEQ_LOW;
+      offer_percent = 100;
+      for (int i = 0; i < 8; i++) begin
+        offer(first_flow + i, lengths[i % 2]);
+      end
+      take_offers();
+      wait_cycles(VISIBLE_AFTER);
+      if (model.clamped_elig_total - clamped != 6) begin
+        fail($sformatf("%0d of the large rates reached the eligibility window, the sequence needs 6",
+                       model.clamped_elig_total - clamped));
+      end
+      for (int i = 0; i < 8; i++) begin
+        if (model.flows[first_flow + i].elig <= model.now()) begin
+          fail($sformatf("flow %0d of rate %0d is eligible at once", first_flow + i, rates[i / 2]));
+        end
+        check_flow(first_flow + i);
+      end
     endtask
 
     // one flow-state word with writes between
@@ -1613,6 +1663,17 @@ module limoges_sched_tb;
         edge_round(bank, low_flow, step_flow, big_flow);
       end
 
+      // Each round leaves V near a multiple of 2^17 - 1, so bank 1's held rank had bit 16 set.
+      // V is moved until that bit is clear, and bank 1 holds the edge once more.
+      while (model.vtime[16]) begin
+        offer(big_flow, 10000);
+        take_offers();
+        drain();
+        quiesce();
+        resume(DEQ_LOW);
+      end
+      edge_round(1, low_flow, step_flow, big_flow);
+
       for (int i = 0; i < 12; i++) begin
         shaped.push_back(400 + i);
         configure_flow(400 + i, 0, 256);
@@ -2023,31 +2084,148 @@ module limoges_sched_tb;
       end
     endtask
 
-    // A release by the request at a' - lead, between two enqueues of the flow at a' and a' + 8.
-    // From a' - 4 it counts for the enqueue at a' + 8, whose record is then old (base + 300), and
-    // at a' - 5 it was counted by the enqueue at a' itself, so the one at a' + 8 is a duplicate
-    // (base + 700).
-    task automatic case_release_between(int flow, int other, int lead);
+    // A release by the request at a' - lead, between two enqueues of the flow at a' and a' + spacing.
+    // From a' - 4 up to a' + spacing - 5 it counts for the second enqueue, whose record is then old
+    // (base + 300), even with the first entry still held. At a' - 5 it was counted by the enqueue at
+    // a' itself, and from a' + spacing - 4 it is left to the next one, so the second enqueue is a
+    // duplicate (base + 700).
+    task automatic case_release_between(int flow, int other, int lead, int spacing);
       longint base = model.vtime;
       longint first;
       longint released;
       longint previous;
-      string name = $sformatf("release at a' - %0d", lead);
+      bit old = (lead <= STATE_VIEW_LAG) && (lead >= OLD_RECORD_LAG - spacing);
+      string name = $sformatf("release at a' - %0d, enqueues %0d apart", lead, spacing);
       next_drive();
       enqueue_one(flow, 100, first);
       enqueue_at(first + 4, other, 600);
       released = first + 17;
       request_at(released);
-      expect_request(released, flow, name);
       previous = released + longint'(lead);
       enqueue_at(previous, flow, 400);
-      enqueue_at(previous + 8, flow, 200);
-      request_run(previous + 8 + VISIBLE_AFTER, 3);
+      enqueue_at(previous + spacing, flow, 200);
+      expect_request(released, flow, name);
+      request_run(previous + spacing + VISIBLE_AFTER, 3);
       end_case();
       check_flow(flow);
-      if (model.flows[flow].finish != base + ((lead <= STATE_VIEW_LAG) ? 300 : 700)) begin
+      if (model.flows[flow].finish != base + (old ? 300 : 700)) begin
         fail($sformatf("%s: the last rank of flow %0d is V + %0d", name, flow, model.flows[flow].finish - base));
       end
+    endtask
+
+    // A request at a - lead releases a high entry, so that V jumps past the stored F of a duplicate
+    // enqueued at a, or past the V that an old record takes. The jump counts from a - 4 (base + 5200)
+    // and not at a - 3 (base + 300). Another flow's entry at base + 1000, enqueued at a - 8 so that it
+    // sees neither, leaves second or third.
+    task automatic case_vtime_lead(int flow, int other, int high, int lead, bit old);
+      longint base = model.vtime;
+      longint first;
+      longint accepted;
+      longint jump;
+      string name = $sformatf("V at a - %0d for %s", lead, old ? "an old record" : "a duplicate");
+      next_drive();
+      if (old) begin
+        enqueue_one(flow, 100, first);
+        enqueue_at(first + 4, high, 5000);
+        request_at(first + 17);
+        expect_request(first + 17, flow, name);
+        accepted = first + 29;
+        jump = accepted - longint'(lead);
+        request_at(jump);
+        enqueue_at(accepted - 8, other, 900);
+      end else begin
+        enqueue_one(high, 5000, first);
+        accepted = first + 24;
+        jump = accepted - longint'(lead);
+        request_at(jump);
+        enqueue_at(accepted - 12, flow, 100);
+        enqueue_at(accepted - 8, other, 1000);
+      end
+      enqueue_at(accepted, flow, 200);
+      expect_request(jump, high, name);
+      if (model.flows[flow].finish != base + ((lead >= STATE_VIEW_LAG) ? 5200 : 300)) begin
+        fail($sformatf("%s: the model ranks flow %0d at V + %0d", name, flow, model.flows[flow].finish - base));
+      end
+      request_run(accepted + VISIBLE_AFTER, old ? 2 : 3);
+      end_case();
+      check_flow(flow);
+    endtask
+
+    // The last entry of a sublist leaves in the edge of an insert into the next sublist, so the
+    // emptied descriptor takes its tags a cycle late. A request whose search starts in that cycle
+    // must pass over it to the next sublist. Shaped entries fill the sublists below, eight to each,
+    // so that the emptied descriptor stands at the given position.
+    task automatic case_deferred_empty(int bank, int position, int shaped_flow, int chain_flow, int late_flow,
+                                       int high_flow, int lead, int gap);
+      longint first;
+      longint released;
+      string name = $sformatf("deferred empty sublist at %0d, insert at r - %0d, request at r + %0d", position,
+                              lead, gap);
+      hold_others(bank, 8 * position + 19, high_flow);
+      deq_mode = DEQ_LOW;
+      for (int i = 0; i < 8 * position; i++) begin
+        offer(shaped_flow, (i == 0) ? 16383 : 1);
+      end
+      for (int i = 0; i < 17; i++) begin
+        offer(chain_flow, 1);
+      end
+      take_offers();
+      expect_bank(chain_flow, bank, name);
+      wait_cycles(VISIBLE_AFTER);
+
+      // seven leave, so the sublist holds one entry
+      script_ready.delete();
+      first = cycle + 2;
+      request_run(first, 7);
+      released = first + 8 * REQUEST_SPACING;
+      request_at(released);
+      request_at(released + longint'(gap));
+      enqueue_at(released - longint'(lead), late_flow, 30);
+      expect_bank(late_flow, bank, name);
+      expect_request(released, chain_flow, name);
+      expect_request(released + longint'(gap), chain_flow, name);
+      if (position > 0 && model.flows[shaped_flow].elig <= model.now() + 100) begin
+        fail($sformatf("%s: the shaped entries are due too soon", name));
+      end
+      end_case();
+    endtask
+
+    // A held entry in the second sublist leaves in the edge in which an insert splits the full
+    // first sublist, which moves the second one up a place. The held entry's mask bit must be
+    // cleared in its new place. The first sublist's entries and the rest of the second are shaped.
+    task automatic case_split_extract(int bank, int shaped_flow, int rest_flow, int held_flow, int high_flow,
+                                      int lead);
+      longint first;
+      string name = $sformatf("extract in a split, insert at r - %0d", lead);
+      hold_others(bank, 27, high_flow);
+      deq_mode = DEQ_LOW;
+      offer(shaped_flow, 16383);
+      for (int i = 0; i < 7; i++) begin
+        offer(shaped_flow, 1);
+      end
+      offer(rest_flow, 600);
+      for (int i = 0; i < 7; i++) begin
+        offer(rest_flow, 1);
+      end
+      offer(held_flow, 20);
+      for (int i = 0; i < 8; i++) begin
+        offer(shaped_flow, 1);
+      end
+      take_offers();
+      expect_bank(held_flow, bank, name);
+      expect_bank(shaped_flow, bank, name);
+      wait_cycles(VISIBLE_AFTER);
+
+      script_ready.delete();
+      first = cycle + 12;
+      request_run(first, 3);
+      enqueue_at(first - longint'(lead), shaped_flow, 1);
+      expect_bank(shaped_flow, bank, name);
+      expect_request(first, held_flow, name);
+      if (model.flows[shaped_flow].elig <= model.now() + 100 || model.flows[rest_flow].elig <= model.now() + 100) begin
+        fail($sformatf("%s: the shaped entries are due too soon", name));
+      end
+      end_case();
     endtask
 
     task automatic run_ordering_cases();
@@ -2064,6 +2242,12 @@ module limoges_sched_tb;
       int released_flow = 640;
       int other_flow = 642;
       int high_group_flow = 1759;
+      int sweep_flow = 644;
+      int sweep_high = 646;
+      int near_leads[$] = '{0, 1, 3, 4, 5};
+      int split_shaped = 650;
+      int split_rest = 652;
+      int split_held = 654;
       set_weight(step_flow, 64);
       set_weight(middle_flow, 64);
       set_weight(upper_flow, 64);
@@ -2079,6 +2263,11 @@ module limoges_sched_tb;
       set_weight(released_flow, 64);
       set_weight(other_flow, 64);
       set_weight(high_group_flow, 64);
+      set_weight(sweep_flow, 64);
+      set_weight(sweep_high, 64);
+      configure_flow(split_shaped, 0, 10);
+      configure_flow(split_rest, 1, 256);
+      set_weight(split_held, 64);
       drain();
       quiesce();
       case_extract_bypass();
@@ -2092,8 +2281,24 @@ module limoges_sched_tb;
       case_clamped_ties(tie_flows);
       case_release_before(released_flow, other_flow, 5);
       case_release_before(released_flow, other_flow, 4);
-      case_release_between(released_flow, other_flow, 4);
-      case_release_between(released_flow, other_flow, 5);
+      case_release_between(released_flow, other_flow, 4, 8);
+      case_release_between(released_flow, other_flow, 5, 8);
+
+      // a release between two enqueues four cycles apart
+      foreach (near_leads[i]) begin
+        case_release_between(released_flow, other_flow, near_leads[i], 4);
+      end
+
+      // V seen by the rank, swept around a - 4
+      for (int lead = 2; lead <= 8; lead++) begin
+        case_vtime_lead(sweep_flow, other_flow, sweep_high, lead, 1'b0);
+        case_vtime_lead(sweep_flow, other_flow, sweep_high, lead, 1'b1);
+      end
+
+      // An insert accepted at r - 4 commits in the edge in which the outcome of the request at r
+      // reaches the bank, and a request at r + 9 starts its search one edge later.
+      case_deferred_empty(2, 7, split_shaped, chain_flow, between_flow, high_flow, 4, 9);
+      case_split_extract(3, split_shaped, split_rest, split_held, high_flow, 4);
 
       // old record in a high group of the release map
       // The release is 12 cycles ahead of the enqueue, past the bypass of the latest pick, so that
@@ -2438,20 +2643,29 @@ module limoges_sched_tb;
       int neighbour = 802;
       int big_flow = 804;
       int idle_time = 806;
+      int written = 808;
+      int large_first = 816;
+      longint accepted;
+      longint start_rank;
       void'($value$plusargs("wrap=%s", part));
       start_run(1'b0);
       offer_percent = 100;
+
+      // weight and rate of a flow never enqueued
+      configure_flow(written, 64, 256);
+      check_flow(written);
+      set_weight(big_flow, 255);
+
       if (part != "time") begin
         set_weight(idle_rank, 64);
         set_weight(neighbour, 64);
-        set_weight(big_flow, 255);
         offer(idle_rank, 1000);
         offers_paused = 1'b0;
         wait_offers_taken();
         drain();
         quiesce();
 
-        // four releases of 65,274 units move V 1,048 short of a wrap past the idle record
+        // four releases of 65,276 units move V 1,040 past the idle record, 40 short of a wrap
         for (int i = 0; i < 4; i++) begin
           offer(big_flow, 16383);
           offers_paused = 1'b0;
@@ -2480,6 +2694,44 @@ module limoges_sched_tb;
         drain();
         quiesce();
 
+        // large rates, each released at its own time while T runs on
+        large_rates(large_first);
+        resume(DEQ_HIGH);
+        while (model.now() < TIME_MODULUS / 2 + 1024) begin
+          wait_cycles(1024);
+        end
+        quiesce();
+        for (int i = 0; i < 8; i++) begin
+          if (live_entries(large_first + i) != 0) begin
+            fail($sformatf("flow %0d of a large rate is still held at T %0d", large_first + i, model.now()));
+          end
+        end
+
+        // V past 2^17 too, then the first enqueue of the written flow
+        while (model.vtime % RANK_MODULUS < RANK_SPAN) begin
+          offer(big_flow, 16383);
+          take_offers();
+          drain();
+          quiesce();
+        end
+        start_rank = model.vtime;
+        enqueue_one(written, 1000, accepted);
+        if (model.flows[written].finish != start_rank + 1000 ||
+            model.flows[written].elig != accepted - model.time_zero + 1000) begin
+          fail($sformatf("flow %0d ranks V + %0d and is eligible at T + %0d", written,
+                         model.flows[written].finish - start_rank,
+                         model.flows[written].elig - (accepted - model.time_zero)));
+        end
+        $display("note: %s: flow %0d first enqueued with V %0d and T %0d, modulo their widths", test_name, written,
+                 start_rank % RANK_MODULUS, (accepted - model.time_zero) % TIME_MODULUS);
+        quiesce();
+        check_flow(written);
+        while (model.now() < model.flows[written].elig + 2) begin
+          @(posedge clk);
+        end
+        drain();
+        quiesce();
+
         // T comes within 1,000 cycles of the idle record's time from below
         $display("note: %s: waiting %0d cycles for T to wrap", test_name,
                  model.flows[idle_time].elig + TIME_MODULUS - 1000 - model.now());
@@ -2497,6 +2749,87 @@ module limoges_sched_tb;
         quiesce();
       end
       $display("note: %s: %0d old records restarted from V and T", test_name, model.old_records);
+    endtask
+
+    // A bank's report still shows a released entry for a few cycles, and the design's lower rank
+    // edge follows it, while the model takes the exact oldest live rank. A duplicate that reaches
+    // the upper edge just after two releases is then clamped by the design and not by the model,
+    // and ties with the entry already at the edge. This run is not in the sign-off list.
+    task automatic run_window_edge();
+      int low_flow = 1;
+      int next_flow = 2;
+      int chain_flow = 3;
+      int keeper_flow = 4;
+      int edge_flow = 5;
+      int lag = 8;
+      longint first;
+      void'($value$plusargs("lag=%d", lag));
+      start_run(1'b0);
+      configure_flow(low_flow, 0, 768);
+      configure_flow(next_flow, 64, 7680);
+      configure_flow(chain_flow, 255, 0);
+      configure_flow(keeper_flow, 64, 25600);
+      configure_flow(edge_flow, 64, 0);
+      offer_percent = 100;
+      deq_mode = DEQ_LOW;
+
+      // two low entries shaped, the chain up to the edge, the keeper in bank 0
+      offer(low_flow, 1000);
+      offer(next_flow, 100);
+      offer(chain_flow, 16383);
+      offer(chain_flow, 16383);
+      offer(keeper_flow, 200);
+      offer(chain_flow, 16383);
+      take_offers();
+      expect_bank(low_flow, 0, "window edge");
+      expect_bank(next_flow, 1, "window edge");
+      expect_bank(keeper_flow, 0, "window edge");
+      expect_bank(chain_flow, 1, "window edge");
+      if (model.flows[chain_flow].finish != RANK_SPAN - 1) begin
+        fail($sformatf("window edge: the chain ends at rank %0d", model.flows[chain_flow].finish));
+      end
+
+      // the chain's first two entries leave, so V is 130552
+      wait_cycles(VISIBLE_AFTER);
+      script_ready.delete();
+      first = cycle + 2;
+      request_run(first, 2);
+      expect_request(first, chain_flow, "window edge");
+      expect_request(first + REQUEST_SPACING, chain_flow, "window edge");
+      quiesce();
+      script_ready.delete();
+      offer(edge_flow, 448);
+      take_offers();
+      expect_bank(edge_flow, 2, "window edge");
+      if (model.flows[edge_flow].finish != 131000) begin
+        fail($sformatf("window edge: flow %0d ranks %0d", edge_flow, model.flows[edge_flow].finish));
+      end
+
+      // the low entries leave four cycles apart, and the duplicate follows the first by lag cycles
+      while (model.now() < model.flows[low_flow].elig + 2 || model.now() < model.flows[next_flow].elig + 2) begin
+        @(posedge clk);
+      end
+      first = cycle + 2;
+      request_at(first);
+      request_at(first + REQUEST_SPACING);
+      enqueue_at(first + longint'(lag), edge_flow, 150);
+      expect_request(first, low_flow, "window edge");
+      expect_request(first + REQUEST_SPACING, next_flow, "window edge");
+      $display("note: %s: the duplicate %0d cycles after the first release ranks %0d in the model, bank %0d", test_name,
+               lag, model.flows[edge_flow].finish, model.flows[edge_flow].bank);
+
+      // the edge flow's first entry, then the chain's last and the duplicate
+      request_run(first + longint'(lag) + VISIBLE_AFTER, 3);
+      wait_judged(first + longint'(lag) + VISIBLE_AFTER + 3 * REQUEST_SPACING + QUEUE_WRITE_AFTER + 2);
+      quiesce();
+      script_ready.delete();
+      check_flow(edge_flow);
+      while (model.now() < model.flows[keeper_flow].elig + 2) begin
+        wait_cycles(256);
+      end
+      drain();
+      quiesce();
+      check_counters(1'b1);
     endtask
 
   endclass
@@ -2589,6 +2922,7 @@ module limoges_sched_tb;
       "edges": watchdog_cycles = 60000;
       "crowd": watchdog_cycles = 60000;
       "wrap": watchdog_cycles = 1200000;
+      "window_edge": watchdog_cycles = 60000;
       default: watchdog_cycles = 1000;
     endcase
     if ($value$plusargs("watchdog_cycles=%d", limit)) begin
@@ -2611,6 +2945,7 @@ module limoges_sched_tb;
       "edges": steps.run_edges();
       "crowd": steps.run_crowd();
       "wrap": steps.run_wrap();
+      "window_edge": steps.run_window_edge();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     steps.finish_run();

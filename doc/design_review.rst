@@ -141,3 +141,63 @@ current state of each; those still open stand in ``signoff/pending``.
      - minor
      - Equal ranks in different banks go to the first bank after the last winner; within a bank they stay in arrival order, and the reference model places entries as the top does. Fixed.
      - ``edges`` run (equal and clamped ranks at full rate, checking that banks 1 to 3 are served)
+
+Release map review
+------------------
+
+The release map and the old-record rule changed the architecture after the
+reviews above, so they were reviewed the same way: one reader with only the
+requirements, the specification and the interface document worked concrete
+cases through them and stopped at five serious faults. Each serious case
+became a testbench case, run against the RTL and the model and, to show that
+it bites, against a copy of the RTL with the matching fault put in by hand.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - no.
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 23
+     - Flow 5 holds ``X1`` (rank 100) and a duplicate ``X2`` (200); a request releases ``X1``, and the next enqueue of flow 5 restarts from ``V`` = 100 and ranks 200, tying its own pending ``X2``, so a flow with a duplicate gets twice its weight. The table of meeting requests said that the second of two enqueues four cycles apart always uses the first one's tags.
+     - serious
+     - No change to the design: a duplicate is outside the traffic manager's contract (case 7), and the rule is stated and predicted by the model. The table row now names the exception.
+     - ``edges`` run: flow 1759 released 4, 5 and 12 cycles before its third enqueue, and a second enqueue four cycles after the first with releases at 0, 1, 3, 4 and 5 cycles before it; the bench fails a copy without the same-cycle release bypass
+   * - 24
+     - The enqueue table lists ``max(V, F)`` at ``a + 3``, which would count only releases by requests up to ``a - 6``, while the interface counts those up to ``a - 4``.
+     - serious
+     - The RTL compares ``V`` at ``a + 5`` and counts releases up to ``a - 4``, as the interface states; the specification's table now shows the compare there.
+     - ``edges`` run: a releasing request swept over ``a - 8`` to ``a - 2`` around a duplicate and around an old record, with an entry ranked between the two outcomes (14 cases); a copy that reads ``V`` one edge late fails
+   * - 25
+     - A rate of 16,384 and a length of 8,192 give a step of 2^19, which modulo 2^19 leaves the entry eligible at once, and the documents did not say which way the window limit is taken.
+     - serious
+     - The limit is taken on the exact sum, which the RTL already did; the interface now says so, and that rates up to 2,048 stay below 2^17.
+     - ``windows`` run: rates 2,048, 8,192, 16,384 and 65,535 with lengths 8,192 and 16,383, and the same in the ``wrap`` run to their release; a copy that limits the sum modulo 2^19 fails
+   * - 26
+     - With ranks near the upper edge, a duplicate enqueued about eight cycles after the oldest entry's release is clamped by the RTL, whose lower edge still holds the released rank, but not by the model, which takes the exact oldest live rank, so the release order differs.
+     - serious
+     - Not fixed. The interface states the difference and its bound (a release by a request issued at ``a - 9`` or later), which the requirement of an exact match with the model does not allow. Listed in ``signoff/pending``.
+     - ``window_edge`` run, outside the sign-off list, which fails at lags 8 and 9 and passes from 10
+   * - 27
+     - An APB write of a weight or rate to a flow never enqueued could make its record valid with ``F`` = 0 and ``E`` = 0, which after a wrap of ``V`` or ``T`` read as later than every tag.
+     - serious
+     - No change to the design: such writes leave valid, ``F`` and ``E`` as they were, which the interface now states.
+     - ``wrap`` run: flow 808 written at the start and first enqueued after ``V`` and ``T`` have wrapped; a copy whose rate write sets valid fails
+   * - 28
+     - A stored ``E`` of a duplicate reads as later once ``T`` has passed it by 2^18.
+     - minor
+     - No change: stated in the interface; the scrub keeps held entries eligible.
+     - ``windows`` run
+   * - 29
+     - No outcome was given for an APB read of a flow's tags while that flow, or its word partner, is being enqueued.
+     - minor
+     - None yet; the read returns either value.
+     - not covered
+   * - 30
+     - The map's 64 groups reset behind clock gates.
+     - minor
+     - None needed: each group's enable includes the reset, as the specification states.
+     - ``resets`` run

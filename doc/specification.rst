@@ -130,11 +130,11 @@ Enqueue unit
    * - ``a + 2``
      - record captured, with the newest value forwarded from writes in flight to the same word
    * - ``a + 3``
-     - ``max(V, F)``, ``max(T, E)`` and the partial products of ``L * w`` and ``L * c``
+     - ``max(T, E)`` and the partial products of ``L * w`` and ``L * c``
    * - ``a + 4``
      - products summed; release map read, and the record taken as old if the flow was released since its previous enqueue
    * - ``a + 5``
-     - new ``F`` and ``E`` with their window limits, bank choice, occupancy counted
+     - ``max(V, F)`` with ``V`` as it stands in this cycle, new ``F`` and ``E`` with their window limits, bank choice, occupancy counted
    * - ``a + 6``
      - record written; insert sent on the chosen bank's link, or at ``a + 7`` with ``dn_late`` if a request takes the link at ``a + 6``
 

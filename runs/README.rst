@@ -171,6 +171,39 @@ estimates.
      - not recorded
      - 0
      - 3,852
+   * - ``bank-8``
+     - 04b1e85
+     - ``sched_bank``
+     - GDS, whole sign-off: SIGNOFF PASS
+     - 62,644 (51,219)
+     - +15.0
+     - 0
+     - +11.7
+     - 50 tracks
+     - 0
+     - 8,947
+   * - ``top-8``
+     - e78e5ae
+     - ``limoges_sched``
+     - GDS, sign-off without the function group and drc: 19 checks pass; channel 12.054 um
+     - 21,849 (15,918)
+     - +72.4
+     - 0
+     - +18.3
+     - 0 tracks
+     - 0
+     - 3,317
+   * - ``top-9``
+     - 175c664
+     - ``limoges_sched``
+     - GDS, whole sign-off stopped before drc and mutants ended: 26 checks pass, gatesim open
+     - 21,248 (15,918)
+     - +101.8
+     - 0
+     - +14.5
+     - 0 tracks
+     - 0
+     - 3,264
 
 Records
 -------
@@ -191,5 +224,12 @@ Records
 * ``final-7.rst``: the bank's signed-off run, the release map in ``top-7``,
   the top's whole run and the GDS merge fault it found.
 
+* ``bank-split.rst``: the bank's RTL in one module per unit and its proof
+  against the frozen RTL.
+* ``final-8.rst``: ``bank-8`` signed off, the 1.6:1 outline, the chains
+  through the banks, hold repair without padding, the drc markers inside the
+  flow-state memories' abstracts, the gate-level simulator fault, the top's
+  whole run on ``top-9`` and the hand-off views.
+
 ``sched_bank_final.png`` and ``limoges_sched_final.png`` show the layouts of
-``bank-6`` and ``top-7``, without the supply straps.
+``bank-8`` and ``top-9``, without the supply straps.

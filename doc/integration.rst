@@ -28,6 +28,11 @@ LEF has its obstructions cut to the L, since the abstract writer sets its
 size and blockages to the bounding box. The SRAMs have no layout in the kit,
 so both GDS files carry their LEF abstracts.
 
+From a clean clone of d50c129 the target rebuilt both levels in 24 minutes
+and read every view back. Its netlists, SPEF, Liberty, LEF and SDC equal
+those of ``bank-8`` and ``top-9`` byte for byte, and its GDS files differ
+only in their dates.
+
 Bank partition budgets
 ----------------------
 
@@ -89,9 +94,41 @@ clocks, SS for setup and FF for hold (``make flat-timing`` on ``top-9``):
 
 Down is from the top's dequeue unit into the bank, up from the bank back to
 the top. Bank 2's links run west under the notch, which is why they hold the
-least slack. The share of each path taken by the top against the 0.722 ns
-budget has not yet been reported separately; every path above closes with at
-least 334.8 ps to spare.
+least slack.
+
+The top's part of each link path is measured against its 0.722 ns share on
+the same flat timing at SS (``make link-share`` on ``top-9``). The reference
+is the mean clock arrival at the bank instance's own registers (470.1 to
+479.5 ps). Into a bank, the top's part is the arrival at the bank's first cell
+on the link net less the reference. Out of a bank, it is the period less the
+bank's part (arrival at the bank's driver less the reference) less the slack
+of the worst path through the pin, so it holds the top's wire and logic
+delay, the capture register's setup time and the 35 ps setup uncertainty.
+The whole wire of a link net counts to the top in both directions. All 348
+link pins were timed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bank
+     - down: top's part, margin (ns), pin
+     - up: top's part, margin (ns), pin
+   * - ``u_bank0``
+     - 0.240, +0.482, ``dn_outcome_valid``
+     - 0.297, +0.425, ``up_kind``
+   * - ``u_bank1``
+     - 0.295, +0.428, ``dn_outcome_valid``
+     - 0.315, +0.407, ``up_kind``
+   * - ``u_bank2``
+     - 0.559, +0.163, ``dn_payload[7]``
+     - 0.488, +0.234, ``up_rank[11]``
+   * - ``u_bank3``
+     - 0.260, +0.462, ``dn_outcome_taken``
+     - 0.311, +0.411, ``up_kind``
+
+Every path stays inside the top's share in all four positions and
+orientations, so the one set of bank budgets holds. Only setup at SS is
+measured this way. Hold across the links is the flat FF figure above.
 
 Dequeue latency
 ---------------
@@ -353,7 +390,4 @@ Open items
   within nine cycles of the oldest entry's release (``window_edge`` run).
 * A steady stream of inserts 5 or 6 cycles apart into one bank can stop its
   scrub.
-* The share of each link path taken by the top is not yet reported apart
-  from the flat slack.
-* The hand-off views have been built from the current layouts, not yet from
-  a clean checkout, and release 1.0 is not made.
+* Release 1.0 is not made.

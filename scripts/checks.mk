@@ -30,6 +30,8 @@ UTILIZATION_BAND = 2
 CHANNEL_LIMIT = 12
 IR_LIMIT = 3
 LATENCY_LIMIT = 11
+# the top's 65% of the 1111 ps period on each bank link, as in the bank's port budget
+LINK_SHARE = 722
 
 check_lefs = $(kit_lefs) $(FLOW_PLATFORM)/lef/fakeram7_64x256.lef $(FLOW_PLATFORM)/lef/fakeram_256x128.lef
 check_cases = tests/cases
@@ -43,17 +45,18 @@ refused = out=$$($(2) 2>&1); status=$$?; echo "$$out" | grep -E '^(FAIL|PASS) ';
   fi
 
 .PHONY: own-checks own-checks-bad layout-checks-bad
-.PHONY: scan-shift x-check slvt-share utilization channels ir-sum latency-bank flat-timing gate-sim
+.PHONY: scan-shift x-check slvt-share utilization channels ir-sum latency-bank flat-timing link-share gate-sim
 .PHONY: scan-shift-bad x-check-bad slvt-share-bad utilization-bad channels-bad ir-sum-bad latency-bank-bad flat-timing-bad \
-  gate-sim-bad
+  link-share-bad gate-sim-bad
 
 own-checks: override CHECK_STAGE = final
 own-checks: override FLAT_NO_SPEF =
-own-checks: scan-shift x-check slvt-share utilization channels ir-sum latency-bank flat-timing gate-sim drc-memories \
-  check-floorplan
+own-checks: scan-shift x-check slvt-share utilization channels ir-sum latency-bank flat-timing link-share gate-sim \
+  drc-memories check-floorplan
 
 # bad cases that need only committed files, as continuous integration runs them
-own-checks-bad: scan-shift-bad x-check-bad slvt-share-bad utilization-bad channels-bad ir-sum-bad latency-bank-bad flat-timing-bad
+own-checks-bad: scan-shift-bad x-check-bad slvt-share-bad utilization-bad channels-bad ir-sum-bad latency-bank-bad flat-timing-bad \
+  link-share-bad
 
 # bad cases made from a built layout, run after make layout
 layout-checks-bad: override CHECK_STAGE = final
@@ -151,6 +154,26 @@ flat-timing-bad:
 	@$(call refused,flat-timing,$(flat_timing) --top-netlist $(check_cases)/flat_timing/top.v \
 	  --bank-netlist $(check_cases)/flat_timing/bank.v --top-spef $(check_cases)/flat_timing/missing_{corner}.spef \
 	  --bank-spef $(check_cases)/flat_timing/missing_{corner}.spef --work $(CHECK_BUILD)/flat_timing_bad)
+
+# the top's part of each bank link path against the bank's port budget, both levels linked flat
+link_share = python3 scripts/link_share.py --sdc constraints/limoges_sched.func.sdc --lib-dir $(FLOW_PLATFORM)/lib/NLDM \
+  --macro fakeram7_64x256 --macro fakeram_256x128 --script scripts/link_share.tcl --share $(LINK_SHARE) \
+  --threads $(CHECK_THREADS)
+
+link-share:
+	@$(link_share) --top-netlist $(TOP_NETLIST) --bank-netlist $(BANK_NETLIST) --top-spef '$(TOP_SPEF)' \
+	  --bank-spef '$(BANK_SPEF)' $(if $(FLAT_NO_SPEF),--no-spef) --work $(CHECK_BUILD)/link_share
+
+# The long case must be refused for both of its long links, not for a run that could not start.
+link-share-bad:
+	@$(call refused,link-share,$(link_share) --top-netlist $(check_cases)/link_share/top.v \
+	  --bank-netlist $(check_cases)/link_share/bank.v --top-spef none --bank-spef none --no-spef \
+	  --work $(CHECK_BUILD)/link_share_long)
+	@grep -q '^faults: u_bank1 up over by [0-9.]* ps, u_bank2 down over by [0-9.]* ps$$' \
+	  $(CHECK_BUILD)/link_share_long/SS.log || { echo "link-share refused the long case for another cause"; false; }
+	@$(call refused,link-share,$(link_share) --top-netlist $(check_cases)/link_share/top.v \
+	  --bank-netlist $(check_cases)/link_share/bank.v --top-spef $(check_cases)/link_share/missing.spef \
+	  --bank-spef $(check_cases)/link_share/missing.spef --work $(CHECK_BUILD)/link_share_missing)
 
 # the top testbench on the top's synthesized and layout netlists, each bank as its own netlist
 TOP_SYNTH_NETLIST ?= $(top_build)/synth.v

@@ -109,7 +109,7 @@ module limoges_sched_tb;
   real clk_high_ns;
   real clk_low_ns;
   real drive_ns;
-  real sample_ns;
+  realtime apb_rise_ns;
   longint cycle;
   longint watchdog_cycles;
   bit clocks_running;
@@ -191,6 +191,7 @@ module limoges_sched_tb;
     #(APB_START_NS);
     forever begin
       wait (!clocks_held);
+      apb_rise_ns = $realtime;
       apb_clk = 1'b1;
       #(APB_HALF_NS);
       apb_clk = 1'b0;
@@ -199,6 +200,9 @@ module limoges_sched_tb;
   end
 
   // cycle loop
+  // Every time step costs a full evaluation of the design, so the inputs are driven and the outputs
+  // judged in one step late in the cycle. The outputs come from flops and keep their values within
+  // that step. Inputs must not change with the falling edge, where they race the clock-gate latches.
   initial begin : cycle_loop
     wait (clocks_running);
     forever begin
@@ -206,7 +210,6 @@ module limoges_sched_tb;
       cycle++;
       #(drive_ns);
       drive_cycle();
-      #(sample_ns);
       judge_cycle();
     end
   end
@@ -345,13 +348,24 @@ module limoges_sched_tb;
   endfunction
 
   // pready must drop with the APB reset
+  // It is sampled late in each APB cycle while apb_rst_n is not high, so that the watch adds no
+  // time step while the bus runs.
   initial begin : apb_reset_watch
     wait (clocks_running);
     forever begin
-      @(posedge apb_clk);
-      #(APB_SAMPLE_NS);
-      if (apb_rst_n === 1'b0 && apb_pready === 1'b1) begin
-        fail("apb_pready is high while apb_rst_n is low");
+      wait (apb_rst_n !== 1'b1);
+      if (apb_rise_ns >= 0.0 && $realtime - apb_rise_ns < APB_SAMPLE_NS) begin
+        #(apb_rise_ns + APB_SAMPLE_NS - $realtime);
+      end else begin
+        @(posedge apb_clk);
+        #(APB_SAMPLE_NS);
+      end
+      while (apb_rst_n !== 1'b1) begin
+        if (apb_rst_n === 1'b0 && apb_pready === 1'b1) begin
+          fail("apb_pready is high while apb_rst_n is low");
+        end
+        @(posedge apb_clk);
+        #(APB_SAMPLE_NS);
       end
     end
   end
@@ -1432,9 +1446,9 @@ module limoges_sched_tb;
         #(drive_ns + 0.01);
       end while (!(enq_valid && cycle - model.last_enqueue_edge == longint'(ENQUEUE_SPACING) - 1));
 
-      // enq_ready due in this cycle
+      // enq_ready due in this cycle, with the enqueue still offered from the last one
       @(posedge clk);
-      #(drive_ns + period_ns * 0.3);
+      #(period_ns * 0.4);
       if (!enq_valid) begin
         fail("the held enqueue went away before the reset");
       end
@@ -1636,7 +1650,7 @@ module limoges_sched_tb;
         @(posedge apb_clk);
       end
       @(posedge clk);
-      #(drive_ns);
+      #(period_ns * 0.1);
       enq_valid = 1'b0;
       deq_ready = 1'b0;
       clocks_held = 1'b1;
@@ -2751,6 +2765,198 @@ module limoges_sched_tb;
       $display("note: %s: %0d old records restarted from V and T", test_name, model.old_records);
     endtask
 
+    // distances of the held rate-0 entries behind T, for the long waits
+    function automatic void waiting_distances(input int flows[$], output longint nearest, output longint farthest);
+      nearest = -1;
+      farthest = -1;
+      foreach (model.live[b]) begin
+        foreach (model.live[b][i]) begin
+          if (model.live[b][i].flow inside {flows}) begin
+            longint behind = model.now() - model.live[b][i].elig;
+            if (nearest < 0 || behind < nearest) begin
+              nearest = behind;
+            end
+            if (behind > farthest) begin
+              farthest = behind;
+            end
+          end
+        end
+      end
+    endfunction
+
+    // Held entries of rate 0 must be more than 3 * 2^17 cycles behind T, where the modular compare
+    // reads an unscrubbed eligibility time as a future one, and stay less than 2^19 behind through
+    // the drain, where it would read it as past again.
+    task automatic check_long_wait(input int flows[$]);
+      longint nearest;
+      longint farthest;
+      waiting_distances(flows, nearest, farthest);
+      $display("note: %s: the waiting entries of rate 0 are %0d to %0d cycles behind T %0d", test_name, nearest,
+               farthest, model.now());
+      if (nearest <= TIME_MODULUS - TIME_SPAN ||
+          farthest + longint'(REQUEST_SPACING * model.held_entries()) + 1024 >= TIME_MODULUS) begin
+        fail($sformatf("the waiting entries are %0d to %0d cycles behind T, outside the span that needs the scrub",
+                       nearest, farthest));
+      end
+    endtask
+
+    // Every bank takes rising ranks until it uses 39 sublists, one short of the merge threshold, so
+    // that the scrub walks every position up to there. The entries of rate 0 depend on the scrub to
+    // stay eligible through the wait, and the drain then checks the order. A bank learns T from the
+    // first request it sees, so a few requests come first, and +cold leaves them out. This run is
+    // not in the sign-off list.
+    task automatic run_long_wait();
+      int early = 900;
+      int shaped = 902;
+      int late = 904;
+      int tied = 906;
+      int fill = 1276;
+      int rate_zero[$] = '{900, 904, 906};
+      longint hold = 3 * TIME_SPAN + 4096;
+      longint inserts[BANKS];
+      longint expected = 0;
+      longint splits;
+      longint merges;
+      longint ready_at;
+      void'($value$plusargs("hold_cycles=%d", hold));
+      start_run(1'b0);
+      if (!$test$plusargs("cold")) begin
+        deq_mode = DEQ_HIGH;
+        wait_cycles(4 * REQUEST_SPACING);
+        quiesce();
+      end
+      configure_flow(early, 64, 0);
+      configure_flow(shaped, 64, 65535);
+      configure_flow(late, 255, 0);
+      offer_percent = 100;
+      deq_mode = DEQ_LOW;
+
+      // ranks rise through the three chains, and tied entries at V go to every bank's first
+      // sublist, five to each so that it never splits
+      for (int i = 0; i < fill; i++) begin
+        if (i >= 200 && (i - 200) % 49 == 0 && i < 200 + 20 * 49) begin
+          offer(tied, rng.range(1, 16383));
+        end else if (i < 700) begin
+          offer(early, rng.range(1, 8));
+        end else if (i < 1000) begin
+          offer(shaped, (i == 700) ? 16383 : rng.range(1, 8));
+        end else begin
+          offer(late, (i == 1000) ? 16383 : rng.range(1, 2));
+        end
+      end
+      take_offers();
+      quiesce();
+      check_counters(1'b1);
+      for (int b = 0; b < BANKS; b++) begin
+        inserts[b] = 0;
+        foreach (model.live[b][i]) begin
+          if (model.live[b][i].flow != tied) begin
+            inserts[b]++;
+          end
+        end
+        expected += tail_splits(inserts[b]);
+      end
+      read_counter(ADDR_SPLIT_COUNT, splits);
+      read_counter(ADDR_MERGE_COUNT, merges);
+      $display("note: %s: %0d splits and %0d merges, the banks hold %0d, %0d, %0d and %0d entries in %0d sublists",
+               test_name, splits, merges, model.live[0].size(), model.live[1].size(), model.live[2].size(),
+               model.live[3].size(), 1 + splits / BANKS);
+      if (splits != expected || merges != 0) begin
+        fail($sformatf("the fill gave %0d splits and %0d merges, the layout needs %0d splits and none", splits,
+                       merges, expected));
+      end
+
+      // the wait, with the registers read once on the way
+      ready_at = model.now() + hold;
+      while (model.now() < ready_at) begin
+        wait_cycles(4096);
+        if (model.now() >= ready_at - hold / 2 && model.now() < ready_at - hold / 2 + 4096) begin
+          check_counters(1'b1);
+        end
+      end
+      check_long_wait(rate_zero);
+
+      // new entries at V tie with the old ones
+      for (int i = 0; i < 8; i++) begin
+        offer(spare_flow(), rng.range(1, 16383));
+      end
+      take_offers();
+      drain();
+      quiesce();
+      check_counters(1'b1);
+    endtask
+
+    // A stream of enqueues a fixed gap apart, each released by the next request that can see it,
+    // keeps every insert in bank 0 while 24 older entries wait there for more than 3 * 2^17 cycles.
+    // The stream's entries rank lowest and go to the first sublist, and the 16 old entries in the
+    // second sublist are raised by the scrub alone. If the stream stops it, they are no longer
+    // eligible when the stream ends. This run is not in the sign-off list.
+    task automatic run_scrub_starve();
+      int waiting = 910;
+      int high_flow = 912;
+      int stream = 914;
+      int gap = 5;
+      int waiting_flows[$] = '{910};
+      longint hold = 3 * TIME_SPAN + 4096;
+      longint first;
+      longint at;
+      longint ready_at;
+      longint key;
+      longint count = 0;
+      void'($value$plusargs("stream_gap=%d", gap));
+      void'($value$plusargs("hold_cycles=%d", hold));
+      start_run(1'b0);
+      configure_flow(waiting, 64, 0);
+      configure_flow(high_flow, 64, 0);
+      offer_percent = 100;
+      deq_mode = DEQ_LOW;
+
+      // the waiting entries in bank 0 and high ones elsewhere, then 32 more in each other bank
+      for (int round = 0; round < 24; round++) begin
+        offer(waiting, 100);
+        for (int b = 1; b < BANKS; b++) begin
+          offer(high_flow, 400);
+        end
+      end
+      take_offers();
+      foreach (model.live[0][i]) begin
+        if (model.live[0][i].flow != waiting) begin
+          fail("scrub starve: bank 0 holds an entry of another flow");
+        end
+      end
+      hold_others(0, 32, high_flow);
+
+      // stream of weight 0, so each entry ranks at V, below every held one
+      script_ready.delete();
+      deq_mode = DEQ_SCRIPT;
+      next_drive();
+      enqueue_one(stream, 1, first);
+      ready_at = model.now() + hold;
+      at = first;
+      forever begin
+        expect_bank(stream, 0, "scrub starve");
+        request_at(at + longint'(VISIBLE_AFTER));
+        count++;
+        if (model.now() >= ready_at) begin
+          break;
+        end
+        at += longint'(gap);
+        enqueue_at(at, stream, 1);
+
+        // past keys of the script
+        while (script_ready.first(key) && key < cycle) begin
+          script_ready.delete(key);
+        end
+      end
+      wait_judged(at + longint'(VISIBLE_AFTER + QUEUE_WRITE_AFTER + REQUEST_SPACING));
+      script_ready.delete();
+      $display("note: %s: %0d enqueues %0d cycles apart went to bank 0", test_name, count, gap);
+      check_long_wait(waiting_flows);
+      drain();
+      quiesce();
+      check_counters(1'b1);
+    endtask
+
     // A bank's report still shows a released entry for a few cycles, and the design's lower rank
     // edge follows it, while the model takes the exact oldest live rank. A duplicate that reaches
     // the upper edge just after two releases is then clamped by the design and not by the model,
@@ -2849,8 +3055,7 @@ module limoges_sched_tb;
     end
     clk_high_ns = $rtoi(period_ns * 500.0) / 1000.0;
     clk_low_ns = period_ns - clk_high_ns;
-    drive_ns = 0.1 * period_ns;
-    sample_ns = 0.85 * period_ns;
+    drive_ns = 0.85 * period_ns;
     rng = new(longint'(seed));
     model = new(limoges_pkg::CAPACITY);
     steps = new();
@@ -2904,6 +3109,7 @@ module limoges_sched_tb;
     flow_index_model = '0;
     apb_last_start = 0;
     apb_last_end = 0;
+    apb_rise_ns = -1.0;
     clocks_running = 1'b0;
     clocks_held = 1'b0;
 
@@ -2923,6 +3129,8 @@ module limoges_sched_tb;
       "crowd": watchdog_cycles = 60000;
       "wrap": watchdog_cycles = 1200000;
       "window_edge": watchdog_cycles = 60000;
+      "long_wait": watchdog_cycles = 430000;
+      "scrub_starve": watchdog_cycles = 430000;
       default: watchdog_cycles = 1000;
     endcase
     if ($value$plusargs("watchdog_cycles=%d", limit)) begin
@@ -2946,6 +3154,8 @@ module limoges_sched_tb;
       "crowd": steps.run_crowd();
       "wrap": steps.run_wrap();
       "window_edge": steps.run_window_edge();
+      "long_wait": steps.run_long_wait();
+      "scrub_starve": steps.run_scrub_starve();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     steps.finish_run();

@@ -55,7 +55,7 @@
       "+test=resets +seed=8",
       "+test=late +seed=9 +verilator+rand+reset+2 +verilator+seed+9",
       "+test=mixed +seed=10",
-      "+test=long +seed=11",
+      "+test=starve +seed=11",
       "+test=mixed +seed=12"
     ]
   },

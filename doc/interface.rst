@@ -440,11 +440,11 @@ one cycle.
    * - ``dn_late``
      - in
      - 1
-     - insert sent one cycle late because a request took the link
+     - insert sent one cycle late because a request took the link; with ``dn_op`` 0, the time transfer below
    * - ``dn_payload``
      - in
      - 48
-     - insert: flow [47:37], rank [36:19], eligibility [18:0]; request: ``T`` in [18:0]
+     - insert: flow [47:37], rank [36:19], eligibility [18:0]; request and time transfer: ``T`` in [18:0]
    * - ``dn_outcome_valid``
      - in
      - 1
@@ -485,6 +485,13 @@ one cycle.
      - in, out
      - 4
      - the bank's four scan chains
+
+In the last cycle of its initialization after a main reset, the top sends
+every bank one time transfer: ``dn_valid`` and ``dn_late`` high, ``dn_op`` 0
+and ``T`` = 2^19 - 1, the value before ``T`` starts at 0. A bank takes its
+time from it and starts no search. It never meets a request, which always has
+``dn_late`` low, so every bank knows ``T`` before its first entry arrives
+and scrubs however long no request comes.
 
 Link timing, counted from the bank's input register edge ``q``:
 

@@ -278,6 +278,55 @@ and acts only on a request that rises after its own reset ends.
 Bank units
 ----------
 
+Link input and time
+~~~~~~~~~~~~~~~~~~~
+
+The bank's input register takes the down link every cycle. The operation is
+decoded from ``dn_op`` and ``dn_late``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``dn_op``
+     - ``dn_late``
+     - transfer
+     - effect in the bank
+   * - 0
+     - 0
+     - dequeue request
+     - time loaded from the payload, search started
+   * - 0
+     - 1
+     - time transfer, once after each main reset
+     - time loaded from the payload, nothing else
+   * - 1
+     - 0
+     - insert
+     - effective arrival one cycle after the input register
+   * - 1
+     - 1
+     - insert sent late
+     - effective arrival at the input register
+
+Each bank keeps its own copy of ``T``, a counter that advances every cycle
+and is loaded from payload bits [18:0] at the edge at which the input
+register takes a request or the time transfer. A request issued at edge
+``r`` carries ``T_r`` and loads the counter at ``r + 1``, so the loaded copy
+reads ``T - 2``. Until the counter is first loaded after a reset the bank
+does not scrub.
+
+The time transfer lets a bank know ``T`` before its first entry, also when
+no request comes for a long time. The dequeue unit loads every link with it
+in the last cycle of the initialization, one cycle before ``T`` starts from
+0, with the payload 2^19 - 1, the value that ``T`` would have in that cycle.
+The banks take it at the edge that ends the cycle in which ``T`` is 0, and an
+insert from an enqueue accepted in that cycle reaches a bank seven edges
+later. A request never has ``dn_late`` high, because an insert is sent late
+only in the cycle after a request and requests are at least four cycles
+apart. The transfer is marked by ``dn_valid``, which is reset, and by the
+gated link registers loaded with it, so values that those registers keep
+from before the reset or from scan shift are never used.
+
 Descriptor array
 ~~~~~~~~~~~~~~~~
 
@@ -358,7 +407,7 @@ Sublist engine
      - when
    * - insert
      - read, write
-     - every insert; the new word drops cleared entries and places the new one after every entry of equal or lower rank
+     - every insert; the new word drops cleared entries, places the new one after every entry of equal or lower rank, and raises old eligibility times as the scrub does
    * - split
      - read, two writes
      - insert into a sublist with 16 valid entries: halves of 8 and 9 (the new entry counted), the upper half in a free sublist
@@ -367,7 +416,7 @@ Sublist engine
      - while eight or fewer sublists are free, two neighbours with 16 entries or fewer together are joined
    * - scrub
      - read, write
-     - one sublist in turn; eligibility times more than 2^17 behind ``T`` are raised to ``T - 2^17``
+     - every sublist in turn, also while inserts are in flight (below)
    * - reclaim
      - none
      - a used descriptor with count 0 is returned to the tail
@@ -382,8 +431,101 @@ cycle or later see it.
 The sublist memories have one port. The search read takes priority; the
 engine uses every other cycle. Over any four cycles the budget is the search
 read, the insert read and write, and one access for a split, merge or scrub.
-Merges and scrubs give way to inserts and wait for a window in which no insert
-is between its search and its completion.
+The port is taken in the order request read, insert read, write-buffer drain,
+maintenance read. An insert leaves its third cycle to a drain only when the
+write buffer holds three words or more, one of them old enough to be written,
+and no request reads in the fourth, which the insert then takes. Merges, compactions and reclaims give way to
+inserts and wait for a window in which no insert is between its search and
+its completion. The scrub does not wait for such a window.
+
+Scrub
+~~~~~
+
+The scrub visits the sublist addresses 0 to ``SUBLISTS - 1`` in turn.
+Splits, merges and reclaims move descriptors but never the address of a
+sublist in use, so every sublist keeps its turn. An address whose sublist is
+free or empty is passed in one cycle. A visit raises every time in the word
+that lies more than 2^17 behind ``T`` to ``T - 2^17``, then raises the
+descriptor's ``min_eligibility`` in the same way. The next visit starts 32
+cycles after a visit ends.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - cycle
+   * - start
+     - the maintenance unit is idle; with eight or fewer sublists free and no insert in flight, only in the turn that the merge scan gives after each pass
+   * - read
+     - the port is free, and in the next cycle no insert completes, no upper half of a split is pushed and the write buffer keeps three free slots
+   * - word
+     - the cycle after the read; the raised word goes from the read data into the write buffer, so the engine may hold an insert meanwhile
+   * - descriptor
+     - the first later cycle in which no insert's word arrives and neither an insert commit nor an extract uses the primary bus
+
+Before its read, the scrub gives way to a reclaim, and in a bank with eight
+or fewer sublists free to the merge scan, once no insert is in flight. Every
+insert raises the old times of the word that it writes, and of its
+descriptor, as the scrub does. An insert that writes a sublist after the
+scrub has read it therefore leaves it raised, and one that completes into the
+visited sublist in the cycle of the read ends the visit. The word and the
+descriptor are written a few cycles apart, which no request can tell,
+because a raise keeps an eligible time eligible.
+
+A time raised to ``T - 2^17`` must be raised again before it falls 2^18
+behind ``T``, so that every live time keeps 2^17 cycles to the edge of the
+eligible range. A sublist must therefore be visited again within 2^17 cycles,
+less 16 cycles for the difference between the time that a visit compares
+with and the ``T`` of the requests that use the result, which leaves 131,056
+cycles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - term
+     - cycles
+   * - gap after a visit
+     - 32
+   * - start and word
+     - 2
+   * - wait for the read, any insert and request timing
+     - 6 at most
+   * - wait for the read, each split that completes meanwhile
+     - 11 more at most
+   * - wait for the descriptor, and its write
+     - 4 and 1 at most
+   * - one pass of the merge scan with its merges, per address, in a bank with eight or fewer sublists free and no insert in flight
+     - 49 + 9 x 80 = 769 at most
+
+The read and descriptor waits come from a check of every insert and request
+timing that the interface allows on a cycle model of the port, the write
+buffer and both pipelines. Outside merge-scan passes a round of 48 addresses
+takes at most 48 x 45 = 2,160 cycles and 11 cycles for each split. A split
+needs a sublist of 16 entries and leaves halves of 8 and 9, so a bank holds at
+most 24 sublists ready to split, and every further split needs seven inserts
+into one sublist or a merge. Inserts are at least four cycles apart, and none
+is in flight during a merge-scan pass. The scan passes once per address at
+most, a pass ends after nine merges because the bank then has more than
+eight sublists free, and a merge with the compaction before it takes at most
+80 cycles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - part of the round
+     - cycles
+   * - merge-scan passes, 48 x 769
+     - 36,912
+   * - visits, 24 splits ready and 432 prepared by merges, and one split for every 32 cycles of their own
+     - (2,160 + 11 x 456) x 32 / 21 = 10,935
+   * - round, and one visit more
+     - 47,847 + 45 = 47,892
+
+The longest interval between two visits of one sublist is thus at most 47,892
+cycles, 37% of the 131,056 allowed. The exception is a merge that finds a
+request's held candidate in one of its sublists. It waits in its commit until
+the candidate is released or a later request holds another, and the scrub
+waits behind it.
 
 Free sublists and busy
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -564,23 +706,31 @@ sorted list per bank.
 Floorplan
 ---------
 
-The bank is square. Its standard-cell utilization, the area of logic,
+The bank's core is square unless the outline goal below holds it. Its standard-cell utilization, the area of logic,
 buffers, clock tree and taps over the core less the three macros and their
 2.16 um halos, is 54% as placed. Scan flops, repair, port buffers and the
 clock tree add about 22% to the synthesized cell area ``A``, so the core's
 side is ``sqrt(1.22 * A / 0.54 + 3 * (33.25 + 2.16) * (46.8 + 2.16))``. At
 the plan's 4,400 um2 that is about 122 um, the plan's 120 um. At 48
 sublists (``A`` = 7,324 um2, run ``bank-6``) it is 147.5 um, and the final
-layout holds 54.4%. Two macros stand on the west edge, mirrored so that their
+layout holds 54.4%.
+
+The outline was frozen with the RTL at a die of at most 22,700 um2, and the
+top's 1.6:1 box at most 175,600 um2. Later RTL whose square would be larger
+is held to 22,700 um2 instead: its core is one row lower than that square
+and as wide as the area allows, so that two banks and the channel keep the
+top inside its goal, and its utilization comes out a little above 54%. The
+scrub between inserts took ``A`` to 7,571 um2, and the core to 148.77 x
+148.23 um (die 150.93 x 150.39 um). Two macros stand on the west edge, mirrored so that their
 pins face east, and one on the east edge with its pins facing west, so that
 the engine lies between the pin edges with the descriptor array beside it.
 Each macro sits in its corner of the core, moved by less than one track pitch
 so that its M4 pins lie on M4 routing tracks. The link, clock and scan pins
 are on the north edge near its east end, toward the hub.
 
-The top is an L in a box of three bank widths plus the 56 um dequeue slot
-and one 12 um channel across, and two bank heights plus a channel and a
-16 um strip high. The north-east quarter belongs to the traffic manager's
+The top is an L in a 1.6:1 box two bank heights plus a channel and a 16 um
+strip high. Across, it holds three bank widths, two channels and the
+dequeue slot, whose width is what the ratio leaves. The north-east quarter belongs to the traffic manager's
 descriptor memory. With the planned 120 um bank that is about 428 x 268 um;
 with the 149.6 um bank die of run ``bank-6`` it is 519.0 x 329.9 um. All four links end in the
 hub at the notch's inner corner. Bank 2's link runs west in the strip between

@@ -24,6 +24,7 @@ module bank_insert_search
 
   // sublist store port
   input  logic                                    request_read,
+  input  logic                                    request_next,
   input  logic                                    drain_ready,
   input  logic [2:0]                              free_slots,
   output logic                                    read_request,
@@ -34,6 +35,7 @@ module bank_insert_search
   output logic                                    insert_valid,
   output logic                                    insert_read_done,
   output logic                                    insert_complete,
+  output logic                                    complete_next,
   output logic                                    insert_relaunch,
   output entry_t                                  insert_entry,
   output logic [INDEX_W-1:0]                      insert_index,
@@ -142,14 +144,15 @@ module bank_insert_search
     end
   end
 
-  // a nearly full buffer drains in the first read slot of an insert, which still has the second one
+  // a nearly full buffer drains in the first read slot of an insert, which still has the second one unless a request
+  // reads in it
   always_comb begin
     read_request = 1'b0;
     read_yield = 1'b0;
     read_address = target_address;
     if (stage2_valid && !request_read) begin
       read_request = 1'b1;
-      read_yield = drain_ready && free_slots <= 3'd1;
+      read_yield = drain_ready && free_slots <= 3'd1 && !request_next;
     end else if (insert_valid && !insert_read_done) begin
       read_request = 1'b1;
       read_address = insert_address;
@@ -190,6 +193,7 @@ module bank_insert_search
 
   assign pipeline_busy = stage1_valid || stage2_valid || insert_valid;
   assign insert_complete = insert_valid && insert_age == 3'd5;
+  assign complete_next = insert_valid && insert_age == 3'd4;
   assign insert_time = time_now + TIME_W'(6) - TIME_W'(insert_age);
 
 endmodule

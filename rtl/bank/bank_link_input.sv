@@ -57,7 +57,8 @@ module bank_link_input
     link_payload <= dn_payload;
   end
 
-  assign request_now = link_valid && link_operation == OP_REQUEST;
+  // a request with dn_late high is the top's time transfer after its initialization, which only sets the time
+  assign request_now = link_valid && link_operation == OP_REQUEST && !link_late;
   assign insert_arrives = link_valid && link_operation == OP_INSERT;
 
   // unmarked inserts wait one cycle so that every insert takes effect one cycle after its slot

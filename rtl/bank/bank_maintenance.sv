@@ -11,6 +11,13 @@ module bank_maintenance
   input  logic                                         external_insert,
   input  logic                                         park_launch,
   input  logic                                         insert_busy,
+  input  logic                                         insert_arrives,
+  input  logic                                         insert_commit_next,
+  input  logic                                         insert_commit,
+  input  logic                                         insert_split,
+  input  logic [INDEX_W-1:0]                           insert_index,
+  input  logic                                         last_insert_valid,
+  input  logic [SUBLIST_ADDR_W-1:0]                    last_insert_address,
   input  logic                                         request_now,
   input  logic                                         stage1_valid,
   input  logic                                         outcome_valid,
@@ -34,6 +41,8 @@ module bank_maintenance
 
   // descriptor array and engine
   input  logic [SUBLISTS-1:0]                          used,
+  input  logic [SUBLISTS-1:0]                          occupied,
+  input  logic [SUBLISTS-1:0][SUBLIST_ADDR_W-1:0]      address,
   input  logic [SUBLISTS-1:0][ENTRIES_PER_SUBLIST-1:0] mask,
   input  descriptor_t                                  engine_descriptor,
   input  logic                                         step_done,
@@ -83,23 +92,23 @@ module bank_maintenance
 
   assign second_read = state == READ_SECOND || state == WAIT_SECOND;
 
-  logic               insert_pending;
-  logic               reclaim_found;
-  logic [INDEX_W-1:0] reclaim_index;
-  logic [INDEX_W-1:0] scrub_next;
-  logic               few_free;
-  logic               scan_rest;
-  logic [INDEX_W-1:0] scan_index;
-  logic [INDEX_W-1:0] scrub_index;
-  logic [5:0]         scrub_wait;
-  logic [INDEX_W-1:0] idle_index;
+  logic                      insert_pending;
+  logic                      reclaim_found;
+  logic [INDEX_W-1:0]        reclaim_index;
+  logic                      few_free;
+  logic                      scan_rest;
+  logic [INDEX_W-1:0]        scan_index;
+  logic [SUBLIST_ADDR_W-1:0] scrub_address;
+  logic [SUBLIST_ADDR_W-1:0] scrub_next;
+  logic                      scrub_found;
+  logic [INDEX_W-1:0]        scrub_position;
+  logic [5:0]                scrub_wait;
 
   assign insert_pending = external_insert || park_launch || insert_busy;
-  assign idle_index = (few_free && !scan_rest) ? scan_index : scrub_index;
 
   // the engine shows the descriptor that the operation works on
   always_comb begin
-    if (state == IDLE) probe_index = idle_index;
+    if (state == IDLE) probe_index = scan_index;
     else if (second_read) probe_index = operation_index + INDEX_W'(1);
     else probe_index = operation_index;
   end
@@ -107,9 +116,19 @@ module bank_maintenance
   // used descriptors are contiguous from position 0, so one bit tells the free-sublist count
   assign few_free = used[SUBLISTS - 1 - 2 * RESERVE];
 
-  // used descriptors are contiguous from position 0, so the scrub wraps after the last used one
-  assign scrub_next = (int'(scrub_index) == SUBLISTS - 1 || !used[scrub_index + INDEX_W'(1)])
-                      ? '0 : scrub_index + INDEX_W'(1);
+  // the scrub takes the sublist addresses in turn, because splits, merges and reclaims move descriptors but not addresses
+  assign scrub_next = (int'(scrub_address) == SUBLISTS - 1) ? '0 : scrub_address + SUBLIST_ADDR_W'(1);
+
+  always_comb begin
+    scrub_found = 1'b0;
+    scrub_position = '0;
+    for (int d = 0; d < SUBLISTS; d++) begin
+      if (occupied[d] && address[d] == scrub_address) begin
+        scrub_found = 1'b1;
+        scrub_position = scrub_position | INDEX_W'(d);
+      end
+    end
+  end
 
   always_comb begin
     reclaim_found = 1'b0;
@@ -148,6 +167,23 @@ module bank_maintenance
                 && ({1'b0, previous_count} + {1'b0, count_ones(engine_descriptor.mask)}) <= 6'd16;
   end
 
+  // the scrub pushes its word into the write buffer as the word arrives, so it reads only in a cycle after which no
+  // insert completes, no upper half is pushed and the buffer keeps three slots free
+  logic scrub_slot;
+  logic scrub_replaced;
+  logic scrub_push;
+
+  assign scrub_slot = !insert_commit_next && !(insert_commit && insert_split)
+                      && free_slots >= ((insert_commit || upper_pending) ? 3'd4 : 3'd3);
+  assign scrub_replaced = last_insert_valid && last_insert_address == first_address;
+  assign scrub_push = state == WAIT_FIRST && operation == SCRUB && !scrub_replaced;
+
+  // a split moves the descriptors above it one place up, also the one that the scrub is writing
+  function automatic logic [INDEX_W-1:0] follow(input logic [INDEX_W-1:0] index);
+    if (insert_commit && insert_split && index > insert_index) return index + INDEX_W'(1);
+    return index;
+  endfunction
+
   always_comb begin
     logic quiet;
     logic blocked;
@@ -159,21 +195,28 @@ module bank_maintenance
       blocked = address_protected(first_address) || (operation == MERGE && address_protected(second_address));
     end
     commit = 1'b0;
-    if (state == COMMIT && !dirty) begin
+    if (operation == SCRUB) begin
+      // the descriptor follows in the first cycle in which the primary bus is free
+      commit = state == COMMIT && !insert_arrives && !insert_commit && !extract_now && !deferred_valid;
+    end else if (state == COMMIT && !dirty) begin
       // a layout change waits while a request is in its search stages
-      if (operation == SCRUB) begin
-        commit = quiet;
-      end else begin
-        commit = quiet && !request_now && !stage1_valid && !blocked;
-      end
+      commit = quiet && !request_now && !stage1_valid && !blocked;
     end
-    abandon = insert_pending || dirty || (state == COMMIT && operation == RECLAIM && !commit);
+    // a scrub changes no layout, so inserts and extracts do not stop it, but it gives way before its read to a reclaim or
+    // merge scan that finds no insert in flight
+    if (operation == SCRUB) begin
+      abandon = state == READ_FIRST && !insert_pending && (reclaim_found || (few_free && !scan_rest));
+    end else begin
+      abandon = insert_pending || dirty || (state == COMMIT && operation == RECLAIM && !commit);
+    end
   end
 
   always_comb begin
     read_request = 1'b0;
     read_request_address = first_address;
-    if (!insert_pending) begin
+    if (operation == SCRUB) begin
+      read_request = state == READ_FIRST && scrub_slot && !abandon;
+    end else if (!insert_pending) begin
       if (state == READ_FIRST) begin
         read_request = 1'b1;
       end else if (state == READ_SECOND) begin
@@ -193,22 +236,23 @@ module bank_maintenance
       first_last_slot <= '0;
       dirty <= 1'b0;
       scan_index <= '0;
-      scrub_index <= '0;
+      scrub_address <= '0;
       scrub_wait <= '0;
     end else begin
       if (scrub_wait != '0) scrub_wait <= scrub_wait - 6'd1;
+      if (operation == SCRUB && state != IDLE) operation_index <= follow(operation_index);
       if (state != IDLE && extract_now && (record_address == first_address || record_address == second_address)) begin
         dirty <= 1'b1;
       end
       case (state)
         IDLE: begin
           dirty <= 1'b0;
-          if (!insert_pending) begin
+          if (!insert_pending && (reclaim_found || (few_free && !scan_rest))) begin
             if (reclaim_found) begin
               operation <= RECLAIM;
               operation_index <= reclaim_index;
               state <= COMMIT;
-            end else if (few_free && !scan_rest && mergeable && !address_protected(previous_address)
+            end else if (mergeable && !address_protected(previous_address)
                          && !address_protected(engine_descriptor.address)) begin
               operation_index <= scan_index - INDEX_W'(1);
               scan_index <= scan_index - INDEX_W'(1);
@@ -227,17 +271,17 @@ module bank_maintenance
                 first_address <= engine_descriptor.address;
               end
               state <= READ_FIRST;
-            end else if (few_free && !scan_rest) begin
+            end else begin
               scan_index <= (int'(scan_index) == SUBLISTS - 1) ? '0 : scan_index + INDEX_W'(1);
-            end else if (time_known && scrub_wait == '0 && used[scrub_index]
-                         && engine_descriptor.used && engine_descriptor.mask != '0) begin
-              operation <= SCRUB;
-              operation_index <= scrub_index;
-              first_address <= engine_descriptor.address;
-              state <= READ_FIRST;
-            end else if (scrub_wait == '0) begin
-              scrub_index <= scrub_next;
             end
+          end else if (time_known && scrub_wait == '0 && scrub_found) begin
+            // the scrub also runs while inserts are in flight
+            operation <= SCRUB;
+            operation_index <= follow(scrub_position);
+            first_address <= scrub_address;
+            state <= READ_FIRST;
+          end else if (scrub_wait == '0) begin
+            scrub_address <= scrub_next;
           end
         end
         READ_FIRST: begin
@@ -245,9 +289,17 @@ module bank_maintenance
           else if (read_granted) state <= WAIT_FIRST;
         end
         WAIT_FIRST: begin
-          if (abandon) state <= IDLE;
+          if (operation == SCRUB) begin
+            // an insert that rewrote the sublist as it was read has raised the word and the descriptor itself
+            if (scrub_replaced) begin
+              state <= IDLE;
+              scrub_address <= scrub_next;
+              scrub_wait <= 6'(SCRUB_GAP - 1);
+            end else begin
+              state <= COMMIT;
+            end
+          end else if (abandon) state <= IDLE;
           else if (operation == MERGE) state <= READ_SECOND;
-          else if (operation == SCRUB) state <= COMMIT;
           else state <= STEP;
         end
         STEP: begin
@@ -266,7 +318,7 @@ module bank_maintenance
           if (commit) begin
             state <= IDLE;
             if (operation == SCRUB) begin
-              scrub_index <= scrub_next;
+              scrub_address <= scrub_next;
               scrub_wait <= 6'(SCRUB_GAP - 1);
             end
           end else if (abandon) begin
@@ -311,12 +363,12 @@ module bank_maintenance
   assign scrub = operation == SCRUB;
   assign compact_low = operation == COMPACT_LOW;
   assign step_active = state == STEP;
-  assign first_arrives = state == WAIT_FIRST && !abandon;
+  assign first_arrives = state == WAIT_FIRST && !abandon && operation != SCRUB;
   assign second_arrives = state == WAIT_SECOND && !abandon;
 
   assign merge_commit = commit && operation == MERGE;
   assign reclaim_commit = commit && operation == RECLAIM;
   assign write_commit = commit && operation != RECLAIM && operation != MERGE;
-  assign word_commit = commit && operation != RECLAIM;
+  assign word_commit = (commit && operation != RECLAIM && operation != SCRUB) || scrub_push;
 
 endmodule

@@ -45,7 +45,7 @@ module bank_select
 
   // eligibility of the word read
   output logic [ENTRIES_PER_SUBLIST-1:0] word_eligible,
-  output logic [ENTRIES_PER_SUBLIST-1:0] word_raise,
+  output word_t                          raised_word,
   output logic [7:0]                     pair_future_valid,
   output logic [7:0][TIME_W-1:0]         pair_future,
 
@@ -105,11 +105,14 @@ module bank_select
   always_comb begin
     logic [ENTRIES_PER_SUBLIST-1:0] waiting;
     word_time = read_valid ? read_time : (insert_valid ? insert_time : time_now);
+    raised_word = read_word;
     for (int j = 0; j < ENTRIES_PER_SUBLIST; j++) begin
       logic [TIME_W-1:0] ahead;
       ahead = entry_eligibility(read_word[j]) - word_time;
       word_eligible[j] = time_known && (ahead == '0 || ahead > TIME_W'(TIME_WINDOW));
-      word_raise[j] = ahead > TIME_W'(TIME_WINDOW) && ahead < TIME_W'(3 * TIME_WINDOW);
+      if (time_known && ahead > TIME_W'(TIME_WINDOW) && ahead < TIME_W'(3 * TIME_WINDOW)) begin
+        raised_word[j][TIME_W-1:0] = word_time - TIME_W'(TIME_WINDOW);
+      end
       waiting[j] = (read_valid ? read_mask[j] : 1'b1) && !word_eligible[j];
     end
     for (int m = 0; m < 8; m++) begin

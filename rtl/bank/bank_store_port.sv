@@ -26,6 +26,8 @@ module bank_store_port
   input  logic                      maintenance_write,
   input  logic [SUBLIST_ADDR_W-1:0] maintenance_write_address,
   input  word_t                     engine_word,
+  input  logic                      scrub_write,
+  input  word_t                     raised_word,
 
   output logic [WORD_W-1:0]         read_word,
   output logic                      read_for_engine,
@@ -130,7 +132,7 @@ module bank_store_port
       read_hit <= 1'b0;
       read_slot <= '0;
     end else begin
-      read_for_engine <= !request_read && ((insert_read && !insert_yield) || maintenance_granted);
+      read_for_engine <= !request_read && insert_read && !insert_yield;
       if (request_read) begin
         read_hit <= snapshot_hit;
         read_slot <= snapshot_slot;
@@ -158,6 +160,8 @@ module bank_store_port
       push = 1'b1;
       push_address = maintenance_write_address;
       push_word = engine_word;
+      // the scrub pushes the word in the cycle in which it arrives, so the engine may hold an insert meanwhile
+      if (scrub_write) push_word = raised_word;
     end
   end
 
@@ -172,5 +176,20 @@ module bank_store_port
   always_ff @(posedge clk) begin
     upper_address <= tail_address;
   end
+
+`ifndef SYNTHESIS
+  // checked only after a reset, because a random start state may hold a full buffer
+  bit reset_seen;
+
+  initial reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end else if (reset_seen && ((push && push_slot == '0) || (maintenance_write && (upper_pending || commit)))) begin
+      $error("sched_bank: a word for the sublist store was lost to a full write buffer or a busy push");
+    end
+  end
+`endif
 
 endmodule

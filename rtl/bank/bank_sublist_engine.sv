@@ -21,7 +21,7 @@ module bank_sublist_engine
   input  logic                                         read_for_engine,
   input  word_t                                        read_word,
   input  logic [ENTRIES_PER_SUBLIST-1:0]               word_eligible,
-  input  logic [ENTRIES_PER_SUBLIST-1:0]               word_raise,
+  input  word_t                                        raised_word,
   input  logic [7:0]                                   pair_future_valid,
   input  logic [7:0][TIME_W-1:0]                       pair_future,
 
@@ -43,7 +43,6 @@ module bank_sublist_engine
 
   // background operations
   input  logic [INDEX_W-1:0]                           probe_index,
-  input  logic                                         maintenance_scrub,
   input  logic                                         compact_low,
   input  logic                                         step_active,
   input  logic                                         first_arrives,
@@ -52,6 +51,7 @@ module bank_sublist_engine
   input  logic                                         abandon,
   output logic                                         step_done,
 
+  output logic                                         insert_arrives,
   output descriptor_t                                  engine_descriptor,
   output word_t                                        engine_word,
   output logic [ENTRIES_PER_SUBLIST-1:0]               engine_valid,
@@ -74,11 +74,15 @@ module bank_sublist_engine
   output logic [TIME_W-1:0]                            record_eligibility
 );
 
-  // engine descriptor
+  logic word_arrives;
+  assign word_arrives = insert_valid && insert_read_done && read_for_engine;
+  assign insert_arrives = word_arrives;
+
+  // engine descriptor, which an insert needs only in the cycle in which its word arrives
   logic [INDEX_W-1:0] engine_index;
   always_comb begin
     logic [SUBLISTS-1:0] selected;
-    engine_index = insert_valid ? insert_index : probe_index;
+    engine_index = word_arrives ? insert_index : probe_index;
     selected = one_hot(engine_index);
     engine_descriptor = '0;
     for (int d = 0; d < SUBLISTS; d++) begin
@@ -88,9 +92,6 @@ module bank_sublist_engine
       end
     end
   end
-
-  logic word_arrives;
-  assign word_arrives = insert_valid && insert_read_done && read_for_engine;
 
   // first stage, the plan of the entry moves
   logic       plan_split;
@@ -341,6 +342,8 @@ module bank_sublist_engine
     descriptor_lower.address = insert_address;
     descriptor_lower.mask = shifted_valid[ENTRIES_PER_SUBLIST-1:0];
     descriptor_lower.min_rank = rank_merge(base_rank, base_occupied, entry_rank(insert_entry), 1'b1);
+    // raised as the scrub raises it, because this commit overwrites any scrub of the sublist since the read
+    if (time_known) base_eligibility = raise_eligibility(base_eligibility, time_now);
     descriptor_lower.min_eligibility = eligibility_merge(base_eligibility, base_occupied,
                                                          entry_eligibility(insert_entry), 1'b1,
                                                          time_now, time_known);
@@ -456,7 +459,7 @@ module bank_sublist_engine
 
   always_comb begin
     slot_load = '0;
-    word_next = read_word;
+    word_next = raised_word;
     valid_load = 1'b0;
     valid_next = engine_descriptor.mask;
     if (word_arrives) begin
@@ -464,11 +467,6 @@ module bank_sublist_engine
     end else if (first_arrives) begin
       slot_load = '1;
       valid_load = 1'b1;
-      if (maintenance_scrub) begin
-        for (int j = 0; j < ENTRIES_PER_SUBLIST; j++) begin
-          if (word_raise[j]) word_next[j][TIME_W-1:0] = time_now - TIME_W'(TIME_WINDOW);
-        end
-      end
     end else if (second_arrives) begin
       for (int j = 0; j < ENTRIES_PER_SUBLIST; j++) begin
         slot_load[j] = POSITION_W'(j) > first_last_slot || engine_valid == '0;

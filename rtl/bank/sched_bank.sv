@@ -131,7 +131,7 @@ module sched_bank
   logic                                 read_valid;
   logic [SUBLIST_ADDR_W-1:0]            read_address;
   logic [ENTRIES_PER_SUBLIST-1:0]       word_eligible;
-  logic [ENTRIES_PER_SUBLIST-1:0]       word_raise;
+  word_t                                raised_word;
   logic [7:0]                           pair_future_valid;
   logic [7:0][TIME_W-1:0]               pair_future;
   logic                                 output_held;
@@ -175,6 +175,7 @@ module sched_bank
   logic                                 insert_valid;
   logic                                 insert_read_done;
   logic                                 insert_complete;
+  logic                                 commit_next;
   logic                                 insert_relaunch;
   entry_t                               insert_entry;
   logic [INDEX_W-1:0]                   insert_index;
@@ -189,6 +190,7 @@ module sched_bank
   logic                                 upper_pending;
 
   // sublist engine
+  logic                                 insert_arrives;
   descriptor_t                          engine_descriptor;
   word_t                                engine_word;
   logic [ENTRIES_PER_SUBLIST-1:0]       engine_valid;
@@ -313,7 +315,7 @@ module sched_bank
     .commit_rest_lower      (rest_lower),
     .commit_rest_upper      (rest_upper),
     .word_eligible          (word_eligible),
-    .word_raise             (word_raise),
+    .raised_word            (raised_word),
     .pair_future_valid      (pair_future_valid),
     .pair_future            (pair_future),
     .read_valid             (read_valid),
@@ -419,6 +421,7 @@ module sched_bank
     .commit_lower_rank(descriptor_lower.min_rank),
     .commit_upper_rank(descriptor_upper.min_rank),
     .request_read     (stage2_valid),
+    .request_next     (stage1_valid),
     .drain_ready      (drain_ready),
     .free_slots       (free_slots),
     .read_request     (insert_read),
@@ -428,6 +431,7 @@ module sched_bank
     .insert_valid     (insert_valid),
     .insert_read_done (insert_read_done),
     .insert_complete  (insert_complete),
+    .complete_next    (commit_next),
     .insert_relaunch  (insert_relaunch),
     .insert_entry     (insert_entry),
     .insert_index     (insert_index),
@@ -456,6 +460,8 @@ module sched_bank
     .maintenance_write        (word_commit),
     .maintenance_write_address(first_address),
     .engine_word              (engine_word),
+    .scrub_write              (scrub),
+    .raised_word              (raised_word),
     .read_word                (read_word),
     .read_for_engine          (read_for_engine),
     .drain_ready              (drain_ready),
@@ -478,7 +484,7 @@ module sched_bank
     .read_for_engine        (read_for_engine),
     .read_word              (read_word),
     .word_eligible          (word_eligible),
-    .word_raise             (word_raise),
+    .raised_word            (raised_word),
     .pair_future_valid      (pair_future_valid),
     .pair_future            (pair_future),
     .used                   (used),
@@ -494,7 +500,6 @@ module sched_bank
     .record_rest_eligibility(record_rest_eligibility),
     .extract_now            (extract_now),
     .probe_index            (probe_index),
-    .maintenance_scrub      (scrub),
     .compact_low            (compact_low),
     .step_active            (step_active),
     .first_arrives          (first_arrives),
@@ -502,6 +507,7 @@ module sched_bank
     .first_last_slot        (first_last_slot),
     .abandon                (abandon),
     .step_done              (step_done),
+    .insert_arrives         (insert_arrives),
     .engine_descriptor      (engine_descriptor),
     .engine_word            (engine_word),
     .engine_valid           (engine_valid),
@@ -529,6 +535,13 @@ module sched_bank
     .external_insert     (external_insert),
     .park_launch         (park_launch),
     .insert_busy         (insert_busy),
+    .insert_arrives      (insert_arrives),
+    .insert_commit_next  (commit_next),
+    .insert_commit       (commit),
+    .insert_split        (move.split),
+    .insert_index        (insert_index),
+    .last_insert_valid   (last_insert_valid),
+    .last_insert_address (history_move.address),
     .request_now         (request_now),
     .stage1_valid        (stage1_valid),
     .outcome_valid       (outcome_valid),
@@ -548,6 +561,8 @@ module sched_bank
     .select_read         (select_read),
     .select_address      (select_address),
     .used                (used),
+    .occupied            (occupied),
+    .address             (address),
     .mask                (mask),
     .engine_descriptor   (engine_descriptor),
     .step_done           (step_done),

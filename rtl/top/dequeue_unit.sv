@@ -45,6 +45,7 @@ module dequeue_unit
 
   localparam int QUEUE_DEPTH = 3;
   localparam int PICK_DELAY = 8;
+  localparam logic [ENTRY_W-1:0] START_PAYLOAD = ENTRY_W'({TIME_W{1'b1}});
 
   logic                                 issue;
   logic                                 issue_allowed;
@@ -107,13 +108,16 @@ module dequeue_unit
 
   // down links
   // a request takes every link at its edge, and an insert due then goes one cycle later.
+  // in the last cycle of the initialization every link carries the time on its own, as a request
+  // with dn_late high, so that a bank knows T before its first entry. T starts from 0 in the next
+  // cycle, so the payload is all ones.
   assign request_payload = ENTRY_W'(time_now);
 
   always_comb begin
     for (int b = 0; b < BANKS; b++) begin
       insert_now[b] = insert_valid && insert_bank == 2'(b) && !issue;
       insert_late[b] = late_pending && insert_bank == 2'(b);
-      link_load[b] = issue || insert_now[b] || insert_late[b];
+      link_load[b] = issue || insert_now[b] || insert_late[b] || init_last;
     end
   end
 
@@ -136,9 +140,15 @@ module dequeue_unit
     );
 
     always_ff @(posedge link_clk[b]) begin
-      dn_op[b] <= issue ? OP_REQUEST : OP_INSERT;
-      dn_late[b] <= insert_late[b];
-      dn_payload[b] <= issue ? request_payload : insert_entry;
+      dn_op[b] <= (issue || init_last) ? OP_REQUEST : OP_INSERT;
+      dn_late[b] <= insert_late[b] || init_last;
+      if (issue) begin
+        dn_payload[b] <= request_payload;
+      end else if (init_last) begin
+        dn_payload[b] <= START_PAYLOAD;
+      end else begin
+        dn_payload[b] <= insert_entry;
+      end
     end
   end
 

@@ -37,6 +37,8 @@ seeds: $(BENCH)
 
 long: $(BENCH)
 	$(BENCH) +verilator+quiet +test=long +seed=$(SEED) +long=$(LONG)
+	$(BENCH) +verilator+quiet +test=starve +seed=$(SEED)
+	$(BENCH) +verilator+quiet +test=cold +seed=$(SEED)
 
 clean:
 	rm -rf $(BUILD)

@@ -89,7 +89,7 @@ module sched_bank_tb;
   outcome_t outcomes[$];
 
   // rank draws
-  typedef enum int {RANK_SPREAD, RANK_RISING, RANK_NEAR, RANK_FALLING} rank_mode_t;
+  typedef enum int {RANK_SPREAD, RANK_RISING, RANK_NEAR, RANK_FALLING, RANK_BASE} rank_mode_t;
 
   // eligibility draws
   typedef enum int {ELIG_MIX, ELIG_BANDS, ELIG_FALLING} elig_mode_t;
@@ -103,6 +103,7 @@ module sched_bank_tb;
     int         pause_pct;
     int         pause_max;
     int         taken_pct;
+    bit         hold_high;
     rank_mode_t rank_mode;
     int         spread;
     int         equal_pct;
@@ -135,6 +136,7 @@ module sched_bank_tb;
   bit     ins_waiting = 1'b0;
   entry_t ins_pending;
   bit     driving = 1'b0;
+  bit     time_due = 1'b0;
   bit     rst_prev = 1'b0;
   bit     busy_prev = 1'b0;
   bit     split_prev = 1'b0;
@@ -160,6 +162,9 @@ module sched_bank_tb;
   int max_live = 0;
   logic [17:0] rank_base = 18'd0;
   logic [17:0] rank_last = 18'd0;
+
+  // candidates at or above this rank are never taken in phases with hold_high
+  logic [17:0] hold_rank = 18'd0;
 
   // edges at which the model changes
   bit          changes[longint];
@@ -305,6 +310,7 @@ module sched_bank_tb;
           if (!live_min(low)) low = rank_base + 18'(ph.spread);
           e.rank = low - 18'($urandom_range(ph.spread));
         end
+        RANK_BASE: e.rank = rank_base;
         default: begin
           if ($urandom_range(1) == 0 && live_min(low) && rank_before(rank_base, low)) e.rank = low;
           else e.rank = rank_base;
@@ -331,6 +337,7 @@ module sched_bank_tb;
     p.pause_pct = 0;
     p.pause_max = 0;
     p.taken_pct = 50;
+    p.hold_high = 1'b0;
     p.rank_mode = RANK_SPREAD;
     p.spread = 2000;
     p.equal_pct = 10;
@@ -408,7 +415,8 @@ module sched_bank_tb;
           outcome_t oc;
           oc.due = rq.arrive + 8;
           oc.taken = 1'b0;
-          if (b >= 0 && $urandom_range(99) < ph.taken_pct) begin
+          if (b >= 0 && $urandom_range(99) < ph.taken_pct
+              && !(ph.hold_high && !rank_before(entries[b].rank, hold_rank))) begin
             n_found++;
             oc.taken = 1'b1;
             entries[b].removed = 1'b1;
@@ -482,7 +490,14 @@ module sched_bank_tb;
     dn_outcome_valid <= 1'b0;
     dn_outcome_taken <= 1'b0;
     req_here = 1'b0;
-    if (rst_n && driving) begin
+    if (rst_n && driving && time_due) begin
+      // the top sends T once after its initialization, as a request with dn_late high
+      dn_valid <= 1'b1;
+      dn_op <= OP_REQUEST;
+      dn_late <= 1'b1;
+      dn_payload <= {29'b0, time_at(e + 1)};
+      time_due = 1'b0;
+    end else if (rst_n && driving) begin
       if (outcomes.size() != 0 && outcomes[0].due == e + 1) begin
         outcome_t oc;
         oc = outcomes.pop_front();
@@ -564,6 +579,7 @@ module sched_bank_tb;
     rst_n = 1'b1;
     @(posedge clk);
     driving = 1'b1;
+    time_due = 1'b1;
     next_req = edge_n + 2;
     next_ins = edge_n + 3;
   endtask
@@ -799,9 +815,52 @@ module sched_bank_tb;
     drain(3000);
   endtask
 
+  // the first `head` sublists hold waiting entries and the next one the first eligible entries, none of them taken,
+  // while rising ranks split the tail at every eighth insert; requests 12 cycles apart arrive `after` cycles after
+  // every third insert takes effect, so that every third split is the last one a request must not see (5) or the
+  // first one it must see (6)
+  task automatic waiting_head(int head, int after);
+    phase_t p;
+    scripted_t sc;
+    int fill;
+    if (live_count != 0) fail($sformatf("waiting head needs an empty bank, %0d entries live", live_count));
+    sc.rank = rank_base;
+    for (int i = 0; i < 8 * (head + 1); i++) begin
+      sc.rank = sc.rank + 18'($urandom_range(3, 1));
+      sc.abs_elig = t0 + edge_n + (i < 8 * head ? FAR_OFFSET : 0);
+      script.push_back(sc);
+    end
+    fill = 8 * (head + 12);
+    p = base_phase($sformatf("%0d sublists waiting, splits at the tail, requests %0d after", head, after));
+    p.rank_mode = RANK_RISING; p.spread = 3; p.equal_pct = 0; p.dup_pct = 0; p.near_pct = 0; p.far_pct = 0;
+    p.gap_max = 4; p.req_min = 12; p.req_max = 12; p.taken_pct = 0; p.fill = fill;
+    next_ins = edge_n + 8;
+    next_req = next_ins + 1 + after;
+    run_phase(p, 4 * fill + 100);
+    bank_reset(3);
+  endtask
+
+  // inserts go on while requests stop, so the bank has only its own count of T to keep the far times in the future
+  task automatic request_pause();
+    phase_t p;
+    p = base_phase("inserts without requests");
+    p.requests = 1'b0; p.near_pct = 0; p.far_pct = 100; p.near_max = FAR_OFFSET - 500; p.gap_max = 8;
+    p.fill = MAX_ENTRIES - 40;
+    run_phase(p, 2000);
+    p.name = "requests again, far times waiting";
+    p.requests = 1'b1; p.inserts = 1'b0; p.taken_pct = 100; p.req_max = 4;
+    run_phase(p, 1500);
+  endtask
+
   // low ranks wait longest, so requests pass over the head and take entries further on
   task automatic test_eligibility();
     phase_t p;
+    for (int head = 1; head <= 30; head++) begin
+      waiting_head(head, 5);
+      waiting_head(head, 6);
+    end
+    request_pause();
+    bank_reset(4);
     p = base_phase("falling times, fill");
     p.elig_mode = ELIG_FALLING; p.spread = 3000; p.elig_span = 3000; p.near_max = 1200; p.gap_max = 4; p.req_max = 6;
     p.taken_pct = 0; p.fill = 320;
@@ -985,6 +1044,43 @@ module sched_bank_tb;
     drain(2000);
   endtask
 
+  // entries above a stream of lower ranks wait 2^17 cycles in a quiet bank, where the scrub raises each of them once,
+  // and then 2^18 cycles in which inserts 5 or 6 cycles apart keep one in flight in every cycle, so only a scrub that
+  // runs between the inserts keeps them eligible
+  task automatic test_starve(int wait_edges);
+    phase_t p;
+    p = base_phase("waiting entries");
+    p.rank_mode = RANK_RISING; p.spread = 4; p.equal_pct = 0; p.dup_pct = 0; p.near_pct = 0; p.far_pct = 0;
+    p.gap_max = 4; p.req_min = 16; p.req_max = 16; p.taken_pct = 0; p.fill = 300;
+    rank_last = rank_base + 18'd20000;
+    hold_rank = rank_last;
+    run_phase(p, 1400);
+    p.name = "quiet";
+    p.inserts = 1'b0; p.requests = 1'b0;
+    run_phase(p, wait_edges);
+    p = base_phase("stream below the waiting entries");
+    p.rank_mode = RANK_BASE; p.equal_pct = 0; p.dup_pct = 0; p.near_pct = 0; p.far_pct = 0; p.gap_min = 5;
+    p.gap_max = 6; p.req_min = 4; p.req_max = 4; p.taken_pct = 100; p.hold_high = 1'b1; p.fill = MAX_ENTRIES;
+    run_phase(p, (1 << 18) + 2000);
+    drain(2000);
+  endtask
+
+  // no request reaches the bank for longer than 3 * 2^17 cycles after its reset, so it knows T only from the top's
+  // time transfer, and the scrub that keeps its entries eligible needs it
+  task automatic test_cold(int wait_edges);
+    phase_t p;
+    p = base_phase("fill without requests");
+    p.requests = 1'b0; p.gap_max = 6; p.near_pct = 20; p.far_pct = 5; p.fill = 300;
+    run_phase(p, 3000);
+    p.name = "long wait";
+    p.inserts = 1'b0;
+    run_phase(p, wait_edges);
+    p.name = "after the wait";
+    p.inserts = 1'b1; p.requests = 1'b1; p.taken_pct = 50; p.req_max = 6;
+    run_phase(p, 2000);
+    drain(2000);
+  endtask
+
   initial begin
     int long_edges;
     if (!$value$plusargs("test=%s", test_name)) test_name = "phases";
@@ -1006,6 +1102,7 @@ module sched_bank_tb;
     rst_n = 1'b1;
     repeat (3) @(posedge clk);
     driving = 1'b1;
+    time_due = 1'b1;
     next_req = edge_n + 10;
     next_ins = edge_n + 4;
 
@@ -1021,6 +1118,8 @@ module sched_bank_tb;
       "resets": test_resets();
       "mixed": test_mixed(16);
       "long": test_long(long_edges != 0 ? long_edges : 392_000);
+      "starve": test_starve(long_edges != 0 ? long_edges : (1 << 17) + 2000);
+      "cold": test_cold(long_edges != 0 ? long_edges : (3 << 17) + 4096);
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     drain(200);

@@ -10,6 +10,12 @@ set utilization_tolerance 0.01
 set placement_growth 1.22
 set core_margin 1.08
 
+# The outline was frozen with the RTL at 22,700 um2 of die, the specification's goal. Later RTL
+# that needs more is held to that area and placed a little above the target utilization. Such a
+# core is one row lower than the square and wider, because two banks and the channel set the
+# top's height, and the top's 1.6:1 outline has its own goal.
+set outline_goal 22700.0
+
 # sublist macros, taken by name
 set macro_master fakeram7_64x256
 set macro_halo 2.16
@@ -86,6 +92,13 @@ proc floorplan_outline {} {
   set side [expr {sqrt($synthesized_area * $placement_growth / $target_utilization + $halo_area)}]
   set width [expr {ceil($side / $site_width) * $site_width}]
   set height [expr {ceil($side / $row_height) * $row_height}]
+  set side_limit [expr {sqrt($::outline_goal) - 2 * $core_margin}]
+  if {$side > $side_limit} {
+    set height [expr {floor($side_limit / $row_height) * $row_height - $row_height}]
+    set die_width [expr {$::outline_goal / ($height + 2 * $core_margin)}]
+    set width [expr {floor(($die_width - 2 * $core_margin) / $site_width) * $site_width}]
+    puts [format "core side %.3f um held by the outline goal to %.3f x %.3f um" $side $width $height]
+  }
   puts [format "cell area %.1f um2, macros with halos %.1f um2, core %.3f x %.3f um" $synthesized_area $halo_area $width $height]
   set right [expr {$core_margin + $width}]
   set top [expr {$core_margin + $height}]

@@ -196,7 +196,7 @@ estimates.
    * - ``top-9``
      - 175c664
      - ``limoges_sched``
-     - GDS, whole sign-off stopped before drc and mutants ended: 26 checks pass, gatesim open
+     - GDS, whole sign-off (at 9578c8e): SIGNOFF OPEN, 26 checks pass, mutants, gatesim and drc open as listed
      - 21,248 (15,918)
      - +101.8
      - 0
@@ -204,6 +204,39 @@ estimates.
      - 0 tracks
      - 0
      - 3,264
+   * - ``bank-10``
+     - 6e9059b (RTL), 9578c8e (flow)
+     - ``sched_bank``
+     - GDS, layout checks: 21 pass, goals fail (die 22,992 um2 against 22,700)
+     - 64,480 (53,990)
+     - +35.3
+     - 0
+     - +11.6
+     - not recorded
+     - 0
+     - 9,145
+   * - ``bank-12``
+     - efd053a
+     - ``sched_bank``
+     - GDS, whole sign-off: SIGNOFF OPEN, 27 checks pass, mutants open as listed
+     - 64,216 (53,990)
+     - +20.7
+     - 0
+     - +10.8
+     - 68 tracks
+     - 0
+     - 9,109
+   * - ``top-12``
+     - efd053a
+     - ``limoges_sched``
+     - GDS, layout checks without the function group, drc and levels: 20 pass
+     - 21,671 (16,109)
+     - +116.1
+     - 0
+     - +9.7
+     - 1 track
+     - 0
+     - 3,321
 
 Records
 -------
@@ -231,5 +264,11 @@ Records
   flow-state memories' abstracts, the gate-level simulator fault, the top's
   whole run on ``top-9`` and the hand-off views.
 
+* ``handoff-clean.rst``: ``make handoff`` from a clean clone, which rebuilt
+  ``bank-8`` and ``top-9`` bit for bit.
+* ``final-9.rst``: ``top-9``'s finished whole run, the scrub between inserts,
+  the bank's time from reset, the outline held to its goal, and the layout
+  checks of ``bank-12`` and ``top-12``.
+
 ``sched_bank_final.png`` and ``limoges_sched_final.png`` show the layouts of
-``bank-8`` and ``top-9``, without the supply straps.
+``bank-12`` and ``top-12``, without the supply straps.

@@ -388,6 +388,10 @@ Open items
   of 30 mutants against 26.
 * The reference model and the RTL disagree on the rank window's lower edge
   within nine cycles of the oldest entry's release (``window_edge`` run).
-* A steady stream of inserts 5 or 6 cycles apart into one bank can stop its
-  scrub.
+* The figures here come from ``bank-8`` and ``top-9``. The current RTL,
+  whose scrub runs between inserts and whose banks take the time from the
+  top after a reset, is laid out as ``bank-12`` (150.93 x 150.39 um) and
+  ``top-12`` (529.632 x 331.02 um) and not yet signed off, and these notes
+  have not been measured on it. Its bank link adds one transfer after each
+  reset, given in the interface document's bank link section.
 * Release 1.0 is not made.

@@ -209,11 +209,14 @@ Own checks on ``bank-12`` and ``top-12``:
    PASS utilization: 54.5% (9172.9 um2 of 64216 cells and 2205 taps over 22052.2 um2 core less 5211.3 um2 of 3 macros with 2.16 um halos), within 52 to 56%
    PASS slvt-share: sched_bank 22.6% (14496 of 64216), limoges_sched 4.8% (1031 of 21671), at most 28%
    floorplan check passed: bank and top (utilization 54.85% by the synthesized cells times 1.22; top 529.632 x 331.02 um, 1.6000:1)
+   PASS x-check: 0 unknown control values in 600 main and 68 APB cycles after reset, enq_ready first high in cycle 258
+   PASS scan-shift: 4 chains of 2205/2206/2205/2206 flops (inverting: 0, 2), 806 bits shifted out, each after its chain length with the expected inversion
+   PASS link-share: setup at SS worst top part 564.2 ps of 722 ps (u_bank2 down, margin +157.8 ps) of 8 figures, with extracted parasitics and propagated clocks
 
 A clean clone of efd053a passed all eight steps of ``.ci/run`` with an empty
 ``HOME``, the bank's and the top's mutant checks open as listed.
 
 Not run on the new RTL: the top's whole sign-off run (about 85 minutes at
 ``-j 10``), and with it the top's gate-level check, drc and levels; the own
-checks ``scan-shift``, ``x-check``, ``ir-sum``, ``latency-bank``,
-``link-share``, ``gate-sim`` and ``drc-memories``; ``make handoff``.
+checks ``ir-sum`` and ``latency-bank``, which read the top's sign-off
+report and bench logs, ``gate-sim`` and ``drc-memories``; ``make handoff``.

@@ -386,8 +386,6 @@ Open items
   inside the flow-state memories' abstracts are faults of the sign-off
   command, each with an own check standing in, and the top bench catches 25
   of 30 mutants against 26.
-* The reference model and the RTL disagree on the rank window's lower edge
-  within nine cycles of the oldest entry's release (``window_edge`` run).
 * The figures here come from ``bank-8`` and ``top-9``. The current RTL,
   whose scrub runs between inserts and whose banks take the time from the
   top after a reset, is laid out as ``bank-12`` (150.93 x 150.39 um) and

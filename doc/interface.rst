@@ -183,10 +183,10 @@ when ``(a - b) mod 2^n`` is 2^(n-1) or more. Two windows keep every comparison
 exact:
 
 * Rank window. For an enqueue accepted at edge ``a``, the lower edge ``W``
-  is the earliest of ``V``, the latest minimum-rank report of each non-empty
-  bank, and the ranks given to the enqueues accepted at edges ``a - 14`` to
-  ``a - 4``. A new rank above ``W + 2^17 - 1`` is set to ``W + 2^17 - 1``.
-  Every live rank then lies within 2^17 of every other.
+  is the earliest of ``V`` and the ranks of the entries accepted before
+  ``a`` that no request issued at or before ``a - 16`` released. A new rank
+  above ``W + 2^17 - 1`` is set to ``W + 2^17 - 1``. Every live rank then
+  lies within 2^17 of every other.
 * Eligibility window. A new eligibility time more than ``2^17 - 1`` after
   ``T_a`` is set to ``T_a + 2^17 - 1``. The distance is that of the exact sum
   ``max(T_a, E) + floor(L * c / 256)``, before it is taken modulo 2^19, so a
@@ -197,14 +197,10 @@ exact:
   are raised to ``T - 2^17`` by the bank's scrub, which keeps them eligible
   however long they wait.
 
-The report that includes a new entry reaches the enqueue unit in time for
-every enqueue accepted 15 or more cycles after the entry's own, and until then
-the entry's rank counts on its own, so ``W`` is never above the oldest live
-rank. A report may still show a released entry for a few cycles, and ``W`` can
-then lie below the oldest live rank. The reference model uses the exact oldest
-live rank, so the two disagree when a new rank reaches the upper edge and a
-request issued at ``a - 9`` or later released the oldest entry; the ``window_edge``
-run shows it at 8 and 9 cycles, and the order then differs from the model's.
+A released entry's rank still counts in ``W`` for the enqueues accepted up to
+15 cycles after its request, so ``W`` can lie below the oldest live rank for
+that long. The ``window_edge`` run places a new rank at the upper edge at each
+distance from such a release.
 
 Enqueue
 -------

@@ -160,9 +160,11 @@ to the lower index. Capacity, ``V`` and the lower rank edge ``W`` are kept in
 the same unit.
 
 ``W`` is the earliest of ``V``, the minimum-rank reports of the non-empty
-banks, and the ranks of the inserts in flight. An insert's rank enters one of
-four in-flight slots when the insert register is loaded at ``a + 5`` and
-stays there for 12 cycles. The earliest slot is registered, and a five-way
+banks, the ranks of the inserts in flight and the ranks of recent releases.
+An insert's rank enters one of four in-flight slots when the insert register
+is loaded at ``a + 5`` and stays there for 12 cycles. A released rank enters
+one of three release slots when ``V`` is loaded at ``r + 8`` and stays there
+for 10 cycles. The earliest of the seven slots is registered, and a five-way
 compare of it and the four reports loads the lower-edge register, which the
 new-rank logic compares with ``V``. The entry reaches the lower-edge
 register through its bank's report as follows:
@@ -193,6 +195,38 @@ the enqueues accepted at ``a' - 14`` to ``a' - 4`` and the reports of every
 earlier one. Enqueues are four cycles apart, so at most four slots are
 in use. An entry cannot be released before ``a + 21`` (a request issued at
 ``a + 13`` picks at ``a + 21``), so a slot never holds a released rank.
+
+A report lags a release by a varying number of cycles, and the release
+slots make ``W`` independent of that lag. A release by the request issued at
+``r`` leaves the reports as follows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - step
+   * - ``r + 9``
+     - the pick outcome reaches the bank's input register
+   * - ``r + 10``, or ``r + 11`` if the primary bus is busy
+     - mask bit and minima in the bank's descriptors
+   * - ``r + 11`` or ``r + 12``
+     - bank's report register
+   * - ``r + 12`` to ``r + 14``
+     - bank output register, one cycle later if a candidate takes the up link
+   * - ``r + 13`` to ``r + 15``
+     - the top's report register
+   * - ``r + 14`` to ``r + 16``
+     - lower-edge register
+
+The release slot reaches the loads of the lower-edge register at ``r + 10``
+to ``r + 19``, which are those read by the enqueues accepted at ``r + 6`` to
+``r + 15``. A release by a request issued at ``a - 5`` or ``a - 4`` is the
+one in ``V``, and one issued after ``a - 10`` has not reached the lower-edge
+register, so its entry still counts through its bank's report. So an enqueue
+accepted at ``a`` sees every release by a request issued from ``a - 15`` to
+``a`` as if the entry were still live, and every earlier release through the
+reports, which hold it from ``r + 16``. The release slots hold ranks of
+entries that were live, so the argument below holds with them as members.
 
 Suppose every live rank is at or above ``W``. Then every value that joins the
 set ``W`` is taken from is at or above ``W`` too. A new rank is at least

@@ -10,6 +10,7 @@ package limoges_model_pkg;
   localparam int REQUEST_SPACING = 4;
   localparam int STATE_VIEW_LAG = 4;
   localparam int OLD_RECORD_LAG = 5;
+  localparam int RANK_EDGE_LAG = 16;
   localparam int HELD_COUNT_LAG = 10;
   localparam int VISIBLE_AFTER = 13;
   localparam int QUEUE_WRITE_AFTER = 9;
@@ -105,7 +106,7 @@ package limoges_model_pkg;
     longint last_request_edge;
     bit last_request_released;
     entry_t last_released_entry;
-    longint last_release_edge;
+    request_t recent_releases[$];
     longint last_enqueue_edge;
     longint arrival_count;
     request_t pending[$];
@@ -184,8 +185,8 @@ package limoges_model_pkg;
       last_winner = BANKS - 1;
       last_request_edge = -1000;
       last_request_released = 0;
-      last_release_edge = -1000;
       last_enqueue_edge = -1000;
+      recent_releases.delete();
       arrival_count = 0;
       pending.delete();
       output_queue.delete();
@@ -510,7 +511,7 @@ package limoges_model_pkg;
       rank = start_rank + ((longint'(length) * record.weight) >> 6);
       elig = start_elig + ((longint'(length) * record.rate) >> 8);
 
-      // rank window
+      // rank window, in which an entry released by a request issued after a - 16 still counts
       lower_edge = seen_vtime;
       for (int b = 0; b < BANKS; b++) begin
         foreach (live[b][i]) begin
@@ -519,16 +520,17 @@ package limoges_model_pkg;
           end
         end
       end
-      if (recent && last_request_released && last_released_entry.rank < lower_edge) begin
-        lower_edge = last_released_entry.rank;
+      while (recent_releases.size() > 0 && recent_releases[0].issued <= cycle - longint'(RANK_EDGE_LAG)) begin
+        void'(recent_releases.pop_front());
+      end
+      foreach (recent_releases[i]) begin
+        if (recent_releases[i].entry.rank < lower_edge) begin
+          lower_edge = recent_releases[i].entry.rank;
+        end
       end
       if (rank > lower_edge + RANK_SPAN - 1) begin
         rank = lower_edge + RANK_SPAN - 1;
         clamped_rank_total++;
-        if (cycle - last_release_edge <= longint'(QUIET_AFTER_RELEASE) && problem == "") begin
-          problem = $sformatf("flow %0d reaches the rank edge %0d cycles after a release (the lagging-edge case)",
-                              flow, cycle - last_release_edge);
-        end
       end
 
       // eligibility window
@@ -606,7 +608,7 @@ package limoges_model_pkg;
         earlier_release[request.entry.flow] = latest_release[request.entry.flow];
         latest_release[request.entry.flow] = cycle;
         last_released_entry = request.entry;
-        last_release_edge = cycle;
+        recent_releases.push_back(request);
         last_winner = winner;
         bank_releases[winner]++;
         release_total++;

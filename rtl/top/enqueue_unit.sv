@@ -50,6 +50,12 @@ module enqueue_unit
   // register at the latest, so its rank stays in a slot, one register ahead, until then
   localparam int FLIGHT_SLOTS = 4;
   localparam logic [3:0] FLIGHT_LAST_AGE = 4'd11;
+  // a release reaches every report within 12 edges of its request, and its rank stays in a slot
+  // until the request is RELEASE_LAG edges old, so the lower edge does not depend on when a report comes
+  localparam int RELEASE_LAG = 16;
+  localparam int RELEASE_SLOTS = 3;
+  localparam logic [3:0] RELEASE_LAST_AGE = 4'(RELEASE_LAG - 7);
+  localparam int LOW_SLOTS = FLIGHT_SLOTS + RELEASE_SLOTS;
 
   logic                          accepted;
   logic                          ready_next;
@@ -107,7 +113,13 @@ module enqueue_unit
   logic [FLIGHT_SLOTS-1:0][RANK_W-1:0]  flight_rank;
   logic [FLIGHT_SLOTS-1:0][3:0]         flight_age;
   logic [1:0]                           flight_next;
-  logic [FLIGHT_SLOTS-1:0]              flight_first;
+  logic [RELEASE_SLOTS-1:0]             release_valid;
+  logic [RELEASE_SLOTS-1:0][RANK_W-1:0] release_rank;
+  logic [RELEASE_SLOTS-1:0][3:0]        release_age;
+  logic [1:0]                           release_next;
+  logic [LOW_SLOTS-1:0]                 slot_valid;
+  logic [LOW_SLOTS-1:0][RANK_W-1:0]     slot_rank;
+  logic [LOW_SLOTS-1:0]                 slot_first;
   logic                                 flight_low_valid;
   logic [RANK_W-1:0]                    flight_low;
 
@@ -295,30 +307,65 @@ module enqueue_unit
     end
   end
 
-  lowest_rank u_flight_order (
-    .valid(flight_valid),
-    .rank(flight_rank),
-    .first(flight_first)
-  );
-
-  // the earliest in-flight rank is registered, so that the lower edge takes one compare
+  // ranks of recent releases, loaded with V
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      flight_low_valid <= 1'b0;
+      release_valid <= '0;
+      release_next <= '0;
     end else begin
-      flight_low_valid <= |flight_valid;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    for (int i = 0; i < FLIGHT_SLOTS; i++) begin
-      if (flight_first[i]) begin
-        flight_low <= flight_rank[i];
+      for (int i = 0; i < RELEASE_SLOTS; i++) begin
+        if (pick_found && release_next == 2'(i)) begin
+          release_valid[i] <= 1'b1;
+        end else if (release_age[i] == RELEASE_LAST_AGE) begin
+          release_valid[i] <= 1'b0;
+        end
+      end
+      if (pick_found) begin
+        release_next <= (release_next == 2'(RELEASE_SLOTS - 1)) ? '0 : release_next + 2'd1;
       end
     end
   end
 
-  // lower rank edge, from the reports of non-empty banks and the inserts in flight
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < RELEASE_SLOTS; i++) begin
+      if (pick_found && release_next == 2'(i)) begin
+        release_rank[i] <= pick_rank;
+        release_age[i] <= '0;
+      end else if (release_valid[i]) begin
+        release_age[i] <= release_age[i] + 4'd1;
+      end
+    end
+  end
+
+  assign slot_valid = {release_valid, flight_valid};
+  assign slot_rank = {release_rank, flight_rank};
+
+  lowest_rank #(
+    .COUNT(LOW_SLOTS)
+  ) u_flight_order (
+    .valid(slot_valid),
+    .rank(slot_rank),
+    .first(slot_first)
+  );
+
+  // the earliest slot rank is registered, so that the lower edge takes one compare
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      flight_low_valid <= 1'b0;
+    end else begin
+      flight_low_valid <= |slot_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < LOW_SLOTS; i++) begin
+      if (slot_first[i]) begin
+        flight_low <= slot_rank[i];
+      end
+    end
+  end
+
+  // lower rank edge, from the reports of non-empty banks, the inserts in flight and the recent releases
   assign edge_valid = {flight_low_valid, report_valid};
   assign edge_rank = {flight_low, report_rank};
 

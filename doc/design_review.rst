@@ -180,7 +180,7 @@ it bites, against a copy of the RTL with the matching fault put in by hand.
      - With ranks near the upper edge, a duplicate enqueued about eight cycles after the oldest entry's release is clamped by the RTL, whose lower edge still holds the released rank, but not by the model, which takes the exact oldest live rank, so the release order differs.
      - serious
      - The lower edge now has a fixed rule: a released entry's rank counts for the enqueues accepted up to 15 cycles after its request, held in three release slots in the top until every report shows the release, and the model applies the same rule, so the lag of a report no longer shows.
-     - ``window_edge`` run at lags 4 to 24 (the rule's boundary lies between 15 and 16, where the new rank changes), and the ``edges`` run, which includes it at lags 9 and 16
+     - ``window_edge`` run at lags 4 to 24 (the rule's boundary lies between 15 and 16, where the new rank changes), and the ``edges`` run, which includes it at lags 15 and 16
    * - 27
      - An APB write of a weight or rate to a flow never enqueued could make its record valid with ``F`` = 0 and ``E`` = 0, which after a wrap of ``V`` or ``T`` read as later than every tag.
      - serious

@@ -1700,6 +1700,10 @@ module limoges_sched_tb;
       check_counters(1'b1);
       run_ordering_cases();
       check_counters(1'b1);
+
+      // the rank edge on both sides of the release rule's boundary
+      run_window_edge(15);
+      run_window_edge(16);
       scan_clock_reads();
     endtask
 
@@ -2957,19 +2961,16 @@ module limoges_sched_tb;
       check_counters(1'b1);
     endtask
 
-    // A bank's report still shows a released entry for a few cycles, and the design's lower rank
-    // edge follows it, while the model takes the exact oldest live rank. A duplicate that reaches
-    // the upper edge just after two releases is then clamped by the design and not by the model,
-    // and ties with the entry already at the edge. This run is not in the sign-off list.
-    task automatic run_window_edge();
+    // A released rank still counts in the lower rank edge for 15 cycles after its request. A
+    // duplicate that reaches the upper edge lag cycles after two releases is clamped below lag 16
+    // and ties with the entry already at the edge, and is not clamped from 16 on.
+    task automatic run_window_edge(int lag);
       int low_flow = 1;
       int next_flow = 2;
       int chain_flow = 3;
       int keeper_flow = 4;
       int edge_flow = 5;
-      int lag = 8;
       longint first;
-      void'($value$plusargs("lag=%d", lag));
       start_run(1'b0);
       configure_flow(low_flow, 0, 768);
       configure_flow(next_flow, 64, 7680);
@@ -3125,7 +3126,7 @@ module limoges_sched_tb;
       "resets": watchdog_cycles = 60000;
       "reset_start": watchdog_cycles = 40000;
       "mixed": watchdog_cycles = 60000;
-      "edges": watchdog_cycles = 60000;
+      "edges": watchdog_cycles = 100000;
       "crowd": watchdog_cycles = 60000;
       "wrap": watchdog_cycles = 1200000;
       "window_edge": watchdog_cycles = 60000;
@@ -3153,7 +3154,11 @@ module limoges_sched_tb;
       "edges": steps.run_edges();
       "crowd": steps.run_crowd();
       "wrap": steps.run_wrap();
-      "window_edge": steps.run_window_edge();
+      "window_edge": begin
+        automatic int lag = 8;
+        void'($value$plusargs("lag=%d", lag));
+        steps.run_window_edge(lag);
+      end
       "long_wait": steps.run_long_wait();
       "scrub_starve": steps.run_scrub_starve();
       default: fail($sformatf("unknown test %s", test_name));

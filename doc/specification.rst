@@ -489,7 +489,7 @@ cycles after a visit ends.
    * - step
      - cycle
    * - start
-     - the maintenance unit is idle; with eight or fewer sublists free and no insert in flight, only in the turn that the merge scan gives after each pass
+     - the maintenance unit is idle; with eight or fewer sublists free and no insert in flight, only in the turn that the merge scan gives after each pass, which lasts until the scrub has passed the free addresses and visited one sublist
    * - read
      - the port is free, and in the next cycle no insert completes, no upper half of a split is pushed and the write buffer keeps three free slots
    * - word
@@ -529,7 +529,7 @@ cycles.
    * - wait for the descriptor, and its write
      - 4 and 1 at most
    * - one pass of the merge scan with its merges, per address, in a bank with eight or fewer sublists free and no insert in flight
-     - 49 + 9 x 80 = 769 at most
+     - 49 + 9 x 80 + 2 x (80 + 63) = 1,055 at most
 
 The read and descriptor waits come from a check of every insert and request
 timing that the interface allows on a cycle model of the port, the write
@@ -541,25 +541,26 @@ into one sublist or a merge. Inserts are at least four cycles apart, and none
 is in flight during a merge-scan pass. The scan passes once per address at
 most, a pass ends after nine merges because the bank then has more than
 eight sublists free, and a merge with the compaction before it takes at most
-80 cycles.
+80 cycles. A merge or compaction that finds a request's held candidate in one
+of its sublists waits in its commit for 63 cycles at most and then gives up,
+and the scan passes that pair while the candidate is held. Only the held
+candidate's sublist can stop a commit that long, and it belongs to two pairs
+at most, so a pass gives up at most two merges.
 
 .. list-table::
    :header-rows: 1
 
    * - part of the round
      - cycles
-   * - merge-scan passes, 48 x 769
-     - 36,912
+   * - merge-scan passes, 48 x 1,055
+     - 50,640
    * - visits, 24 splits ready and 432 prepared by merges, and one split for every 32 cycles of their own
      - (2,160 + 11 x 456) x 32 / 21 = 10,935
    * - round, and one visit more
-     - 47,847 + 45 = 47,892
+     - 61,575 + 45 = 61,620
 
-The longest interval between two visits of one sublist is thus at most 47,892
-cycles, 37% of the 131,056 allowed. The exception is a merge that finds a
-request's held candidate in one of its sublists. It waits in its commit until
-the candidate is released or a later request holds another, and the scrub
-waits behind it.
+The longest interval between two visits of one sublist is thus at most 61,620
+cycles, 47% of the 131,056 allowed, however long the next request takes.
 
 Free sublists and busy
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -586,7 +587,8 @@ insert enters it.
 Merges start while eight or fewer sublists are free, ahead of busy, so that
 busy is rare. A merge scan that ends without a merge gives the scrub one turn
 before the next scan, so that a bank held busy with no pair to merge still
-scrubs its eligibility times.
+scrubs its eligibility times. The turn lasts until the scrub has visited one
+sublist, because before its read the scrub gives way to the scan.
 
 A bank holds at most ``SUBLISTS * 8`` = 384 entries, and a busy bank has ``u``
 = 44 or more used sublists, each holding at least one entry once reclaims are

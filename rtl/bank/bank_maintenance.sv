@@ -73,6 +73,8 @@ module bank_maintenance
 );
 
   localparam int SCRUB_GAP = 32;
+  // a layout change that waits this long in its commit, which only a held candidate can make it do, gives up
+  localparam logic [5:0] COMMIT_WAIT_LIMIT = 6'd63;
 
   typedef enum logic [2:0] {
     IDLE, READ_FIRST, WAIT_FIRST, STEP, READ_SECOND, WAIT_SECOND, COMMIT
@@ -103,6 +105,7 @@ module bank_maintenance
   logic                      scrub_found;
   logic [INDEX_W-1:0]        scrub_position;
   logic [5:0]                scrub_wait;
+  logic [5:0]                commit_wait;
 
   assign insert_pending = external_insert || park_launch || insert_busy;
 
@@ -207,7 +210,8 @@ module bank_maintenance
     if (operation == SCRUB) begin
       abandon = state == READ_FIRST && !insert_pending && (reclaim_found || (few_free && !scan_rest));
     end else begin
-      abandon = insert_pending || dirty || (state == COMMIT && operation == RECLAIM && !commit);
+      abandon = insert_pending || dirty || (state == COMMIT && operation == RECLAIM && !commit)
+                || (state == COMMIT && commit_wait == COMMIT_WAIT_LIMIT);
     end
   end
 
@@ -330,7 +334,19 @@ module bank_maintenance
     end
   end
 
-  // a merge scan that ends without a merge gives the scrub one turn, so that a bank held busy still scrubs
+  // The scan passes a pair that a held candidate protects, so a request that takes long to come
+  // cannot hold the scrub behind a waiting merge.
+  always_ff @(posedge clk) begin
+    if (!rst_n || state != COMMIT) begin
+      commit_wait <= '0;
+    end else if (commit_wait != COMMIT_WAIT_LIMIT) begin
+      commit_wait <= commit_wait + 6'd1;
+    end
+  end
+
+  // A merge scan that ends without a merge gives the scrub one turn, so that a bank held busy still
+  // scrubs. The turn lasts until the scrub has passed free addresses and visited the next sublist,
+  // since the scrub gives way to the scan before its read.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       previous_valid <= 1'b0;
@@ -338,7 +354,7 @@ module bank_maintenance
     end else begin
       previous_valid <= state == IDLE && !insert_pending && !reclaim_found && few_free && !scan_rest
                         && !mergeable && int'(scan_index) != SUBLISTS - 1;
-      if (state == IDLE && !insert_pending && !reclaim_found) begin
+      if (state == IDLE && !insert_pending && !reclaim_found && !(scan_rest && time_known && scrub_wait == '0)) begin
         scan_rest <= few_free && !scan_rest && int'(scan_index) == SUBLISTS - 1;
       end
     end

@@ -7,6 +7,7 @@ module sched_bank_tb;
   localparam int MAX_ENTRIES = SUBLISTS * 8;
   localparam int FAR_OFFSET = (1 << 17) - 16;
   localparam int BUSY_LIMIT = 4000;
+  localparam int HOLD_GAP = 16;
 
   logic        clk = 1'b0;
   logic        rst_n = 1'b0;
@@ -77,6 +78,7 @@ module sched_bank_tb;
   typedef struct {
     longint      arrive;
     logic [18:0] t;
+    int          outcome;  // planned outcome, or -1
   } request_t;
 
   request_t requests[$];
@@ -142,6 +144,12 @@ module sched_bank_tb;
   bit     split_prev = 1'b0;
   int     busy_run = 0;
   int     request_budget = -1;
+
+  // requests as planned: the gap to the next request, and the outcome (1 taken, 0 not taken, -1 drawn by the phase);
+  // with plan_only, no request is sent once the plan is used up
+  int     plan_gap[$];
+  int     plan_taken[$];
+  bit     plan_only = 1'b0;
 
   // insert completions
   bit     commit_edge[longint];
@@ -415,8 +423,8 @@ module sched_bank_tb;
           outcome_t oc;
           oc.due = rq.arrive + 8;
           oc.taken = 1'b0;
-          if (b >= 0 && $urandom_range(99) < ph.taken_pct
-              && !(ph.hold_high && !rank_before(entries[b].rank, hold_rank))) begin
+          if (b >= 0 && (rq.outcome >= 0 ? rq.outcome == 1 : ($urandom_range(99) < ph.taken_pct
+              && !(ph.hold_high && !rank_before(entries[b].rank, hold_rank))))) begin
             n_found++;
             oc.taken = 1'b1;
             entries[b].removed = 1'b1;
@@ -504,17 +512,23 @@ module sched_bank_tb;
         dn_outcome_valid <= 1'b1;
         dn_outcome_taken <= oc.taken;
       end
-      if (ph.requests && request_budget != 0 && e + 1 >= next_req) begin
+      if (ph.requests && request_budget != 0 && e + 1 >= next_req && (!plan_only || plan_gap.size() != 0)) begin
         request_t rq;
         if (request_budget > 0) request_budget--;
         rq.arrive = e + 1;
         rq.t = time_at(e + 1);
+        rq.outcome = -1;
+        if (plan_gap.size() != 0) begin
+          rq.outcome = plan_taken.pop_front();
+          next_req = e + 1 + longint'(plan_gap.pop_front());
+        end else begin
+          next_req = e + 1 + longint'($urandom_range(ph.req_max, ph.req_min));
+        end
         requests.push_back(rq);
         dn_valid <= 1'b1;
         dn_op <= OP_REQUEST;
         dn_payload <= {29'b0, rq.t};
         req_here = 1'b1;
-        next_req = e + 1 + longint'($urandom_range(ph.req_max, ph.req_min));
       end
       if (ins_waiting) begin
         // held back by a request in the previous cycle
@@ -1044,6 +1058,72 @@ module sched_bank_tb;
     drain(2000);
   endtask
 
+  // ranks of the waiting entries of starve, rising, eight to a sublist and twelve in the last
+  logic [17:0] wait_ranks[$];
+
+  // a rank that goes into waiting sublist k, after its entries
+  function automatic logic [17:0] wait_sublist_rank(int k);
+    if (k >= 36) return wait_ranks[wait_ranks.size() - 1];
+    if (rank_before(wait_ranks[8 * k + 7], wait_ranks[8 * k + 8])) return wait_ranks[8 * k + 7];
+    return wait_ranks[8 * k + 8] - 18'd1;
+  endfunction
+
+  // after starve's stream, one young entry goes into each waiting sublist from the third, three of them split so that
+  // 40 sublists are used, and the first two take one each last. Each insert raises the old times of its word, so every
+  // word was raised in the last 300 cycles, and only the first two sublists can be merged. Requests then release the
+  // oldest entries of the first sublist one at a time and hold the next, so that a compaction or merge of the two
+  // starts between a release and the next hold and then finds the held candidate in its commit. No request comes for
+  // 2^18 + 2,048 cycles after the last insert, so every old time has left the eligible range unless the scrub has
+  // visited its sublist while the bank has few free sublists and a merge waits: the first request must return the
+  // oldest entry, and every entry is then taken.
+  task automatic held_layout_stall();
+    phase_t p;
+    scripted_t sc;
+    longint wait_edges;
+    int n;
+    int pairs;
+    p = base_phase("align the held layout");
+    p.rank_mode = RANK_BASE; p.equal_pct = 0; p.dup_pct = 0; p.near_pct = 0; p.far_pct = 0; p.req_min = 4;
+    p.req_max = 4; p.taken_pct = 100; p.hold_high = 1'b1; p.inserts = 1'b0;
+    // the insert into the first sublist comes 4 * 56 + 2 edges after the first, at T = 2,348 modulo 4,096
+    wait_edges = (2122 - (t0 + edge_n) % 4096 + 8192) % 4096;
+    run_phase(p, int'(wait_edges) + 64);
+    sc.abs_elig = 0;
+    n = 0;
+    for (int k = 2; k <= 36; k++) begin
+      int count;
+      count = (k == 20 || k == 28) ? 9 : (k == 36 ? 5 : 1);
+      sc.rank = wait_sublist_rank(k);
+      repeat (count) begin script.push_back(sc); n++; end
+    end
+    sc.rank = wait_sublist_rank(1);
+    script.push_back(sc);
+    sc.rank = wait_sublist_rank(0);
+    script.push_back(sc);
+    n += 2;
+    p.name = "young entry in every waiting sublist";
+    p.inserts = 1'b1; p.scripted_only = 1'b1; p.gap_min = 4; p.gap_max = 4; p.fill = MAX_ENTRIES;
+    next_ins = edge_n + 2;
+    run_phase(p, 4 * n + 4);
+    if (script.size() != 0) fail($sformatf("%0d scripted inserts not sent", script.size()));
+    $display("%0d: last insert at T %0d modulo 4096", edge_n, time_at(last_ins_eff) % 4096);
+    // releases and holds in the first sublist; the number of pairs puts the last gap on the merge scan's visit
+    p.name = "release and hold";
+    p.inserts = 1'b0;
+    plan_only = 1'b1;
+    if (!$value$plusargs("hold_pairs=%d", pairs)) pairs = 5;
+    for (int i = 0; i < pairs; i++) begin
+      plan_taken.push_back(1); plan_gap.push_back(HOLD_GAP);
+      plan_taken.push_back(0); plan_gap.push_back(4);
+    end
+    next_req = edge_n + 12;
+    run_phase(p, pairs * (HOLD_GAP + 4) + 40);
+    p.name = "held";
+    run_phase(p, int'(last_ins_eff + (1 << 18) + 2048 - edge_n));
+    plan_only = 1'b0;
+    drain(4 * live_count + 200);
+  endtask
+
   // entries above a stream of lower ranks wait 2^17 cycles in a quiet bank, where the scrub raises each of them once,
   // and then 2^18 cycles in which inserts 5 or 6 cycles apart keep one in flight in every cycle, so only a scrub that
   // runs between the inserts keeps them eligible
@@ -1055,6 +1135,7 @@ module sched_bank_tb;
     rank_last = rank_base + 18'd20000;
     hold_rank = rank_last;
     run_phase(p, 1400);
+    foreach (entries[i]) wait_ranks.push_back(entries[i].rank);
     p.name = "quiet";
     p.inserts = 1'b0; p.requests = 1'b0;
     run_phase(p, wait_edges);
@@ -1062,7 +1143,7 @@ module sched_bank_tb;
     p.rank_mode = RANK_BASE; p.equal_pct = 0; p.dup_pct = 0; p.near_pct = 0; p.far_pct = 0; p.gap_min = 5;
     p.gap_max = 6; p.req_min = 4; p.req_max = 4; p.taken_pct = 100; p.hold_high = 1'b1; p.fill = MAX_ENTRIES;
     run_phase(p, (1 << 18) + 2000);
-    drain(2000);
+    held_layout_stall();
   endtask
 
   // no request reaches the bank for longer than 3 * 2^17 cycles after its reset, so it knows T only from the top's

@@ -1704,6 +1704,7 @@ module limoges_sched_tb;
       // the rank edge on both sides of the release rule's boundary
       run_window_edge(15);
       run_window_edge(16);
+      run_flight_edge();
       scan_clock_reads();
     endtask
 
@@ -3034,6 +3035,52 @@ module limoges_sched_tb;
       while (model.now() < model.flows[keeper_flow].elig + 2) begin
         wait_cycles(256);
       end
+      drain();
+      quiesce();
+      check_counters(1'b1);
+    endtask
+
+    // A new rank falls below V when a request releases a higher entry before the new one is
+    // visible, and it holds the lower rank edge from its in-flight slot until its bank reports it.
+    // Inserts take the slots in turn from the main reset, so the low entry is in slot 0 while slot 2
+    // keeps the chain's top rank, and a duplicate of the chain four cycles later is clamped above it.
+    task automatic run_flight_edge();
+      int chain_flow = 6;
+      int high_flow = 7;
+      int low_flow = 8;
+      longint first;
+      longint accepted;
+      string name = "rank edge in flight";
+      start_run(1'b0);
+      configure_flow(chain_flow, 255, 0);
+      configure_flow(high_flow, 64, 0);
+      configure_flow(low_flow, 64, 0);
+      offer_percent = 100;
+      deq_mode = DEQ_LOW;
+
+      // the chain up to the edge, then the high entry
+      for (int i = 0; i < 3; i++) begin
+        offer(chain_flow, 16383);
+      end
+      take_offers();
+      if (model.flows[chain_flow].finish != RANK_SPAN - 1) begin
+        fail($sformatf("%s: the chain ends at rank %0d", name, model.flows[chain_flow].finish));
+      end
+      enqueue_one(high_flow, 1000, first);
+
+      // the low entry, the release that lifts V past it, and the clamped duplicate
+      accepted = first + 24;
+      request_at(accepted);
+      enqueue_at(accepted, low_flow, 500);
+      enqueue_at(accepted + 4, chain_flow, 16383);
+      expect_request(accepted, high_flow, name);
+      if (model.flows[chain_flow].finish != model.flows[low_flow].finish + RANK_SPAN - 1) begin
+        fail($sformatf("%s: the duplicate ranks %0d, the low entry %0d", name, model.flows[chain_flow].finish,
+                       model.flows[low_flow].finish));
+      end
+      quiesce();
+      script_ready.delete();
+      check_flow(chain_flow);
       drain();
       quiesce();
       check_counters(1'b1);

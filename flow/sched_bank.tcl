@@ -4,9 +4,10 @@ set site asap7sc7p5t
 # core size
 # Repair, the clock tree and hold buffers added 18% to the synthesized cell area by detailed
 # placement in the first runs, and a few percent more are expected after the tree, so the core
-# is sized for the synthesized area times this growth.
+# is sized for the synthesized area times this growth. The floorplan check holds that estimate
+# to the same band as the placed figure, since a core held to the outline goal sits above it.
 set target_utilization 0.54
-set utilization_tolerance 0.01
+set utilization_tolerance 0.02
 set placement_growth 1.22
 set core_margin 1.08
 

@@ -2,15 +2,15 @@ Integration notes
 =================
 
 limoges-sched is the flow scheduler of one 400 Gb/s port: a top,
-``limoges_sched``, built as an L-shaped block of 527.04 x 329.4 um in ASAP7,
-with four copies of one hardened partition, ``sched_bank`` (149.418 x
-149.58 um), placed inside it. The north-east quarter of the L's bounding box
+``limoges_sched``, built as an L-shaped block of 529.632 x 331.02 um in ASAP7,
+with four copies of one hardened partition, ``sched_bank`` (150.93 x
+150.39 um), placed inside it. The north-east quarter of the L's bounding box
 is left to the traffic manager's descriptor memory. The block runs at
 900 MHz on ``clk``, with APB on ``apb_clk`` and scan shift on ``scan_clk``,
 both at 100 MHz. Ports, registers and ordering rules are given in the
 interface document; this note gives what an integrator needs beside them.
-Figures come from the layouts ``bank-8`` and ``top-9`` and their runs,
-recorded in the run record *final-8*; timing through the SRAMs rests on
+Figures come from the layouts ``bank-13`` and ``top-14`` and their runs,
+recorded in the run record *final-10*; timing through the SRAMs rests on
 their typical-only views with a 10% derate, so every timing and power figure
 here is an estimate.
 
@@ -28,10 +28,14 @@ LEF has its obstructions cut to the L, since the abstract writer sets its
 size and blockages to the bounding box. The SRAMs have no layout in the kit,
 so both GDS files carry their LEF abstracts.
 
-From a clean clone of d50c129 the target rebuilt both levels in 24 minutes
-and read every view back. Its netlists, SPEF, Liberty, LEF and SDC equal
-those of ``bank-8`` and ``top-9`` byte for byte, and its GDS files differ
-only in their dates.
+On ``bank-13`` and ``top-14`` the target built and read back every view of
+both levels. Each LEF agrees with its GDS outline (150.93 x 150.39 um and
+529.632 x 331.02 um), and nine timing reads of the bank's views and seven of
+the top's, across corners and modes, ran without an error, with worst setup +31.1 ps
+and +77.0 ps and hold +8.6 ps and +8.8 ps. From a clean clone of d50c129 the
+target had rebuilt ``bank-8`` and ``top-9`` in 24 minutes, with netlists,
+SPEF, Liberty, LEF and SDC equal byte for byte and GDS files that differed
+only in their dates (``runs/handoff-clean.rst``).
 
 Bank partition budgets
 ----------------------
@@ -62,11 +66,12 @@ Every input is driven by ``BUFx4_ASAP7_75t_R`` and every output loads 8 fF.
 The 0.722 ns is 65% of the 1.111 ns period left to the top's register and
 wiring; the bank keeps 35%. Both ends of each link are registered at the
 bank's pins, so the budget holds in every position and orientation. The
-bank's own tree puts its registers 236.5 ps after its ``clk`` pin at SS.
+bank's own tree puts its registers about 205 to 230 ps after its ``clk`` pin
+at SS (``bank-13``).
 
 Flat timing of both levels together, with both netlists linked and each
 level's extracted parasitics (the bank's under each instance), propagated
-clocks, SS for setup and FF for hold (``make flat-timing`` on ``top-9``):
+clocks, SS for setup and FF for hold (``make flat-timing`` on ``top-14``):
 
 .. list-table::
    :header-rows: 1
@@ -77,29 +82,29 @@ clocks, SS for setup and FF for hold (``make flat-timing`` on ``top-9``):
      - hold down, up (ps)
    * - ``u_bank0``
      - south-west corner, R0
-     - +617.4, +562.0
-     - +50.1, +60.7
+     - +614.4, +647.1
+     - +66.6, +61.2
    * - ``u_bank1``
      - south leg east of the dequeue slot, MY
-     - +582.7, +538.1
-     - +54.1, +74.2
+     - +553.2, +599.1
+     - +64.6, +60.8
    * - ``u_bank2``
      - east end of the south leg, MY
-     - +334.8, +354.3
-     - +143.4, +138.2
+     - +282.9, +365.7
+     - +165.1, +120.9
    * - ``u_bank3``
      - above bank 0, MX
-     - +624.1, +545.7
-     - +56.7, +59.6
+     - +603.8, +579.6
+     - +69.9, +62.9
 
 Down is from the top's dequeue unit into the bank, up from the bank back to
 the top. Bank 2's links run west under the notch, which is why they hold the
 least slack.
 
 The top's part of each link path is measured against its 0.722 ns share on
-the same flat timing at SS (``make link-share`` on ``top-9``). The reference
-is the mean clock arrival at the bank instance's own registers (470.1 to
-479.5 ps). Into a bank, the top's part is the arrival at the bank's first cell
+the same flat timing at SS (``make link-share`` on ``top-14``). The reference
+is the mean clock arrival at the bank instance's own registers (502.1 to
+512.4 ps). Into a bank, the top's part is the arrival at the bank's first cell
 on the link net less the reference. Out of a bank, it is the period less the
 bank's part (arrival at the bank's driver less the reference) less the slack
 of the worst path through the pin, so it holds the top's wire and logic
@@ -114,17 +119,17 @@ link pins were timed.
      - down: top's part, margin (ns), pin
      - up: top's part, margin (ns), pin
    * - ``u_bank0``
-     - 0.240, +0.482, ``dn_outcome_valid``
-     - 0.297, +0.425, ``up_kind``
+     - 0.287, +0.435, ``dn_payload[3]``
+     - 0.211, +0.511, ``up_kind``
    * - ``u_bank1``
-     - 0.295, +0.428, ``dn_outcome_valid``
-     - 0.315, +0.407, ``up_kind``
+     - 0.365, +0.357, ``dn_payload[10]``
+     - 0.259, +0.463, ``up_kind``
    * - ``u_bank2``
-     - 0.559, +0.163, ``dn_payload[7]``
-     - 0.488, +0.234, ``up_rank[11]``
+     - 0.599, +0.123, ``dn_payload[11]``
+     - 0.497, +0.225, ``up_kind``
    * - ``u_bank3``
-     - 0.260, +0.462, ``dn_outcome_taken``
-     - 0.311, +0.411, ``up_kind``
+     - 0.280, +0.442, ``dn_payload[3]``
+     - 0.282, +0.440, ``up_kind``
 
 Every path stays inside the top's share in all four positions and
 orientations, so the one set of bank budgets holds. Only setup at SS is
@@ -134,7 +139,7 @@ Dequeue latency
 ---------------
 
 From ``deq_ready`` high to ``deq_valid`` with the flow ID, over the 14 bench
-logs of the top's sign-off run on ``top-9`` (``make latency-bank``): 10 cycles
+logs of the top's sign-off run on ``top-14`` (``make latency-bank``): 10 cycles
 from each of the four banks, against a limit of 11. The bank at the far end of
 the south leg takes no more cycles than the nearest, since every link crosses
 in one cycle.
@@ -143,8 +148,9 @@ Pins
 ----
 
 Enqueue pins follow the traffic manager's order, from the north end of the
-notch's west edge down to its inner corner at (263.52, 164.7) um and then east
-along its south edge, on a 0.288 um pitch. Coordinates are pin centres.
+notch's west edge down to its inner corner at (264.816, 165.51) um and then
+east along its south edge, on a 0.288 um pitch. Coordinates are pin centres,
+read from the final DEF of ``top-14``.
 
 .. list-table::
    :header-rows: 1
@@ -158,137 +164,137 @@ along its south edge, on a 0.288 um pitch. Coordinates are pin centres.
      - ``enq_valid``
      - notch west edge
      - M4
-     - (263.478, 169.884)
+     - (264.774, 170.700)
    * - 2
      - ``enq_flow[10]``
      - notch west edge
      - M4
-     - (263.478, 169.596)
+     - (264.774, 170.412)
    * - 3
      - ``enq_flow[9]``
      - notch west edge
      - M4
-     - (263.478, 169.308)
+     - (264.774, 170.124)
    * - 4
      - ``enq_flow[8]``
      - notch west edge
      - M4
-     - (263.478, 169.020)
+     - (264.774, 169.836)
    * - 5
      - ``enq_flow[7]``
      - notch west edge
      - M4
-     - (263.478, 168.732)
+     - (264.774, 169.548)
    * - 6
      - ``enq_flow[6]``
      - notch west edge
      - M4
-     - (263.478, 168.444)
+     - (264.774, 169.260)
    * - 7
      - ``enq_flow[5]``
      - notch west edge
      - M4
-     - (263.478, 168.156)
+     - (264.774, 168.972)
    * - 8
      - ``enq_flow[4]``
      - notch west edge
      - M4
-     - (263.478, 167.868)
+     - (264.774, 168.684)
    * - 9
      - ``enq_flow[3]``
      - notch west edge
      - M4
-     - (263.478, 167.580)
+     - (264.774, 168.396)
    * - 10
      - ``enq_flow[2]``
      - notch west edge
      - M4
-     - (263.478, 167.292)
+     - (264.774, 168.108)
    * - 11
      - ``enq_flow[1]``
      - notch west edge
      - M4
-     - (263.478, 167.004)
+     - (264.774, 167.820)
    * - 12
      - ``enq_flow[0]``
      - notch west edge
      - M4
-     - (263.478, 166.716)
+     - (264.774, 167.532)
    * - 13
      - ``enq_length[13]``
      - notch south edge
      - M5
-     - (265.500, 164.658)
+     - (266.796, 165.468)
    * - 14
      - ``enq_length[12]``
      - notch south edge
      - M5
-     - (265.788, 164.658)
+     - (267.084, 165.468)
    * - 15
      - ``enq_length[11]``
      - notch south edge
      - M5
-     - (266.076, 164.658)
+     - (267.372, 165.468)
    * - 16
      - ``enq_length[10]``
      - notch south edge
      - M5
-     - (266.364, 164.658)
+     - (267.660, 165.468)
    * - 17
      - ``enq_length[9]``
      - notch south edge
      - M5
-     - (266.652, 164.658)
+     - (267.948, 165.468)
    * - 18
      - ``enq_length[8]``
      - notch south edge
      - M5
-     - (266.940, 164.658)
+     - (268.236, 165.468)
    * - 19
      - ``enq_length[7]``
      - notch south edge
      - M5
-     - (267.228, 164.658)
+     - (268.524, 165.468)
    * - 20
      - ``enq_length[6]``
      - notch south edge
      - M5
-     - (267.516, 164.658)
+     - (268.812, 165.468)
    * - 21
      - ``enq_length[5]``
      - notch south edge
      - M5
-     - (267.804, 164.658)
+     - (269.100, 165.468)
    * - 22
      - ``enq_length[4]``
      - notch south edge
      - M5
-     - (268.092, 164.658)
+     - (269.388, 165.468)
    * - 23
      - ``enq_length[3]``
      - notch south edge
      - M5
-     - (268.380, 164.658)
+     - (269.676, 165.468)
    * - 24
      - ``enq_length[2]``
      - notch south edge
      - M5
-     - (268.668, 164.658)
+     - (269.964, 165.468)
    * - 25
      - ``enq_length[1]``
      - notch south edge
      - M5
-     - (268.956, 164.658)
+     - (270.252, 165.468)
    * - 26
      - ``enq_length[0]``
      - notch south edge
      - M5
-     - (269.244, 164.658)
+     - (270.540, 165.468)
    * - 27
      - ``enq_ready``
      - notch south edge
      - M5
-     - (269.532, 164.658)
+     - (270.828, 165.468)
 
 The other pins:
 
@@ -302,11 +308,11 @@ The other pins:
    * - south, between the dequeue slot's memories
      - M5
      - ``deq_valid``, ``deq_ready``, ``deq_flow[10:0]``, ``clk``, ``rst_n``, ``scan_clk``, ``test_mode``, ``scan_en``, ``scan_si[3:0]``, ``scan_so[3:0]``
-     - x 171.564 to 194.028
+     - x 173.100 to 193.548
    * - west, above bank 3
      - M4
      - ``apb_*``, ``apb_clk``, ``apb_rst_n``
-     - y 314.316 to 327.372
+     - y 315.948 to 329.004
    * - supply
      - M9
      - ``VDD``, ``VSS`` straps over the whole L
@@ -316,23 +322,33 @@ Clocks, resets and scan
 -----------------------
 
 ``clk`` and ``apb_clk`` each pass a clock mux, which selects ``scan_clk`` when
-``test_mode`` is 1, and synthesis maps each to one ``OA222x2``. Clock gates
-are ``ICGx*`` cells behind the ``clock_gate`` wrapper with their test enable
-on ``scan_en``: 80 in the top, 64 of them in the release map, and 166 in each bank. At SS in
-functional mode the top's registers lie between 491 and 512 ps after ``clk``
-and the bus domain's between 511 and 513 ps after ``apb_clk``; the banks'
-clock pins are reached at 271.8 to 280.7 ps, so their registers clock at
-about 508 to 517 ps. In shift mode the bus tree's registers clock about
-140 ps before the main tree's, which matters only for the one scan link in
-each chain that crosses between them.
+``test_mode`` is 1. Synthesis maps each mux to one ``OA222x2``, with one
+inverter on ``test_mode`` shared by both, and in ``top-14`` both muxes are
+``OA222x2_ASAP7_75t_SL``. Clock gates are ``ICGx*`` cells behind the
+``clock_gate`` wrapper with their test enable on ``scan_en``: 80 in the top,
+64 of them in the release map, and 166 in each bank.
+
+Clock arrivals were measured in OpenSTA at SS with propagated clocks, on the
+final netlist and SPEF of ``top-14`` with each bank as the SS Liberty view of
+``bank-13``, and each figure lies midway between the early and late arrival.
+In functional mode the top's registers lie between 506 and 530 ps after
+``clk``, and the bus domain's between 477 and 486 ps after ``apb_clk``. The
+banks' clock pins are reached at 288.4 to 298.5 ps. The bank's own tree
+takes about 205 to 230 ps from its ``clk`` pin to its registers (214 ps on
+average, measured on the final netlist and SPEF of ``bank-13``), so their
+registers clock at about 494 to 528 ps. In shift mode the bus tree's
+registers clock about 185 ps before the main tree's. This matters only for
+the two scan links of chain 0 that enter and leave the bus domain's 76
+flops, since the other chains hold none of them.
 
 Both resets are active low, assert asynchronously and are released through
 a two-stage synchronizer. Each must stay low for at least 40 ns with both
 clocks running. ``enq_ready`` first rises 256 to 260 cycles after ``rst_n``
 rises, once the flow-state memories are cleared.
 
-There are four chains, from ``scan_si[i]`` through bank 0 to bank 3 (2,205
-or 2,206 flops in each bank) and then the top's own flops to ``scan_so[i]``:
+There are four chains, from ``scan_si[i]`` through bank 0 to bank 3 (2,207
+flops in each bank) and then the top's own flops to ``scan_so[i]``. The
+lengths are those of the chain lists of ``bank-13`` and ``top-14``.
 
 .. list-table::
    :header-rows: 1
@@ -342,37 +358,38 @@ or 2,206 flops in each bank) and then the top's own flops to ``scan_so[i]``:
      - flops in the top
      - length
    * - 0
-     - 4 x 2,205
-     - 941
-     - 9,761
+     - 4 x 2,207
+     - 959
+     - 9,787
    * - 1
-     - 4 x 2,206
-     - 941
-     - 9,765
+     - 4 x 2,207
+     - 959
+     - 9,787
    * - 2
-     - 4 x 2,205
-     - 941
-     - 9,761
+     - 4 x 2,207
+     - 959
+     - 9,787
    * - 3
-     - 4 x 2,206
-     - 942
-     - 9,766
+     - 4 x 2,207
+     - 959
+     - 9,787
 
 Shift runs on ``scan_clk`` at 100 MHz with ``test_mode`` and ``scan_en``
-high; scan data is timed at 4 ns in and out against ``scan_clk``. ASAP7's scan
-flop has only an inverted output, so chains 0 and 2 of the bank invert an odd
-number of times along their length.
+high. Scan data is timed at 4 ns in and out against ``scan_clk``. ASAP7's scan
+flop has only an inverted output, so every chain of the bank, and the top's
+part of every chain, inverts an odd number of times along its length.
 
 Power and IR drop
 -----------------
 
 Power at TT, with the activity of the top bench's workload run and each bank
-counted with the 30.17 mW of its own run (``bank-8``): 151 mW for the whole
-block, most of it in the SRAMs, whose power rests on their views only.
+counted with the 30.92 mW of its own run (``bank-13``): 154.6 mW for the
+whole block (``top-14``), most of it in the SRAMs, whose power rests on their
+views only.
 
-Static IR drop, with each SRAM counted at 4 mW: 0.29% inside a bank
-(``bank-8``) and 1.42% on VDD and 1.43% on VSS in the top (``top-9``), 1.72% at
-most with the levels added. The limit is 3% per
+Static IR drop, with each SRAM counted at 4 mW: 0.31% inside a bank
+(``bank-13``) and 1.46% on VDD and 1.45% on VSS in the top (``top-14``),
+1.77% at most with the levels added. The limit is 3% per
 rail, shared as 1% inside a bank and 2% in the top.
 
 The SRAMs (three ``fakeram7_64x256`` in each bank, four ``fakeram_256x128``
@@ -382,14 +399,12 @@ delays by 10% early and late, twice the 5% applied to standard cells.
 Open items
 ----------
 
-* The top is not signed off: the gate-level ``edges`` run and the drc markers
-  inside the flow-state memories' abstracts are faults of the sign-off
-  command, each with an own check standing in, and the top bench catches 25
-  of 30 mutants against 26.
-* The figures here come from ``bank-8`` and ``top-9``. The current RTL,
-  whose scrub runs between inserts and whose banks take the time from the
-  top after a reset, is laid out as ``bank-12`` (150.93 x 150.39 um) and
-  ``top-12`` (529.632 x 331.02 um) and not yet signed off, and these notes
-  have not been measured on it. Its bank link adds one transfer after each
-  reset, given in the interface document's bank link section.
+* Neither level is signed off. Each bench catches 25 of 30 mutants against
+  26. At the top, the gate-level ``edges`` run and the drc markers inside the
+  flow-state memories' abstracts are faults of the sign-off command, each
+  with an own check standing in.
+* The shift-mode SDC holds ``scan_en`` at 1, and OpenSTA then leaves the
+  registers behind clock gates untimed in shift mode. With ``scan_en`` left
+  free, register-to-register hold at FF is met on ``bank-13`` (+8.79 ps) and
+  ``top-14`` (+8.92 ps). The constraint is not yet changed.
 * Release 1.0 is not made.

@@ -756,8 +756,10 @@ top's 1.6:1 box at most 175,600 um2. Later RTL whose square would be larger
 is held to 22,700 um2 instead: its core is one row lower than that square
 and as wide as the area allows, so that two banks and the channel keep the
 top inside its goal, and its utilization comes out a little above 54%. The
-scrub between inserts took ``A`` to 7,571 um2, and the core to 148.77 x
-148.23 um (die 150.93 x 150.39 um). Two macros stand on the west edge, mirrored so that their
+scrub between inserts took ``A`` to 7,571 um2 (run ``bank-12``) and the
+scrub's later fixes to 7,611 um2 (run ``bank-13``), with the core at 148.77
+x 148.23 um (die 150.93 x 150.39 um), where ``bank-13`` holds 54.7% as
+placed. Two macros stand on the west edge, mirrored so that their
 pins face east, and one on the east edge with its pins facing west, so that
 the engine lies between the pin edges with the descriptor array beside it.
 Each macro sits in its corner of the core, moved by less than one track pitch

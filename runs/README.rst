@@ -237,6 +237,39 @@ estimates.
      - 1 track
      - 0
      - 3,321
+   * - ``top-13``
+     - 9f55475 (bank RTL of efd053a)
+     - ``limoges_sched``
+     - GDS, whole sign-off stopped after its mutant check (24 of 30) once the bank's scrub faults were found; flow figures
+     - 21,909 (16,663)
+     - +70.3 (flow)
+     - 0
+     - +12.4 (flow)
+     - 2 tracks
+     - 0
+     - 3,353
+   * - ``bank-13``
+     - 003bbf7 (run at dc93978)
+     - ``sched_bank``
+     - GDS, whole sign-off: SIGNOFF OPEN, 27 checks pass, mutants open as listed
+     - 63,889 (54,175)
+     - +32.6
+     - 0
+     - +8.5
+     - 31 tracks
+     - 0
+     - 9,148
+   * - ``top-14``
+     - 003bbf7 (bench of dc93978)
+     - ``limoges_sched``
+     - GDS, whole sign-off: SIGNOFF OPEN, 25 checks pass, mutants, gatesim, drc and levels open as listed
+     - 21,998 (16,663)
+     - +77.8
+     - 0
+     - +8.7
+     - 1 track
+     - 0
+     - 3,368
 
 Records
 -------
@@ -270,5 +303,9 @@ Records
   the bank's time from reset, the outline held to its goal, and the layout
   checks of ``bank-12`` and ``top-12``.
 
+* ``final-10.rst``: the rank window's lower edge by a fixed rule, two faults
+  of the bank's scrub in a bank with few free sublists, and the whole runs
+  of ``bank-13`` and ``top-14``.
+
 ``sched_bank_final.png`` and ``limoges_sched_final.png`` show the layouts of
-``bank-12`` and ``top-12``, without the supply straps.
+``bank-13`` and ``top-14``, without the supply straps.

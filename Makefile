@@ -42,7 +42,10 @@ bench-%:
 # own checks on the results
 layout: layout-sched_bank layout-limoges_sched
 
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv from these runs
+SIGNOFF_FLAGS ?=
+
 signoff: layout
-	$(SIGNOFF) run signoff/sched_bank.toml -j $(JOBS) --out build/signoff/sched_bank
-	$(SIGNOFF) run signoff/limoges_sched.toml -j $(JOBS) --out build/signoff/limoges_sched
+	$(SIGNOFF) run signoff/sched_bank.toml -j $(JOBS) $(SIGNOFF_FLAGS) --out build/signoff/sched_bank
+	$(SIGNOFF) run signoff/limoges_sched.toml -j $(JOBS) $(SIGNOFF_FLAGS) --out build/signoff/limoges_sched
 	$(MAKE) own-checks

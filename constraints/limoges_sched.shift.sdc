@@ -15,8 +15,8 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram_256x128]
 
 # in test mode the clock muxes pass scan_clk, and the resets bypass their synchronizers
 set_case_analysis 1 [get_ports test_mode]
-# every scan flop takes its scan input, and every clock gate is open
-set_case_analysis 1 [get_ports scan_en]
+# scan_en stays free, so that shift and capture are both timed on scan_clk. Held at 1, it stops
+# the timer's clock at every clock gate and leaves the gated registers untimed.
 # clk and apb_clk reach only the clock muxes, which test_mode turns away from them
 set_case_analysis 0 [get_ports {clk apb_clk}]
 

@@ -14,8 +14,8 @@ set_timing_derate -late 1.05 -cell_delay -net_delay
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram7_64x256]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram7_64x256]
 
-# every scan flop takes its scan input, and every clock gate is open
-set_case_analysis 1 [get_ports scan_en]
+# scan_en stays free, so that shift and capture are both timed on scan_clk. Held at 1, it stops
+# the timer's clock at every clock gate and leaves the gated registers untimed.
 
 # port environment
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]

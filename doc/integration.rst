@@ -375,7 +375,11 @@ lengths are those of the chain lists of ``bank-13`` and ``top-14``.
      - 9,787
 
 Shift runs on ``scan_clk`` at 100 MHz with ``test_mode`` and ``scan_en``
-high. Scan data is timed at 4 ns in and out against ``scan_clk``. ASAP7's scan
+high. Scan data is timed at 4 ns in and out against ``scan_clk``. The
+shift-mode SDC holds only ``test_mode`` and leaves ``scan_en`` free, so that
+shift and capture are both timed on ``scan_clk``. With ``scan_en`` held at 1,
+OpenSTA passes no clock edge through the clock gates and leaves the gated
+registers untimed. ASAP7's scan
 flop has only an inverted output, so every chain of the bank, and the top's
 part of every chain, inverts an odd number of times along its length.
 
@@ -403,8 +407,4 @@ Open items
   26. At the top, the gate-level ``edges`` run and the drc markers inside the
   flow-state memories' abstracts are faults of the sign-off command, each
   with an own check standing in.
-* The shift-mode SDC holds ``scan_en`` at 1, and OpenSTA then leaves the
-  registers behind clock gates untimed in shift mode. With ``scan_en`` left
-  free, register-to-register hold at FF is met on ``bank-13`` (+8.79 ps) and
-  ``top-14`` (+8.92 ps). The constraint is not yet changed.
 * Release 1.0 is not made.

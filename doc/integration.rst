@@ -9,10 +9,10 @@ is left to the traffic manager's descriptor memory. The block runs at
 900 MHz on ``clk``, with APB on ``apb_clk`` and scan shift on ``scan_clk``,
 both at 100 MHz. Ports, registers and ordering rules are given in the
 interface document; this note gives what an integrator needs beside them.
-Figures come from the layouts ``bank-13`` and ``top-14`` and their runs,
-recorded in the run record *final-10*; timing through the SRAMs rests on
-their typical-only views with a 10% derate, so every timing and power figure
-here is an estimate.
+Figures come from the layouts of release 1.0, ``bank-14`` and ``top-15``,
+and their runs, recorded in the run record *release-1.0*. Timing through the
+SRAMs rests on their typical-only views with a 10% derate, so every timing
+and power figure here is an estimate.
 
 Views
 -----
@@ -28,12 +28,12 @@ LEF has its obstructions cut to the L, since the abstract writer sets its
 size and blockages to the bounding box. The SRAMs have no layout in the kit,
 so both GDS files carry their LEF abstracts.
 
-On ``bank-13`` and ``top-14`` the target built and read back every view of
+On ``bank-14`` and ``top-15`` the target built and read back every view of
 both levels. Each LEF agrees with its GDS outline (150.93 x 150.39 um and
 529.632 x 331.02 um), and nine timing reads of the bank's views and seven of
-the top's, across corners and modes, ran without an error, with worst setup +31.1 ps
-and +77.0 ps and hold +8.6 ps and +8.8 ps. From a clean clone of d50c129 the
-target had rebuilt ``bank-8`` and ``top-9`` in 24 minutes, with netlists,
+the top's, across corners and modes, ran without an error, with worst setup
++21.7 ps and +69.4 ps and hold +8.5 ps and +14.4 ps. From a clean clone of
+d50c129 the target had rebuilt ``bank-8`` and ``top-9`` in 24 minutes, with netlists,
 SPEF, Liberty, LEF and SDC equal byte for byte and GDS files that differed
 only in their dates (``runs/handoff-clean.rst``).
 
@@ -66,12 +66,13 @@ Every input is driven by ``BUFx4_ASAP7_75t_R`` and every output loads 8 fF.
 The 0.722 ns is 65% of the 1.111 ns period left to the top's register and
 wiring; the bank keeps 35%. Both ends of each link are registered at the
 bank's pins, so the budget holds in every position and orientation. The
-bank's own tree puts its registers about 205 to 230 ps after its ``clk`` pin
-at SS (``bank-13``).
+bank's own tree puts its registers 225 to 248 ps after its ``clk`` pin at SS
+in the bank's own timing, where a ``BUFx4`` drives the pin, and about 215 ps
+after it on average in the flat timing below (``bank-14`` in ``top-15``).
 
 Flat timing of both levels together, with both netlists linked and each
 level's extracted parasitics (the bank's under each instance), propagated
-clocks, SS for setup and FF for hold (``make flat-timing`` on ``top-14``):
+clocks, SS for setup and FF for hold (``make flat-timing`` on ``top-15``):
 
 .. list-table::
    :header-rows: 1
@@ -82,29 +83,29 @@ clocks, SS for setup and FF for hold (``make flat-timing`` on ``top-14``):
      - hold down, up (ps)
    * - ``u_bank0``
      - south-west corner, R0
-     - +614.4, +647.1
-     - +66.6, +61.2
+     - +610.5, +606.5
+     - +58.1, +75.0
    * - ``u_bank1``
      - south leg east of the dequeue slot, MY
-     - +553.2, +599.1
-     - +64.6, +60.8
+     - +535.5, +610.3
+     - +73.9, +44.4
    * - ``u_bank2``
      - east end of the south leg, MY
-     - +282.9, +365.7
-     - +165.1, +120.9
+     - +278.9, +386.4
+     - +168.9, +108.0
    * - ``u_bank3``
      - above bank 0, MX
-     - +603.8, +579.6
-     - +69.9, +62.9
+     - +609.7, +560.0
+     - +61.2, +67.8
 
 Down is from the top's dequeue unit into the bank, up from the bank back to
 the top. Bank 2's links run west under the notch, which is why they hold the
 least slack.
 
 The top's part of each link path is measured against its 0.722 ns share on
-the same flat timing at SS (``make link-share`` on ``top-14``). The reference
-is the mean clock arrival at the bank instance's own registers (502.1 to
-512.4 ps). Into a bank, the top's part is the arrival at the bank's first cell
+the same flat timing at SS (``make link-share`` on ``top-15``). The reference
+is the mean clock arrival at the bank instance's own registers (470.7 to
+485.1 ps). Into a bank, the top's part is the arrival at the bank's first cell
 on the link net less the reference. Out of a bank, it is the period less the
 bank's part (arrival at the bank's driver less the reference) less the slack
 of the worst path through the pin, so it holds the top's wire and logic
@@ -119,17 +120,17 @@ link pins were timed.
      - down: top's part, margin (ns), pin
      - up: top's part, margin (ns), pin
    * - ``u_bank0``
-     - 0.287, +0.435, ``dn_payload[3]``
-     - 0.211, +0.511, ``up_kind``
+     - 0.284, +0.438, ``dn_outcome_valid``
+     - 0.252, +0.470, ``up_kind``
    * - ``u_bank1``
-     - 0.365, +0.357, ``dn_payload[10]``
-     - 0.259, +0.463, ``up_kind``
+     - 0.350, +0.373, ``dn_payload[10]``
+     - 0.252, +0.471, ``up_kind``
    * - ``u_bank2``
-     - 0.599, +0.123, ``dn_payload[11]``
-     - 0.497, +0.225, ``up_kind``
+     - 0.618, +0.104, ``dn_payload[10]``
+     - 0.485, +0.237, ``up_kind``
    * - ``u_bank3``
-     - 0.280, +0.442, ``dn_payload[3]``
-     - 0.282, +0.440, ``up_kind``
+     - 0.285, +0.437, ``dn_outcome_valid``
+     - 0.303, +0.420, ``up_kind``
 
 Every path stays inside the top's share in all four positions and
 orientations, so the one set of bank budgets holds. Only setup at SS is
@@ -139,7 +140,7 @@ Dequeue latency
 ---------------
 
 From ``deq_ready`` high to ``deq_valid`` with the flow ID, over the 14 bench
-logs of the top's sign-off run on ``top-14`` (``make latency-bank``): 10 cycles
+logs of the top's sign-off run on ``top-15`` (``make latency-bank``): 10 cycles
 from each of the four banks, against a limit of 11. The bank at the far end of
 the south leg takes no more cycles than the nearest, since every link crosses
 in one cycle.
@@ -150,7 +151,7 @@ Pins
 Enqueue pins follow the traffic manager's order, from the north end of the
 notch's west edge down to its inner corner at (264.816, 165.51) um and then
 east along its south edge, on a 0.288 um pitch. Coordinates are pin centres,
-read from the final DEF of ``top-14``.
+read from the final DEF of ``top-15`` (the same as on ``top-14``).
 
 .. list-table::
    :header-rows: 1
@@ -323,21 +324,23 @@ Clocks, resets and scan
 
 ``clk`` and ``apb_clk`` each pass a clock mux, which selects ``scan_clk`` when
 ``test_mode`` is 1. Synthesis maps each mux to one ``OA222x2``, with one
-inverter on ``test_mode`` shared by both, and in ``top-14`` both muxes are
+inverter on ``test_mode`` shared by both, and in ``top-15`` both muxes are
 ``OA222x2_ASAP7_75t_SL``. Clock gates are ``ICGx*`` cells behind the
 ``clock_gate`` wrapper with their test enable on ``scan_en``: 80 in the top,
 64 of them in the release map, and 166 in each bank.
 
 Clock arrivals were measured in OpenSTA at SS with propagated clocks, on the
-final netlist and SPEF of ``top-14`` with each bank as the SS Liberty view of
-``bank-13``, and each figure lies midway between the early and late arrival.
-In functional mode the top's registers lie between 506 and 530 ps after
-``clk``, and the bus domain's between 477 and 486 ps after ``apb_clk``. The
-banks' clock pins are reached at 288.4 to 298.5 ps. The bank's own tree
-takes about 205 to 230 ps from its ``clk`` pin to its registers (214 ps on
-average, measured on the final netlist and SPEF of ``bank-13``), so their
-registers clock at about 494 to 528 ps. In shift mode the bus tree's
-registers clock about 185 ps before the main tree's. This matters only for
+final netlist and SPEF of ``top-15`` with each bank as the SS Liberty view of
+``bank-14``, and each figure lies midway between the early and late arrival.
+In functional mode the top's registers lie between 473 and 497 ps after
+``clk``, and the bus domain's between 450 and 460 ps after ``apb_clk``. The
+banks' clock pins are reached at 254.1 to 270.2 ps. In the flat timing the
+mean arrival at each bank's registers is 470.7 to 485.1 ps, so the bank's
+own tree adds about 215 ps there. Timed alone with a ``BUFx4`` on its
+``clk`` port, the bank's tree takes 225 to 248 ps (234 ps on average, on the
+final netlist and SPEF of ``bank-14``). In shift mode the bus domain's
+registers clock up to 151 ps before the mean of the main tree's (the
+sign-off clocks check on ``top-15``). This matters only for
 the two scan links of chain 0 that enter and leave the bus domain's 76
 flops, since the other chains hold none of them.
 
@@ -348,7 +351,7 @@ rises, once the flow-state memories are cleared.
 
 There are four chains, from ``scan_si[i]`` through bank 0 to bank 3 (2,207
 flops in each bank) and then the top's own flops to ``scan_so[i]``. The
-lengths are those of the chain lists of ``bank-13`` and ``top-14``.
+lengths are those of the chain lists of ``bank-14`` and ``top-15``.
 
 .. list-table::
    :header-rows: 1
@@ -387,12 +390,12 @@ Power and IR drop
 -----------------
 
 Power at TT, with the activity of the top bench's workload run and each bank
-counted with the 30.92 mW of its own run (``bank-13``): 154.6 mW for the
-whole block (``top-14``), most of it in the SRAMs, whose power rests on their
+counted with the 30.90 mW of its own run (``bank-14``): 154.7 mW for the
+whole block (``top-15``), most of it in the SRAMs, whose power rests on their
 views only.
 
 Static IR drop, with each SRAM counted at 4 mW: 0.31% inside a bank
-(``bank-13``) and 1.46% on VDD and 1.45% on VSS in the top (``top-14``),
+(``bank-14``) and 1.46% on VDD and 1.45% on VSS in the top (``top-15``),
 1.77% at most with the levels added. The limit is 3% per
 rail, shared as 1% inside a bank and 2% in the top.
 
@@ -407,4 +410,5 @@ Open items
   26. At the top, the gate-level ``edges`` run and the drc markers inside the
   flow-state memories' abstracts are faults of the sign-off command, each
   with an own check standing in.
-* Release 1.0 is not made.
+* Release 1.0 (commit a025335) is handed over unsigned, with these items
+  open.

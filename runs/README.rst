@@ -270,6 +270,28 @@ estimates.
      - 1 track
      - 0
      - 3,368
+   * - ``bank-14``
+     - a025335 (release 1.0, clean checkout)
+     - ``sched_bank``
+     - GDS, whole sign-off: SIGNOFF OPEN, 27 checks pass, mutants open as listed
+     - 64,033 (54,175)
+     - +23.6
+     - 0
+     - +8.3
+     - 33 tracks
+     - 0
+     - 9,139
+   * - ``top-15``
+     - a025335 (release 1.0, clean checkout)
+     - ``limoges_sched``
+     - GDS, whole sign-off: SIGNOFF OPEN, 25 checks pass, mutants, gatesim, drc and levels open as listed
+     - 22,151 (16,663)
+     - +63.6
+     - 0
+     - +18.9
+     - 1 track
+     - 0
+     - 3,385
 
 Records
 -------
@@ -307,5 +329,9 @@ Records
   of the bank's scrub in a bank with few free sublists, and the whole runs
   of ``bank-13`` and ``top-14``.
 
+* ``release-1.0.rst``: release 1.0 from a clean checkout, with the shift-mode
+  SDC that leaves ``scan_en`` free, the whole runs of ``bank-14`` and
+  ``top-15``, the own checks and the sign-off command's release bars.
+
 ``sched_bank_final.png`` and ``limoges_sched_final.png`` show the layouts of
-``bank-13`` and ``top-14``, without the supply straps.
+``bank-14`` and ``top-15``, without the supply straps.

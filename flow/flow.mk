@@ -116,12 +116,13 @@ $(FLOW_BUILD)/%/eco_shift.odb: $(FLOW_BUILD)/%/routed.odb flow/eco_shift.tcl $(f
 $(FLOW_BUILD)/%/final.odb: $(FLOW_BUILD)/%/eco.odb flow/finish.tcl $(flow_scripts) constraints/%.func.sdc
 	@$(call layout_run,$*,finish)
 
-# the layout with every cell's own drawing, hardened levels included
+# the layout with every cell's own drawing, hardened levels included, and the SRAMs as empty cells
 $(FLOW_BUILD)/%/final.gds: $(FLOW_BUILD)/%/final.odb flow/gds.py $$(call macro_gds,$$*)
 	@echo "GDS of $*"
 	@klayout -zz -r flow/gds.py -rd tech=$(FLOW_PLATFORM)/KLayout/asap7.lyt \
 	  -rd lefs="$(strip $(kit_lefs) $(call macro_lefs,$*))" -rd layout_def=$(FLOW_BUILD)/$*/final.def \
-	  -rd gds="$(strip $(kit_gds) $(call macro_gds,$*))" -rd out=$@.part > $(FLOW_BUILD)/$*/gds.log 2>&1 \
+	  -rd gds="$(strip $(kit_gds) $(call macro_gds,$*))" -rd black_boxes="$($*_macros)" \
+	  -rd out=$@.part > $(FLOW_BUILD)/$*/gds.log 2>&1 \
 	  || (tail -30 $(FLOW_BUILD)/$*/gds.log; false)
 	@mv $@.part $@
 

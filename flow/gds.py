@@ -1,4 +1,5 @@
-# klayout -zz -r flow/gds.py -rd tech=LYT -rd lefs="A.lef B.lef" -rd layout_def=D.def -rd gds="C.gds ..." -rd out=O.gds
+# klayout -zz -r flow/gds.py -rd tech=LYT -rd lefs="A.lef B.lef" -rd layout_def=D.def -rd gds="C.gds ..."
+#   -rd black_boxes="MACRO ..." -rd out=O.gds
 import os
 
 import pya
@@ -32,10 +33,15 @@ for cell in list(layout.each_cell()):
     cell.clear()
     cell.copy_tree(source)
 
-print(f"cells without a layout: {' '.join(sorted(missing)) or 'none'}")
-allowed = [name for name in missing if not name.startswith("fakeram")]
-if allowed:
-    raise SystemExit(f"no layout for {len(allowed)} cells, such as {allowed[:5]}")
+# The kit has no layout for its SRAM macros. Each stays an empty cell of its own name, so that the
+# integrator's memory layout takes its place and no LEF pin or obstruction is streamed as metal.
+expected = set(black_boxes.split())
+unexpected = sorted(set(missing) - expected)
+if unexpected:
+    raise SystemExit(f"no layout for {len(unexpected)} cells, such as {unexpected[:5]}")
+for name in missing:
+    layout.cell(name).clear()
+print(f"empty cells for macros without a layout: {' '.join(sorted(missing)) or 'none'}")
 save = pya.SaveLayoutOptions()
 save.format = "GDS2"
 layout.write(out, save)

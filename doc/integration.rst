@@ -25,8 +25,17 @@ the kit has one set of rules), the SDC of each mode written out without the
 project's own Tcl procedures, and the bank's port budgets as SDC files of
 their own. ``MANIFEST`` lists each file with its size and SHA-256. The top's
 LEF has its obstructions cut to the L, since the abstract writer sets its
-size and blockages to the bounding box. The SRAMs have no layout in the kit,
-so both GDS files carry their LEF abstracts.
+size and blockages to the bounding box.
+
+The kit has no layout for its SRAMs, so each GDS holds every SRAM as an empty
+cell named after its LEF macro (``fakeram7_64x256`` in the bank,
+``fakeram_256x128`` in the top), placed and oriented as in the DEF. The
+integrator puts the memory's own layout into that cell. No pin or supply
+shape of the abstracts is drawn. The read-back lists the cells without layout
+in each GDS and requires exactly the SRAM masters of the level and of the
+banks below it, each placed as often as the netlists place it (3 in the bank,
+4 and 12 in the top). It refuses a GDS in which one is missing, as
+``make handoff-bad`` shows.
 
 On ``bank-14`` and ``top-15`` the target built and read back every view of
 both levels. Each LEF agrees with its GDS outline (150.93 x 150.39 um and

@@ -21,7 +21,7 @@ handoff_run = $(handoff) $(1) --level $(2) --folder $(3) --work $(4) --threads $
 
 # $(call handoff_check,LEVEL,FOLDER,LOGS) reads every view back as an integrator would
 handoff_check = $(call handoff_run,check,$(1),$(2),$(3)) --tech-lef $(firstword $(kit_lefs)) \
-  --tech-lyt $(FLOW_PLATFORM)/KLayout/asap7.lyt \
+  --tech-lyt $(FLOW_PLATFORM)/KLayout/asap7.lyt $(addprefix --macro ,$($(1)_macros)) \
   $(foreach block,$($(1)_blocks),--block $(block) $(HANDOFF_BUILD)/$(block)/$(block).gds)
 
 .PHONY: handoff handoff-bad
@@ -48,6 +48,9 @@ handoff-bad: $(foreach level,$(handoff_levels),$(HANDOFF_BUILD)/$(level)/MANIFES
 	@$(handoff) spoil --level sched_bank --source $(HANDOFF_BUILD)/sched_bank --target $(handoff_bad)/renamed_gds \
 	  --case renamed-gds
 	@$(call refused,handoff,$(call handoff_check,sched_bank,$(handoff_bad)/renamed_gds,$(handoff_bad)/logs) --layout-only)
+	@$(handoff) spoil --level sched_bank --source $(HANDOFF_BUILD)/sched_bank --target $(handoff_bad)/missing_sram \
+	  --case missing-sram
+	@$(call refused,handoff,$(call handoff_check,sched_bank,$(handoff_bad)/missing_sram,$(handoff_bad)/logs) --layout-only)
 	@$(handoff) spoil --level sched_bank --source $(HANDOFF_BUILD)/sched_bank --target $(handoff_bad)/missing_spef \
 	  --case missing-spef
 	@$(call refused,handoff,$(call handoff_check,sched_bank,$(handoff_bad)/missing_spef,$(handoff_bad)/logs) --layout-only)

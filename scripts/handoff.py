@@ -286,8 +286,8 @@ def write_notes(arguments, folder, cut, size):
                   "Their delays count from the same mean clock arrival inside the partition."]
     if arguments.macros:
         lines += ["",
-                  f"The kit has no layout for the SRAM macros ({', '.join(arguments.macros)}), so the GDS draws them",
-                  "from their LEF abstracts."]
+                  f"The kit has no layout for the SRAM macros ({', '.join(arguments.macros)}). The GDS holds each",
+                  "as an empty cell named after its LEF macro, placed where the memory's own layout goes."]
     if cut:
         lines += ["",
                   "The abstract writer obstructs the bounding box of the die, so the obstructions of",
@@ -471,7 +471,36 @@ def read_gds(level, folder, die_layer, blocks, findings, notes):
                  f"{sum(polygon.num_points() for polygon in outline.each())} corners, {layout.cells()} cells"
                  + (f", {words}" if words else ""))
     cells = {name: layout.cell(name).dbbox().to_itype(0.001) for name in blocks if layout.cell(name)}
-    return {"box": box, "outline": outline, "placed": placed, "cells": cells}
+    return {"box": box, "outline": outline, "placed": placed, "cells": cells, "empty": empty_cells(layout)}
+
+
+# cells with no shape and no instance, and how often each is placed in the whole hierarchy
+def empty_cells(layout):
+    top = layout.top_cell()
+    empty = {}
+    for cell in layout.each_cell():
+        if cell.cell_index() != top.cell_index() and cell.is_empty():
+            empty[cell.name] = 0
+    for name in empty:
+        iterator = top.begin_instances_rec()
+        iterator.targets = [layout.cell(name).cell_index()]
+        while not iterator.at_end():
+            if layout.cell(iterator.inst_cell().cell_index()).name == name:
+                empty[name] += 1
+            iterator.next()
+    return empty
+
+
+def compare_macros(gds, macros, findings, notes):
+    words = ", ".join(f"{count} x {name}" for name, count in sorted(gds["empty"].items()))
+    notes.append(f"GDS cells without layout: {words or 'none'}")
+    for name in sorted(set(gds["empty"]) - set(macros)):
+        findings.append(f"GDS cell {name} has no layout and is not an SRAM of the level")
+    for name, count in sorted(macros.items()):
+        if name not in gds["empty"]:
+            findings.append(f"GDS has no empty cell {name} for the SRAM")
+        elif gds["empty"][name] != count:
+            findings.append(f"GDS places {gds['empty'][name]} {name}, the netlists {count}")
 
 
 def compare_layout(level, lef, klef, gds, blocks, findings):
@@ -602,12 +631,19 @@ def check(arguments):
     die_layer = outline_layer(arguments.tech_lyt)
     netlist = folder / f"{level}.final.v"
     text = netlist.read_text() if netlist.is_file() else ""
+    def placed_in(netlist_text, name):
+        return len(re.findall(rf"^\s*{re.escape(name)}\s+\S+\s*\(", netlist_text, re.M))
+
+    # SRAM placements that the GDS must hold as empty cells: the level's own and those of its blocks
+    macros = {name: placed_in(text, name) for name in arguments.macros}
     blocks = {}
     for name, gds in arguments.block:
         library = db.Layout()
         library.read(str(need(gds)))
-        count = len(re.findall(rf"^\s*{re.escape(name)}\s+\S+\s*\(", text, re.M))
+        count = placed_in(text, name)
         blocks[name] = (count, library.top_cell().dbbox().to_itype(0.001))
+        for macro, inside in empty_cells(library).items():
+            macros[macro] = macros.get(macro, 0) + count * inside
 
     complete = check_files(level, folder, view_names(level, arguments.modes, arguments.partition), findings, notes)
     lef = klef = gds = None
@@ -617,6 +653,8 @@ def check(arguments):
     if (folder / f"{level}.gds").is_file():
         gds = read_gds(level, folder, die_layer, blocks, findings, notes)
     compare_layout(level, lef, klef, gds, blocks, findings)
+    if gds:
+        compare_macros(gds, macros, findings, notes)
 
     timed = 0
     if complete and not arguments.layout_only:
@@ -663,6 +701,14 @@ def spoil(arguments):
         layout.top_cell().name = f"{level}_renamed"
         gds.unlink()
         layout.write(str(gds))
+    elif arguments.case == "missing-sram":
+        gds = target / f"{level}.gds"
+        layout = db.Layout()
+        layout.read(str(gds))
+        sram = next(name for name in empty_cells(layout))
+        layout.delete_cell(layout.cell(sram).cell_index())
+        gds.unlink()
+        layout.write(str(gds))
     elif arguments.case == "missing-spef":
         (target / f"{level}_TT.spef").unlink()
     elif arguments.case == "unknown-port":
@@ -701,6 +747,8 @@ def main():
     checking.add_argument("--tech-lyt", required=True)
     checking.add_argument("--block", nargs=2, action="append", default=[], metavar=("NAME", "GDS"),
                           help="a hardened level below, and its own GDS")
+    checking.add_argument("--macro", dest="macros", action="append", default=[],
+                          help="an SRAM of the level or of a block below, streamed as an empty cell")
     checking.add_argument("--corners", nargs="+", default=list(CORNERS))
     checking.add_argument("--layout-only", action="store_true", help="leave out the timing reads")
     checking.add_argument("--openroad", default="openroad")
@@ -708,7 +756,8 @@ def main():
     spoiling.add_argument("--level", required=True)
     spoiling.add_argument("--source", required=True)
     spoiling.add_argument("--target", required=True)
-    spoiling.add_argument("--case", required=True, choices=["truncated-lef", "renamed-gds", "missing-spef", "unknown-port"])
+    spoiling.add_argument("--case", required=True, choices=["truncated-lef", "renamed-gds", "missing-sram", "missing-spef",
+                                                              "unknown-port"])
     arguments = parser.parse_args()
 
     try:

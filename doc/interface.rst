@@ -472,7 +472,7 @@ one cycle.
    * - ``up_split``, ``up_merge``
      - out
      - 1
-     - a split or merge completed in this cycle
+     - a split or merge completed at the edge that loaded the output, high for one cycle
    * - ``scan_en``
      - in
      - 1
@@ -498,8 +498,15 @@ Link timing, counted from the bank's input register edge ``q``:
   with it low. It is seen by requests that arrive six or more cycles after
   its effective arrival.
 * Requests are at least four cycles apart, and so are inserts.
-* A bank raises ``up_busy`` in the cycle after its free sublists fall to
-  four, and lowers it in the cycle after they rise to five. It may still
-  receive four inserts after ``up_busy`` rises, and each takes effect at its
-  usual time.
+* An insert that splits a sublist raises ``up_split`` at edge ``E + 6``,
+  ``E`` being its effective arrival. ``up_merge`` rises at the edge at which
+  a merge writes its descriptors.
+* A bank raises ``up_busy`` one edge after the descriptor write that leaves
+  four of its sublists free, and lowers it one edge after the merge or
+  reclaim that leaves five. It may still receive four inserts after
+  ``up_busy`` rises, and each takes effect at its usual time.
+* Merges, compactions and reclaims run only while no insert is in flight,
+  and they share the bank's maintenance unit with its scrub. The
+  specification gives their edges, and so those of ``up_merge`` and of
+  ``up_busy`` falling, in its sections Scrub and Merge scan and reclaim.
 * A cycle without a candidate carries a minimum-rank report.

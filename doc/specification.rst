@@ -394,6 +394,14 @@ descriptors before it. Inside a word the valid entries are in rank order and
 equal ranks in arrival order. A used descriptor may have count 0; the
 searches pass over it and the engine returns it to the tail.
 
+A reset leaves every descriptor free, with descriptor ``d`` holding address
+``d``. A split gives its upper half the address of the last descriptor,
+position ``SUBLISTS - 1``, and moves the descriptors above the split up by
+one. A merge or a reclaim moves the descriptors above the freed one down by
+one and gives the freed address to the last descriptor. The first insert after
+a reset therefore takes address 0, and until the first merge or reclaim the
+splits take addresses from ``SUBLISTS - 1`` downward.
+
 Searches
 ~~~~~~~~
 
@@ -444,7 +452,7 @@ Sublist engine
      - every insert; the new word drops cleared entries, places the new one after every entry of equal or lower rank, and raises old eligibility times as the scrub does
    * - split
      - read, two writes
-     - insert into a sublist with 16 valid entries: halves of 8 and 9 (the new entry counted), the upper half in a free sublist
+     - insert into a sublist with 16 valid entries: the old entries divide 8 and 8 by position, and the new one joins the lower half when at most eight old entries rank at or below it, else the upper half, which takes a free sublist
    * - merge
      - two reads, one write
      - while eight or fewer sublists are free, two neighbours with 16 entries or fewer together are joined
@@ -462,49 +470,122 @@ in the sixth: the descriptor array and the held record are updated and the
 new word or words enter the write buffer. Requests that arrive in that sixth
 cycle or later see it.
 
-The sublist memories have one port. The search read takes priority; the
-engine uses every other cycle. Over any four cycles the budget is the search
-read, the insert read and write, and one access for a split, merge or scrub.
-The port is taken in the order request read, insert read, write-buffer drain,
-maintenance read. An insert leaves its third cycle to a drain only when the
-write buffer holds three words or more, one of them old enough to be written,
-and no request reads in the fourth, which the insert then takes. Merges, compactions and reclaims give way to
-inserts and wait for a window in which no insert is between its search and
-its completion. The scrub does not wait for such a window.
+The sublist memories have one port. Over any four cycles the budget is the
+search read, the insert read and write, and one access for a split, merge or
+scrub. In each cycle the port goes to the first of these that wants it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - user
+     - edge of the access
+   * - request read
+     - ``q + 3``, for a request taken by the input register at edge ``q``
+   * - insert read
+     - ``E + 3`` for an insert with effective arrival ``E``, or ``E + 4`` when it leaves ``E + 3`` to a request read or a drain
+   * - write-buffer drain
+     - ``x + 3`` at the earliest for a word that entered the buffer at edge ``x``, oldest word first, the upper half of a split counting as entering with its lower half
+   * - maintenance read, for a scrub, compaction or merge
+     - the first edge at which none of the above takes the port
+
+An insert's word enters the write buffer at its completion edge ``E + 6``,
+and the upper half of a split at ``E + 7``. Both halves may be written from
+``E + 9``, one per cycle. A scrub's word enters at the edge after its read,
+and a compaction's or merge's word at its descriptor edge. An insert leaves
+its third cycle to a drain only when the write buffer holds three words or
+more, one of them old enough to be written, and no request reads in the
+fourth, which the insert then takes. Merges, compactions and reclaims give
+way to inserts and wait for a window in which no insert is between its search
+and its completion. The scrub does not wait for such a window.
 
 Scrub
 ~~~~~
 
 The scrub visits the sublist addresses 0 to ``SUBLISTS - 1`` in turn.
 Splits, merges and reclaims move descriptors but never the address of a
-sublist in use, so every sublist keeps its turn. An address whose sublist is
-free or empty is passed in one cycle. A visit raises every time in the word
-that lies more than 2^17 behind ``T`` to ``T - 2^17``, then raises the
-descriptor's ``min_eligibility`` in the same way. The next visit starts 32
-cycles after a visit ends.
+sublist in use, so every sublist keeps its turn. A visit raises every time in
+the word that lies more than 2^17 behind ``T`` to ``T - 2^17``, then raises
+the descriptor's ``min_eligibility`` in the same way.
+
+The scrub keeps an address and a gap counter, and a reset sets both to 0 with
+the maintenance unit idle. The scrub examines its address in every cycle in
+which the unit is idle and the counter is 0, unless the cycle goes to a
+reclaim or a merge-scan step (see Merge scan and reclaim). If the time is
+known and the address belongs to a used descriptor with a non-zero count,
+both as they stand after the previous edge, the edge that ends the cycle
+starts a visit. Otherwise that edge moves the scrub to the next address,
+``SUBLISTS - 1`` wrapping to 0, so a free or empty address costs one edge.
+The counter counts down by one at every edge until it reaches 0. An
+examination is counted at the edge that ends its cycle. Until the first
+visit, reclaim or scan step after a reset, the address after edge ``n`` is
+``n mod SUBLISTS``, edge 0 being the last edge with ``rst_n`` low.
+
+A visit that starts at edge ``s`` takes these steps:
 
 .. list-table::
    :header-rows: 1
 
    * - step
-     - cycle
+     - edge
+     - condition
    * - start
-     - the maintenance unit is idle; with eight or fewer sublists free and no insert in flight, only in the turn that the merge scan gives after each pass, which lasts until the scrub has passed the free addresses and visited one sublist
+     - ``s``
+     - as above
    * - read
-     - the port is free, and in the next cycle no insert completes, no upper half of a split is pushed and the write buffer keeps three free slots
+     - ``s + 1``, or the first later edge that meets the condition
+     - no request read, insert read or drain takes the port, no insert completes at the next edge, no split completes at this one, and the write buffer holds at most one word in the cycle before this edge, none if an insert completes or an upper half enters at it
    * - word
-     - the cycle after the read; the raised word goes from the read data into the write buffer, so the engine may hold an insert meanwhile
+     - read + 1
+     - always met, because the raised word goes from the read data into the write buffer and the engine may hold an insert meanwhile
    * - descriptor
-     - the first later cycle in which no insert's word arrives and neither an insert commit nor an extract uses the primary bus
+     - word + 1, or the first later edge that meets the condition
+     - no insert completes at this edge, no insert's word enters the engine at it (``E + 4``, or ``E + 5`` after a late read), and no extract writes the minima of a taken candidate (``q + 9``, or ``q + 10`` when deferred)
+   * - next examination
+     - descriptor + 32
+     - the address moves on and the counter is loaded with 31 at the descriptor edge
 
-Before its read, the scrub gives way to a reclaim, and in a bank with eight
-or fewer sublists free to the merge scan, once no insert is in flight. Every
-insert raises the old times of the word that it writes, and of its
-descriptor, as the scrub does. An insert that writes a sublist after the
-scrub has read it therefore leaves it raised, and one that completes into the
-visited sublist in the cycle of the read ends the visit. The word and the
-descriptor are written a few cycles apart, which no request can tell,
-because a raise keeps an eligible time eligible.
+An insert that completes into the visited sublist at the read edge ends the
+visit at its word edge, which then writes neither word nor descriptor, and
+the next examination comes 32 edges after that word edge.
+
+Without traffic a visit reads at ``s + 1``, puts its word in the write
+buffer at ``s + 2``, writes its descriptor at ``s + 3``, and the scrub
+examines the next address at ``s + 35``. Traffic moves these edges only
+through the conditions of the table. For one insert or one request at a time
+they give:
+
+.. list-table::
+   :header-rows: 1
+
+   * - traffic
+     - visits that start at
+     - effect
+   * - insert with effective arrival ``E``
+     - ``E + 1`` to ``E + 9``
+     - read or descriptor later, or the visit ended at its word edge
+   * - request taken by the input register at ``q``
+     - ``q + 2``
+     - read one edge later
+   * - the same request with its candidate taken
+     - ``q + 6``, or ``q + 7`` when its extract is deferred
+     - descriptor one edge later
+
+A visit that starts at ``s`` therefore takes these edges when no insert
+has its effective arrival and no request reaches the input register from
+``s - 9`` to ``s - 1``, and no compaction or merge wrote its word at
+``s - 2``. The scrub's address and counter are not visible at the ports. A
+bench can follow them only from a reset, examination by examination, and
+exactly only while it keeps its traffic out of these windows, because inside
+them the edges also depend on the write buffer's contents.
+
+Before its read, the scrub gives way to a reclaim, and outside its turn in
+the merge scan to the scan, once no insert is in flight. The unit is then
+idle at the next edge and the scrub examines the same address again when no
+reclaim or scan step takes the cycle. Every insert raises the old times of
+the word that it writes, and of its descriptor, as the scrub does. An insert
+that writes a sublist after the scrub has read it therefore leaves it
+raised. The word and the descriptor are written a few cycles apart, which no
+request can tell, because a raise keeps an eligible time eligible.
 
 A time raised to ``T - 2^17`` must be raised again before it falls 2^18
 behind ``T``, so that every live time keeps 2^17 cycles to the edge of the
@@ -562,6 +643,128 @@ at most, so a pass gives up at most two merges.
 The longest interval between two visits of one sublist is thus at most 61,620
 cycles, 47% of the 131,056 allowed, however long the next request takes.
 
+Merge scan and reclaim
+~~~~~~~~~~~~~~~~~~~~~~
+
+While eight or fewer sublists are free, that is while descriptor
+``SUBLISTS - 9`` is used, the maintenance unit scans the descriptors for
+neighbours to merge. Reclaims run at any occupancy. Neither starts while an
+insert is in flight, from its effective arrival ``E`` to its completion, so
+neither takes the cycles that end at edges ``E + 1`` to ``E + 6``. The scrub
+examines its address in those cycles and may start a visit.
+
+A used descriptor with count 0, as it stands after edge ``m``, is reclaimed
+ahead of any scan or scrub step. When the unit is idle after ``m`` and no
+insert is in flight, the lowest such descriptor is taken at edge ``m + 1``,
+and the descriptors are written at ``m + 2`` if the bank is quiet (below) and
+no request protects the address. Otherwise the unit is idle again at
+``m + 2`` and tries anew. An extract that empties a sublist writes its mask
+at ``q + 9``, so without other traffic the reclaim follows at ``q + 11``.
+
+The scan keeps an index, 0 after a reset and unchanged while the scan does
+not run. It examines the index in every cycle in which the unit is idle,
+eight or fewer sublists are free, no insert is in flight, no reclaim is due
+and the scrub has no turn pending. The edge that ends the cycle moves the
+index on, from ``SUBLISTS - 1`` back to 0, or starts an operation. When the
+scan examines index ``i`` at edge ``n`` and examined ``i - 1`` at edge
+``n - 1``, it tests the pair: descriptor ``i - 1`` as it stood after edge
+``n - 2`` and descriptor ``i`` as it stands after ``n - 1`` qualify when both
+are used, their counts add up to 16 or fewer, and no request protects either
+address. A request protects the sublist of its held candidate and of a
+deferred extract, and the one that it reads from its second search stage to
+its select. The first index examined after any cycle without a scan step
+is tested against nothing, so a scan resumed at index ``i`` does not test the
+pair ``i - 1`` and ``i``.
+
+A pair found at edge ``n`` starts an operation at ``n``, and the index steps
+back to ``i - 1``. The first row that applies to the words of the pair
+decides the operation:
+
+.. list-table::
+   :header-rows: 1
+
+   * - words
+     - operation
+     - descriptor written
+   * - the highest valid position of ``i - 1`` below the lowest valid position of ``i``, or either word empty
+     - merge
+     - ``i - 1`` takes both words' entries, the descriptors above ``i`` move down and the last one takes the address of ``i``
+   * - ``i - 1`` not packed from position 0
+     - low compaction, entries of ``i - 1`` moved down to positions 0 upward
+     - ``i - 1``
+   * - ``i - 1`` packed from position 0
+     - high compaction, entries of ``i`` moved up to positions 15 downward
+     - ``i``
+
+A compaction closes one hole per edge. Its hole count ``h`` is the number of
+invalid positions below the highest valid entry for a low compaction, and
+above the lowest valid entry for a high one. An operation that starts at
+``n`` takes these edges:
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - edge
+   * - first read
+     - ``n + 1``, or the first later edge at which no request read, insert read or drain takes the port
+   * - compaction, descriptor written and word into the write buffer
+     - first read + 3 + ``h``
+   * - merge, second read
+     - first read + 2, or later on the same terms as the first read
+   * - merge, descriptors written and word into the write buffer
+     - second read + 2
+
+The write takes place at the edge of the table when the bank is quiet in the
+cycle before it: no insert in flight or arriving, no outcome in the input
+register, no deferred extract, no upper half of a split waiting, three or
+more free slots in the write buffer, no request in the input register or its
+first search stage, and no request protecting either address. Otherwise the
+write waits for such a cycle. An insert, or an extract from either sublist,
+abandons the operation, and so does a write that has waited 63 cycles. The
+unit is then idle and the scan resumes at ``i - 1``.
+
+After an operation writes at edge ``c``, the scan examines ``i - 1`` at
+``c + 1``, testing nothing, and ``i`` at ``c + 2``, where the pair's next
+operation can start. The drain of the word written at ``c`` takes the port
+at ``c + 3``, so that operation's first read comes at ``c + 4``. For example,
+a first word of 9 entries packed from position 0 that has lost its two
+lowest entries, followed by a second word of 9 entries packed from position
+0, is found at ``n`` and needs a low compaction (``h`` = 2), a high
+compaction (``h`` = 7) and the merge. Without traffic they write at
+``n + 6``, ``n + 20`` and ``n + 28``.
+
+Index ``SUBLISTS - 1`` ends a pass, and the scrub then has one turn. From the
+next edge on it examines one address per edge, passing free ones, until it
+starts a visit, and the scan examines index 0 two edges after that visit
+ends at its descriptor edge, or at its word edge when an insert ended it. If
+the scrub's counter is not 0 after the edge of index ``SUBLISTS - 1``, the
+turn is dropped and the scan examines index 0 two edges after that index.
+In a bank without traffic and with no pair to merge, a pass that examines
+index 0 at edge ``P`` examines index 47 at ``P + 47``. The turn passes ``f``
+free addresses from ``P + 48`` on, starts its visit at ``P + 48 + f`` and
+writes the descriptor at ``P + 51 + f``, and the next pass examines index 0
+at ``P + 53 + f``.
+
+The up link shows the engine's changes at these edges, each pulse lasting
+one cycle:
+
+.. list-table::
+   :header-rows: 1
+
+   * - output
+     - registered high
+     - registered low
+   * - ``up_split``
+     - at a split's completion, ``E + 6``
+     - at the next edge
+   * - ``up_merge``
+     - at a merge's descriptor write
+     - at the next edge
+   * - ``up_busy``
+     - one edge after the descriptor write that leaves four or fewer sublists free, ``E + 7`` for a split
+     - one edge after the merge or reclaim that leaves five free
+
 Free sublists and busy
 ~~~~~~~~~~~~~~~~~~~~~~
 
@@ -585,10 +788,10 @@ it). It is kept as a guard only, and simulation stops with an error if an
 insert enters it.
 
 Merges start while eight or fewer sublists are free, ahead of busy, so that
-busy is rare. A merge scan that ends without a merge gives the scrub one turn
-before the next scan, so that a bank held busy with no pair to merge still
-scrubs its eligibility times. The turn lasts until the scrub has visited one
-sublist, because before its read the scrub gives way to the scan.
+busy is rare. Every pass of the merge scan ends with one turn of the scrub,
+which lasts until the scrub has passed the free addresses and visited one
+sublist (see Merge scan and reclaim), so that a bank held busy with no pair
+to merge still scrubs its eligibility times.
 
 A bank holds at most ``SUBLISTS * 8`` = 384 entries, and a busy bank has ``u``
 = 44 or more used sublists, each holding at least one entry once reclaims are

@@ -51,7 +51,7 @@
       "+test=sublists +seed=4",
       "+test=merges +seed=5",
       "+test=eligibility +seed=6",
-      "+test=positions +seed=7",
+      "+test=positions +seed=7 +then=scrub",
       "+test=resets +seed=8",
       "+test=late +seed=9 +verilator+rand+reset+2 +verilator+seed+9",
       "+test=mixed +seed=10",

@@ -155,6 +155,14 @@ module sched_bank_tb;
   bit     commit_edge[longint];
   longint prev_ins_eff = -100;
 
+  // inserts at planned effective arrivals, and the maintenance outputs predicted for them
+  longint insert_plan[$];
+  bit     expect_outputs = 1'b0;
+  bit     split_due[longint];
+  bit     merge_due[longint];
+  bit     busy_due[longint];
+  longint reset_edge = 0;
+
   int errors = 0;
   int n_requests = 0;
   int n_found = 0;
@@ -382,6 +390,7 @@ module sched_bank_tb;
     // the outputs seen here are those of edge e - 1
     e = edge_n;
     busy_seen = {busy_seen[14:0], up_busy};
+    if (!rst_n) reset_edge = e;
     out_reset = !rst_prev && e >= 2;
 
     // the report shows the state after edge e - 3, recomputed only where it changes
@@ -467,6 +476,12 @@ module sched_bank_tb;
         if (up_split) fail("split and merge together");
       end
       commit_edge.delete(e);
+      if (expect_outputs && (up_split != split_due.exists(e - 1) || up_merge != merge_due.exists(e - 1)
+          || up_busy != busy_due.exists(e - 1))) begin
+        fail($sformatf("split %b, merge %b, busy %b registered at %0d, predicted %0d, %0d, %0d", up_split, up_merge,
+                       up_busy, e - 1, split_due.exists(e - 1), merge_due.exists(e - 1), busy_due.exists(e - 1)));
+      end
+      if (expect_outputs && up_merge) $display("%0d: merge registered at %0d", e, e - 1);
       // free sublists only run short through a split
       if (up_busy && !busy_prev && !split_prev) fail("busy rose without a split");
       if (up_busy) begin
@@ -538,12 +553,17 @@ module sched_bank_tb;
         dn_late <= 1'b1;
         dn_payload <= {ins_pending.flow, ins_pending.rank, ins_pending.elig};
         ins_waiting = 1'b0;
-      end else if (ph.inserts && e + 1 >= next_ins && !busy_seen[ph.busy_lag] && live_count < ph.fill
-                   && live_count < MAX_ENTRIES && (!ph.scripted_only || script.size() != 0)) begin
+      end else if (ph.inserts && (insert_plan.size() != 0 ? insert_plan[0] == e + 2 : e + 1 >= next_ins)
+                   && !busy_seen[ph.busy_lag] && live_count < ph.fill && live_count < MAX_ENTRIES
+                   && (!ph.scripted_only || script.size() != 0)) begin
         entry_t ne;
         longint eff;
         int gap;
         eff = e + 2;
+        if (insert_plan.size() != 0) begin
+          void'(insert_plan.pop_front());
+          if (req_here) fail("planned insert met a request");
+        end
         ne = make_entry(eff);
         ne.visible = eff + 6;
         changes[eff + 6] = 1'b1;
@@ -1162,8 +1182,579 @@ module sched_bank_tb;
     drain(2000);
   endtask
 
+  typedef enum int {UNIT_IDLE, UNIT_VISIT, UNIT_OPERATION} unit_t;
+  typedef enum int {PORT_FREE, PORT_REQUEST, PORT_INSERT, PORT_DRAIN} port_t;
+  typedef enum int {MERGE_PAIR, COMPACT_LOW, COMPACT_HIGH} operation_t;
+
+  // maintenance unit edge by edge, with ranks as offsets from the rank origin
+  class maintenance_model;
+    longint    now;
+    string     problem = "";
+
+    // descriptors by position, words by address
+    bit        used[SUBLISTS];
+    int        address[SUBLISTS];
+    bit [15:0] mask[SUBLISTS];
+    int        rank[SUBLISTS][16];
+    bit        used_before[SUBLISTS];
+    int        count_before[SUBLISTS];
+    bit        used_older[SUBLISTS];
+    int        count_older[SUBLISTS];
+
+    // traffic
+    longint    insert_eff[$];
+    int        insert_rank[$];
+    longint    insert_read[$];
+    longint    request_edge[$];
+    bit        request_taken[$];
+
+    // write buffer and port
+    longint    buffer_enter[$];
+    longint    buffer_age[$];
+    int        held;
+    port_t     port;
+    longint    last_split = -10;
+
+    // scrub
+    int        scrub_address = 0;
+    int        scrub_count = 0;
+    int        count_next;
+    unit_t     unit = UNIT_IDLE;
+    int        visit_address;
+    longint    visit_read;
+    longint    visit_word;
+
+    // merge scan
+    int        scan_index = 0;
+    longint    scan_last = -10;
+    longint    scan_resume = 0;
+    bit        turn = 1'b0;
+    int        turn_passed;
+    int        last_turn_passed = 0;
+    operation_t op_kind;
+    int        op_index;
+    int        op_holes;
+    longint    op_read;
+    longint    op_second;
+    longint    op_due;
+    longint    op_write = -10;
+
+    // predictions and events
+    longint    splits[$];
+    longint    merges[$];
+    longint    busy[$];
+    longint    visits[$];
+    longint    passes[$];
+    string     events[$];
+    longint    run_pass = -1;
+
+    function new(longint reset_edge);
+      now = reset_edge;
+      for (int d = 0; d < SUBLISTS; d++) begin
+        used[d] = 1'b0;
+        address[d] = d;
+        mask[d] = '0;
+        used_before[d] = 1'b0;
+        count_before[d] = 0;
+      end
+    endfunction
+
+    // the rules fix the edges only outside these cases, so the first one ends the prediction
+    function void note(string msg);
+      if (problem == "") problem = $sformatf("%0d: %s", now + 1, msg);
+    endfunction
+
+    function int count(int p);
+      return used[p] ? $countones(mask[address[p]]) : 0;
+    endfunction
+
+    function int used_count();
+      int n;
+      n = 0;
+      for (int p = 0; p < SUBLISTS; p++) n += int'(used[p]);
+      return n;
+    endfunction
+
+    function int lowest(bit [15:0] m);
+      for (int j = 0; j < 16; j++) if (m[j]) return j;
+      return 16;
+    endfunction
+
+    function int highest(bit [15:0] m);
+      for (int j = 15; j >= 0; j--) if (m[j]) return j;
+      return -1;
+    endfunction
+
+    function void add_insert(longint eff, int r);
+      insert_eff.push_back(eff);
+      insert_rank.push_back(r);
+      insert_read.push_back(-1);
+    endfunction
+
+    function void add_request(longint q, bit taken);
+      request_edge.push_back(q);
+      request_taken.push_back(taken);
+    endfunction
+
+    function bit insert_between(longint low, longint high);
+      for (int k = insert_eff.size() - 1; k >= 0 && insert_eff[k] >= low; k--) if (insert_eff[k] <= high) return 1'b1;
+      return 1'b0;
+    endfunction
+
+    function bit request_between(longint low, longint high);
+      for (int k = request_edge.size() - 1; k >= 0 && request_edge[k] >= low; k--) begin
+        if (request_edge[k] <= high) return 1'b1;
+      end
+      return 1'b0;
+    endfunction
+
+    function int insert_at(longint e);
+      for (int k = insert_eff.size() - 1; k >= 0 && insert_eff[k] >= e; k--) if (insert_eff[k] == e) return k;
+      return -1;
+    endfunction
+
+    function bit insert_reads(longint n);
+      for (int k = insert_eff.size() - 1; k >= 0 && insert_eff[k] >= n - 5; k--) if (insert_read[k] == n) return 1'b1;
+      return 1'b0;
+    endfunction
+
+    // an insert's word enters the engine in the cycle after its read
+    function bit insert_engine(longint n);
+      for (int k = insert_eff.size() - 1; k >= 0 && insert_eff[k] >= n - 6; k--) begin
+        if (insert_read[k] >= 0 && insert_read[k] + 1 == n) return 1'b1;
+      end
+      return 1'b0;
+    endfunction
+
+    function bit extract_at(longint n);
+      for (int k = request_edge.size() - 1; k >= 0 && request_edge[k] >= n - 9; k--) begin
+        if (request_edge[k] == n - 9 && request_taken[k]) return 1'b1;
+      end
+      return 1'b0;
+    endfunction
+
+    // last used descriptor with entries whose minimum is not above r, else position 0
+    function int insert_target(int r);
+      int target;
+      target = 0;
+      for (int p = 0; p < SUBLISTS; p++) begin
+        if (count(p) != 0 && rank[address[p]][lowest(mask[address[p]])] <= r) target = p;
+      end
+      return target;
+    endfunction
+
+    function bit splits_at(longint n);
+      int k;
+      k = insert_at(n - 6);
+      return k >= 0 && count(insert_target(insert_rank[k])) == 16;
+    endfunction
+
+    function void buffer_push(longint enter, longint age);
+      buffer_enter.push_back(enter);
+      buffer_age.push_back(age);
+    endfunction
+
+    function void write_word(int a, int entries[$], int first);
+      mask[a] = '0;
+      foreach (entries[j]) begin
+        mask[a][first + j] = 1'b1;
+        rank[a][first + j] = entries[j];
+      end
+    endfunction
+
+    function void collect(int a, ref int entries[$]);
+      entries.delete();
+      for (int j = 0; j < 16; j++) if (mask[a][j]) entries.push_back(rank[a][j]);
+    endfunction
+
+    // after every entry of equal or lower rank
+    function void place(ref int entries[$], input int r);
+      int j;
+      j = 0;
+      while (j < entries.size() && entries[j] <= r) j++;
+      entries.insert(j, r);
+    endfunction
+
+    function void complete_insert(int k, longint n);
+      int p;
+      int a;
+      int spare;
+      int below;
+      int old[$];
+      int low[$];
+      int high[$];
+      p = insert_target(insert_rank[k]);
+      a = address[p];
+      collect(a, old);
+      used[p] = 1'b1;
+      if (old.size() < 16) begin
+        place(old, insert_rank[k]);
+        write_word(a, old, 0);
+        buffer_push(n, n);
+        return;
+      end
+
+      // split
+      below = 0;
+      foreach (old[j]) begin
+        if (old[j] <= insert_rank[k]) below++;
+        if (j < 8) low.push_back(old[j]);
+        else high.push_back(old[j]);
+      end
+      if (below <= 8) place(low, insert_rank[k]);
+      else place(high, insert_rank[k]);
+      if (used[SUBLISTS - 1]) begin
+        note("split without a free sublist");
+        return;
+      end
+      spare = address[SUBLISTS - 1];
+      for (int d = SUBLISTS - 1; d > p + 1; d--) begin
+        used[d] = used[d - 1];
+        address[d] = address[d - 1];
+      end
+      used[p + 1] = 1'b1;
+      address[p + 1] = spare;
+      write_word(a, low, 0);
+      write_word(spare, high, 0);
+      splits.push_back(n);
+      last_split = n;
+      buffer_push(n, n);
+      buffer_push(n + 1, n);
+    endfunction
+
+    // the candidate of a request that sees every entry eligible
+    function void extract();
+      for (int p = 0; p < SUBLISTS; p++) begin
+        if (count(p) != 0) begin
+          mask[address[p]][lowest(mask[address[p]])] = 1'b0;
+          if (count(p) == 0) note("sublist emptied, reclaim not modelled");
+          return;
+        end
+      end
+    endfunction
+
+    function void examine(longint n);
+      int p;
+      p = -1;
+      for (int d = 0; d < SUBLISTS; d++) if (used[d] && address[d] == scrub_address) p = d;
+      if (p >= 0 && count(p) != 0) begin
+        unit = UNIT_VISIT;
+        visit_address = scrub_address;
+        visit_read = -1;
+        visit_word = -1;
+        visits.push_back(n);
+        if (turn && turn_passed != 0) begin
+          events.push_back($sformatf("turn passes %0d free addresses and visits address %0d at %0d", turn_passed,
+                                     scrub_address, n));
+        end
+        if (insert_between(n - 9, n - 1) || request_between(n - 9, n - 1) || op_write == n - 2) begin
+          note($sformatf("visit of address %0d inside a traffic window", scrub_address));
+        end
+        return;
+      end
+      scrub_address = (scrub_address + 1) % SUBLISTS;
+      if (turn) turn_passed++;
+    endfunction
+
+    function void visit_step(longint n, bit scan_on);
+      int k;
+      if (visit_read < 0) begin
+        k = insert_at(n - 6);
+        if (port == PORT_FREE && insert_at(n - 5) < 0 && !splits_at(n)
+            && held <= ((k >= 0 || last_split == n - 1) ? 0 : 1)) begin
+          visit_read = n;
+          if (k >= 0 && address[insert_target(insert_rank[k])] == visit_address) note("insert ended a visit");
+        end else if (scan_on && !turn) begin
+          note("scrub gave way to the scan");
+        end
+        return;
+      end
+      if (visit_word < 0) begin
+        visit_word = n;
+        buffer_push(n, n);
+        return;
+      end
+      if (insert_at(n - 6) >= 0 || insert_engine(n) || extract_at(n)) return;
+
+      // descriptor
+      scrub_address = (visit_address + 1) % SUBLISTS;
+      count_next = 31;
+      unit = UNIT_IDLE;
+      if (turn) begin
+        turn = 1'b0;
+        scan_resume = n + 2;
+        last_turn_passed = turn_passed;
+      end
+    endfunction
+
+    function void start_operation(longint n, int i);
+      int a0;
+      int a1;
+      a0 = address[i - 1];
+      a1 = address[i];
+      op_index = i;
+      op_read = -1;
+      op_second = -1;
+      op_due = -1;
+      op_holes = 0;
+      if (mask[a0] == '0 || mask[a1] == '0 || highest(mask[a0]) < lowest(mask[a1])) begin
+        op_kind = MERGE_PAIR;
+      end else if (mask[a0] != 16'((32'd1 << $countones(mask[a0])) - 1)) begin
+        op_kind = COMPACT_LOW;
+        op_holes = highest(mask[a0]) + 1 - $countones(mask[a0]);
+      end else begin
+        op_kind = COMPACT_HIGH;
+        op_holes = 16 - lowest(mask[a1]) - $countones(mask[a1]);
+      end
+      unit = UNIT_OPERATION;
+      events.push_back($sformatf("pair %0d and %0d found at %0d: %s, %0d holes", i - 1, i, n, op_kind.name(), op_holes));
+    endfunction
+
+    function void write_operation(longint n);
+      int a0;
+      int a1;
+      int entries[$];
+      a0 = address[op_index - 1];
+      a1 = address[op_index];
+      case (op_kind)
+        COMPACT_LOW: begin
+          collect(a0, entries);
+          write_word(a0, entries, 0);
+        end
+        COMPACT_HIGH: begin
+          collect(a1, entries);
+          write_word(a1, entries, 16 - entries.size());
+        end
+        default: begin
+          for (int j = 0; j < 16; j++) begin
+            if (mask[a1][j]) begin
+              mask[a0][j] = 1'b1;
+              rank[a0][j] = rank[a1][j];
+            end
+          end
+          mask[a1] = '0;
+          for (int d = op_index; d < SUBLISTS - 1; d++) begin
+            used[d] = used[d + 1];
+            address[d] = address[d + 1];
+          end
+          used[SUBLISTS - 1] = 1'b0;
+          address[SUBLISTS - 1] = a1;
+          merges.push_back(n);
+        end
+      endcase
+      events.push_back($sformatf("%s of pair %0d and %0d written at %0d", op_kind.name(), op_index - 1, op_index, n));
+      buffer_push(n, n);
+      op_write = n;
+      unit = UNIT_IDLE;
+    endfunction
+
+    function void operation_step(longint n);
+      if (insert_between(n - 6, n + 1)) note("operation met an insert");
+      if (op_read < 0) begin
+        if (port == PORT_FREE) begin
+          op_read = n;
+          if (op_kind != MERGE_PAIR) op_due = n + 3 + op_holes;
+        end
+        return;
+      end
+      if (op_kind == MERGE_PAIR && op_second < 0) begin
+        if (n >= op_read + 2 && port == PORT_FREE) begin
+          op_second = n;
+          op_due = n + 2;
+        end
+        return;
+      end
+      if (n < op_due) return;
+      if (request_between(n - 12, n)) note("operation write near a request");
+      if (held > 1) begin
+        if (n - op_due >= 63) note("operation gave up");
+        return;
+      end
+      write_operation(n);
+    endfunction
+
+    function void scan_step(longint n);
+      int i;
+      bit pair;
+      i = scan_index;
+      if (i == 0) begin
+        passes.push_back(n);
+        if (run_pass < 0 && last_turn_passed != 0 && last_turn_passed == SUBLISTS - used_count()) run_pass = n;
+        last_turn_passed = 0;
+      end
+      pair = i > 0 && scan_last == n - 1 && used_older[i - 1] && used[i] && count_older[i - 1] + count(i) <= 16;
+      scan_last = n;
+      if (pair) begin
+        if (request_between(n - 12, n)) note("pair test near a request");
+        start_operation(n, i);
+        scan_index = i - 1;
+        return;
+      end
+      if (i < SUBLISTS - 1) begin
+        scan_index = i + 1;
+        return;
+      end
+
+      // end of a pass
+      scan_index = 0;
+      if (count_next != 0) begin
+        scan_resume = n + 2;
+        events.push_back($sformatf("turn dropped at %0d", n));
+      end else begin
+        turn = 1'b1;
+        turn_passed = 0;
+      end
+    endfunction
+
+    function void step();
+      longint n;
+      bit scan_on;
+      int k;
+      n = now + 1;
+      used_older = used_before;
+      count_older = count_before;
+      for (int p = 0; p < SUBLISTS; p++) begin
+        used_before[p] = used[p];
+        count_before[p] = count(p);
+      end
+
+      // port
+      held = 0;
+      foreach (buffer_enter[j]) if (buffer_enter[j] < n) held++;
+      k = insert_at(n - 3);
+      if (k >= 0) begin
+        if (request_between(n - 3, n - 3)) insert_read[k] = n + 1;
+        else if (held >= 3 && buffer_age[0] + 3 <= n && !request_between(n - 2, n - 2)) insert_read[k] = n + 1;
+        else insert_read[k] = n;
+      end
+      if (request_between(n - 3, n - 3)) port = PORT_REQUEST;
+      else if (insert_reads(n)) port = PORT_INSERT;
+      else if (held != 0 && buffer_enter[0] < n && buffer_age[0] + 3 <= n) port = PORT_DRAIN;
+      else port = PORT_FREE;
+      if (port == PORT_DRAIN) begin
+        void'(buffer_enter.pop_front());
+        void'(buffer_age.pop_front());
+      end
+
+      // maintenance unit
+      count_next = scrub_count > 0 ? scrub_count - 1 : 0;
+      if (used_before[SUBLISTS - 5]) busy.push_back(n);
+      scan_on = used[SUBLISTS - 9] && !insert_between(n - 6, n - 1);
+      case (unit)
+        UNIT_IDLE: begin
+          if (scan_on && !turn && n >= scan_resume) scan_step(n);
+          else if (scrub_count == 0) examine(n);
+        end
+        UNIT_VISIT: visit_step(n, scan_on);
+        default: operation_step(n);
+      endcase
+
+      // completions and extracts
+      k = insert_at(n - 6);
+      if (k >= 0) complete_insert(k, n);
+      if (extract_at(n)) extract();
+      scrub_count = count_next;
+      now = n;
+    endfunction
+
+    function void run_to(longint n);
+      while (now < n) step();
+    endfunction
+  endclass
+
+  // rising ranks, with each split insert placed between the eighth and ninth entries of the full tail, leave 40
+  // sublists of nine that cannot merge, and every insert waits for an edge at which the model starts no visit in its
+  // window. Two requests early in the pass after the scrub's turn across the free addresses then make the first two
+  // sublists a pair that merges after two compactions.
+  task automatic test_scrub();
+    maintenance_model model;
+    maintenance_model probe;
+    scripted_t sc;
+    phase_t p;
+    int tail[$];
+    int ranks[$];
+    int top;
+    int tries;
+    int split_count;
+    int used_sublists;
+    longint eff;
+    longint first;
+
+    // ranks
+    top = 0;
+    split_count = 0;
+    while (split_count < SUBLISTS - 9) begin
+      if (tail.size() == 16) begin
+        ranks.push_back(tail[7] + 2);
+        tail = tail[8:15];
+        split_count++;
+      end else begin
+        top += 4;
+        ranks.push_back(top);
+        tail.push_back(top);
+      end
+    end
+
+    // inserts
+    model = new(reset_edge);
+    eff = edge_n + 8;
+    foreach (ranks[k]) begin
+      tries = 0;
+      forever begin
+        probe = new model;
+        probe.add_insert(eff, ranks[k]);
+        probe.run_to(eff + 9);
+        if (probe.problem == "") break;
+        eff++;
+        tries++;
+        if (tries > 64) begin
+          fail($sformatf("no place for insert %0d: %s", k, probe.problem));
+          return;
+        end
+      end
+      model.add_insert(eff, ranks[k]);
+      model.run_to(eff);
+      sc.rank = rank_base + 18'(ranks[k]);
+      sc.abs_elig = t0 + eff;
+      script.push_back(sc);
+      insert_plan.push_back(eff);
+      eff += 4;
+    end
+
+    // requests after the turn across the free addresses
+    while (model.run_pass < 0 && model.now < eff + 10000) model.step();
+    if (model.run_pass < 0) fail("no turn across the free addresses");
+    used_sublists = model.used_count();
+    first = model.run_pass + 4;
+    model.add_request(first, 1'b1);
+    model.add_request(first + 4, 1'b1);
+    while (model.now < first + 2000 && (model.merges.size() == 0 || model.now < model.merges[0] + 64)) model.step();
+    if (model.problem != "") fail($sformatf("maintenance model: %s", model.problem));
+    if (model.merges.size() != 1) fail($sformatf("model predicts %0d merges", model.merges.size()));
+
+    $display("%0d inserts from %0d to %0d, %0d splits at %0d to %0d, %0d sublists used", ranks.size(),
+             insert_plan[0], insert_plan[$], model.splits.size(), model.splits[0], model.splits[$], used_sublists);
+    $display("%0d passes from %0d, requests at %0d and %0d", model.passes.size(), model.passes[0], first, first + 4);
+    foreach (model.events[j]) $display("model: %s", model.events[j]);
+    foreach (model.splits[j]) split_due[model.splits[j]] = 1'b1;
+    foreach (model.merges[j]) merge_due[model.merges[j]] = 1'b1;
+    foreach (model.busy[j]) busy_due[model.busy[j]] = 1'b1;
+    expect_outputs = 1'b1;
+
+    p = base_phase("scrub");
+    p.scripted_only = 1'b1; p.fill = MAX_ENTRIES; p.taken_pct = 100;
+    next_req = first;
+    plan_gap = {4, 4};
+    plan_taken = {1, 1};
+    plan_only = 1'b1;
+    run_phase(p, int'(model.now - edge_n) + 40);
+    plan_only = 1'b0;
+    if (script.size() != 0 || insert_plan.size() != 0) fail($sformatf("%0d planned inserts not sent", script.size()));
+  endtask
+
   initial begin
     int long_edges;
+    string then_name;
     if (!$value$plusargs("test=%s", test_name)) test_name = "phases";
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     if (!$value$plusargs("long=%d", long_edges)) long_edges = 0;
@@ -1201,8 +1792,23 @@ module sched_bank_tb;
       "long": test_long(long_edges != 0 ? long_edges : 392_000);
       "starve": test_starve(long_edges != 0 ? long_edges : (1 << 17) + 2000);
       "cold": test_cold(long_edges != 0 ? long_edges : (3 << 17) + 4096);
+      "scrub": test_scrub();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
+
+    // a second test after a reset, because the sign-off list holds twelve runs at most
+    if ($value$plusargs("then=%s", then_name)) begin
+      drain(200);
+      ph.inserts = 1'b0;
+      ph.requests = 1'b0;
+      repeat (20) @(posedge clk);
+      bank_reset(5);
+      repeat (2) @(posedge clk);
+      case (then_name)
+        "scrub": test_scrub();
+        default: fail($sformatf("unknown test %s", then_name));
+      endcase
+    end
     drain(200);
     ph.requests = 1'b0;
     repeat (20) @(posedge clk);

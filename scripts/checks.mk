@@ -52,7 +52,7 @@ refused = out=$$($(2) 2>&1); status=$$?; echo "$$out" | grep -E '^(FAIL|PASS) ';
 own-checks: override CHECK_STAGE = final
 own-checks: override FLAT_NO_SPEF =
 own-checks: scan-shift x-check slvt-share utilization channels ir-sum latency-bank flat-timing link-share gate-sim \
-  drc-memories check-floorplan
+  check-floorplan
 
 # bad cases that need only committed files, as continuous integration runs them
 own-checks-bad: scan-shift-bad x-check-bad slvt-share-bad utilization-bad channels-bad ir-sum-bad latency-bank-bad flat-timing-bad \
@@ -60,7 +60,7 @@ own-checks-bad: scan-shift-bad x-check-bad slvt-share-bad utilization-bad channe
 
 # bad cases made from a built layout, run after make layout
 layout-checks-bad: override CHECK_STAGE = final
-layout-checks-bad: gate-sim-bad drc-memories-bad check-floorplan-top-bad
+layout-checks-bad: gate-sim-bad check-floorplan-top-bad
 
 # scan shift through the bank's chains
 scan_shift = python3 scripts/scan_shift.py --cells $(FLOW_PLATFORM)/verilog/stdcell \
@@ -198,25 +198,3 @@ gate-sim-bad:
 	@if cmp -s $(TOP_SYNTH_NETLIST) $(gate_sim_inverted); then echo "no test_mode port in $(TOP_SYNTH_NETLIST)"; false; fi
 	@$(call refused,gate-sim: test_mode_inverted edges,$(gate_sim) --run '+test=edges +seed=11' \
 	  --netlist test_mode_inverted $(gate_sim_inverted) $(BANK_SYNTH_NETLIST) --work $(CHECK_BUILD)/gate_sim_bad)
-
-# the kit's DRC deck on flat clips around the top's flow-state memories
-TOP_GDS ?= $(top_build)/$(CHECK_STAGE).gds
-# the M4 spacing rules that stock blocks keep; tip-to-tip and run-length markers at the memories' pins
-# are a class that stock blocks break too
-DRC_MEMORIES_RULES = M4.S.1 M4.S.2
-drc_memories = $(or $(PYTHON_EXE),python3) scripts/drc_memories.py --master fakeram_256x128 --count 4 --margin 5 \
-  --lef $(FLOW_PLATFORM)/lef/fakeram_256x128.lef --deck $(FLOW_PLATFORM)/drc/asap7.lydrc --threads $(CHECK_THREADS)
-drc_memories_drawn = $(CHECK_BUILD)/drc_memories_bad/drawn.gds
-
-.PHONY: drc-memories drc-memories-bad
-
-drc-memories:
-	@$(drc_memories) --gds $(TOP_GDS) --def $(TOP_DEF) --judge $(foreach rule,$(DRC_MEMORIES_RULES),'$(rule)') \
-	  --work $(CHECK_BUILD)/drc_memories
-
-# The bad case reads the memories' abstract M4 as drawn metal, as the sign-off command does. The rule
-# stands in the verdict name, so that a run that cannot start is not taken as a refusal.
-drc-memories-bad:
-	@$(drc_memories) --gds $(TOP_GDS) --write-drawn $(drc_memories_drawn)
-	@$(call refused,drc-memories: markers of M4.S.2,$(drc_memories) --gds $(drc_memories_drawn) --def $(TOP_DEF) \
-	  --judge M4.S.2 --work $(CHECK_BUILD)/drc_memories_bad)

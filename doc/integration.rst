@@ -415,9 +415,10 @@ delays by 10% early and late, twice the 5% applied to standard cells.
 Open items
 ----------
 
-* Neither level is signed off. Each bench catches 25 of 30 mutants against
-  26. At the top, the gate-level ``edges`` run and the drc markers inside the
-  flow-state memories' abstracts are faults of the sign-off command, each
-  with an own check standing in.
-* Release 1.0 (commit a025335) is handed over unsigned, with these items
-  open.
+* Release 1.0 (commit a025335) is handed over unsigned. Its GDS files draw
+  the SRAMs' LEF abstracts, where later commits leave empty cells (Views).
+* With those empty cells and the bank's scrub case, the release's bank
+  layout gives SIGNOFF PASS and the top's drc passes (run record
+  *final-11*). The top's bench catches 25 of 30 mutants against 26, and its
+  gate-level ``edges`` run fails in the sign-off command's simulator, a fault
+  of the command, with an own check standing in.

@@ -293,6 +293,29 @@ estimates.
      - 0
      - 3,385
 
+   * - ``bank-14``, streamed again
+     - b0d6617 (sign-off at 70ab478)
+     - ``sched_bank``
+     - GDS with the SRAMs as empty cells, whole sign-off: SIGNOFF PASS, 29 checks pass
+     - 64,033 (54,175)
+     - +23.6
+     - 0
+     - +8.3
+     - 33 tracks
+     - 0
+     - 9,139
+   * - ``top-15``, streamed again
+     - b0d6617 (sign-off at 70ab478)
+     - ``limoges_sched``
+     - GDS with the SRAMs as empty cells, whole sign-off: SIGNOFF OPEN, 28 checks pass, mutants and gatesim open as listed
+     - 22,151 (16,663)
+     - +63.6
+     - 0
+     - +18.9
+     - 1 track
+     - 0
+     - 3,385
+
 Records
 -------
 
@@ -332,6 +355,10 @@ Records
 * ``release-1.0.rst``: release 1.0 from a clean checkout, with the shift-mode
   SDC that leaves ``scan_en`` free, the whole runs of ``bank-14`` and
   ``top-15``, the own checks and the sign-off command's release bars.
+
+* ``final-11.rst``: the SRAMs as empty cells in both GDS files, the top's drc
+  passing, the bank's scrub case and its mutant, and the whole runs of
+  ``bank-14`` and ``top-15`` streamed again.
 
 ``sched_bank_final.png`` and ``limoges_sched_final.png`` show the layouts of
 ``bank-14`` and ``top-15``, without the supply straps.

@@ -184,6 +184,15 @@ listed items open:
 Every figure of both runs equals release 1.0's (the record checks pass), as
 nothing but the GDS and the bench changed.
 
+The bank's run with ``--release`` on the same files, which allows nothing
+open, also gives SIGNOFF PASS, in 33 minutes at ``-j 12``:
+
+.. code-block:: text
+
+   PASS  mutants      2 of 2 items passed, 1266 s
+   PASS  record       15 of 15 items passed, 0 s
+   SIGNOFF PASS sched_bank: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
 Not run here: the project's own checks and ``make handoff`` ran on the
 release build (``runs/release-1.0.rst``) and on these streamed files only as
 stated above. A release from a clean checkout comes next.

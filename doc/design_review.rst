@@ -194,7 +194,7 @@ it bites, against a copy of the RTL with the matching fault put in by hand.
    * - 29
      - No outcome was given for an APB read of a flow's tags while that flow, or its word partner, is being enqueued.
      - minor
-     - None yet; the read returns either value.
+     - No change to the design: a read returns the record as it stands after one main-clock edge within the access, and an enqueue accepted at ``a`` shows in it from ``a + 5``, as the interface states.
      - not covered
    * - 30
      - The map's 64 groups reset behind clock gates.

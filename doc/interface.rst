@@ -112,7 +112,7 @@ Top ports
      - in
      - 1
      -
-     - 0 in functional use; 1 selects ``scan_clk`` for both clocks, so the reset synchronizers pass each reset after two ``scan_clk`` edges
+     - 0 in functional use; 1 selects ``scan_clk`` for both clocks, so the reset synchronizers release each reset two ``scan_clk`` edges after it rises, and assertion stays asynchronous
    * - ``scan_en``
      - in
      - 1
@@ -140,7 +140,8 @@ Tags and their units
 Each entry carries a flow ID (11 bits), a rank (18 bits) and an eligibility
 time (19 bits). Each flow record holds the flow's finish tag ``F``, its
 eligibility time ``E``, its weight ``w`` (8 bits), its rate ``c`` (16 bits),
-the bank of its latest entry and a valid bit.
+the bank of its latest entry and a valid bit, which an enqueue sets and only
+a main reset clears.
 
 The time ``T`` counts main-clock cycles modulo 2^19. It is 0 in the first
 cycle in which ``enq_ready`` is high after a main reset, and increases by one
@@ -179,8 +180,9 @@ rate unit is 1/256 cycle per byte. A flow with rate ``c`` is shaped to
 unshaped. Rates 1 to 2,048 keep every segment's step below 2^17 cycles.
 
 Ranks and times are compared modulo their width. ``a`` is earlier than ``b``
-when ``(a - b) mod 2^n`` is 2^(n-1) or more. Two windows keep every comparison
-exact:
+when ``(a - b) mod 2^n`` is 2^(n-1) or more. At exactly 2^(n-1) apart, a
+duplicate's stored ``F`` or ``E`` counts as the later. Two windows keep every
+comparison exact:
 
 * Rank window. For an enqueue accepted at edge ``a``, the lower edge ``W``
   is the earliest of ``V`` and the ranks of the entries accepted before
@@ -287,10 +289,28 @@ Registers
 
 Every register is reached over APB. An access starts in the first cycle with
 ``apb_psel`` high, and ``apb_pready`` rises no earlier than the access phase,
-so ``apb_penable`` is not decoded. Accesses to the main domain cross by a
-four-phase handshake and take about six APB cycles. Unlisted addresses,
-writes to read-only registers and any main-domain access while the main
-domain is in reset or initializing end with ``apb_pslverr`` high.
+so ``apb_penable`` is not decoded. Unlisted addresses, writes to read-only
+registers and any main-domain access while the main domain is in reset or
+initializing end with ``apb_pslverr`` high and have no effect. Bits outside a
+register's fields read as 0 and are ignored on a write.
+
+Accesses to the main domain cross by a four-phase handshake. With both clocks
+at their rated periods such an access ends after three to five wait cycles.
+Three is the usual count, because the main domain answers within one APB
+cycle and the acknowledge takes two more to return. An access that follows
+another main-domain access with no idle cycle waits one more for the previous
+acknowledge to fall, and a flow access (0x014 to 0x020) can wait one more
+behind enqueues for the flow-state memory. The first access after an APB
+reset ends after at most eight wait cycles, because the APB side starts no
+access until three cycles after its reset synchronizer releases.
+
+A read returns the registers as they stand after one main-clock edge between
+the first ``apb_clk`` edge with ``apb_psel`` high and the rise of
+``apb_pready``. An enqueue accepted at edge ``a`` shows in ``STATUS`` bit 5
+from edge ``a``, in ``ENQ_COUNT`` from ``a + 1``, and in ``BANK_OCCUPANCY``
+and its flow record from ``a + 5``. A release by a request issued at edge
+``r`` shows in ``VTIME`` and ``BANK_OCCUPANCY`` from edge ``r + 8``, and in
+``DEQ_COUNT`` and ``STATUS`` bit 5 from ``r + 9``.
 
 .. list-table::
    :header-rows: 1
@@ -308,7 +328,7 @@ domain is in reset or initializing end with ``apb_pslverr`` high.
    * - 0x004
      - ``STATUS``
      - RO
-     - [0] initialized, [4:1] bank busy, [5] scheduler full
+     - [0] initialized, [4:1] bank busy, [5] scheduler full, ``SUBLISTS * 32`` entries held as the ``enq_ready`` rule counts them
      - main-domain state
    * - 0x010
      - ``FLOW_INDEX``
@@ -349,7 +369,7 @@ domain is in reset or initializing end with ``apb_pslverr`` high.
      - ``STALL_COUNT``
      - RO
      - [31:0]
-     - cycles in which any bank reports busy, which hold ``enq_ready`` low whether or not an enqueue is offered
+     - cycles in which any bank reports busy, each of which holds ``enq_ready`` low in the next cycle whether or not an enqueue is offered
    * - 0x04C
      - ``SPLIT_COUNT``
      - RO
@@ -376,10 +396,11 @@ domain is in reset or initializing end with ``apb_pslverr`` high.
      - [17:0]
      - ``V``
 
-``FLOW_INDEX`` lives in the APB domain and keeps its value across a main
-reset. Weight and rate writes rewrite the flow's record through the same
-read-modify-write path as enqueues, and leave its valid bit, ``F`` and ``E``
-as they were. Counters clear on a main reset.
+``ID`` and ``FLOW_INDEX`` live in the APB domain and answer during a main
+reset, and ``FLOW_INDEX`` keeps its value across it. Weight and rate writes
+rewrite the flow's record through the same read-modify-write path as
+enqueues, and leave its valid bit, ``F`` and ``E`` as they were. Counters
+clear on a main reset.
 
 Resets and initialization
 -------------------------

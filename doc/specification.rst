@@ -68,8 +68,9 @@ assertion. Every other register is reset synchronously from its output,
 because the ASAP7 scan flop has no asynchronous reset. ``enq_ready`` and
 ``apb_pready`` are ANDed with the synchronizer output, so that neither can
 complete a transfer at the first edge of a reset that asserts mid-cycle. In
-test mode the synchronizers run on ``scan_clk``, so each reset follows its
-port after two scan clock edges and stays controllable from it. The
+test mode the synchronizers run on ``scan_clk``. They release each reset two
+``scan_clk`` edges after it rises, and assertion stays asynchronous, so each
+reset stays controllable from its port. The
 synchronizers have no test bypass: ASAP7 has no mux cell, and a bypass built
 from gates keeps a path from the raw reset to every synchronously reset
 register in functional use, which the crossing check rightly refuses. The
@@ -299,10 +300,10 @@ outcome of a request issued at ``r`` is in each bank's input register at
 APB unit
 ~~~~~~~~
 
-The APB domain holds ``FLOW_INDEX``, the address, write data and direction of
-the current access, and one request level. The main domain holds the
-registers and an acknowledge level. An access raises the request; the main
-domain performs it once, loads the read data and raises the acknowledge; the
+The APB domain holds ``ID``, ``FLOW_INDEX``, the address, write data and
+direction of the current access, and one request level. The main domain holds
+the other registers and an acknowledge level. An access raises the request;
+the main domain performs it once, loads the read data and raises the acknowledge; the
 APB side ends the access with ``apb_pready`` and drops the request; the main
 side drops the acknowledge. Address and data are stable while the request is
 high, so the main side reads them directly as held data. Each side holds its

@@ -13,7 +13,7 @@ set_timing_derate -late 1.05 -cell_delay -net_delay
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram_256x128]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram_256x128]
 
-# in test mode the clock muxes pass scan_clk, and the resets bypass their synchronizers
+# in test mode the clock muxes pass scan_clk, which also clocks the reset synchronizers
 set_case_analysis 1 [get_ports test_mode]
 # scan_en stays free, so that shift and capture are both timed on scan_clk. Held at 1, it stops
 # the timer's clock at every clock gate and leaves the gated registers untimed.

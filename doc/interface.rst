@@ -279,8 +279,8 @@ Where requests meet
      - arrival order
    * - a full scheduler (``SUBLISTS * 32`` entries)
      - ``enq_ready`` is low until a release brings the count below the limit
-   * - a bank with four or fewer free sublists
-     - the bank reports busy and ``enq_ready`` is low until a merge or a release frees a sublist. Inserts already accepted complete at their usual time, and the stall counter counts the cycles.
+   * - a bank with two or fewer free sublists beyond the inserts it holds
+     - the bank reports busy and ``enq_ready`` is low until its own merge frees a sublist, within 250 cycles of its last insert's completion unless a request's held candidate delays the merge. Inserts already accepted complete at their usual time, and the stall counter counts the cycles.
    * - a request with no eligible entry anywhere
      - nothing is released; the next request may be issued four cycles later
 
@@ -489,7 +489,7 @@ one cycle.
    * - ``up_busy``
      - out
      - 1
-     - four or fewer sublists are free
+     - two or fewer sublists are free beyond the inserts held
    * - ``up_split``, ``up_merge``
      - out
      - 1
@@ -522,12 +522,13 @@ Link timing, counted from the bank's input register edge ``q``:
 * An insert that splits a sublist raises ``up_split`` at edge ``E + 6``,
   ``E`` being its effective arrival. ``up_merge`` rises at the edge at which
   a merge writes its descriptors.
-* A bank raises ``up_busy`` one edge after the descriptor write that leaves
-  four of its sublists free, and lowers it one edge after the merge or
-  reclaim that leaves five. It may still receive four inserts after
-  ``up_busy`` rises, and each takes effect at its usual time.
-* Merges, compactions and reclaims run only while no insert is in flight,
-  and they share the bank's maintenance unit with its scrub. The
+* A bank registers ``up_busy`` high after each cycle in which its free
+  sublists number two or fewer beyond the inserts it holds, an insert
+  counting from the input register to its completion. It may still receive
+  three inserts after that cycle, and each takes effect at its usual time.
+* Merges and reclaims run only while no insert is in flight, compactions
+  stop at an insert and keep the moves already made, and all share the
+  bank's maintenance unit with its scrub. The
   specification gives their edges, and so those of ``up_merge`` and of
   ``up_busy`` falling, in its sections Scrub and Merge scan and reclaim.
 * A cycle without a candidate carries a minimum-rank report.

@@ -495,9 +495,12 @@ and the upper half of a split at ``E + 7``. Both halves may be written from
 and a compaction's or merge's word at its descriptor edge. An insert leaves
 its third cycle to a drain only when the write buffer holds three words or
 more, one of them old enough to be written, and no request reads in the
-fourth, which the insert then takes. Merges, compactions and reclaims give
-way to inserts and wait for a window in which no insert is between its search
-and its completion. The scrub does not wait for such a window.
+fourth, which the insert then takes. Merges and reclaims give way to inserts
+and wait for a window in which no insert is between its effective arrival and
+its completion. A compaction also starts only in such a window, but an insert
+that arrives during its steps stops it, and it writes the entries moved so far
+while that insert is still searching. The scrub does not wait for such a
+window.
 
 Scrub
 ~~~~~
@@ -716,14 +719,28 @@ above the lowest valid entry for a high one. An operation that starts at
    * - merge, descriptors written and word into the write buffer
      - second read + 2
 
-The write takes place at the edge of the table when the bank is quiet in the
-cycle before it: no insert in flight or arriving, no outcome in the input
-register, no deferred extract, no upper half of a split waiting, three or
-more free slots in the write buffer, no request in the input register or its
-first search stage, and no request protecting either address. Otherwise the
-write waits for such a cycle. An insert, or an extract from either sublist,
-abandons the operation, and so does a write that has waited 63 cycles. The
-unit is then idle and the scan resumes at ``i - 1``.
+A merge writes at the edge of the table when the bank is quiet in the cycle
+before it: no insert in flight or arriving, no outcome in the input register,
+no deferred extract, no upper half of a split waiting, three or more free
+slots in the write buffer, no request in the input register or its first
+search stage, and no request protecting either address. Otherwise the write
+waits for such a cycle. An insert, or an extract from either sublist,
+abandons the merge, and so does a write that has waited 63 cycles.
+
+A compaction writes on the same terms, except that inserts stop it only
+where they meet its word. An insert that arrives before the compaction's
+first step abandons it. One that arrives during the steps ends them at the
+next edge, and the compaction then writes the entries moved so far. Its write
+needs no insert completing at that edge, no insert word entering the engine
+at it, no insert read at it, and no insert between its read and its
+completion with the compaction's sublist as target. An insert word that
+enters the engine, an insert into the sublist or an extract from it, or a
+write that has waited 63 cycles abandons the compaction and discards the
+moves not yet written. Each stop writes at least one move, because the steps
+close a hole in the cycle in which the insert arrives.
+
+After an abandoned operation the unit is idle and the scan resumes at
+``i - 1``.
 
 After an operation writes at edge ``c``, the scan examines ``i - 1`` at
 ``c + 1``, testing nothing, and ``i`` at ``c + 2``, where the pair's next
@@ -763,72 +780,76 @@ one cycle:
      - at a merge's descriptor write
      - at the next edge
    * - ``up_busy``
-     - one edge after the descriptor write that leaves four or fewer sublists free, ``E + 7`` for a split
-     - one edge after the merge or reclaim that leaves five free
+     - one edge after a cycle in which the free sublists number at most two more than the inserts in the bank (below)
+     - one edge after a cycle in which they number three or more beyond those inserts
 
 Free sublists and busy
 ~~~~~~~~~~~~~~~~~~~~~~
 
-A bank raises ``up_busy`` while ``R`` = 4 or fewer of its sublists are free,
-so every insert that reaches it finds a free sublist if it needs a split and
-completes at its usual time. Used descriptors are contiguous from position 0,
-so the test is the ``used`` bit of descriptor ``SUBLISTS - 5``.
+A bank raises ``up_busy`` while its free sublists number two or fewer beyond
+the inserts that it holds. An insert counts from the cycle in which it
+is in the input register (its effective arrival with ``dn_late`` high) until
+its completion, each one may need a free sublist for a split, and inserts are
+four cycles apart, so a bank holds two at most. Used descriptors are
+contiguous from position 0, so with ``n`` inserts held the test is the
+``used`` bit of descriptor ``SUBLISTS - 3 - n``.
 
-``R`` is the number of inserts that the top can still send after ``up_busy``
-rises. An insert accepted at ``a`` completes at ``a + 14``, and inserts
-complete in the order of acceptance. If its split leaves four sublists free,
-``up_busy`` is registered at ``a + 15``, the top's copy at ``a + 16`` and
-``enq_ready`` at ``a + 17``, so ``enq_ready`` is low from cycle ``a + 18``.
-Enqueues are four cycles apart, so up to four more are accepted at ``a + 4``
-to ``a + 17``, and each needs at most one free sublist. Put the other way, an
-enqueue accepted at ``a`` saw more than ``R`` sublists free at ``a - 3``, and
-at most four inserts, those accepted in the 17 cycles before it, complete
-between then and its own completion. The bank's park queue has five places
-for the same count (the first insert to find no free sublist and four behind
-it). It is kept as a guard only, and simulation stops with an error if an
-insert enters it.
+The spare of two covers the inserts that the top can still send after the
+cycle that the bank judges. If ``up_busy`` is registered low at edge ``b`` and high at
+``b + 1``, the top's copy rises at ``b + 2`` and ``enq_ready`` falls at
+``b + 3``, so enqueues can be accepted up to edge ``b + 3``. An enqueue
+accepted at ``a`` is in the bank's input register at ``a + 7``, or ``a + 8``
+when it is sent late, so the cycle judged for edge ``b`` misses those
+accepted from ``b - 8`` on. Enqueues are four cycles apart, so at most three
+fall in ``b - 8`` to ``b + 3``. Each insert thus finds a free sublist if it
+needs a split, and completes at its usual time. The bank's park queue keeps
+five places for the same count as a guard only, and simulation stops with an
+error if an insert enters it.
 
-Merges start while eight or fewer sublists are free, ahead of busy, so that
-busy is rare. Every pass of the merge scan ends with one turn of the scrub,
-which lasts until the scrub has passed the free addresses and visited one
-sublist (see Merge scan and reclaim), so that a bank held busy with no pair
-to merge still scrubs its eligibility times.
-
-A bank holds at most ``SUBLISTS * 8`` = 384 entries, and a busy bank has ``u``
-= 44 or more used sublists, each holding at least one entry once reclaims are
-done. If no two neighbours can be merged, every neighbouring pair holds 17
-entries or more, which takes at least ``17 * u / 2`` entries for even ``u``
-and ``17 * (u - 1) / 2 + 1`` for odd ``u``:
+A bank below its limit of ``SUBLISTS * 8`` entries that is busy with no
+insert held has two or fewer sublists free, so ``u`` = ``SUBLISTS - 2`` or
+more are used, each with at least one entry once reclaims are done. If no two
+neighbours could be merged, every neighbouring pair would hold 17 entries or
+more, which takes at least ``17 * u / 2`` entries for even ``u`` and
+``17 * (u - 1) / 2 + 1`` for odd ``u``:
 
 .. list-table::
    :header-rows: 1
 
-   * - used sublists
-     - free
+   * - ``SUBLISTS``
+     - used sublists
      - fewest entries with no mergeable pair
-   * - 44
-     - 4
-     - 374
-   * - 45
-     - 3
-     - 375
-   * - 46
-     - 2
-     - 391
-   * - 47
-     - 1
-     - 392
+     - entry limit
    * - 48
-     - 0
-     - 408
+     - 46
+     - 391
+     - 384
+   * - 49
+     - 47
+     - 392
+     - 392
+   * - 64
+     - 62
+     - 527
+     - 512
 
-A mergeable pair therefore always exists when two or fewer sublists are
-free, and in a busy bank that holds 373 entries or fewer. A bank with 374 to
-384 entries in 44 or 45 sublists can have none, for example sublists of 9
-and 8 entries in turn. It then stays busy until releases empty a sublist or
-bring a pair down to 16 entries, and a merge or reclaim frees a sublist.
-``enq_ready`` stays low meanwhile and ``STALL_COUNT`` counts the cycles.
-Busy never holds a dequeue request.
+The fewest entries are above the limit for every even ``SUBLISTS`` from 48
+to 64 and every odd one from 51, and equal to it for 49. A busy bank below its
+limit therefore always holds a mergeable pair, and its own merge scan frees a
+sublist without waiting for a release. Once the top has stopped, its last
+insert completes within 14 cycles. The scan then reaches the pair within one
+pass and the scrub turn after it, at most 48 + 83 cycles, and the merge with
+its compactions writes within 80 cycles more, so ``up_busy`` falls within 250
+cycles. A request whose held candidate lies in the pair delays it,
+since the merge waits up to 63 cycles for the candidate's outcome and the
+scan then passes the pair until the next pass.
+
+The merge scan starts while eight or fewer sublists are free, well ahead of
+busy, so that busy is rare in ordinary traffic. Every pass of the merge scan
+ends with one turn of the scrub, which lasts until the scrub has passed the
+free addresses and visited one sublist (see Merge scan and reclaim).
+``enq_ready`` stays low while any bank is busy, and ``STALL_COUNT`` counts
+those cycles. Busy never holds a dequeue request.
 
 Cells by unit
 ~~~~~~~~~~~~~

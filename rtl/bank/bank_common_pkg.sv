@@ -4,9 +4,12 @@ package bank_common_pkg;
   parameter int INDEX_W = 6;
   parameter int POSITION_W = 4;
 
-  // an insert completes 14 cycles after its acceptance and the top's ready falls 3 cycles after busy rises,
-  // so four more inserts can follow the split that leaves this many sublists free
-  parameter int RESERVE = 4;
+  // free sublists kept beyond one for each insert in flight, because up to three more inserts can be accepted
+  // before the top sees busy, and two or fewer free sublists guarantee a pair to merge below the entry limit
+  parameter int SPARE = 2;
+
+  // the merge scan runs while this many sublists or fewer are free
+  parameter int MERGE_FREE = 8;
 
   typedef logic [ENTRY_W-1:0] entry_t;
   typedef logic [ENTRIES_PER_SUBLIST-1:0][ENTRY_W-1:0] word_t;

@@ -32,6 +32,7 @@ module bank_insert_search
   output logic [SUBLIST_ADDR_W-1:0]               read_address,
 
   output logic                                    pipeline_busy,
+  output logic [1:0]                              pipeline_count,
   output logic                                    insert_valid,
   output logic                                    insert_read_done,
   output logic                                    insert_complete,
@@ -192,6 +193,7 @@ module bank_insert_search
   end
 
   assign pipeline_busy = stage1_valid || stage2_valid || insert_valid;
+  assign pipeline_count = 2'(stage1_valid) + 2'(stage2_valid) + 2'(insert_valid);
   assign insert_complete = insert_valid && insert_age == 3'd5;
   assign complete_next = insert_valid && insert_age == 3'd4;
   assign insert_time = time_now + TIME_W'(6) - TIME_W'(insert_age);

@@ -14,6 +14,7 @@ module bank_link_input
 
   output logic              request_now,
   output logic              external_insert,
+  output logic              insert_next,
   output entry_t            external_entry,
   output logic              outcome_valid,
   output logic              outcome_taken,
@@ -78,6 +79,7 @@ module bank_link_input
   end
 
   assign external_insert = (insert_arrives && link_late) || delayed_valid;
+  assign insert_next = insert_arrives && !link_late;
   assign external_entry = delayed_valid ? delayed_entry : link_payload;
 
 endmodule

@@ -11,6 +11,9 @@ module bank_maintenance
   input  logic                                         external_insert,
   input  logic                                         park_launch,
   input  logic                                         insert_busy,
+  input  logic                                         insert_reading,
+  input  logic                                         insert_holding,
+  input  logic [SUBLIST_ADDR_W-1:0]                    insert_address,
   input  logic                                         insert_arrives,
   input  logic                                         insert_commit_next,
   input  logic                                         insert_commit,
@@ -117,7 +120,7 @@ module bank_maintenance
   end
 
   // used descriptors are contiguous from position 0, so one bit tells the free-sublist count
-  assign few_free = used[SUBLISTS - 1 - 2 * RESERVE];
+  assign few_free = used[SUBLISTS - 1 - MERGE_FREE];
 
   // the scrub takes the sublist addresses in turn, because splits, merges and reclaims move descriptors but not addresses
   assign scrub_next = (int'(scrub_address) == SUBLISTS - 1) ? '0 : scrub_address + SUBLIST_ADDR_W'(1);
@@ -187,10 +190,21 @@ module bank_maintenance
     return index;
   endfunction
 
+  // a compaction moves entries only inside its word, so it can write what it has done while an insert is still
+  // searching, and it keeps that progress when the insert then takes the engine
+  logic compaction;
+  logic insert_here;
+
+  assign compaction = operation == COMPACT_LOW || operation == COMPACT_HIGH;
+  assign insert_here = insert_holding && insert_address == first_address;
+
   always_comb begin
     logic quiet;
+    logic steady;
     logic blocked;
     quiet = !insert_pending && !outcome_valid && !deferred_valid && !upper_pending && free_slots >= 3'd3;
+    steady = !outcome_valid && !deferred_valid && !upper_pending && free_slots >= 3'd3 && !insert_commit
+             && !insert_arrives && !insert_reading && !insert_here;
     if (operation == RECLAIM) begin
       blocked = address_protected(engine_descriptor.address) || !engine_descriptor.used
                 || engine_descriptor.mask != '0;
@@ -203,12 +217,16 @@ module bank_maintenance
       commit = state == COMMIT && !insert_arrives && !insert_commit && !extract_now && !deferred_valid;
     end else if (state == COMMIT && !dirty) begin
       // a layout change waits while a request is in its search stages
-      commit = quiet && !request_now && !stage1_valid && !blocked;
+      commit = (compaction ? steady : quiet) && !request_now && !stage1_valid && !blocked;
     end
     // a scrub changes no layout, so inserts and extracts do not stop it, but it gives way before its read to a reclaim or
     // merge scan that finds no insert in flight
     if (operation == SCRUB) begin
       abandon = state == READ_FIRST && !insert_pending && (reclaim_found || (few_free && !scan_rest));
+    end else if (compaction) begin
+      abandon = dirty || insert_arrives || insert_here
+                || (insert_pending && (state == READ_FIRST || state == WAIT_FIRST))
+                || (state == COMMIT && commit_wait == COMMIT_WAIT_LIMIT);
     end else begin
       abandon = insert_pending || dirty || (state == COMMIT && operation == RECLAIM && !commit)
                 || (state == COMMIT && commit_wait == COMMIT_WAIT_LIMIT);
@@ -308,7 +326,7 @@ module bank_maintenance
         end
         STEP: begin
           if (abandon) state <= IDLE;
-          else if (step_done) state <= COMMIT;
+          else if (step_done || insert_pending) state <= COMMIT;
         end
         READ_SECOND: begin
           if (abandon) state <= IDLE;

@@ -18,6 +18,9 @@ module bank_up_link
   input  logic [RANK_W-1:0]                    record_rank,
 
   input  logic                                 park_busy,
+  input  logic                                 insert_next,
+  input  logic                                 external_insert,
+  input  logic [1:0]                           pipeline_count,
   input  logic                                 split_commit,
   input  logic                                 merge_commit,
 
@@ -32,10 +35,21 @@ module bank_up_link
 
   logic              report_valid;
   logic [RANK_W-1:0] report_rank;
-  logic              reserve_reached;
+  logic [2:0]        in_flight;
+  logic              spare_reached;
+
+  // every insert from the input register to its completion may still split
+  assign in_flight = 3'(insert_next) + 3'(external_insert) + 3'(pipeline_count);
 
   // used descriptors are contiguous from position 0, so one bit tells the free-sublist count
-  assign reserve_reached = used[SUBLISTS - 1 - RESERVE];
+  always_comb begin
+    case (in_flight)
+      3'd0: spare_reached = used[SUBLISTS - 1 - SPARE];
+      3'd1: spare_reached = used[SUBLISTS - 2 - SPARE];
+      3'd2: spare_reached = used[SUBLISTS - 3 - SPARE];
+      default: spare_reached = used[SUBLISTS - 4 - SPARE];
+    endcase
+  end
 
   always_ff @(posedge clk) begin
     logic seen;
@@ -81,7 +95,7 @@ module bank_up_link
         up_rank <= report_rank;
         up_flow <= '0;
       end
-      up_busy <= reserve_reached || park_busy;
+      up_busy <= spare_reached || park_busy;
       up_split <= split_commit;
       up_merge <= merge_commit;
     end

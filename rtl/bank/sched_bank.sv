@@ -28,6 +28,7 @@ module sched_bank
   // link input
   logic              request_now;
   logic              external_insert;
+  logic              insert_next;
   entry_t            external_entry;
   logic              outcome_valid;
   logic              outcome_taken;
@@ -45,6 +46,7 @@ module sched_bank
     .dn_outcome_taken(dn_outcome_taken),
     .request_now     (request_now),
     .external_insert (external_insert),
+    .insert_next     (insert_next),
     .external_entry  (external_entry),
     .outcome_valid   (outcome_valid),
     .outcome_taken   (outcome_taken),
@@ -172,6 +174,7 @@ module sched_bank
   logic                                 insert_yield;
   logic [SUBLIST_ADDR_W-1:0]            insert_read_address;
   logic                                 insert_busy;
+  logic [1:0]                           insert_count;
   logic                                 insert_valid;
   logic                                 insert_read_done;
   logic                                 insert_complete;
@@ -428,6 +431,7 @@ module sched_bank
     .read_yield       (insert_yield),
     .read_address     (insert_read_address),
     .pipeline_busy    (insert_busy),
+    .pipeline_count   (insert_count),
     .insert_valid     (insert_valid),
     .insert_read_done (insert_read_done),
     .insert_complete  (insert_complete),
@@ -535,6 +539,9 @@ module sched_bank
     .external_insert     (external_insert),
     .park_launch         (park_launch),
     .insert_busy         (insert_busy),
+    .insert_reading      (insert_read),
+    .insert_holding      (insert_valid),
+    .insert_address      (insert_address),
     .insert_arrives      (insert_arrives),
     .insert_commit_next  (commit_next),
     .insert_commit       (commit),
@@ -642,6 +649,9 @@ module sched_bank
     .record_flow     (record_flow),
     .record_rank     (record_rank),
     .park_busy       (park_busy),
+    .insert_next     (insert_next),
+    .external_insert (external_insert),
+    .pipeline_count  (insert_count),
     .split_commit    (commit && move.split),
     .merge_commit    (merge_commit),
     .up_kind         (up_kind),

@@ -582,8 +582,9 @@ bench can follow them only from a reset, examination by examination, and
 exactly only while it keeps its traffic out of these windows, because inside
 them the edges also depend on the write buffer's contents.
 
-Before its read, the scrub gives way to a reclaim, and outside its turn in
-the merge scan to the scan, once no insert is in flight. The unit is then
+Before its read, the scrub gives way to a reclaim or, outside its turn in
+the merge scan, to the scan, once no insert is in flight. Between inserts a
+reclaim waits until the scrub's visit is done. The unit is then
 idle at the next edge and the scrub examines the same address again when no
 reclaim or scan step takes the cycle. Every insert raises the old times of
 the word that it writes, and of its descriptor, as the scrub does. An insert
@@ -652,18 +653,30 @@ Merge scan and reclaim
 
 While eight or fewer sublists are free, that is while descriptor
 ``SUBLISTS - 9`` is used, the maintenance unit scans the descriptors for
-neighbours to merge. Reclaims run at any occupancy. Neither starts while an
-insert is in flight, from its effective arrival ``E`` to its completion, so
-neither takes the cycles that end at edges ``E + 1`` to ``E + 6``. The scrub
-examines its address in those cycles and may start a visit.
+neighbours to merge. The scan does not run while an insert is in flight,
+from its effective arrival ``E`` to its completion, so it takes none of the
+cycles that end at edges ``E + 1`` to ``E + 6``. The scrub examines its
+address in those cycles and may start a visit. Reclaims run at any occupancy,
+also between inserts.
 
 A used descriptor with count 0, as it stands after edge ``m``, is reclaimed
 ahead of any scan or scrub step. When the unit is idle after ``m`` and no
-insert is in flight, the lowest such descriptor is taken at edge ``m + 1``,
-and the descriptors are written at ``m + 2`` if the bank is quiet (below) and
-no request protects the address. Otherwise the unit is idle again at
+insert completes at ``m + 1``, the lowest such descriptor is taken at edge
+``m + 1``. The descriptors are written at ``m + 2`` when, in the cycle before
+it, no outcome is in the input register, no extract is deferred, no upper
+half of a split waits, no request protects the address, and no insert
+completes, has its word enter the engine, is in its first search stage or
+has that descriptor as its target. Otherwise the unit is idle again at
 ``m + 2`` and tries anew. An extract that empties a sublist writes its mask
 at ``q + 9``, so without other traffic the reclaim follows at ``q + 11``.
+
+A reclaim or merge moves the descriptors above the freed one down by one.
+A request or insert whose first search stage is loaded at that edge takes
+its flags one place down, and an insert past its search takes its target
+position one place down if it lay above the freed one. With inserts four
+cycles apart, the cycle after an insert's effective arrival and the one in
+which the next insert reads can take a reclaim, so a bank that takes every
+insert still reclaims the sublists that its releases empty.
 
 The scan keeps an index, 0 after a reset and unchanged while the scan does
 not run. It examines the index in every cycle in which the unit is idle,

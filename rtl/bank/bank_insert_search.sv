@@ -22,6 +22,10 @@ module bank_insert_search
   input  logic [RANK_W-1:0]                       commit_lower_rank,
   input  logic [RANK_W-1:0]                       commit_upper_rank,
 
+  // descriptor removed by a reclaim or merge of this edge
+  input  logic                                    remove,
+  input  logic [INDEX_W-1:0]                      remove_index,
+
   // sublist store port
   input  logic                                    request_read,
   input  logic                                    request_next,
@@ -33,6 +37,9 @@ module bank_insert_search
 
   output logic                                    pipeline_busy,
   output logic [1:0]                              pipeline_count,
+  output logic                                    searching,
+  output logic                                    target_valid,
+  output logic [INDEX_W-1:0]                      target_index,
   output logic                                    insert_valid,
   output logic                                    insert_read_done,
   output logic                                    insert_complete,
@@ -86,7 +93,7 @@ module bank_insert_search
 
   always_ff @(posedge clk) begin
     stage1_entry <= search_entry;
-    stage1_at_or_below <= at_or_below;
+    stage1_at_or_below <= remove ? close_gap(at_or_below, remove_index) : at_or_below;
     stage1_commit <= commit_view;
     stage1_relaunch <= relaunch;
   end
@@ -122,7 +129,6 @@ module bank_insert_search
   end
 
   // an insert committed after this search may have made its own sublist the right target
-  logic [INDEX_W-1:0]        target_index;
   logic [SUBLIST_ADDR_W-1:0] target_address;
   always_comb begin
     logic [SUBLISTS-1:0] target;
@@ -186,14 +192,18 @@ module bank_insert_search
   always_ff @(posedge clk) begin
     if (stage2_valid) begin
       insert_entry <= stage2_entry;
-      insert_index <= target_index;
+      insert_index <= (remove && target_index > remove_index) ? target_index - INDEX_W'(1) : target_index;
       insert_address <= target_address;
       insert_relaunch <= stage2_relaunch;
+    end else if (remove && insert_index > remove_index) begin
+      insert_index <= insert_index - INDEX_W'(1);
     end
   end
 
   assign pipeline_busy = stage1_valid || stage2_valid || insert_valid;
   assign pipeline_count = 2'(stage1_valid) + 2'(stage2_valid) + 2'(insert_valid);
+  assign searching = stage1_valid;
+  assign target_valid = stage2_valid;
   assign insert_complete = insert_valid && insert_age == 3'd5;
   assign complete_next = insert_valid && insert_age == 3'd4;
   assign insert_time = time_now + TIME_W'(6) - TIME_W'(insert_age);

@@ -14,6 +14,9 @@ module bank_maintenance
   input  logic                                         insert_reading,
   input  logic                                         insert_holding,
   input  logic [SUBLIST_ADDR_W-1:0]                    insert_address,
+  input  logic                                         insert_searching,
+  input  logic                                         insert_target_valid,
+  input  logic [INDEX_W-1:0]                           insert_target_index,
   input  logic                                         insert_arrives,
   input  logic                                         insert_commit_next,
   input  logic                                         insert_commit,
@@ -67,6 +70,8 @@ module bank_maintenance
   output logic                                         reclaim_commit,
   output logic                                         write_commit,
   output logic                                         word_commit,
+  output logic                                         remove,
+  output logic [INDEX_W-1:0]                           remove_index,
   output logic [INDEX_W-1:0]                           operation_index,
   output logic [SUBLIST_ADDR_W-1:0]                    first_address,
   output logic [SUBLIST_ADDR_W-1:0]                    second_address,
@@ -201,10 +206,16 @@ module bank_maintenance
   always_comb begin
     logic quiet;
     logic steady;
+    logic reclaim_quiet;
     logic blocked;
     quiet = !insert_pending && !outcome_valid && !deferred_valid && !upper_pending && free_slots >= 3'd3;
     steady = !outcome_valid && !deferred_valid && !upper_pending && free_slots >= 3'd3 && !insert_commit
              && !insert_arrives && !insert_reading && !insert_here;
+    // a reclaim needs no engine, so it also takes place between inserts, whose descriptor positions follow it
+    reclaim_quiet = !outcome_valid && !deferred_valid && !upper_pending && !insert_commit && !insert_arrives
+                    && !insert_searching && !park_launch
+                    && !(insert_target_valid && insert_target_index == operation_index)
+                    && !(insert_holding && insert_address == engine_descriptor.address);
     if (operation == RECLAIM) begin
       blocked = address_protected(engine_descriptor.address) || !engine_descriptor.used
                 || engine_descriptor.mask != '0;
@@ -216,13 +227,17 @@ module bank_maintenance
       // the descriptor follows in the first cycle in which the primary bus is free
       commit = state == COMMIT && !insert_arrives && !insert_commit && !extract_now && !deferred_valid;
     end else if (state == COMMIT && !dirty) begin
-      // a layout change waits while a request is in its search stages
-      commit = (compaction ? steady : quiet) && !request_now && !stage1_valid && !blocked;
+      // a layout change waits while a request is in its search stages, except a reclaim, whose removal the
+      // request search follows
+      if (operation == RECLAIM) commit = reclaim_quiet && !blocked;
+      else commit = (compaction ? steady : quiet) && !request_now && !stage1_valid && !blocked;
     end
     // a scrub changes no layout, so inserts and extracts do not stop it, but it gives way before its read to a reclaim or
     // merge scan that finds no insert in flight
     if (operation == SCRUB) begin
       abandon = state == READ_FIRST && !insert_pending && (reclaim_found || (few_free && !scan_rest));
+    end else if (operation == RECLAIM) begin
+      abandon = state == COMMIT && !commit;
     end else if (compaction) begin
       abandon = dirty || insert_arrives || insert_here
                 || (insert_pending && (state == READ_FIRST || state == WAIT_FIRST))
@@ -269,12 +284,12 @@ module bank_maintenance
       case (state)
         IDLE: begin
           dirty <= 1'b0;
-          if (!insert_pending && (reclaim_found || (few_free && !scan_rest))) begin
-            if (reclaim_found) begin
-              operation <= RECLAIM;
-              operation_index <= reclaim_index;
-              state <= COMMIT;
-            end else if (mergeable && !address_protected(previous_address)
+          if (reclaim_found && !insert_commit && !park_launch) begin
+            operation <= RECLAIM;
+            operation_index <= reclaim_index;
+            state <= COMMIT;
+          end else if (!insert_pending && few_free && !scan_rest) begin
+            if (mergeable && !address_protected(previous_address)
                          && !address_protected(engine_descriptor.address)) begin
               operation_index <= scan_index - INDEX_W'(1);
               scan_index <= scan_index - INDEX_W'(1);
@@ -401,6 +416,8 @@ module bank_maintenance
   assign second_arrives = state == WAIT_SECOND && !abandon;
 
   assign merge_commit = commit && operation == MERGE;
+  assign remove = commit && (operation == MERGE || operation == RECLAIM);
+  assign remove_index = (operation == MERGE) ? operation_index + INDEX_W'(1) : operation_index;
   assign reclaim_commit = commit && operation == RECLAIM;
   assign write_commit = commit && operation != RECLAIM && operation != MERGE;
   assign word_commit = (commit && operation != RECLAIM && operation != SCRUB) || scrub_push;

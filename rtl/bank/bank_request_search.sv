@@ -40,6 +40,8 @@ module bank_request_search
   input  logic                                         commit,
   input  logic                                         commit_split,
   input  logic [INDEX_W-1:0]                           commit_index,
+  input  logic                                         remove,
+  input  logic [INDEX_W-1:0]                           remove_index,
   input  logic                                         last_insert_valid,
   input  logic [INDEX_W-1:0]                           last_insert_index,
   input  logic [ENTRIES_PER_SUBLIST-1:0]               last_insert_mask,
@@ -92,13 +94,15 @@ module bank_request_search
         flags[d] = occupied[d] && time_eligible(min_eligibility[d], time_now);
       end
     end
-    // a split in this edge adds a descriptor that the request must not see
+    // a split in this edge adds a descriptor that the request must not see, and a reclaim or merge removes one
     flags_next = flags;
     if (commit && commit_split) begin
       for (int d = 1; d < SUBLISTS; d++) begin
         if (d > int'(commit_index) + 1) flags_next[d] = flags[d-1];
         else if (d == int'(commit_index) + 1) flags_next[d] = 1'b0;
       end
+    end else if (remove) begin
+      flags_next = close_gap(flags, remove_index);
     end
   end
 

@@ -175,6 +175,11 @@ module sched_bank
   logic [SUBLIST_ADDR_W-1:0]            insert_read_address;
   logic                                 insert_busy;
   logic [1:0]                           insert_count;
+  logic                                 insert_searching;
+  logic                                 insert_target_valid;
+  logic [INDEX_W-1:0]                   insert_target_index;
+  logic                                 remove;
+  logic [INDEX_W-1:0]                   remove_index;
   logic                                 insert_valid;
   logic                                 insert_read_done;
   logic                                 insert_complete;
@@ -267,6 +272,8 @@ module sched_bank
     .commit                 (commit),
     .commit_split           (move.split),
     .commit_index           (insert_index),
+    .remove                 (remove),
+    .remove_index           (remove_index),
     .last_insert_valid      (last_insert_valid),
     .last_insert_index      (last_insert_index),
     .last_insert_mask       (last_insert_mask),
@@ -423,6 +430,8 @@ module sched_bank
     .commit_split     (move.split),
     .commit_lower_rank(descriptor_lower.min_rank),
     .commit_upper_rank(descriptor_upper.min_rank),
+    .remove           (remove),
+    .remove_index     (remove_index),
     .request_read     (stage2_valid),
     .request_next     (stage1_valid),
     .drain_ready      (drain_ready),
@@ -432,6 +441,9 @@ module sched_bank
     .read_address     (insert_read_address),
     .pipeline_busy    (insert_busy),
     .pipeline_count   (insert_count),
+    .searching        (insert_searching),
+    .target_valid     (insert_target_valid),
+    .target_index     (insert_target_index),
     .insert_valid     (insert_valid),
     .insert_read_done (insert_read_done),
     .insert_complete  (insert_complete),
@@ -542,6 +554,9 @@ module sched_bank
     .insert_reading      (insert_read),
     .insert_holding      (insert_valid),
     .insert_address      (insert_address),
+    .insert_searching    (insert_searching),
+    .insert_target_valid (insert_target_valid),
+    .insert_target_index (insert_target_index),
     .insert_arrives      (insert_arrives),
     .insert_commit_next  (commit_next),
     .insert_commit       (commit),
@@ -588,6 +603,8 @@ module sched_bank
     .reclaim_commit      (reclaim_commit),
     .write_commit        (write_commit),
     .word_commit         (word_commit),
+    .remove              (remove),
+    .remove_index        (remove_index),
     .operation_index     (operation_index),
     .first_address       (first_address),
     .second_address      (second_address),

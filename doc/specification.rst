@@ -456,7 +456,7 @@ Sublist engine
      - insert into a sublist with 16 valid entries: the old entries divide 8 and 8 by position, and the new one joins the lower half when at most eight old entries rank at or below it, else the upper half, which takes a free sublist
    * - merge
      - two reads, one write
-     - while eight or fewer sublists are free, two neighbours with 16 entries or fewer together are joined
+     - while twelve or fewer sublists are free, two neighbours with 16 entries or fewer together are joined
    * - scrub
      - read, write
      - every sublist in turn, also while inserts are in flight (below)
@@ -614,8 +614,8 @@ cycles.
      - 11 more at most
    * - wait for the descriptor, and its write
      - 4 and 1 at most
-   * - one pass of the merge scan with its merges, per address, in a bank with eight or fewer sublists free and no insert in flight
-     - 49 + 9 x 80 + 2 x (80 + 63) = 1,055 at most
+   * - one pass of the merge scan with its merges, per address, in a bank with twelve or fewer sublists free and no insert in flight
+     - 49 + 13 x 80 + 2 x (80 + 63) = 1,375 at most
 
 The read and descriptor waits come from a check of every insert and request
 timing that the interface allows on a cycle model of the port, the write
@@ -625,8 +625,8 @@ needs a sublist of 16 entries and leaves halves of 8 and 9, so a bank holds at
 most 24 sublists ready to split, and every further split needs seven inserts
 into one sublist or a merge. Inserts are at least four cycles apart, and none
 is in flight during a merge-scan pass. The scan passes once per address at
-most, a pass ends after nine merges because the bank then has more than
-eight sublists free, and a merge with the compaction before it takes at most
+most, a pass ends after 13 merges because the bank then has more than
+twelve sublists free, and a merge with the compaction before it takes at most
 80 cycles. A merge or compaction that finds a request's held candidate in one
 of its sublists waits in its commit for 63 cycles at most and then gives up,
 and the scan passes that pair while the candidate is held. Only the held
@@ -638,21 +638,21 @@ at most, so a pass gives up at most two merges.
 
    * - part of the round
      - cycles
-   * - merge-scan passes, 48 x 1,055
-     - 50,640
-   * - visits, 24 splits ready and 432 prepared by merges, and one split for every 32 cycles of their own
-     - (2,160 + 11 x 456) x 32 / 21 = 10,935
+   * - merge-scan passes, 48 x 1,375
+     - 66,000
+   * - visits, 24 splits ready and 624 prepared by merges, and one split for every 32 cycles of their own
+     - (2,160 + 11 x 648) x 32 / 21 = 14,154
    * - round, and one visit more
-     - 61,575 + 45 = 61,620
+     - 80,154 + 45 = 80,199
 
-The longest interval between two visits of one sublist is thus at most 61,620
-cycles, 47% of the 131,056 allowed, however long the next request takes.
+The longest interval between two visits of one sublist is thus at most 80,199
+cycles, 61% of the 131,056 allowed, however long the next request takes.
 
 Merge scan and reclaim
 ~~~~~~~~~~~~~~~~~~~~~~
 
-While eight or fewer sublists are free, that is while descriptor
-``SUBLISTS - 9`` is used, the maintenance unit scans the descriptors for
+While twelve or fewer sublists are free, that is while descriptor
+``SUBLISTS - 13`` is used, the maintenance unit scans the descriptors for
 neighbours to merge. The scan does not run while an insert is in flight,
 from its effective arrival ``E`` to its completion, so it takes none of the
 cycles that end at edges ``E + 1`` to ``E + 6``. The scrub examines its
@@ -680,7 +680,7 @@ insert still reclaims the sublists that its releases empty.
 
 The scan keeps an index, 0 after a reset and unchanged while the scan does
 not run. It examines the index in every cycle in which the unit is idle,
-eight or fewer sublists are free, no insert is in flight, no reclaim is due
+twelve or fewer sublists are free, no insert is in flight, no reclaim is due
 and the scrub has no turn pending. The edge that ends the cycle moves the
 index on, from ``SUBLISTS - 1`` back to 0, or starts an operation. When the
 scan examines index ``i`` at edge ``n`` and examined ``i - 1`` at edge
@@ -857,7 +857,7 @@ cycles. A request whose held candidate lies in the pair delays it,
 since the merge waits up to 63 cycles for the candidate's outcome and the
 scan then passes the pair until the next pass.
 
-The merge scan starts while eight or fewer sublists are free, well ahead of
+The merge scan starts while twelve or fewer sublists are free, well ahead of
 busy, so that busy is rare in ordinary traffic. Every pass of the merge scan
 ends with one turn of the scrub, which lasts until the scrub has passed the
 free addresses and visited one sublist (see Merge scan and reclaim).

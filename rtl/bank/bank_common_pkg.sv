@@ -9,7 +9,7 @@ package bank_common_pkg;
   parameter int SPARE = 2;
 
   // the merge scan runs while this many sublists or fewer are free
-  parameter int MERGE_FREE = 8;
+  parameter int MERGE_FREE = 12;
 
   typedef logic [ENTRY_W-1:0] entry_t;
   typedef logic [ENTRIES_PER_SUBLIST-1:0][ENTRY_W-1:0] word_t;

@@ -495,12 +495,12 @@ and the upper half of a split at ``E + 7``. Both halves may be written from
 and a compaction's or merge's word at its descriptor edge. An insert leaves
 its third cycle to a drain only when the write buffer holds three words or
 more, one of them old enough to be written, and no request reads in the
-fourth, which the insert then takes. Merges and reclaims give way to inserts
-and wait for a window in which no insert is between its effective arrival and
-its completion. A compaction also starts only in such a window, but an insert
-that arrives during its steps stops it, and it writes the entries moved so far
-while that insert is still searching. The scrub does not wait for such a
-window.
+fourth, which the insert then takes. Merges and compactions start only in a
+window in which no insert is between its effective arrival and its
+completion, and must write before the word of an insert that arrives
+meanwhile enters the engine. A compaction that an insert stops writes the
+entries moved so far. Reclaims need no engine and also take place between
+inserts. The scrub does not wait for such a window.
 
 Scrub
 ~~~~~
@@ -732,13 +732,16 @@ above the lowest valid entry for a high one. An operation that starts at
    * - merge, descriptors written and word into the write buffer
      - second read + 2
 
-A merge writes at the edge of the table when the bank is quiet in the cycle
-before it: no insert in flight or arriving, no outcome in the input register,
-no deferred extract, no upper half of a split waiting, three or more free
-slots in the write buffer, no request in the input register or its first
-search stage, and no request protecting either address. Otherwise the write
-waits for such a cycle. An insert, or an extract from either sublist,
-abandons the merge, and so does a write that has waited 63 cycles.
+A merge writes at the edge of the table when, in the cycle before it, no
+outcome is in the input register, no extract is deferred, no upper half of a
+split waits, the write buffer has three or more free slots, no request is in
+the input register or its first search stage, no request protects either
+address, and no insert completes, is in its first search stage or has either
+sublist as its target. Otherwise the write waits for such a cycle. The merge
+keeps its first descriptor from its first read on, so it can still write in
+the cycle in which an insert's word enters the engine. That word, an insert
+into either sublist, an extract from either, or a write that has waited 63
+cycles abandons the merge.
 
 A compaction writes on the same terms, except that inserts stop it only
 where they meet its word. An insert that arrives before the compaction's

@@ -61,11 +61,12 @@ package bank_common_pkg;
     return SUBLISTS'(1) << i;
   endfunction
 
-  // positions above a removed descriptor move down by one
+  // positions above a removed descriptor move down by one, and a merged one takes the removed one's flag too
   function automatic logic [SUBLISTS-1:0] close_gap(input logic [SUBLISTS-1:0] flags, input logic [INDEX_W-1:0] i);
     logic [SUBLISTS-1:0] result;
     for (int d = 0; d < SUBLISTS; d++) begin
-      if (d < int'(i)) result[d] = flags[d];
+      if (d + 1 == int'(i)) result[d] = flags[d] || flags[d+1];
+      else if (d < int'(i)) result[d] = flags[d];
       else if (d < SUBLISTS - 1) result[d] = flags[d+1];
       else result[d] = 1'b0;
     end

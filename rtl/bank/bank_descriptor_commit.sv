@@ -21,6 +21,10 @@ module bank_descriptor_commit
   input  logic                                         write_commit,
   input  logic                                         scrub,
   input  logic [INDEX_W-1:0]                           operation_index,
+  input  logic [SUBLIST_ADDR_W-1:0]                    first_address,
+  input  logic [ENTRIES_PER_SUBLIST-1:0]               first_mask,
+  input  logic [RANK_W-1:0]                            first_rank,
+  input  logic [TIME_W-1:0]                            first_eligibility,
   input  logic [SUBLIST_ADDR_W-1:0]                    second_address,
   input  logic [ENTRIES_PER_SUBLIST-1:0]               second_mask,
   input  logic [RANK_W-1:0]                            second_rank,
@@ -80,10 +84,10 @@ module bank_descriptor_commit
     end else if (merge_commit) begin
       primary_busy = 1'b1;
       primary.used = 1'b1;
-      primary.address = engine_descriptor.address;
-      primary.mask = engine_descriptor.mask | second_mask;
-      primary.min_rank = (engine_descriptor.mask != '0) ? engine_descriptor.min_rank : second_rank;
-      primary.min_eligibility = eligibility_merge(engine_descriptor.min_eligibility, engine_descriptor.mask != '0,
+      primary.address = first_address;
+      primary.mask = first_mask | second_mask;
+      primary.min_rank = (first_mask != '0) ? first_rank : second_rank;
+      primary.min_eligibility = eligibility_merge(first_eligibility, first_mask != '0,
                                                   second_eligibility, second_mask != '0, time_now, time_known);
       tail_address = second_address;
       take_primary = operation_target;

@@ -75,6 +75,9 @@ module bank_maintenance
   output logic [INDEX_W-1:0]                           operation_index,
   output logic [SUBLIST_ADDR_W-1:0]                    first_address,
   output logic [SUBLIST_ADDR_W-1:0]                    second_address,
+  output logic [ENTRIES_PER_SUBLIST-1:0]               first_mask,
+  output logic [RANK_W-1:0]                            first_rank,
+  output logic [TIME_W-1:0]                            first_eligibility,
   output logic [ENTRIES_PER_SUBLIST-1:0]               second_mask,
   output logic [RANK_W-1:0]                            second_rank,
   output logic [TIME_W-1:0]                            second_eligibility
@@ -200,13 +203,20 @@ module bank_maintenance
   logic compaction;
   logic insert_here;
 
+  logic insert_in_pair;
+  logic target_in_pair;
+
   assign compaction = operation == COMPACT_LOW || operation == COMPACT_HIGH;
   assign insert_here = insert_holding && insert_address == first_address;
+  assign insert_in_pair = insert_here || (insert_holding && insert_address == second_address);
+  assign target_in_pair = insert_target_valid
+                          && (insert_target_index == operation_index || insert_target_index == operation_index + INDEX_W'(1));
 
   always_comb begin
     logic quiet;
     logic steady;
     logic reclaim_quiet;
+    logic merge_quiet;
     logic blocked;
     quiet = !insert_pending && !outcome_valid && !deferred_valid && !upper_pending && free_slots >= 3'd3;
     steady = !outcome_valid && !deferred_valid && !upper_pending && free_slots >= 3'd3 && !insert_commit
@@ -216,6 +226,10 @@ module bank_maintenance
                     && !insert_searching && !park_launch
                     && !(insert_target_valid && insert_target_index == operation_index)
                     && !(insert_holding && insert_address == engine_descriptor.address);
+    // a merge keeps its first descriptor in registers, so it can write until an insert's word replaces its own in
+    // the engine, and the searches follow its removal like a reclaim's
+    merge_quiet = !outcome_valid && !deferred_valid && !upper_pending && free_slots >= 3'd3 && !insert_commit
+                  && !insert_searching && !park_launch && !target_in_pair && !insert_in_pair;
     if (operation == RECLAIM) begin
       blocked = address_protected(engine_descriptor.address) || !engine_descriptor.used
                 || engine_descriptor.mask != '0;
@@ -230,6 +244,7 @@ module bank_maintenance
       // a layout change waits while a request is in its search stages, except a reclaim, whose removal the
       // request search follows
       if (operation == RECLAIM) commit = reclaim_quiet && !blocked;
+      else if (operation == MERGE) commit = merge_quiet && !request_now && !stage1_valid && !blocked;
       else commit = (compaction ? steady : quiet) && !request_now && !stage1_valid && !blocked;
     end
     // a scrub changes no layout, so inserts and extracts do not stop it, but it gives way before its read to a reclaim or
@@ -243,7 +258,7 @@ module bank_maintenance
                 || (insert_pending && (state == READ_FIRST || state == WAIT_FIRST))
                 || (state == COMMIT && commit_wait == COMMIT_WAIT_LIMIT);
     end else begin
-      abandon = insert_pending || dirty || (state == COMMIT && operation == RECLAIM && !commit)
+      abandon = dirty || (insert_arrives && !commit) || insert_in_pair
                 || (state == COMMIT && commit_wait == COMMIT_WAIT_LIMIT);
     end
   end
@@ -253,7 +268,7 @@ module bank_maintenance
     read_request_address = first_address;
     if (operation == SCRUB) begin
       read_request = state == READ_FIRST && scrub_slot && !abandon;
-    end else if (!insert_pending) begin
+    end else if (!insert_pending || operation == MERGE) begin
       if (state == READ_FIRST) begin
         read_request = 1'b1;
       end else if (state == READ_SECOND) begin
@@ -399,8 +414,13 @@ module bank_maintenance
     previous_mask <= engine_descriptor.mask;
   end
 
-  // second merge descriptor
+  // merge descriptors
   always_ff @(posedge clk) begin
+    if (state == WAIT_FIRST) begin
+      first_mask <= engine_descriptor.mask;
+      first_rank <= engine_descriptor.min_rank;
+      first_eligibility <= engine_descriptor.min_eligibility;
+    end
     if (state == WAIT_SECOND) begin
       second_mask <= engine_descriptor.mask;
       second_rank <= engine_descriptor.min_rank;

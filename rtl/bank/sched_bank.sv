@@ -238,6 +238,9 @@ module sched_bank
   logic [INDEX_W-1:0]                   operation_index;
   logic [SUBLIST_ADDR_W-1:0]            first_address;
   logic [SUBLIST_ADDR_W-1:0]            second_address;
+  logic [ENTRIES_PER_SUBLIST-1:0]       first_mask;
+  logic [RANK_W-1:0]                    first_rank;
+  logic [TIME_W-1:0]                    first_eligibility;
   logic [ENTRIES_PER_SUBLIST-1:0]       second_mask;
   logic [RANK_W-1:0]                    second_rank;
   logic [TIME_W-1:0]                    second_eligibility;
@@ -607,6 +610,9 @@ module sched_bank
     .remove_index        (remove_index),
     .operation_index     (operation_index),
     .first_address       (first_address),
+    .first_mask          (first_mask),
+    .first_rank          (first_rank),
+    .first_eligibility   (first_eligibility),
     .second_address      (second_address),
     .second_mask         (second_mask),
     .second_rank         (second_rank),
@@ -629,6 +635,10 @@ module sched_bank
     .write_commit           (write_commit),
     .scrub                  (scrub),
     .operation_index        (operation_index),
+    .first_address          (first_address),
+    .first_mask             (first_mask),
+    .first_rank             (first_rank),
+    .first_eligibility      (first_eligibility),
     .second_address         (second_address),
     .second_mask            (second_mask),
     .second_rank            (second_rank),

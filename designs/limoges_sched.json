@@ -76,10 +76,10 @@
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload +seed=1",
+      "+test=workload +seed=1 +then=shaped_rate",
       "+test=phases +seed=2",
       "+test=onebank +seed=3",
-      "+test=full +seed=4",
+      "+test=full +seed=4 +then=busy_idle",
       "+test=windows +seed=5",
       "+test=pairs +seed=6",
       "+test=duplicates +seed=7",

@@ -47,7 +47,7 @@
     "plusargs": [
       "+test=workload +seed=1",
       "+test=phases +seed=2",
-      "+test=capacity +seed=3",
+      "+test=capacity +seed=3 +then=busy_idle",
       "+test=sublists +seed=4",
       "+test=merges +seed=5",
       "+test=eligibility +seed=6",

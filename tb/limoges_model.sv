@@ -129,6 +129,7 @@ package limoges_model_pkg;
 
     // busy stalls
     bit allow_busy;
+    int busy_limit;
     int busy_run;
     longint busy_cycles;
     longint busy_held_cycles;
@@ -156,6 +157,7 @@ package limoges_model_pkg;
       this.capacity = capacity;
       judging = 0;
       allow_busy = 0;
+      busy_limit = BUSY_LIMIT;
       trace = 0;
       in_reset = 0;
       initialized = 0;
@@ -355,7 +357,7 @@ package limoges_model_pkg;
         if (enq_valid) begin
           busy_held_cycles++;
         end
-        if (busy_run > BUSY_LIMIT) begin
+        if (busy_run > busy_limit) begin
           return $sformatf("enq_ready has been low for %0d cycles that the rules give no reason for", busy_run);
         end
       end else begin

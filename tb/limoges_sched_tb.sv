@@ -33,6 +33,11 @@ module limoges_sched_tb;
   localparam int APB_TIMEOUT = 64;
   localparam int WAIT_TIMEOUT = 400000;
   localparam int SPARE_FIRST = 1200;
+  localparam int IDLE_WAIT_LIMIT = 2000;
+  localparam int ACCEPT_LIMIT = 8;
+  localparam int SHAPED_WINDOW = 100000;
+  localparam int SHAPED_SPAN = 20000;
+  localparam real RATE_GOAL_MOPS = 225.0;
 
   typedef struct {
     int flow;
@@ -44,7 +49,8 @@ module limoges_sched_tb;
     DEQ_HIGH,
     DEQ_RANDOM,
     DEQ_PHASE,
-    DEQ_SCRIPT
+    DEQ_SCRIPT,
+    DEQ_BACKLOG
   } deq_mode_t;
 
   // ports
@@ -130,6 +136,7 @@ module limoges_sched_tb;
   longint phase_rise;
   int phase_next;
   int phase_longest;
+  int backlog_floor;
 
   // directed sequences
   bit script_ready[longint];
@@ -152,6 +159,16 @@ module limoges_sched_tb;
   longint window_cycles;
   longint window_enqueues;
   longint window_transfers;
+
+  // lowest rates over the measured phases
+  bit rates_measured;
+  real enq_rate_low;
+  real deq_rate_low;
+
+  // entries held per flow, and busy stalls as the model saw them
+  int flow_held[FLOWS];
+  longint busy_runs;
+  int shaped_pool[$];
 
   // APB side
   bit apb_busy;
@@ -220,6 +237,7 @@ module limoges_sched_tb;
       DEQ_HIGH: return 1'b1;
       DEQ_RANDOM: return rng.chance(deq_percent);
       DEQ_SCRIPT: return script_ready.exists(cycle);
+      DEQ_BACKLOG: return model.held_entries() >= backlog_floor;
       default: return cycle >= phase_rise;
     endcase
   endfunction
@@ -293,6 +311,22 @@ module limoges_sched_tb;
       fail($sformatf("cycle %0d: %s", cycle, mismatch));
     end
     enq_fire_seen = enq_valid && enq_ready;
+
+    // entries per flow and busy stalls
+    if (!rst_n) begin
+      flow_held = '{default: 0};
+      busy_runs = 0;
+    end
+    if (model.enq_fire) begin
+      flow_held[int'(enq_flow)]++;
+    end
+    if (model.request_fire && model.last_request_released) begin
+      flow_held[model.last_released_entry.flow]--;
+    end
+    if (model.busy_run == 1) begin
+      busy_runs++;
+    end
+
     if (model.request_fire) begin
       request_log[cycle] = model.last_request_released ? model.last_released_entry.flow : -1;
     end
@@ -852,9 +886,23 @@ module limoges_sched_tb;
       end
     endfunction
 
+    function automatic void record_rates(real enq_rate, real deq_rate);
+      if (!rates_measured || enq_rate < enq_rate_low) begin
+        enq_rate_low = enq_rate;
+      end
+      if (!rates_measured || deq_rate < deq_rate_low) begin
+        deq_rate_low = deq_rate;
+      end
+      rates_measured = 1'b1;
+    endfunction
+
     function automatic void finish_run();
       assert (model.worst_latency_all() <= LATENCY_LIMIT)
       else fail($sformatf("dequeue latency reached %0d cycles", model.worst_latency_all()));
+      if (rates_measured) begin
+        $display("FIGURE enq_rate_mops %0.2f", enq_rate_low);
+        $display("FIGURE deq_rate_mops %0.2f", deq_rate_low);
+      end
       print_figures();
       $display("note: %s: %0d cycles, %0d enqueues, %0d releases, %0d requests without release", test_name, cycle,
                model.enq_total, model.release_total, model.empty_request_total);
@@ -927,10 +975,9 @@ module limoges_sched_tb;
       for (int i = 0; i < 3; i++) begin
         check_flow(configured[i]);
       end
-      $display("note: %s: %0d enqueues and %0d transfers in a window of %0d cycles", test_name, window_enqueues,
-               window_transfers, window_cycles);
-      $display("FIGURE enq_rate_mops %0.2f", enq_rate);
-      $display("FIGURE deq_rate_mops %0.2f", deq_rate);
+      $display("note: %s: %0d enqueues and %0d transfers in a window of %0d cycles, %0.2f and %0.2f M/s", test_name,
+               window_enqueues, window_transfers, window_cycles, enq_rate, deq_rate);
+      record_rates(enq_rate, deq_rate);
     endtask
 
     // deq_ready rise at each phase
@@ -2653,6 +2700,285 @@ module limoges_sched_tb;
       check_stalls();
     endtask
 
+    // Bank 0 takes rising ranks, eight to a sublist after each split, then one entry in every other sublist, so that
+    // it ends with SUBLISTS - 4 sublists of nine and eight entries in turn and no pair to merge. The other banks take
+    // entries of weight 0. Every entry waits about 2^17 cycles, so when a flow that is eligible at once is offered
+    // last, only the bank's own maintenance can let it in before those entries leave.
+    task automatic run_busy_idle();
+      int runs = (limoges_pkg::SUBLISTS - 4) / 2;
+      int ranked = 17 * runs;
+      int first_length = 16384 - 16 * runs - 9;
+      int next_flow = ranked;
+      int probe = FLOWS - 1;
+      int idle_limit = IDLE_WAIT_LIMIT;
+      longint taken;
+      longint offered;
+      longint accepted;
+      longint empty_before;
+      longint first_request = -1;
+      longint busy_before;
+      longint status;
+      longint splits;
+      longint merges;
+      longint stalls;
+      longint occupancy;
+      longint held = 0;
+      void'($value$plusargs("idle_limit=%d", idle_limit));
+      start_run(1'b0);
+      model.allow_busy = 1'b1;
+
+      // weight 64 for bank 0, weight 0 (as reset leaves it) for the others, all at rate 2,048
+      for (int f = 0; f < ranked; f++) begin
+        configure_flow(f, 64, 2048);
+      end
+      for (int f = ranked; f < BANKS * ranked; f++) begin
+        set_rate(f, 2048);
+      end
+
+      // rising ranks in bank 0, then one more in every other sublist of it
+      deq_mode = DEQ_LOW;
+      offer_percent = 100;
+      for (int i = 0; i < 64 * runs; i++) begin
+        if (i % BANKS == 0) begin
+          offer(i / BANKS, first_length + i / BANKS);
+        end else begin
+          offer(next_flow++, 16383);
+        end
+      end
+      for (int j = 0; j < runs; j++) begin
+        offer(16 * runs + j, first_length + 4 + 16 * j);
+        for (int k = 1; k < BANKS; k++) begin
+          offer(next_flow++, 16383);
+        end
+      end
+      take_offers();
+
+      // From here the bank may stay busy, and the probe judges how long.
+      model.busy_limit = WAIT_TIMEOUT;
+      for (int f = 0; f < ranked; f++) begin
+        expect_bank(f, 0, "busy idle");
+      end
+      quiesce();
+
+      // state with every entry waiting
+      read_counter(ADDR_STATUS, status);
+      read_counter(ADDR_SPLIT_COUNT, splits);
+      read_counter(ADDR_MERGE_COUNT, merges);
+      for (int b = 0; b < BANKS; b++) begin
+        read_counter(ADDR_BANK_OCCUPANCY + 12'(4 * b), occupancy);
+        if (occupancy != longint'(model.live[b].size())) begin
+          fail($sformatf("BANK_OCCUPANCY%0d reads %0d, expected %0d", b, occupancy, model.live[b].size()));
+        end
+        held += occupancy;
+      end
+      $display("note: %s: %0d entries held, STATUS 0x%02h, SPLIT_COUNT %0d, MERGE_COUNT %0d", test_name, held,
+               status, splits, merges);
+      if (held != longint'(BANKS * ranked) || model.held_entries() != BANKS * ranked) begin
+        fail($sformatf("%0d entries held by the registers and %0d by the model, the sequence needs %0d", held,
+                       model.held_entries(), BANKS * ranked));
+      end
+      if ((status & 'h21) != 'h01) begin
+        fail($sformatf("STATUS reads 0x%02h with %0d of %0d entries held", status, held, model.capacity));
+      end
+
+      // the probe, eligible at once, with deq_ready high
+      deq_mode = DEQ_HIGH;
+      taken = model.enq_total;
+      empty_before = model.empty_request_total;
+      next_drive();
+      offers.push_front('{flow: probe, length: 64});
+      offers_paused = 1'b0;
+      #(drive_ns * 0.5 + 0.01);
+      while (!(enq_valid && int'(enq_flow) == probe)) begin
+        @(posedge clk);
+        #(drive_ns + 0.01);
+      end
+      offered = cycle;
+      while (model.enq_total == taken) begin
+        @(posedge clk);
+        if (cycle - offered > longint'(idle_limit)) begin
+          longint waited = cycle - offered;
+          read_counter(ADDR_STATUS, status);
+          read_counter(ADDR_STALL_COUNT, stalls);
+          fail({$sformatf("flow %0d, eligible at once, has waited %0d cycles with enq_ready low and %0d of %0d ",
+                          probe, waited, model.held_entries(), model.capacity),
+                $sformatf("entries held (the run allows %0d), STATUS 0x%02h, STALL_COUNT %0d, ", ACCEPT_LIMIT,
+                          status, stalls),
+                $sformatf("%0d requests released nothing meanwhile", model.empty_request_total - empty_before)});
+        end
+      end
+      accepted = model.last_enqueue_edge;
+      $display("note: %s: flow %0d offered at cycle %0d and accepted %0d cycles later", test_name, probe, offered,
+               accepted - offered);
+      if (accepted - offered > longint'(ACCEPT_LIMIT)) begin
+        fail($sformatf("flow %0d was accepted %0d cycles after it was offered, the run allows %0d", probe,
+                       accepted - offered, ACCEPT_LIMIT));
+      end
+
+      // released by the first request that can see it
+      wait_judged(accepted + VISIBLE_AFTER + REQUEST_SPACING);
+      foreach (request_log[issued]) begin
+        if (first_request < 0 && issued >= accepted + VISIBLE_AFTER) begin
+          first_request = issued;
+        end
+      end
+      if (first_request < 0) begin
+        fail($sformatf("no request was issued from edge %0d", accepted + VISIBLE_AFTER));
+      end
+      expect_request(first_request, probe, "busy idle");
+      $display("note: %s: flow %0d released by the request issued %0d cycles after its acceptance", test_name, probe,
+               first_request - accepted);
+      wait_judged(first_request + QUEUE_WRITE_AFTER + 4);
+      if (model.release_total != 1 || model.transfer_total != 1) begin
+        fail($sformatf("%0d releases and %0d transfers, the sequence needs one of each", model.release_total,
+                       model.transfer_total));
+      end
+
+      // Each busy cycle holds enq_ready low in the next one, where the model sees it unless the enqueue
+      // spacing holds it low anyway, which covers at most three cycles of each stall.
+      busy_before = model.busy_cycles;
+      read_counter(ADDR_STALL_COUNT, stalls);
+      $display("note: %s: STALL_COUNT %0d, enq_ready held low by a busy bank in %0d cycles, %0d stalls", test_name,
+               stalls, model.busy_cycles, busy_runs);
+      if (stalls + 1 < busy_before || stalls > model.busy_cycles + 3 * busy_runs + 1) begin
+        fail($sformatf("STALL_COUNT reads %0d after %0d to %0d busy cycles in %0d stalls", stalls, busy_before,
+                       model.busy_cycles, busy_runs));
+      end
+    endtask
+
+    // weight from 0 to 255, and every eighth flow unshaped
+    task automatic shape_flow(int flow);
+      int weight = rng.range(0, 255);
+      if (flow % 8 == 0) begin
+        set_weight(flow, weight);
+      end else begin
+        configure_flow(flow, weight, rng.range(1, 320));
+      end
+    endtask
+
+    // a configured flow with no entry held and none offered
+    function automatic int free_flow();
+      int flow;
+      for (int tries = 0; tries < 64 * shaped_pool.size(); tries++) begin
+        flow = shaped_pool[rng.below(shaped_pool.size())];
+        if (flow_held[flow] == 0 && !(enq_valid && int'(enq_flow) == flow)) begin
+          return flow;
+        end
+      end
+      return flow;
+    endfunction
+
+    // Shaped flows with an enqueue offered in every cycle. deq_ready stays low until three quarters of the
+    // capacity is held, then keeps the backlog within eight entries of that. The other flows are configured
+    // while the traffic runs, because the bus takes about 130 cycles for each.
+    task automatic run_shaped_rate();
+      int backlog = model.capacity * 3 / 4;
+      int bank_limit = model.capacity / BANKS;
+      int most[BANKS];
+      longint start;
+      longint first_transfer = -1;
+      longint enqueues = 0;
+      longint transfers = 0;
+      longint span_enqueues = 0;
+      longint span_busy;
+      longint stalls;
+      real enq_rate;
+      real deq_rate;
+      start_run(1'b0);
+      model.allow_busy = 1'b1;
+      shaped_pool.delete();
+      for (int f = 0; f < backlog + 96; f++) begin
+        shape_flow(f);
+        shaped_pool.push_back(f);
+      end
+      for (int b = 0; b < BANKS; b++) begin
+        most[b] = 0;
+      end
+
+      deq_mode = DEQ_LOW;
+      offer_percent = 100;
+      offers_paused = 1'b0;
+      feeding = 1'b1;
+      fork
+        begin
+          for (int f = shaped_pool.size(); f < FLOWS && feeding; f++) begin
+            shape_flow(f);
+            shaped_pool.push_back(f);
+          end
+          $display("note: %s: %0d flows configured by cycle %0d", test_name, shaped_pool.size(), cycle);
+        end
+        begin
+          while (feeding) begin
+            @(posedge clk);
+            if (offers.size() == 0) begin
+              offer(free_flow(), rng.range(64, 16383));
+            end
+          end
+        end
+        begin
+          while (model.held_entries() < backlog) begin
+            @(posedge clk);
+          end
+          start = model.cycle + 1;
+          backlog_floor = backlog - 8;
+          deq_mode = DEQ_BACKLOG;
+          span_busy = model.busy_cycles;
+          $display("note: %s: %0d entries held at cycle %0d, %0d flows configured", test_name, backlog, start,
+                   shaped_pool.size());
+
+          // The transfers are counted from the first one, 10 cycles after the first request, over the same span.
+          while (model.cycle < start + SHAPED_WINDOW - 1 || first_transfer < 0 ||
+                 model.cycle < first_transfer + SHAPED_WINDOW - 1) begin
+            @(posedge clk);
+            if (model.cycle < start + SHAPED_WINDOW && model.enq_fire) begin
+              enqueues++;
+              span_enqueues++;
+            end
+            if (model.deq_fire && first_transfer < 0) begin
+              first_transfer = model.cycle;
+            end
+            if (model.deq_fire && model.cycle < first_transfer + SHAPED_WINDOW) begin
+              transfers++;
+            end
+            for (int b = 0; b < BANKS; b++) begin
+              if (model.live[b].size() > most[b]) begin
+                most[b] = model.live[b].size();
+              end
+              if (most[b] > bank_limit) begin
+                fail($sformatf("bank %0d holds %0d entries, more than %0d", b, most[b], bank_limit));
+              end
+            end
+            if ((model.cycle - start + 1) % SHAPED_SPAN == 0 && model.cycle < start + SHAPED_WINDOW) begin
+              $display("note: %s: cycles %0d to %0d, %0.2f M/s, %0d cycles held by a busy bank", test_name,
+                       model.cycle + 1 - SHAPED_SPAN, model.cycle, 1000.0 * span_enqueues / (SHAPED_SPAN * period_ns),
+                       model.busy_cycles - span_busy);
+              span_enqueues = 0;
+              span_busy = model.busy_cycles;
+            end
+          end
+          feeding = 1'b0;
+        end
+      join
+      offers.delete();
+
+      enq_rate = 1000.0 * enqueues / (SHAPED_WINDOW * period_ns);
+      deq_rate = 1000.0 * transfers / (SHAPED_WINDOW * period_ns);
+      read_counter(ADDR_STALL_COUNT, stalls);
+      $display("note: %s: %0d enqueues and %0d transfers in windows of %0d cycles, %0.2f and %0.2f M/s", test_name,
+               enqueues, transfers, SHAPED_WINDOW, enq_rate, deq_rate);
+      $display("note: %s: STALL_COUNT %0d, at most %0d, %0d, %0d and %0d entries in banks 0 to 3", test_name, stalls,
+               most[0], most[1], most[2], most[3]);
+      if (enq_rate < RATE_GOAL_MOPS) begin
+        fail({$sformatf("%0d enqueues in the %0d cycles from the first with %0d entries held, ", enqueues,
+                        SHAPED_WINDOW, backlog),
+              $sformatf("%0.2f M/s against %0.2f, STALL_COUNT %0d", enq_rate, RATE_GOAL_MOPS, stalls)});
+      end
+      record_rates(enq_rate, deq_rate);
+      quiesce();
+      check_counters(1'b0);
+      check_stalls();
+    endtask
+
     // A flow left idle across almost a whole wrap of V or T would find its stored tags inside the
     // window, where the modular compare takes them as later than V or T. The release since its last
     // enqueue makes the record old, so it must restart from V and T.
@@ -3086,12 +3412,90 @@ module limoges_sched_tb;
       check_counters(1'b1);
     endtask
 
+    task automatic run_test(string name);
+      case (name)
+        "workload": run_workload();
+        "phases": run_phases();
+        "onebank": run_one_bank();
+        "full": run_full();
+        "windows": run_windows();
+        "pairs": run_pairs();
+        "duplicates": run_duplicates();
+        "resets": run_resets();
+        "reset_start": run_reset_start();
+        "mixed": run_mixed();
+        "edges": run_edges();
+        "crowd": run_crowd();
+        "busy_idle": run_busy_idle();
+        "shaped_rate": run_shaped_rate();
+        "wrap": run_wrap();
+        "window_edge": begin
+          automatic int lag = 8;
+          void'($value$plusargs("lag=%d", lag));
+          run_window_edge(lag);
+        end
+        "long_wait": run_long_wait();
+        "scrub_starve": run_scrub_starve();
+        default: fail($sformatf("unknown test %s", name));
+      endcase
+    endtask
+
+    // stimulus back to its idle state ahead of a second test, whose start resets the scheduler
+    task automatic clear_stimulus();
+      @(posedge clk);
+      #(period_ns * 0.1);
+      offers.delete();
+      enq_valid = 1'b0;
+      offers_paused = 1'b0;
+      offer_percent = 100;
+      deq_mode = DEQ_LOW;
+      feeding = 1'b0;
+      steering = 1'b0;
+      steer_offers.delete();
+      filler_offers.delete();
+      placed_ranks.delete();
+      script_ready.delete();
+      request_log.delete();
+      measuring = 1'b0;
+      model.allow_busy = 1'b0;
+      model.busy_limit = BUSY_LIMIT;
+      for (int f = 0; f < FLOWS; f++) begin
+        flow_locked[f] = 1'b0;
+      end
+    endtask
+
   endclass
 
   bench_steps steps;
 
+  // watchdog in cycles for each test
+  function automatic longint run_limit(string name);
+    case (name)
+      "workload": return 60000;
+      "phases": return 40000;
+      "onebank": return 40000;
+      "full": return 40000;
+      "windows": return 700000;
+      "pairs": return 80000;
+      "duplicates": return 40000;
+      "resets": return 60000;
+      "reset_start": return 40000;
+      "mixed": return 60000;
+      "edges": return 100000;
+      "crowd": return 60000;
+      "busy_idle": return 250000;
+      "shaped_rate": return 400000;
+      "wrap": return 1200000;
+      "window_edge": return 60000;
+      "long_wait": return 430000;
+      "scrub_starve": return 430000;
+      default: return 1000;
+    endcase
+  endfunction
+
   initial begin : main
     automatic longint limit = 0;
+    automatic string then_name = "";
     if (!$value$plusargs("test=%s", test_name)) begin
       test_name = "workload";
     end
@@ -3148,6 +3552,11 @@ module limoges_sched_tb;
     window_cycles = 0;
     window_enqueues = 0;
     window_transfers = 0;
+    rates_measured = 1'b0;
+    enq_rate_low = 0.0;
+    deq_rate_low = 0.0;
+    busy_runs = 0;
+    backlog_floor = 0;
     apb_busy = 1'b0;
     apb_request = 1'b0;
     feeding = 1'b0;
@@ -3161,55 +3570,26 @@ module limoges_sched_tb;
     clocks_running = 1'b0;
     clocks_held = 1'b0;
 
-    // watchdog in cycles, per run
-    case (test_name)
-      "workload": watchdog_cycles = 60000;
-      "phases": watchdog_cycles = 40000;
-      "onebank": watchdog_cycles = 40000;
-      "full": watchdog_cycles = 40000;
-      "windows": watchdog_cycles = 700000;
-      "pairs": watchdog_cycles = 80000;
-      "duplicates": watchdog_cycles = 40000;
-      "resets": watchdog_cycles = 60000;
-      "reset_start": watchdog_cycles = 40000;
-      "mixed": watchdog_cycles = 60000;
-      "edges": watchdog_cycles = 100000;
-      "crowd": watchdog_cycles = 60000;
-      "wrap": watchdog_cycles = 1200000;
-      "window_edge": watchdog_cycles = 60000;
-      "long_wait": watchdog_cycles = 430000;
-      "scrub_starve": watchdog_cycles = 430000;
-      default: watchdog_cycles = 1000;
-    endcase
+    // watchdog in cycles, over both tests of a run
+    watchdog_cycles = run_limit(test_name);
+    if ($value$plusargs("then=%s", then_name)) begin
+      watchdog_cycles += run_limit(then_name);
+    end
     if ($value$plusargs("watchdog_cycles=%d", limit)) begin
       watchdog_cycles = limit;
     end
     $display("note: test %s, seed %0d, clk period %0.3f ns, capacity %0d", test_name, seed, period_ns,
              model.capacity);
 
-    case (test_name)
-      "workload": steps.run_workload();
-      "phases": steps.run_phases();
-      "onebank": steps.run_one_bank();
-      "full": steps.run_full();
-      "windows": steps.run_windows();
-      "pairs": steps.run_pairs();
-      "duplicates": steps.run_duplicates();
-      "resets": steps.run_resets();
-      "reset_start": steps.run_reset_start();
-      "mixed": steps.run_mixed();
-      "edges": steps.run_edges();
-      "crowd": steps.run_crowd();
-      "wrap": steps.run_wrap();
-      "window_edge": begin
-        automatic int lag = 8;
-        void'($value$plusargs("lag=%d", lag));
-        steps.run_window_edge(lag);
-      end
-      "long_wait": steps.run_long_wait();
-      "scrub_starve": steps.run_scrub_starve();
-      default: fail($sformatf("unknown test %s", test_name));
-    endcase
+    steps.run_test(test_name);
+
+    // a second test after both resets, because the sign-off list holds twelve runs at most
+    if (then_name != "") begin
+      steps.clear_stimulus();
+      test_name = then_name;
+      $display("note: test %s follows", test_name);
+      steps.run_test(test_name);
+    end
     steps.finish_run();
   end
 

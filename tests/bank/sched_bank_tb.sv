@@ -8,6 +8,7 @@ module sched_bank_tb;
   localparam int FAR_OFFSET = (1 << 17) - 16;
   localparam int BUSY_LIMIT = 4000;
   localparam int HOLD_GAP = 16;
+  localparam int BUSY_BOUND = 3000;
 
   logic        clk = 1'b0;
   logic        rst_n = 1'b0;
@@ -141,8 +142,10 @@ module sched_bank_tb;
   bit     time_due = 1'b0;
   bit     rst_prev = 1'b0;
   bit     busy_prev = 1'b0;
-  bit     split_prev = 1'b0;
+  longint in_edge = -100;
   int     busy_run = 0;
+  longint busy_last = -1;
+  longint busy_rose = -1;
   int     request_budget = -1;
 
   // requests as planned: the gap to the next request, and the outcome (1 taken, 0 not taken, -1 drawn by the phase);
@@ -482,10 +485,12 @@ module sched_bank_tb;
                        up_busy, e - 1, split_due.exists(e - 1), merge_due.exists(e - 1), busy_due.exists(e - 1)));
       end
       if (expect_outputs && up_merge) $display("%0d: merge registered at %0d", e, e - 1);
-      // free sublists only run short through a split
-      if (up_busy && !busy_prev && !split_prev) fail("busy rose without a split");
+      // busy counts the inserts held from the input register on, so it rises only as one arrives there
+      if (up_busy && !busy_prev && in_edge != e - 2) fail($sformatf("busy rose at %0d with no insert arriving", e - 1));
       if (up_busy) begin
         n_busy++;
+        busy_last = e - 1;
+        if (!busy_prev) busy_rose = e - 1;
         // below this count a busy bank always has a pair to merge
         if (live_count < 17 * (SUBLISTS - 4) / 2) busy_run++;
         if (busy_run > BUSY_LIMIT) fail($sformatf("busy for %0d cycles", busy_run));
@@ -503,7 +508,6 @@ module sched_bank_tb;
     end
     rst_prev = rst_n;
     busy_prev = up_busy;
-    split_prev = up_split;
 
     // drive the next edge
     dn_valid <= 1'b0;
@@ -553,6 +557,7 @@ module sched_bank_tb;
         dn_late <= 1'b1;
         dn_payload <= {ins_pending.flow, ins_pending.rank, ins_pending.elig};
         ins_waiting = 1'b0;
+        in_edge = e + 1;
       end else if (ph.inserts && (insert_plan.size() != 0 ? insert_plan[0] == e + 2 : e + 1 >= next_ins)
                    && !busy_seen[ph.busy_lag] && live_count < ph.fill && live_count < MAX_ENTRIES
                    && (!ph.scripted_only || script.size() != 0)) begin
@@ -587,6 +592,7 @@ module sched_bank_tb;
           dn_op <= OP_INSERT;
           dn_late <= 1'b0;
           dn_payload <= {ne.flow, ne.rank, ne.elig};
+          in_edge = e + 1;
         end
       end
     end
@@ -1180,6 +1186,94 @@ module sched_bank_tb;
     p.inserts = 1'b1; p.requests = 1'b1; p.taken_pct = 50; p.req_max = 6;
     run_phase(p, 2000);
     drain(2000);
+  endtask
+
+  // up_busy must be low BUSY_BOUND edges after the last insert's completion and stay low as long again
+  task automatic busy_bound(string name);
+    phase_t p;
+    longint done;
+    done = last_ins_eff + 6;
+    p = base_phase(name);
+    p.inserts = 1'b0; p.requests = 1'b0;
+    run_phase(p, int'(done + BUSY_BOUND + 2 - edge_n));
+    if (busy_last >= done + BUSY_BOUND) begin
+      fail($sformatf("%s: up_busy high from %0d and still %0d cycles after the last insert completed at %0d, bound %0d",
+                     name, busy_rose, busy_last - done, done, BUSY_BOUND));
+    end
+    run_phase(p, BUSY_BOUND);
+    if (busy_last >= done + BUSY_BOUND) begin
+      fail($sformatf("%s: up_busy high again at %0d", name, busy_last));
+    end
+    if (busy_last < 0) $display("%0d: %s: up_busy never high", edge_n, name);
+    else if (busy_last <= done) $display("%0d: %s: up_busy last high at %0d, before the last insert completed at %0d",
+                                         edge_n, name, busy_last, done);
+    else $display("%0d: %s: up_busy last high at %0d, %0d cycles after the last insert's completion at %0d", edge_n,
+                  name, busy_last, busy_last - done, done);
+  endtask
+
+  // The top's busy case in one bank: rising ranks in which every other split takes its insert into the lower half,
+  // so the bank ends with SUBLISTS - 4 sublists of nine and eight entries in turn and no neighbours ever hold 16
+  // entries or fewer together. Every entry waits about 2^17 cycles and no request comes, so only the bank's own
+  // maintenance can free a sublist. The bank is then filled to its limit at the tail.
+  task automatic test_busy_idle();
+    phase_t p;
+    scripted_t sc;
+    int tail[$];
+    int top;
+    int split_count;
+    int splits_before;
+    int merges_before;
+    int waited;
+    top = 0;
+    split_count = 0;
+    splits_before = n_splits;
+    merges_before = n_merges;
+    sc.abs_elig = t0 + edge_n + 2 * FAR_OFFSET;
+    while (split_count < SUBLISTS - 5) begin
+      if (tail.size() == 16 && split_count % 2 == 0) begin
+        sc.rank = rank_base + 18'(tail[7] + 2);
+        tail = tail[8:15];
+        split_count++;
+      end else begin
+        top += 4;
+        sc.rank = rank_base + 18'(top);
+        if (tail.size() == 16) begin
+          tail = tail[8:15];
+          split_count++;
+        end
+        tail.push_back(top);
+      end
+      script.push_back(sc);
+    end
+    $display("%0d: %0d inserts for %0d sublists", edge_n, script.size(), SUBLISTS - 4);
+
+    p = base_phase("sublists of nine and eight");
+    p.requests = 1'b0; p.scripted_only = 1'b1; p.gap_min = 4; p.gap_max = 4; p.fill = MAX_ENTRIES; p.busy_lag = 8;
+    next_ins = edge_n + 2;
+    run_phase(p, 4 * script.size() + 20);
+    if (script.size() != 0) fail($sformatf("%0d scripted inserts not sent", script.size()));
+    if (n_splits - splits_before != SUBLISTS - 5 || n_merges != merges_before) begin
+      fail($sformatf("the layout took %0d splits and %0d merges, it needs %0d and none", n_splits - splits_before,
+                     n_merges - merges_before, SUBLISTS - 5));
+    end
+    busy_bound("no pair to merge");
+
+    // rising ranks at the tail up to the entry limit, sent while up_busy allows
+    while (live_count + script.size() < MAX_ENTRIES) begin
+      top += 4;
+      sc.rank = rank_base + 18'(top);
+      script.push_back(sc);
+    end
+    p.name = "fill to the limit";
+    p.inserts = 1'b1;
+    next_ins = edge_n + 2;
+    waited = 0;
+    while (script.size() != 0 && waited < 2 * BUSY_BOUND) begin
+      run_phase(p, 100);
+      waited += 100;
+    end
+    if (script.size() != 0) fail($sformatf("%0d inserts held back by up_busy", script.size()));
+    busy_bound("entry limit");
   endtask
 
   typedef enum int {UNIT_IDLE, UNIT_VISIT, UNIT_OPERATION} unit_t;
@@ -1793,6 +1887,7 @@ module sched_bank_tb;
       "starve": test_starve(long_edges != 0 ? long_edges : (1 << 17) + 2000);
       "cold": test_cold(long_edges != 0 ? long_edges : (3 << 17) + 4096);
       "scrub": test_scrub();
+      "busy_idle": test_busy_idle();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 
@@ -1804,8 +1899,10 @@ module sched_bank_tb;
       repeat (20) @(posedge clk);
       bank_reset(5);
       repeat (2) @(posedge clk);
+      test_name = then_name;
       case (then_name)
         "scrub": test_scrub();
+        "busy_idle": test_busy_idle();
         default: fail($sformatf("unknown test %s", then_name));
       endcase
     end

@@ -39,7 +39,6 @@ module bank_insert_search
   output logic [1:0]                              pipeline_count,
   output logic                                    searching,
   output logic                                    target_valid,
-  output logic [INDEX_W-1:0]                      target_index,
   output logic                                    insert_valid,
   output logic                                    insert_read_done,
   output logic                                    insert_complete,
@@ -129,6 +128,7 @@ module bank_insert_search
   end
 
   // an insert committed after this search may have made its own sublist the right target
+  logic [INDEX_W-1:0]        target_index;
   logic [SUBLIST_ADDR_W-1:0] target_address;
   always_comb begin
     logic [SUBLISTS-1:0] target;

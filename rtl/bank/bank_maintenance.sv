@@ -16,7 +16,6 @@ module bank_maintenance
   input  logic [SUBLIST_ADDR_W-1:0]                    insert_address,
   input  logic                                         insert_searching,
   input  logic                                         insert_target_valid,
-  input  logic [INDEX_W-1:0]                           insert_target_index,
   input  logic                                         insert_arrives,
   input  logic                                         insert_commit_next,
   input  logic                                         insert_commit,
@@ -204,13 +203,14 @@ module bank_maintenance
   logic insert_here;
 
   logic insert_in_pair;
-  logic target_in_pair;
+  logic engine_lost;
 
   assign compaction = operation == COMPACT_LOW || operation == COMPACT_HIGH;
   assign insert_here = insert_holding && insert_address == first_address;
   assign insert_in_pair = insert_here || (insert_holding && insert_address == second_address);
-  assign target_in_pair = insert_target_valid
-                          && (insert_target_index == operation_index || insert_target_index == operation_index + INDEX_W'(1));
+  // in the word stages no commit can happen, so these match abandon there without waiting for the commit decision
+  assign engine_lost = compaction ? (dirty || insert_arrives || insert_here || insert_pending)
+                                  : (dirty || insert_arrives || insert_in_pair);
 
   always_comb begin
     logic quiet;
@@ -223,13 +223,12 @@ module bank_maintenance
              && !insert_arrives && !insert_reading && !insert_here;
     // a reclaim needs no engine, so it also takes place between inserts, whose descriptor positions follow it
     reclaim_quiet = !outcome_valid && !deferred_valid && !upper_pending && !insert_commit && !insert_arrives
-                    && !insert_searching && !park_launch
-                    && !(insert_target_valid && insert_target_index == operation_index)
+                    && !insert_searching && !insert_target_valid && !park_launch
                     && !(insert_holding && insert_address == engine_descriptor.address);
     // a merge keeps its first descriptor in registers, so it can write until an insert's word replaces its own in
     // the engine, and the searches follow its removal like a reclaim's
     merge_quiet = !outcome_valid && !deferred_valid && !upper_pending && free_slots >= 3'd3 && !insert_commit
-                  && !insert_searching && !park_launch && !target_in_pair && !insert_in_pair;
+                  && !insert_searching && !insert_target_valid && !park_launch && !insert_in_pair;
     if (operation == RECLAIM) begin
       blocked = address_protected(engine_descriptor.address) || !engine_descriptor.used
                 || engine_descriptor.mask != '0;
@@ -432,8 +431,8 @@ module bank_maintenance
   assign scrub = operation == SCRUB;
   assign compact_low = operation == COMPACT_LOW;
   assign step_active = state == STEP;
-  assign first_arrives = state == WAIT_FIRST && !abandon && operation != SCRUB;
-  assign second_arrives = state == WAIT_SECOND && !abandon;
+  assign first_arrives = state == WAIT_FIRST && operation != SCRUB && !engine_lost;
+  assign second_arrives = state == WAIT_SECOND && !engine_lost;
 
   assign merge_commit = commit && operation == MERGE;
   assign remove = commit && (operation == MERGE || operation == RECLAIM);

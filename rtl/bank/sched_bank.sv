@@ -177,7 +177,6 @@ module sched_bank
   logic [1:0]                           insert_count;
   logic                                 insert_searching;
   logic                                 insert_target_valid;
-  logic [INDEX_W-1:0]                   insert_target_index;
   logic                                 remove;
   logic [INDEX_W-1:0]                   remove_index;
   logic                                 insert_valid;
@@ -446,7 +445,6 @@ module sched_bank
     .pipeline_count   (insert_count),
     .searching        (insert_searching),
     .target_valid     (insert_target_valid),
-    .target_index     (insert_target_index),
     .insert_valid     (insert_valid),
     .insert_read_done (insert_read_done),
     .insert_complete  (insert_complete),
@@ -559,7 +557,6 @@ module sched_bank
     .insert_address      (insert_address),
     .insert_searching    (insert_searching),
     .insert_target_valid (insert_target_valid),
-    .insert_target_index (insert_target_index),
     .insert_arrives      (insert_arrives),
     .insert_commit_next  (commit_next),
     .insert_commit       (commit),

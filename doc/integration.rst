@@ -395,6 +395,13 @@ registers untimed. ASAP7's scan
 flop has only an inverted output, so every chain of the bank, and the top's
 part of every chain, inverts an odd number of times along its length.
 
+The own check ``make scan-shift-top`` shifts bits through all four chains of
+the top's final netlist with the banks' final netlist linked, ``test_mode``
+and ``scan_en`` at 1 and ``clk`` and ``apb_clk`` held at 0, and expects each
+bit at ``scan_so[i]`` inverted and after the length that the table above
+gives, which the check reads from this section. The run has no delays, so it
+covers the order, length and polarity of the chains but not their timing.
+
 Power and IR drop
 -----------------
 

@@ -16,6 +16,7 @@ BANK_LEF ?= $(bank_build)/sched_bank.lef
 BANK_SPEF ?= $(bank_build)/$(CHECK_STAGE).spef
 TOP_DEF ?= $(top_build)/$(CHECK_STAGE).def
 TOP_NETLIST ?= $(top_build)/$(CHECK_STAGE).v
+TOP_CHAINS ?= $(top_build)/scan_chains.txt
 TOP_SPEF ?= $(top_build)/$(CHECK_STAGE).spef
 BENCH_LOGS ?= $(SIGNOFF_BUILD)/limoges_sched/bench
 
@@ -45,18 +46,18 @@ refused = out=$$($(2) 2>&1); status=$$?; echo "$$out" | grep -E '^(FAIL|PASS) ';
   fi
 
 .PHONY: own-checks own-checks-bad layout-checks-bad
-.PHONY: scan-shift x-check slvt-share utilization channels ir-sum latency-bank flat-timing link-share gate-sim
-.PHONY: scan-shift-bad x-check-bad slvt-share-bad utilization-bad channels-bad ir-sum-bad latency-bank-bad flat-timing-bad \
-  link-share-bad gate-sim-bad
+.PHONY: scan-shift scan-shift-top x-check slvt-share utilization channels ir-sum latency-bank flat-timing link-share gate-sim
+.PHONY: scan-shift-bad scan-shift-top-bad x-check-bad slvt-share-bad utilization-bad channels-bad ir-sum-bad latency-bank-bad \
+  flat-timing-bad link-share-bad gate-sim-bad
 
 own-checks: override CHECK_STAGE = final
 own-checks: override FLAT_NO_SPEF =
-own-checks: scan-shift x-check slvt-share utilization channels ir-sum latency-bank flat-timing link-share gate-sim \
-  check-floorplan
+own-checks: scan-shift scan-shift-top x-check slvt-share utilization channels ir-sum latency-bank flat-timing link-share \
+  gate-sim check-floorplan
 
 # bad cases that need only committed files, as continuous integration runs them
-own-checks-bad: scan-shift-bad x-check-bad slvt-share-bad utilization-bad channels-bad ir-sum-bad latency-bank-bad flat-timing-bad \
-  link-share-bad
+own-checks-bad: scan-shift-bad scan-shift-top-bad x-check-bad slvt-share-bad utilization-bad channels-bad ir-sum-bad \
+  latency-bank-bad flat-timing-bad link-share-bad
 
 # bad cases made from a built layout, run after make layout
 layout-checks-bad: override CHECK_STAGE = final
@@ -74,6 +75,23 @@ scan-shift-bad:
 	  --work $(CHECK_BUILD)/scan_shift_good
 	@$(call refused,scan-shift,$(scan_shift) --netlist $(check_cases)/scan_shift/bad.v \
 	  --chains $(check_cases)/scan_shift/chains.txt --work $(CHECK_BUILD)/scan_shift_bad)
+
+# scan shift through the top's chains with the banks linked, against the integration notes
+scan_shift_top = python3 scripts/scan_shift.py --cells $(FLOW_PLATFORM)/verilog/stdcell \
+  --models sim/models/fakeram_256x128.sv sim/models/fakeram7_64x256.sv --bench tests/scan_shift/scan_shift_tb.sv \
+  --define SCAN_SHIFT_TOP --top limoges_sched --name scan-shift-top --work $(CHECK_BUILD)/$(1) \
+  --list $(CHECK_BUILD)/$(1)/files.f --command "$(call FOUR_STATE_RUN,$(CHECK_BUILD)/$(1)/files.f,scan_shift_tb,1)"
+scan_shift_top_case = --chains $(check_cases)/scan_shift/top_chains.txt --block $(check_cases)/scan_shift/bank.v \
+  --block-chains $(check_cases)/scan_shift/bank_chains.txt --notes $(check_cases)/scan_shift/notes.rst
+
+scan-shift-top:
+	@$(call scan_shift_top,scan_shift_top) --netlist $(TOP_NETLIST) --chains $(TOP_CHAINS) --block $(BANK_NETLIST) \
+	  --block-chains $(BANK_CHAINS) --notes doc/integration.rst
+
+scan-shift-top-bad:
+	@$(call scan_shift_top,scan_shift_top_good) --netlist $(check_cases)/scan_shift/top.v $(scan_shift_top_case)
+	@$(call refused,scan-shift-top,$(call scan_shift_top,scan_shift_top_swapped) \
+	  --netlist $(check_cases)/scan_shift/top_swapped.v $(scan_shift_top_case))
 
 # unknown control outputs of the top's RTL after reset
 x_check_files = --design designs/limoges_sched.json --extra $(sort $(wildcard sim/models/*.sv)) tests/xcheck/xcheck_tb.sv

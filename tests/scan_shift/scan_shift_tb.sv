@@ -4,7 +4,7 @@ module scan_shift_tb;
 
   localparam int CHAINS = 4;
   localparam int EXTRA = 200;
-  localparam int MAX_LENGTH = 8192;
+  localparam int MAX_LENGTH = 16384;
   localparam real HALF_PERIOD = 5.0;
 
   logic clk = 1'b0;
@@ -12,6 +12,35 @@ module scan_shift_tb;
   wire [CHAINS-1:0] scan_so;
 
   // shift mode with the functional inputs idle
+`ifdef SCAN_SHIFT_TOP
+  // scan_clk through both clock muxes, with the functional clocks held low
+  limoges_sched dut (
+    .clk(1'b0),
+    .rst_n(1'b1),
+    .apb_clk(1'b0),
+    .apb_rst_n(1'b1),
+    .scan_clk(clk),
+    .enq_valid(1'b0),
+    .enq_ready(),
+    .enq_flow(11'd0),
+    .enq_length(14'd0),
+    .deq_valid(),
+    .deq_ready(1'b0),
+    .deq_flow(),
+    .apb_psel(1'b0),
+    .apb_penable(1'b0),
+    .apb_pwrite(1'b0),
+    .apb_paddr(12'd0),
+    .apb_pwdata(32'd0),
+    .apb_prdata(),
+    .apb_pready(),
+    .apb_pslverr(),
+    .test_mode(1'b1),
+    .scan_en(1'b1),
+    .scan_si(scan_si),
+    .scan_so(scan_so)
+  );
+`else
   sched_bank dut (
     .clk(clk),
     .rst_n(1'b1),
@@ -32,6 +61,7 @@ module scan_shift_tb;
     .up_split(),
     .up_merge()
   );
+`endif
 
   int length [CHAINS];
   bit invert [CHAINS];
@@ -62,8 +92,9 @@ module scan_shift_tb;
   endfunction
 
   initial begin
-    int cycles;
+    int cycles, shortest, window;
     cycles = 0;
+    shortest = MAX_LENGTH;
     for (int chain = 0; chain < CHAINS; chain++) begin
       int flops, flip;
       flops = 0;
@@ -77,12 +108,16 @@ module scan_shift_tb;
       length[chain] = flops;
       invert[chain] = flip != 0;
       cycles = length[chain] > cycles ? length[chain] : cycles;
+      shortest = length[chain] < shortest ? length[chain] : shortest;
     end
     cycles += EXTRA;
 
-    // new bits before each rising edge, outputs read after it
+    // New bits before each rising edge, outputs read after it. Only the first bits reach an
+    // output within the run, so the rest are held at 0, which keeps the flops behind them still
+    // and the gate-level run short.
+    window = cycles - shortest + 1;
     for (int k = 0; k < cycles; k++) begin
-      scan_si = CHAINS'($urandom());
+      scan_si = k < window ? CHAINS'($urandom()) : '0;
       sent[k] = scan_si;
       #(HALF_PERIOD) clk = 1'b1;
       #(HALF_PERIOD - 1.0);

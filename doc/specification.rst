@@ -497,8 +497,8 @@ its third cycle to a drain only when the write buffer holds three words or
 more, one of them old enough to be written, and no request reads in the
 fourth, which the insert then takes. Merges and compactions start only in a
 window in which no insert is between its effective arrival and its
-completion, and must write before the word of an insert that arrives
-meanwhile enters the engine. A compaction that an insert stops writes the
+completion, and a merge can write up to the edge at which the word of an
+insert that arrives meanwhile enters the engine. A compaction that an insert stops writes the
 entries moved so far. Reclaims need no engine and also take place between
 inserts. The scrub does not wait for such a window.
 
@@ -662,11 +662,12 @@ also between inserts.
 A used descriptor with count 0, as it stands after edge ``m``, is reclaimed
 ahead of any scan or scrub step. When the unit is idle after ``m`` and no
 insert completes at ``m + 1``, the lowest such descriptor is taken at edge
-``m + 1``. The descriptors are written at ``m + 2`` when, in the cycle before
-it, no outcome is in the input register, no extract is deferred, no upper
-half of a split waits, no request protects the address, and no insert
-completes, has its word enter the engine, is in its first search stage or
-has that descriptor as its target. Otherwise the unit is idle again at
+``m + 1``. The descriptors are written at ``m + 2`` when it is not edge
+``E + 2``, ``E + 3`` or ``E + 6`` of an insert nor the edge at which an
+insert's word enters the engine, and when, in the cycle before it, no
+outcome is in the input register, no extract is deferred, no upper half of a
+split waits, no request protects the address and no insert between its read
+and its completion has that descriptor as its target. Otherwise the unit is idle again at
 ``m + 2`` and tries anew. An extract that empties a sublist writes its mask
 at ``q + 9``, so without other traffic the reclaim follows at ``q + 11``.
 
@@ -674,9 +675,9 @@ A reclaim or merge moves the descriptors above the freed one down by one.
 A request or insert whose first search stage is loaded at that edge takes
 its flags one place down, and an insert past its search takes its target
 position one place down if it lay above the freed one. With inserts four
-cycles apart, the cycle after an insert's effective arrival and the one in
-which the next insert reads can take a reclaim, so a bank that takes every
-insert still reclaims the sublists that its releases empty.
+cycles apart, edge ``E + 1`` of each insert can take a reclaim, so a bank
+that takes every insert still reclaims the sublists that its releases
+empty.
 
 The scan keeps an index, 0 after a reset and unchanged while the scan does
 not run. It examines the index in every cycle in which the unit is idle,
@@ -732,11 +733,12 @@ above the lowest valid entry for a high one. An operation that starts at
    * - merge, descriptors written and word into the write buffer
      - second read + 2
 
-A merge writes at the edge of the table when, in the cycle before it, no
+A merge writes at the edge of the table when it is not edge ``E + 2``,
+``E + 3`` or ``E + 6`` of an insert, and when, in the cycle before it, no
 outcome is in the input register, no extract is deferred, no upper half of a
 split waits, the write buffer has three or more free slots, no request is in
 the input register or its first search stage, no request protects either
-address, and no insert completes, is in its first search stage or has either
+address and no insert between its read and its completion has either
 sublist as its target. Otherwise the write waits for such a cycle. The merge
 keeps its first descriptor from its first read on, so it can still write in
 the cycle in which an insert's word enters the engine. That word, an insert

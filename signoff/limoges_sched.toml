@@ -6,6 +6,11 @@ synth = "build/limoges_sched/synth.v"
 def = "build/limoges_sched/final.def"
 gds = "build/limoges_sched/final.gds"
 
+# activity of the sustained run with shaped flows at 75% of capacity
+[power]
+from_ns = "shaped_start_ns"
+to_ns = "shaped_end_ns"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/limoges_sched.func.sdc"]

@@ -2920,6 +2920,7 @@ module limoges_sched_tb;
             @(posedge clk);
           end
           start = model.cycle + 1;
+          $display("FIGURE shaped_start_ns %0d", $time);
           backlog_floor = backlog - 8;
           deq_mode = DEQ_BACKLOG;
           span_busy = model.busy_cycles;
@@ -2930,6 +2931,9 @@ module limoges_sched_tb;
           while (model.cycle < start + SHAPED_WINDOW - 1 || first_transfer < 0 ||
                  model.cycle < first_transfer + SHAPED_WINDOW - 1) begin
             @(posedge clk);
+            if (model.cycle == start + SHAPED_WINDOW - 1) begin
+              $display("FIGURE shaped_end_ns %0d", $time);
+            end
             if (model.cycle < start + SHAPED_WINDOW && model.enq_fire) begin
               enqueues++;
               span_enqueues++;

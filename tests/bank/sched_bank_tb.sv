@@ -156,7 +156,10 @@ module sched_bank_tb;
 
   // insert completions
   bit     commit_edge[longint];
-  longint prev_ins_eff = -100;
+
+  // the last few inserts by effective arrival and requests by input register edge, for the merge write rule
+  longint recent_inserts[$];
+  longint recent_requests[$];
 
   // inserts at planned effective arrivals, and the maintenance outputs predicted for them
   longint insert_plan[$];
@@ -381,6 +384,42 @@ module sched_bank_tb;
     repeat (edges) @(posedge clk);
   endtask
 
+  // A merge writes its descriptors at edge c. The scan starts no operation in the cycles that end at E + 1 to E + 6
+  // of an insert, an operation writes five edges after its start at the earliest, and an insert's word abandons an
+  // unwritten merge when it enters the engine at E + 4, or E + 5 after a late read, so no write falls from E + 6 to
+  // E + 11. The other terms are those of the cycle before c that the link shows.
+  function automatic void merge_write_rule(longint c);
+    foreach (recent_inserts[k]) begin
+      longint d;
+      d = c - recent_inserts[k];
+      if (d == 2) fail($sformatf("merge at %0d while the insert of %0d is in its first search stage", c,
+                                 recent_inserts[k]));
+      if (d == 6) fail($sformatf("merge at %0d, the completion of the insert of %0d", c, recent_inserts[k]));
+      if (d >= 7 && d <= 11) begin
+        fail($sformatf("merge at %0d, %0d edges after the insert of %0d", c, d, recent_inserts[k]));
+      end
+      // a request read at E + 4 leaves the insert its read at E + 3, so the word entered at E + 4
+      if (d == 5) begin
+        foreach (recent_requests[j]) begin
+          if (recent_requests[j] == c - 4) begin
+            fail($sformatf("merge at %0d, after the word of the insert of %0d entered the engine at %0d", c,
+                           recent_inserts[k], c - 1));
+          end
+        end
+      end
+    end
+    foreach (recent_requests[j]) begin
+      longint d;
+      d = c - recent_requests[j];
+      if (d == 1 || d == 2) begin
+        fail($sformatf("merge at %0d with the request of %0d in the input register or its first search stage", c,
+                       recent_requests[j]));
+      end
+      if (d == 9) fail($sformatf("merge at %0d with the outcome of the request of %0d in the input register", c,
+                                 recent_requests[j]));
+    end
+  endfunction
+
   // each edge checks what the last one produced and then drives the next
   always @(posedge clk) begin
     edge_n <= edge_n + 1;
@@ -471,11 +510,7 @@ module sched_bank_tb;
       end
       if (up_merge) begin
         n_merges++;
-        // an insert holds the engine from the cycle after its effective arrival to its completion
-        if ((e >= last_ins_eff + 2 && e <= last_ins_eff + 7)
-            || (e >= prev_ins_eff + 2 && e <= prev_ins_eff + 7)) begin
-          fail("merge while an insert is in flight");
-        end
+        merge_write_rule(e - 1);
         if (up_split) fail("split and merge together");
       end
       commit_edge.delete(e);
@@ -491,8 +526,8 @@ module sched_bank_tb;
         n_busy++;
         busy_last = e - 1;
         if (!busy_prev) busy_rose = e - 1;
-        // below this count a busy bank always has a pair to merge
-        if (live_count < 17 * (SUBLISTS - 4) / 2) busy_run++;
+        // below its entry limit a busy bank always has a pair to merge
+        if (live_count < MAX_ENTRIES) busy_run++;
         if (busy_run > BUSY_LIMIT) fail($sformatf("busy for %0d cycles", busy_run));
       end else begin
         busy_run = 0;
@@ -544,6 +579,8 @@ module sched_bank_tb;
           next_req = e + 1 + longint'($urandom_range(ph.req_max, ph.req_min));
         end
         requests.push_back(rq);
+        recent_requests.push_back(rq.arrive);
+        if (recent_requests.size() > 4) void'(recent_requests.pop_front());
         dn_valid <= 1'b1;
         dn_op <= OP_REQUEST;
         dn_payload <= {29'b0, rq.t};
@@ -578,8 +615,9 @@ module sched_bank_tb;
         n_inserts++;
         if (live_count > max_live) max_live = live_count;
         if (eff - last_ins_eff < 4) fail("bench spaced inserts too closely");
-        prev_ins_eff = last_ins_eff;
         last_ins_eff = eff;
+        recent_inserts.push_back(eff);
+        if (recent_inserts.size() > 4) void'(recent_inserts.pop_front());
         gap = $urandom_range(ph.gap_max, ph.gap_min);
         if (ph.pause_pct != 0 && $urandom_range(99) < ph.pause_pct) gap = gap + $urandom_range(ph.pause_max);
         next_ins = e + 1 + longint'(gap);
@@ -1395,6 +1433,15 @@ module sched_bank_tb;
       return 1'b0;
     endfunction
 
+    // inserts counted in the cycle that ends at n, from the input register (E - 1, planned inserts are never late)
+    // to the completion
+    function int inserts_held(longint n);
+      int held_count;
+      held_count = 0;
+      for (int k = insert_eff.size() - 1; k >= 0 && insert_eff[k] >= n - 6; k--) held_count += int'(insert_eff[k] <= n);
+      return held_count;
+    endfunction
+
     function bit request_between(longint low, longint high);
       for (int k = request_edge.size() - 1; k >= 0 && request_edge[k] >= low; k--) begin
         if (request_edge[k] <= high) return 1'b1;
@@ -1732,8 +1779,8 @@ module sched_bank_tb;
 
       // maintenance unit
       count_next = scrub_count > 0 ? scrub_count - 1 : 0;
-      if (used_before[SUBLISTS - 5]) busy.push_back(n);
-      scan_on = used[SUBLISTS - 9] && !insert_between(n - 6, n - 1);
+      if (used_before[SUBLISTS - 3 - inserts_held(n)]) busy.push_back(n);
+      scan_on = used[SUBLISTS - 13] && !insert_between(n - 6, n - 1);
       case (unit)
         UNIT_IDLE: begin
           if (scan_on && !turn && n >= scan_resume) scan_step(n);
@@ -1756,10 +1803,10 @@ module sched_bank_tb;
     endfunction
   endclass
 
-  // rising ranks, with each split insert placed between the eighth and ninth entries of the full tail, leave 40
-  // sublists of nine that cannot merge, and every insert waits for an edge at which the model starts no visit in its
-  // window. Two requests early in the pass after the scrub's turn across the free addresses then make the first two
-  // sublists a pair that merges after two compactions.
+  // rising ranks, with each split insert placed between the eighth and ninth entries of the full tail, leave 36
+  // sublists that cannot merge and 12 free, so the merge scan starts with the last split, and every insert waits for
+  // an edge at which the model starts no visit in its window. Two requests early in the pass after the scrub's turn
+  // across the free addresses then make the first two sublists a pair that merges after two compactions.
   task automatic test_scrub();
     maintenance_model model;
     maintenance_model probe;
@@ -1777,7 +1824,7 @@ module sched_bank_tb;
     // ranks
     top = 0;
     split_count = 0;
-    while (split_count < SUBLISTS - 9) begin
+    while (split_count < SUBLISTS - 13) begin
       if (tail.size() == 16) begin
         ranks.push_back(tail[7] + 2);
         tail = tail[8:15];

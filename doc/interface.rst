@@ -213,7 +213,7 @@ Enqueue
 * no enqueue was accepted in cycles ``c - 3`` to ``c - 1``,
 * fewer than ``SUBLISTS * 32`` entries are held, counting every accepted
   enqueue and every release by requests issued at or before ``c - 10``,
-* no bank reports busy.
+* no bank reported busy in cycle ``c - 1``.
 
 At most one enqueue is accepted every four cycles, so a source that holds
 ``enq_valid`` high gets 225 M enqueues/s. Each accepted enqueue becomes one
@@ -280,7 +280,7 @@ Where requests meet
    * - a full scheduler (``SUBLISTS * 32`` entries)
      - ``enq_ready`` is low until a release brings the count below the limit
    * - a bank with two or fewer free sublists beyond the inserts it holds
-     - the bank reports busy and ``enq_ready`` is low until its own merge frees a sublist, within 250 cycles of its last insert's completion unless a request's held candidate delays the merge. Inserts already accepted complete at their usual time, and the stall counter counts the cycles.
+     - the bank reports busy and ``enq_ready`` is low until its inserts complete or its own merge or reclaim frees a sublist, within 250 cycles of its last insert's completion except in the cases that the specification lists under Free sublists and busy. Inserts already accepted complete at their usual time, and the stall counter counts the cycles.
    * - a request with no eligible entry anywhere
      - nothing is released; the next request may be issued four cycles later
 

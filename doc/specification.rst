@@ -662,14 +662,16 @@ also between inserts.
 A used descriptor with count 0, as it stands after edge ``m``, is reclaimed
 ahead of any scan or scrub step. When the unit is idle after ``m`` and no
 insert completes at ``m + 1``, the lowest such descriptor is taken at edge
-``m + 1``. The descriptors are written at ``m + 2`` when it is not edge
-``E + 2``, ``E + 3`` or ``E + 6`` of an insert nor the edge at which an
-insert's word enters the engine, and when, in the cycle before it, no
+``m + 1``. The descriptors are written at ``m + 2``, or at the first later
+edge, that is not edge ``E + 2``, ``E + 3`` or ``E + 6`` of an insert nor the
+edge at which an insert's word enters the engine, and before which no
 outcome is in the input register, no extract is deferred, no upper half of a
-split waits, no request protects the address and no insert between its read
-and its completion has that descriptor as its target. Otherwise the unit is idle again at
-``m + 2`` and tries anew. An extract that empties a sublist writes its mask
-at ``q + 9``, so without other traffic the reclaim follows at ``q + 11``.
+split waits, no request protects the address and no insert past its search
+and not yet complete has that descriptor as its target. The taken position
+follows the splits of the wait. The unit is idle again and tries anew if the
+descriptor takes an entry or the wait reaches 63 cycles. An extract that
+empties a sublist writes its mask at ``q + 9``, so without other traffic the
+reclaim follows at ``q + 11``.
 
 A reclaim or merge moves the descriptors above the freed one down by one.
 A request or insert whose first search stage is loaded at that edge takes
@@ -738,7 +740,7 @@ A merge writes at the edge of the table when it is not edge ``E + 2``,
 outcome is in the input register, no extract is deferred, no upper half of a
 split waits, the write buffer has three or more free slots, no request is in
 the input register or its first search stage, no request protects either
-address and no insert between its read and its completion has either
+address and no insert past its search and not yet complete has either
 sublist as its target. Otherwise the write waits for such a cycle. The merge
 keeps its first descriptor from its first read on, so it can still write in
 the cycle in which an insert's word enters the engine. That word, an insert
@@ -754,8 +756,8 @@ at it, no insert read at it, and no insert between its read and its
 completion with the compaction's sublist as target. An insert word that
 enters the engine, an insert into the sublist or an extract from it, or a
 write that has waited 63 cycles abandons the compaction and discards the
-moves not yet written. Each stop writes at least one move, because the steps
-close a hole in the cycle in which the insert arrives.
+moves not yet written, so a stop keeps its moves only when the write finds
+its edge before the insert's word enters the engine.
 
 After an abandoned operation the unit is idle and the scan resumes at
 ``i - 1``.
@@ -856,11 +858,23 @@ to 64 and every odd one from 51, and equal to it for 49. A busy bank below its
 limit therefore always holds a mergeable pair, and its own merge scan frees a
 sublist without waiting for a release. Once the top has stopped, its last
 insert completes within 14 cycles. The scan then reaches the pair within one
-pass and the scrub turn after it, at most 48 + 83 cycles, and the merge with
-its compactions writes within 80 cycles more, so ``up_busy`` falls within 250
-cycles. A request whose held candidate lies in the pair delays it,
-since the merge waits up to 63 cycles for the candidate's outcome and the
-scan then passes the pair until the next pass.
+pass and the scrub turn after it, at most ``SUBLISTS`` + 83 cycles, and the
+merge with its compactions writes within 80 cycles more, so ``up_busy``
+falls within 250 cycles. Three cases fall outside this bound:
+
+* A request whose held candidate lies in the only mergeable pair protects
+  it. The merge waits up to 63 cycles for the candidate's outcome, and the
+  scan passes the pair until a pass finds it unprotected, which can take as
+  long as requests keep finding their candidate there and other banks win.
+* At 49 sublists a bank that holds exactly its limit of 392 entries can have
+  no mergeable pair, and stays busy until it releases an entry.
+* Merges and compactions start only while no insert is in flight, and an
+  insert is in flight for the cycles that end at ``E + 1`` to ``E + 6``. A
+  bank that takes every insert, one every four cycles, therefore merges
+  nothing while that lasts, and its splits use up its free sublists. A
+  stream of rising ranks into one bank of 48 sublists makes it busy after
+  43 splits, at 353 entries, and the top's enqueues then pause until its
+  merges have freed sublists.
 
 The merge scan starts while twelve or fewer sublists are free, well ahead of
 busy, so that busy is rare in ordinary traffic. Every pass of the merge scan

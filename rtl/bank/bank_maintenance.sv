@@ -251,7 +251,10 @@ module bank_maintenance
     if (operation == SCRUB) begin
       abandon = state == READ_FIRST && !insert_pending && (reclaim_found || (few_free && !scan_rest));
     end else if (operation == RECLAIM) begin
-      abandon = state == COMMIT && !commit;
+      // a reclaim waits for its edge in every cycle, since between inserts only one edge in four is open to it
+      abandon = state == COMMIT && !commit
+                && ((!insert_arrives && (!engine_descriptor.used || engine_descriptor.mask != '0))
+                    || commit_wait == COMMIT_WAIT_LIMIT);
     end else if (compaction) begin
       abandon = dirty || insert_arrives || insert_here
                 || (insert_pending && (state == READ_FIRST || state == WAIT_FIRST))
@@ -291,7 +294,7 @@ module bank_maintenance
       scrub_wait <= '0;
     end else begin
       if (scrub_wait != '0) scrub_wait <= scrub_wait - 6'd1;
-      if (operation == SCRUB && state != IDLE) operation_index <= follow(operation_index);
+      if ((operation == SCRUB || operation == RECLAIM) && state != IDLE) operation_index <= follow(operation_index);
       if (state != IDLE && extract_now && (record_address == first_address || record_address == second_address)) begin
         dirty <= 1'b1;
       end

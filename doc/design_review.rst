@@ -5,6 +5,9 @@ The plan was reviewed before design work by readers who had only the
 requirements and the plan, working concrete cases through it. Each row gives
 the failing case, its severity, the fix taken into the specification, and the
 test or run that covers it. A row whose test is not yet in place says so.
+Rows 31 to 37 come from the same kind of review of the busy and maintenance
+rules after they were changed, working from the requirements and the
+specification alone.
 
 .. list-table::
    :header-rows: 1
@@ -201,3 +204,38 @@ it bites, against a copy of the RTL with the matching fault put in by hand.
      - minor
      - None needed: each group's enable includes the reset, as the specification states.
      - ``resets`` run
+   * - 31
+     - A reclaim that could not write went idle and was taken again, so it tried every second edge. With one insert every four cycles only one edge in four is open to it, and with requests issued two cycles after each enqueue's acceptance every try fell on a closed edge, so a bank taking every insert filled with empty sublists and turned busy below capacity, and the pending reclaim kept the scrub from examining.
+     - serious
+     - A reclaim waits in its commit and writes at the first open edge, following the splits meanwhile, and gives up only when its descriptor takes an entry or after 63 cycles.
+     - not covered: no run sets the request phase; a probe with every insert into one bank held 225.02 M/s
+   * - 32
+     - The text guarded merge and reclaim writes only against inserts between their read and completion, so an insert whose read was pushed to ``E + 4`` by a request could have its target merged away at ``E + 4`` and write its word into the wrong descriptor.
+     - serious
+     - The specification now guards every insert from the end of its search to its completion, which the RTL already did.
+     - the bank bench's merge edge check (search, completion and word edges of every insert); the target guard itself is not visible at the ports
+   * - 33
+     - Merges and compactions start only while no insert is in flight, so a bank that takes every insert merges nothing: a rising-rank stream into one bank of 48 sublists turns it busy at 353 entries, and shaped streams sooner.
+     - serious
+     - None yet. A merge needs the engine's word register for several cycles, and an insert every four cycles leaves it free for one; a second register does not fit the bank's outline, which its cells already fill to 55.8% against the limit of 56%. The specification lists the case under Free sublists and busy.
+     - not covered; a probe with every insert into one bank and shaped flows gave 224.50 and 224.89 M/s
+   * - 34
+     - A request's held candidate in the only mergeable pair protects it, so a busy bank can wait thousands of cycles while other banks win the picks.
+     - minor
+     - None yet; the specification lists the case.
+     - not covered
+   * - 35
+     - At 49 sublists a bank holding exactly its limit of 392 entries can have no mergeable pair and stays busy until it releases an entry.
+     - minor
+     - None; the specification lists the case, and the build uses 48.
+     - not covered
+   * - 36
+     - The specification said that every compaction stopped by an insert keeps a move, but with requests at ``E - 6`` and ``E`` every edge before the insert's word is closed to its write.
+     - minor
+     - The text now says that the moves are kept only when the write finds its edge in time.
+     - not covered
+   * - 37
+     - The interface's busy row said that only a merge ends busy, and its ``enq_ready`` rule did not say in which cycle a busy report counts.
+     - minor
+     - Both rows now give the rule: inserts completing, a merge or a reclaim end busy, and a report in cycle ``c - 1`` holds ``enq_ready`` low in ``c``.
+     - ``busy_idle`` and ``shaped_rate`` runs

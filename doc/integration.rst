@@ -358,9 +358,12 @@ a two-stage synchronizer. Each must stay low for at least 40 ns with both
 clocks running. ``enq_ready`` first rises 256 to 260 cycles after ``rst_n``
 rises, once the flow-state memories are cleared.
 
-There are four chains, from ``scan_si[i]`` through bank 0 to bank 3 (2,207
-flops in each bank) and then the top's own flops to ``scan_so[i]``. The
-lengths are those of the chain lists of ``bank-14`` and ``top-15``.
+There are four chains, from ``scan_si[i]`` through bank 0 to bank 3 and then
+the top's own flops to ``scan_so[i]``. The lengths are those of the chain
+lists of ``bank-15`` and ``top-16``. ASAP7's scan flop has only an inverted
+output, so a chain inverts when it passes an odd number of flops. In the
+bank, chain 3 (2,221 flops) inverts and chains 0 to 2 (2,220) do not, and
+with the top's 959 flops every top chain inverts.
 
 .. list-table::
    :header-rows: 1
@@ -369,37 +372,40 @@ lengths are those of the chain lists of ``bank-14`` and ``top-15``.
      - flops in the banks
      - flops in the top
      - length
+     - inverts
    * - 0
-     - 4 x 2,207
+     - 4 x 2,220
      - 959
-     - 9,787
+     - 9,839
+     - yes
    * - 1
-     - 4 x 2,207
+     - 4 x 2,220
      - 959
-     - 9,787
+     - 9,839
+     - yes
    * - 2
-     - 4 x 2,207
+     - 4 x 2,220
      - 959
-     - 9,787
+     - 9,839
+     - yes
    * - 3
-     - 4 x 2,207
+     - 4 x 2,221
      - 959
-     - 9,787
+     - 9,843
+     - yes
 
 Shift runs on ``scan_clk`` at 100 MHz with ``test_mode`` and ``scan_en``
 high. Scan data is timed at 4 ns in and out against ``scan_clk``. The
 shift-mode SDC holds only ``test_mode`` and leaves ``scan_en`` free, so that
 shift and capture are both timed on ``scan_clk``. With ``scan_en`` held at 1,
 OpenSTA passes no clock edge through the clock gates and leaves the gated
-registers untimed. ASAP7's scan
-flop has only an inverted output, so every chain of the bank, and the top's
-part of every chain, inverts an odd number of times along its length.
+registers untimed.
 
 The own check ``make scan-shift-top`` shifts bits through all four chains of
 the top's final netlist with the banks' final netlist linked, ``test_mode``
 and ``scan_en`` at 1 and ``clk`` and ``apb_clk`` held at 0, and expects each
-bit at ``scan_so[i]`` inverted and after the length that the table above
-gives, which the check reads from this section. The run has no delays, so it
+bit at ``scan_so[i]`` after the length and with the inversion that the table
+above gives, which the check reads from this section. The run has no delays, so it
 covers the order, length and polarity of the chains but not their timing.
 
 Power and IR drop

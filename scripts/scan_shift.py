@@ -145,7 +145,7 @@ def read_listed(path):
     return listed
 
 
-# the length column of the chain table in the integration notes' section on scan
+# the length and inversion columns of the chain table in the integration notes' section on scan
 def read_notes(path):
     if not Path(path).is_file():
         raise CannotRun(f"no integration notes {path}")
@@ -161,16 +161,17 @@ def read_notes(path):
                 rows.append([cell.group(2).strip()])
             elif cell and rows:
                 rows[-1].append(cell.group(2).strip())
-        if not rows or "chain" not in rows[0] or "length" not in rows[0]:
+        if not rows or "chain" not in rows[0] or "length" not in rows[0] or "inverts" not in rows[0]:
             continue
-        chain, length = rows[0].index("chain"), rows[0].index("length")
+        chain, length, inverts = (rows[0].index(name) for name in ("chain", "length", "inverts"))
         try:
             lengths = {int(row[chain]): int(row[length].replace(",", "")) for row in rows[1:]}
-        except (ValueError, IndexError):
+            polarities = {int(row[chain]): {"yes": 1, "no": 0}[row[inverts]] for row in rows[1:]}
+        except (ValueError, IndexError, KeyError):
             raise CannotRun(f"unparsed chain table in {path}")
         if sorted(lengths) != list(range(CHAINS)):
             raise CannotRun(f"the chain table in {path} lists chains {sorted(lengths)}")
-        return lengths
+        return {chain: (lengths[chain], polarities[chain]) for chain in lengths}
     raise CannotRun(f"no table of chain lengths in {NOTES_SECTION!r} of {path}")
 
 
@@ -197,17 +198,13 @@ def trace_block(path, listed_path, faults):
     return block, cells, links
 
 
-# The notes give every block chain and the top's part of every chain an odd number of inversions,
-# and every chain passes each block once, so the top's chains invert when it holds an even number
-# of blocks.
 def trace_top(cells, sinks, listed, block, links, notes, faults):
     instances = sorted(instance for instance, (master, _) in cells.items() if master == block)
     if not instances:
         raise CannotRun(f"the top holds no {block}")
-    polarity = (len(instances) + 1) % 2
     expected, own_flops = {}, {}
     for chain in range(CHAINS):
-        expected[chain] = (notes[chain], polarity)
+        expected[chain] = notes[chain]
         flops, passed, inverted, fault = trace(chain, cells, sinks, {block: links})
         if fault:
             faults.append(fault)
@@ -216,18 +213,14 @@ def trace_top(cells, sinks, listed, block, links, notes, faults):
         order = [instance for instance, _ in passed]
         if order != instances:
             faults.append(f"chain {chain} passes {', '.join(order) or 'no block'}, not {', '.join(instances)}")
-        own = inverted
-        for _, index in passed:
-            own ^= links[index][1]
-        even = [f"{instance} chain {index}" for instance, index in passed if not links[index][1]]
-        even += ["the top's part"] if not own else []
-        if even:
-            faults.append(f"chain {chain}: {', '.join(even)} not inverting")
+        if inverted != notes[chain][1]:
+            said = "inverting" if notes[chain][1] else "not inverting"
+            faults.append(f"chain {chain} traces {'' if inverted else 'not '}inverting, {said} in the integration notes")
         if chain in listed and listed[chain] != len(flops):
             faults.append(f"chain {chain} traces {len(flops)} top flops, listed {listed[chain]}")
         length = len(flops) + sum(links[index][0] for _, index in passed)
-        if length != notes[chain]:
-            faults.append(f"chain {chain} traces {length} flops, {notes[chain]} in the integration notes")
+        if length != notes[chain][0]:
+            faults.append(f"chain {chain} traces {length} flops, {notes[chain][0]} in the integration notes")
     counts = "/".join(str(own_flops.get(chain, "?")) for chain in range(CHAINS))
     return expected, f"through {', '.join(instances)} and {counts} flops of the top"
 

@@ -3145,7 +3145,7 @@ module limoges_sched_tb;
       int shaped = 902;
       int late = 904;
       int tied = 906;
-      int fill = 1276;
+      int fill = 1172;
       int rate_zero[$] = '{900, 904, 906};
       longint hold = 3 * TIME_SPAN + 4096;
       longint inserts[BANKS];

@@ -315,6 +315,39 @@ estimates.
      - 1 track
      - 0
      - 3,385
+   * - ``sched_bank`` at 94d17cc
+     - 94d17cc
+     - ``sched_bank``
+     - GDS, own utilization check only: 56.4% against at most 56%, which led to 70cfbed (``final-12.rst``)
+     - 67,358 (54,560)
+     - +5.2 (flow)
+     - 0 (flow)
+     - +9.3 (flow)
+     - not read
+     - 0
+     - 9,426
+   * - ``bank-15``
+     - 639c2ac (clean checkout; sign-off at e02b551)
+     - ``sched_bank``
+     - GDS, whole sign-off: SIGNOFF OPEN, 27 checks pass, mutants open as listed
+     - 65,912 (54,562)
+     - +21.1
+     - 0
+     - +10.2
+     - 36 tracks
+     - 0
+     - 9,323
+   * - ``top-16``
+     - 639c2ac (clean checkout; sign-off at e702b9f)
+     - ``limoges_sched``
+     - GDS, whole sign-off: SIGNOFF OPEN, 27 checks pass, gatesim and levels open as listed
+     - 21,799 (16,663)
+     - +76.3
+     - 0
+     - +12.8
+     - 1 track
+     - 0
+     - 3,342
 
 Records
 -------
@@ -360,5 +393,9 @@ Records
   passing, the bank's scrub case and its mutant, and the whole runs of
   ``bank-14`` and ``top-15`` streamed again.
 
+* ``final-12.rst``: the bank's busy state repaired, the runs ``busy_idle``
+  and ``shaped_rate``, the review of the new rules, the shift through the
+  top's chains, and the whole runs of ``bank-15`` and ``top-16``.
+
 ``sched_bank_final.png`` and ``limoges_sched_final.png`` show the layouts of
-``bank-14`` and ``top-15``, without the supply straps.
+``bank-15`` and ``top-16``, without the supply straps.

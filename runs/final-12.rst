@@ -224,8 +224,11 @@ Open
 ----
 
 * The bank's bench catches 25 of 30 mutants of the changed RTL. The five
-  survivors are argued unreachable in ``signoff/pending``; the claim for
-  survivor 11 rests on a search made for release 1.0's maintenance rules.
+  survivors are argued unreachable in ``signoff/pending``. For survivor 11,
+  a monitor of the write buffer's ages over 192 bank bench runs on the new
+  RTL (12 tests, seeds 1 to 16) saw 7 at most, in 6 runs, never 8; the
+  exhaustive search of the port model was made for release 1.0's rules and
+  not repeated.
 * A bank that takes every insert, one every four cycles, merges nothing
   while that lasts, since each insert holds the engine's word register in
   three cycles of four and a merge needs it for several in a row. The shaped

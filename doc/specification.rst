@@ -396,11 +396,11 @@ equal ranks in arrival order. A used descriptor may have count 0; the
 searches pass over it and the engine returns it to the tail.
 
 A reset leaves every descriptor free, with descriptor ``d`` holding address
-``d``. A split gives its upper half the address of the last descriptor,
-position ``SUBLISTS - 1``, and moves the descriptors above the split up by
-one. A merge or a reclaim moves the descriptors above the freed one down by
-one and gives the freed address to the last descriptor. The first insert after
-a reset therefore takes address 0, and until the first merge or reclaim the
+``d``. A split gives its upper half, and a tail split its new sublist, the
+address of the last descriptor, position ``SUBLISTS - 1``, and moves the
+descriptors above the split up by one. A merge or a reclaim moves the
+descriptors above the freed one down by one and gives the freed address to
+the last descriptor. The first insert after a reset therefore takes address 0, and until the first merge or reclaim the
 splits take addresses from ``SUBLISTS - 1`` downward.
 
 Searches
@@ -454,6 +454,9 @@ Sublist engine
    * - split
      - read, two writes
      - insert into a sublist with 16 valid entries: the old entries divide 8 and 8 by position, and the new one joins the lower half when at most eight old entries rank at or below it, else the upper half, which takes a free sublist
+   * - tail split
+     - read, write
+     - insert into the last used sublist with 16 valid entries, all of which rank at or below the new one: the old entries stay where they are, and the new one alone takes a free sublist, at position 0
    * - merge
      - two reads, one write
      - while twelve or fewer sublists are free, two neighbours with 16 entries or fewer together are joined
@@ -491,8 +494,13 @@ scrub. In each cycle the port goes to the first of these that wants it:
 
 An insert's word enters the write buffer at its completion edge ``E + 6``,
 and the upper half of a split at ``E + 7``. Both halves may be written from
-``E + 9``, one per cycle. A scrub's word enters at the edge after its read,
-and a compaction's or merge's word at its descriptor edge. An insert leaves
+``E + 9``, one per cycle. A tail split puts only the new sublist's word into
+the buffer, at ``E + 6``, and leaves the full sublist's word unwritten, so
+the port and the write buffer see it as an ordinary insert. Only the last
+sublist splits this way, because inside the rank order the same rule would
+leave a sublist of one entry behind every insert that falls between two full
+sublists. A scrub's word enters at the edge after its read, and a
+compaction's or merge's word at its descriptor edge. An insert leaves
 its third cycle to a drain only when the write buffer holds three words or
 more, one of them old enough to be written, and no request reads in the
 fourth, which the insert then takes. Merges and compactions start only in a
@@ -537,7 +545,7 @@ A visit that starts at edge ``s`` takes these steps:
      - as above
    * - read
      - ``s + 1``, or the first later edge that meets the condition
-     - no request read, insert read or drain takes the port, no insert completes at the next edge, no split completes at this one, and the write buffer holds at most one word in the cycle before this edge, none if an insert completes or an upper half enters at it
+     - no request read, insert read or drain takes the port, no insert completes at the next edge, no split other than a tail split completes at this one, and the write buffer holds at most one word in the cycle before this edge, none if an insert completes or an upper half enters at it
    * - word
      - read + 1
      - always met, because the raised word goes from the read data into the write buffer and the engine may hold an insert meanwhile
@@ -548,9 +556,9 @@ A visit that starts at edge ``s`` takes these steps:
      - descriptor + 32
      - the address moves on and the counter is loaded with 31 at the descriptor edge
 
-An insert that completes into the visited sublist at the read edge ends the
-visit at its word edge, which then writes neither word nor descriptor, and
-the next examination comes 32 edges after that word edge.
+An insert that completes at the read edge and writes the visited sublist's
+word ends the visit at its word edge, which then writes neither word nor
+descriptor, and the next examination comes 32 edges after that word edge.
 
 Without traffic a visit reads at ``s + 1``, puts its word in the write
 buffer at ``s + 2``, writes its descriptor at ``s + 3``, and the scrub
@@ -587,8 +595,9 @@ the merge scan, to the scan, once no insert is in flight. Between inserts a
 reclaim waits until the scrub's visit is done. The unit is then
 idle at the next edge and the scrub examines the same address again when no
 reclaim or scan step takes the cycle. Every insert raises the old times of
-the word that it writes, and of its descriptor, as the scrub does. An insert
-that writes a sublist after the scrub has read it therefore leaves it
+the word that it writes, and of its descriptor, as the scrub does. A tail
+split writes no old word and raises the full sublist's descriptor only. An
+insert that writes a sublist after the scrub has read it therefore leaves it
 raised. The word and the descriptor are written a few cycles apart, which no
 request can tell, because a raise keeps an eligible time eligible.
 
@@ -620,12 +629,13 @@ cycles.
 The read and descriptor waits come from a check of every insert and request
 timing that the interface allows on a cycle model of the port, the write
 buffer and both pipelines. Outside merge-scan passes a round of 48 addresses
-takes at most 48 x 45 = 2,160 cycles and 11 cycles for each split. A split
-needs a sublist of 16 entries and leaves halves of 8 and 9, so a bank holds at
-most 24 sublists ready to split, and every further split needs seven inserts
-into one sublist or a merge. Inserts are at least four cycles apart, and none
-is in flight during a merge-scan pass. The scan passes once per address at
-most, a pass ends after 13 merges because the bank then has more than
+takes at most 48 x 45 = 2,160 cycles and 11 cycles for each split. A tail
+split uses the port and the write buffer as an ordinary insert does, so it
+counts as an insert here. Any other split needs a sublist of 16 entries and
+leaves halves of 8 and 9, so a bank holds at most 24 sublists ready to split,
+and every further split needs seven inserts into one sublist or a merge.
+Inserts are at least four cycles apart, and none is in flight during a
+merge-scan pass. The scan passes once per address at most, a pass ends after 13 merges because the bank then has more than
 twelve sublists free, and a merge with the compaction before it takes at most
 80 cycles. A merge or compaction that finds a request's held candidate in one
 of its sublists waits in its commit for 63 cycles at most and then gives up,
@@ -871,10 +881,13 @@ falls within 250 cycles. Three cases fall outside this bound:
 * Merges and compactions start only while no insert is in flight, and an
   insert is in flight for the cycles that end at ``E + 1`` to ``E + 6``. A
   bank that takes every insert, one every four cycles, therefore merges
-  nothing while that lasts, and its splits use up its free sublists. A
-  stream of rising ranks into one bank of 48 sublists makes it busy after
-  43 splits, at 353 entries, and the top's enqueues then pause until its
-  merges have freed sublists.
+  nothing while that lasts. Rising ranks go to its last sublist, and each
+  tail split leaves that sublist full, so a stream of rising ranks into one
+  bank of 48 sublists reaches the entry limit of 384 in 24 full sublists
+  without busy. New ranks that fall inside full sublists split them into
+  halves, and a stream of those into one bank can use up its free sublists
+  before the limit. The top's enqueues then pause until the bank's merges
+  have freed sublists.
 
 The merge scan starts while twelve or fewer sublists are free, well ahead of
 busy, so that busy is rare in ordinary traffic. Every pass of the merge scan

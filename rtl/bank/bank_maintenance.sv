@@ -20,6 +20,7 @@ module bank_maintenance
   input  logic                                         insert_commit_next,
   input  logic                                         insert_commit,
   input  logic                                         insert_split,
+  input  logic                                         insert_upper,
   input  logic [INDEX_W-1:0]                           insert_index,
   input  logic                                         last_insert_valid,
   input  logic [SUBLIST_ADDR_W-1:0]                    last_insert_address,
@@ -186,7 +187,7 @@ module bank_maintenance
   logic scrub_replaced;
   logic scrub_push;
 
-  assign scrub_slot = !insert_commit_next && !(insert_commit && insert_split)
+  assign scrub_slot = !insert_commit_next && !(insert_commit && insert_upper)
                       && free_slots >= ((insert_commit || upper_pending) ? 3'd4 : 3'd3);
   assign scrub_replaced = last_insert_valid && last_insert_address == first_address;
   assign scrub_push = state == WAIT_FIRST && operation == SCRUB && !scrub_replaced;

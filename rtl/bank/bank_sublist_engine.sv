@@ -94,6 +94,7 @@ module bank_sublist_engine
   end
 
   // first stage, the plan of the entry moves
+  logic       target_last;
   logic       plan_split;
   logic [4:0] plan_low;
   logic [4:0] plan_high;
@@ -126,6 +127,7 @@ module bank_sublist_engine
       if (!engine_descriptor.mask[j] && 5'(j) < slot) hole_below = 5'(j);
     end
     plan_split = engine_descriptor.mask == '1;
+    target_last = (used & (one_hot(insert_index) << 1)) == '0;
     if (plan_split) begin
       plan_low = slot;
       plan_high = 5'd16;
@@ -139,7 +141,10 @@ module bank_sublist_engine
       plan_high = {1'b0, last_at_or_below[POSITION_W-1:0]};
       plan_up = 1'b0;
     end
-    plan_bound = (slot <= 5'd8) ? 5'd9 : 5'd8;
+    // rising ranks leave full sublists behind the tail instead of halves
+    if (plan_split && target_last && slot == 5'd16) plan_bound = 5'd16;
+    else if (slot <= 5'd8) plan_bound = 5'd9;
+    else plan_bound = 5'd8;
 
     plan_eligible = time_known && time_eligible(entry_eligibility(insert_entry), insert_time);
   end
@@ -299,6 +304,7 @@ module bank_sublist_engine
     logic [TIME_W-1:0] base_eligibility;
     logic base_occupied;
     logic bound_nine;
+    logic tail_split;
     logic new_in_lower;
     rest_t lower;
     rest_t upper;
@@ -349,18 +355,22 @@ module bank_sublist_engine
                                                          time_now, time_known);
     word_lower = shifted_word[ENTRIES_PER_SUBLIST-1:0];
 
-    // the old entries of a split divide 8 and 8 by slot and the new one joins its half
+    // the old entries of a split divide 8 and 8 by slot and the new one joins its half, except at the tail
     bound_nine = move_bound == 5'd9;
+    tail_split = move_bound[4];
     new_in_lower = bound_nine;
     for (int j = 0; j < ENTRIES_PER_SUBLIST; j++) begin
       lower_mask[j] = shifted_valid[j] && 5'(j) < move_bound;
       upper_mask[j] = 1'b0;
       word_upper[j] = '0;
-      if (j < 8) begin
-        upper_mask[j] = bound_nine ? shifted_valid[j+9] : shifted_valid[j+8];
+      if (j == 0 && tail_split) begin
+        upper_mask[j] = shifted_valid[16];
+        word_upper[j] = shifted_word[16];
+      end else if (j < 8) begin
+        upper_mask[j] = !tail_split && (bound_nine ? shifted_valid[j+9] : shifted_valid[j+8]);
         word_upper[j] = bound_nine ? shifted_word[j+9] : shifted_word[j+8];
       end else if (j == 8) begin
-        upper_mask[j] = !bound_nine && shifted_valid[16];
+        upper_mask[j] = !bound_nine && !tail_split && shifted_valid[16];
         word_upper[j] = shifted_word[16];
       end
     end
@@ -370,7 +380,7 @@ module bank_sublist_engine
     upper_eligible = '0;
     for (int j = 0; j < ENTRIES_PER_SUBLIST; j++) begin
       if (current_mask[j] && move_word_eligible[j]) begin
-        if (j < 8) begin
+        if (j < 8 || tail_split) begin
           if (lower_eligible != 2'd3) lower_eligible = lower_eligible + 2'd1;
         end else begin
           if (upper_eligible != 2'd3) upper_eligible = upper_eligible + 2'd1;
@@ -398,6 +408,11 @@ module bank_sublist_engine
     lower_future = earliest(lower_quad_valid[0], lower_quad[0], lower_quad_valid[1], lower_quad[1]);
     upper_future_valid = upper_quad_valid[0] || upper_quad_valid[1];
     upper_future = earliest(upper_quad_valid[0], upper_quad[0], upper_quad_valid[1], upper_quad[1]);
+    if (tail_split) begin
+      lower_future = earliest(lower_future_valid, lower_future, upper_future_valid, upper_future);
+      lower_future_valid = lower_future_valid || upper_future_valid;
+      upper_future_valid = 1'b0;
+    end
     if (!move_new_eligible) begin
       if (new_in_lower) begin
         lower_future = earliest(lower_future_valid, lower_future, 1'b1, entry_eligibility(insert_entry));

@@ -203,6 +203,8 @@ module sched_bank
   logic [ENTRIES_PER_SUBLIST-1:0]       engine_valid;
   logic                                 step_done;
   move_t                                move;
+  logic                                 tail_split;
+  logic                                 history_tail_split;
   logic                                 no_free;
   logic                                 extract_here;
   logic [ENTRIES_PER_SUBLIST-1:0]       old_mask;
@@ -456,6 +458,10 @@ module sched_bank
     .insert_time      (insert_time)
   );
 
+  // a tail split writes only its new sublist, as an ordinary insert writes its own
+  assign tail_split = move.split && move.bound[4];
+  assign history_tail_split = history_move.split && history_move.bound[4];
+
   bank_store_port u_store_port (
     .clk                      (clk),
     .rst_n                    (rst_n),
@@ -469,9 +475,9 @@ module sched_bank
     .maintenance_address      (maintenance_read_address),
     .maintenance_granted      (maintenance_granted),
     .commit                   (commit),
-    .commit_split             (move.split),
-    .commit_address           (insert_address),
-    .commit_lower_word        (word_lower),
+    .commit_split             (move.split && !tail_split),
+    .commit_address           (tail_split ? address[SUBLISTS-1] : insert_address),
+    .commit_lower_word        (tail_split ? word_upper : word_lower),
     .commit_upper_word        (word_upper),
     .tail_address             (address[SUBLISTS-1]),
     .maintenance_write        (word_commit),
@@ -561,9 +567,10 @@ module sched_bank
     .insert_commit_next  (commit_next),
     .insert_commit       (commit),
     .insert_split        (move.split),
+    .insert_upper        (move.split && !tail_split),
     .insert_index        (insert_index),
     .last_insert_valid   (last_insert_valid),
-    .last_insert_address (history_move.address),
+    .last_insert_address (history_tail_split ? history_move.upper_address : history_move.address),
     .request_now         (request_now),
     .stage1_valid        (stage1_valid),
     .outcome_valid       (outcome_valid),

@@ -265,7 +265,8 @@ module bank_select
     new_place = '0;
 
     // insert after the snapshot
-    if (history_valid && history_age <= 3'd3 && history_move.address == select_address) begin
+    // a tail split leaves its full sublist as it was, so only other inserts change the snapshot
+    if (history_valid && history_age <= 3'd3 && history_move.address == select_address && !history_move.bound[4]) begin
       place = remap_entry(sublist, position, history_move);
       if (history_move.split) begin
         summary = (place[SUBLIST_ADDR_W+POSITION_W-1:POSITION_W] == history_move.upper_address)
@@ -288,7 +289,7 @@ module bank_select
     snapshot_eligibility = output_held ? record_rest_eligibility : rest_min_eligibility(summary);
 
     // insert in this edge
-    if (commit && commit_move.address == sublist) begin
+    if (commit && commit_move.address == sublist && !commit_move.bound[4]) begin
       place = remap_entry(sublist, position, commit_move);
       if (commit_move.split) begin
         summary = (place[SUBLIST_ADDR_W+POSITION_W-1:POSITION_W] == commit_move.upper_address)

@@ -246,7 +246,7 @@ module bank_sublist_engine
   logic [ENTRIES_PER_SUBLIST:0]   shifted_valid;
 
   always_comb begin
-    record_here = record_valid && record_address == insert_address;
+    record_here = record_valid && record_address == insert_address && !move_bound[4];
     extract_here = extract_now && record_address == insert_address;
     current_mask = target.mask;
     if (extract_here) current_mask = current_mask & ~(ENTRIES_PER_SUBLIST'(1) << record_position);
@@ -380,7 +380,7 @@ module bank_sublist_engine
     upper_eligible = '0;
     for (int j = 0; j < ENTRIES_PER_SUBLIST; j++) begin
       if (current_mask[j] && move_word_eligible[j]) begin
-        if (j < 8 || tail_split) begin
+        if (j < 8) begin
           if (lower_eligible != 2'd3) lower_eligible = lower_eligible + 2'd1;
         end else begin
           if (upper_eligible != 2'd3) upper_eligible = upper_eligible + 2'd1;
@@ -408,11 +408,6 @@ module bank_sublist_engine
     lower_future = earliest(lower_quad_valid[0], lower_quad[0], lower_quad_valid[1], lower_quad[1]);
     upper_future_valid = upper_quad_valid[0] || upper_quad_valid[1];
     upper_future = earliest(upper_quad_valid[0], upper_quad[0], upper_quad_valid[1], upper_quad[1]);
-    if (tail_split) begin
-      lower_future = earliest(lower_future_valid, lower_future, upper_future_valid, upper_future);
-      lower_future_valid = lower_future_valid || upper_future_valid;
-      upper_future_valid = 1'b0;
-    end
     if (!move_new_eligible) begin
       if (new_in_lower) begin
         lower_future = earliest(lower_future_valid, lower_future, 1'b1, entry_eligibility(insert_entry));
@@ -438,6 +433,12 @@ module bank_sublist_engine
       descriptor_lower.mask = lower_mask;
       descriptor_lower.min_rank = lower.first_rank[0];
       descriptor_lower.min_eligibility = rest_min_eligibility(lower);
+    end
+
+    // a tail split leaves the full sublist's entries and minima as they are, and the new one alone
+    if (tail_split) begin
+      descriptor_lower.min_eligibility = base_eligibility;
+      descriptor_upper.min_eligibility = entry_eligibility(insert_entry);
     end
 
     // held record

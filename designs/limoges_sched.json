@@ -78,7 +78,7 @@
     "plusargs": [
       "+test=workload +seed=1 +then=shaped_rate",
       "+test=phases +seed=2",
-      "+test=onebank +seed=3",
+      "+test=onebank +seed=3 +then=rising_stream",
       "+test=full +seed=4 +then=busy_idle",
       "+test=windows +seed=5",
       "+test=pairs +seed=6",

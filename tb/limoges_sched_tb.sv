@@ -2219,17 +2219,17 @@ module limoges_sched_tb;
 
     // The last entry of a sublist leaves in the edge of an insert into the next sublist, so the
     // emptied descriptor takes its tags a cycle late. A request whose search starts in that cycle
-    // must pass over it to the next sublist. Shaped entries fill the sublists below, eight to each,
-    // so that the emptied descriptor stands at the given position.
+    // must pass over it to the next sublist. Shaped entries of one rank fill the sublists below,
+    // sixteen to each, so that the emptied descriptor stands at the given position.
     task automatic case_deferred_empty(int bank, int position, int shaped_flow, int chain_flow, int late_flow,
                                        int high_flow, int lead, int gap);
       longint first;
       longint released;
       string name = $sformatf("deferred empty sublist at %0d, insert at r - %0d, request at r + %0d", position,
                               lead, gap);
-      hold_others(bank, 8 * position + 19, high_flow);
+      hold_others(bank, 16 * position + 19, high_flow);
       deq_mode = DEQ_LOW;
-      for (int i = 0; i < 8 * position; i++) begin
+      for (int i = 0; i < 16 * position; i++) begin
         offer(shaped_flow, (i == 0) ? 16383 : 1);
       end
       for (int i = 0; i < 17; i++) begin
@@ -2239,11 +2239,11 @@ module limoges_sched_tb;
       expect_bank(chain_flow, bank, name);
       wait_cycles(VISIBLE_AFTER);
 
-      // seven leave, so the sublist holds one entry
+      // fifteen leave, so the sublist holds one entry
       script_ready.delete();
       first = cycle + 2;
-      request_run(first, 7);
-      released = first + 8 * REQUEST_SPACING;
+      request_run(first, 15);
+      released = first + 16 * REQUEST_SPACING;
       request_at(released);
       request_at(released + longint'(gap));
       enqueue_at(released - longint'(lead), late_flow, 30);
@@ -2266,7 +2266,7 @@ module limoges_sched_tb;
       hold_others(bank, 27, high_flow);
       deq_mode = DEQ_LOW;
       offer(shaped_flow, 16383);
-      for (int i = 0; i < 7; i++) begin
+      for (int i = 0; i < 15; i++) begin
         offer(shaped_flow, 1);
       end
       offer(rest_flow, 600);
@@ -2274,9 +2274,6 @@ module limoges_sched_tb;
         offer(rest_flow, 1);
       end
       offer(held_flow, 20);
-      for (int i = 0; i < 8; i++) begin
-        offer(shaped_flow, 1);
-      end
       take_offers();
       expect_bank(held_flow, bank, name);
       expect_bank(shaped_flow, bank, name);
@@ -2331,7 +2328,7 @@ module limoges_sched_tb;
       set_weight(high_group_flow, 64);
       set_weight(sweep_flow, 64);
       set_weight(sweep_high, 64);
-      configure_flow(split_shaped, 0, 10);
+      configure_flow(split_shaped, 0, 20);
       configure_flow(split_rest, 1, 256);
       set_weight(split_held, 64);
       drain();
@@ -2373,9 +2370,20 @@ module limoges_sched_tb;
       deq_mode = DEQ_LOW;
     endtask
 
-    // tail splits of a bank whose inserts all rise in rank and whose tail sublist never loses an entry
+    // splits of a bank whose inserts all rise in rank and whose last sublist never loses an entry
+    // Every insert past a full last sublist opens a new one and leaves the sixteen where they are.
     function automatic longint tail_splits(longint inserts);
-      return (inserts < 17) ? 0 : (inserts - 17) / 8 + 1;
+      return (inserts <= 16) ? 0 : (inserts - 1) / 16;
+    endfunction
+
+    // the latest entry of a bank ranks at or above every other one that it holds
+    function automatic bit newest_ranks_highest(int bank);
+      foreach (model.live[bank][i]) begin
+        if (model.live[bank][i].rank > model.live[bank][$].rank) begin
+          return 1'b0;
+        end
+      end
+      return 1'b1;
     endfunction
 
     // rising ranks at the full rate of both ports, with a backlog that keeps every tail sublist
@@ -2402,15 +2410,21 @@ module limoges_sched_tb;
       end
       take_offers();
 
-      // The flow is released while it is fed, so most of its records are old and their ranks
-      // start from V. The longest segment adds 255 units, more than the backlog spans, so every
-      // new rank is still the highest.
+      // The flow is released while it is fed, so its records are old and their ranks start from V.
+      // The longest segment adds 255 units, more than the backlog spans, so every new rank is still
+      // the highest. Requests start two slots ahead of the feed, because a duplicate would add its
+      // segment to the last rank and the next old record would land below it.
       deq_mode = DEQ_HIGH;
+      wait_cycles(2 * REQUEST_SPACING);
       feeding = 1'b1;
       fork
         begin
           while (feeding) begin
             @(posedge clk);
+            if (model.enq_fire && !newest_ranks_highest(model.flows[flow].bank)) begin
+              fail($sformatf("rising ranks: an entry of flow %0d ranks below the tail of bank %0d", flow,
+                             model.flows[flow].bank));
+            end
             while (offers.size() < 8) begin
               offer(flow, 16383);
             end
@@ -2634,30 +2648,38 @@ module limoges_sched_tb;
     endtask
 
     // about three quarters of the capacity at one rank from a shaped flow whose times grow along the
-    // arrival order, then two chains on the same higher ranks that fill their sublists to 16. Every
-    // shaped sublist holds eight entries after its split, so no bank gets past its free-sublist
-    // reserve without merges, and once requests start the first eligible sublist of each bank moves
-    // from deep in the bank to its front while the full sublists leave in the gaps.
+    // arrival order, then two chains on the same higher ranks that fill their sublists to 16. A high
+    // entry placed first in each bank keeps every later insert off the tail, so that the full
+    // sublists split into halves instead of tail splits. Every shaped sublist then holds eight
+    // entries after its split, so no bank gets past its free-sublist reserve without merges, and
+    // once requests start the first eligible sublist of each bank moves from deep in the bank to
+    // its front while the full sublists leave in the gaps.
     task automatic equal_fill();
       int shaped = 730;
       int lower = 732;
       int upper = 734;
+      int high = 736;
       int shaped_count = model.capacity * 35 / 48;
+      int chain_count = (model.capacity - shaped_count - BANKS) / 2;
       longint merges_before;
       longint merges;
       set_rate(shaped, 128);
       set_weight(lower, 64);
       set_weight(upper, 64);
+      set_weight(high, 64);
       read_counter(ADDR_MERGE_COUNT, merges_before);
       deq_mode = DEQ_LOW;
       offer_percent = 100;
+      for (int b = 0; b < BANKS; b++) begin
+        offer(high, 16383);
+      end
       for (int i = 0; i < shaped_count; i++) begin
         offer(shaped, (i == 0) ? 16383 : 12);
       end
-      for (int i = 0; i < (model.capacity - shaped_count) / 2; i++) begin
+      for (int i = 0; i < chain_count; i++) begin
         offer(lower, 1);
       end
-      for (int i = 0; i < (model.capacity - shaped_count) / 2; i++) begin
+      for (int i = 0; i < chain_count; i++) begin
         offer(upper, 1);
       end
       take_offers();
@@ -2700,10 +2722,11 @@ module limoges_sched_tb;
       check_stalls();
     endtask
 
-    // Bank 0 takes rising ranks, eight to a sublist after each split, then one entry in every other sublist, so that
-    // it ends with SUBLISTS - 4 sublists of nine and eight entries in turn and no pair to merge. The other banks take
-    // entries of weight 0. Every entry waits about 2^17 cycles, so when a flow that is eligible at once is offered
-    // last, only the bank's own maintenance can let it in before those entries leave.
+    // Bank 0 takes rising ranks, sixteen to a sublist, then one entry inside each sublist, which splits it into nine
+    // and eight, so that it ends with SUBLISTS - 4 sublists of nine and eight entries in turn and no pair to merge.
+    // The other banks take entries of weight 0, whose equal ranks fill their sublists in the same way. Every entry
+    // waits about 2^17 cycles, so when a flow that is eligible at once is offered last, only the bank's own
+    // maintenance can let it in before those entries leave.
     task automatic run_busy_idle();
       int runs = (limoges_pkg::SUBLISTS - 4) / 2;
       int ranked = 17 * runs;
@@ -2773,6 +2796,10 @@ module limoges_sched_tb;
       end
       $display("note: %s: %0d entries held, STATUS 0x%02h, SPLIT_COUNT %0d, MERGE_COUNT %0d", test_name, held,
                status, splits, merges);
+      if (splits != tail_splits(16 * runs) + runs + (BANKS - 1) * tail_splits(ranked) || merges != 0) begin
+        fail($sformatf("the layout took %0d splits and %0d merges, it needs %0d splits and none", splits, merges,
+                       tail_splits(16 * runs) + runs + (BANKS - 1) * tail_splits(ranked)));
+      end
       if (held != longint'(BANKS * ranked) || model.held_entries() != BANKS * ranked) begin
         fail($sformatf("%0d entries held by the registers and %0d by the model, the sequence needs %0d", held,
                        model.held_entries(), BANKS * ranked));
@@ -2844,6 +2871,131 @@ module limoges_sched_tb;
         fail($sformatf("STALL_COUNT reads %0d after %0d to %0d busy cycles in %0d stalls", stalls, busy_before,
                        model.busy_cycles, busy_runs));
       end
+    endtask
+
+    // Bank 0 takes a stream of new flows with rising ranks, one every four cycles, from empty to its
+    // limit while the other banks hold their limit of shaped entries. Each insert past a full last
+    // sublist opens a new one, so the bank ends with full sublists and never turns busy.
+    task automatic run_rising_stream();
+      int ready = 1090;
+      int parked = 1092;
+      int first_stream = 700;
+      int bank_limit = model.capacity / BANKS;
+      longint splits_before;
+      longint stalls_before;
+      longint splits;
+      longint stalls;
+      longint first_edge = -1;
+      longint last_edge = -1;
+      longint waited = 0;
+      int taken = 0;
+      real rate;
+      start_run(1'b0);
+      model.allow_busy = 1'b1;
+
+      // stream flows, weight 64 so that a rank rises by the length
+      for (int k = 0; k < bank_limit; k++) begin
+        set_weight(first_stream + k, 64);
+      end
+
+      // fill, bank 0 ready at rank V and the others shaped far ahead
+      // The parked entries are due about 12,300 cycles after the first of them, past the end of
+      // the stream, and all share that time because their later segments add no cycles.
+      set_rate(parked, 192);
+      deq_mode = DEQ_LOW;
+      offer_percent = 100;
+      for (int i = 0; i < model.capacity; i++) begin
+        if (i % BANKS == 0) begin
+          offer(ready, 1);
+        end else begin
+          offer(parked, (i == 1) ? 16383 : 1);
+        end
+      end
+      take_offers();
+      quiesce();
+      for (int b = 0; b < BANKS; b++) begin
+        foreach (model.live[b][i]) begin
+          if ((model.live[b][i].flow == ready) != (b == 0)) begin
+            fail($sformatf("rising stream: flow %0d went to bank %0d", model.live[b][i].flow, b));
+          end
+        end
+        if (model.live[b].size() != bank_limit) begin
+          fail($sformatf("rising stream: bank %0d holds %0d entries after the fill, the run needs %0d", b,
+                         model.live[b].size(), bank_limit));
+        end
+      end
+
+      // bank 0 emptied, its sublists reclaimed
+      deq_mode = DEQ_HIGH;
+      while (model.live[0].size() > 0 || model.releases_in_flight() > 0 || model.output_queue.size() > 0) begin
+        @(posedge clk);
+        waited++;
+        if (waited > WAIT_TIMEOUT) begin
+          fail($sformatf("rising stream: bank 0 still holds %0d entries", model.live[0].size()));
+        end
+      end
+      quiesce();
+      wait_cycles(200);
+      for (int b = 1; b < BANKS; b++) begin
+        if (model.live[b].size() != bank_limit) begin
+          fail($sformatf("rising stream: bank %0d lost entries while bank 0 was emptied", b));
+        end
+      end
+      read_counter(ADDR_SPLIT_COUNT, splits_before);
+      read_counter(ADDR_STALL_COUNT, stalls_before);
+
+      // the stream, back to back with deq_ready low
+      for (int k = 0; k < bank_limit; k++) begin
+        offer(first_stream + k, 16 * (k + 1));
+      end
+      offers_paused = 1'b0;
+      waited = 0;
+      while (taken < bank_limit) begin
+        @(posedge clk);
+        waited++;
+        if (waited > WAIT_TIMEOUT) begin
+          fail($sformatf("rising stream: only %0d of %0d enqueues were accepted", taken, bank_limit));
+        end
+        if (!model.enq_fire) begin
+          continue;
+        end
+        if (model.flows[first_stream + taken].bank != 0 || !newest_ranks_highest(0)) begin
+          fail($sformatf("rising stream: enqueue %0d went to bank %0d or ranks below an earlier one", taken,
+                         model.flows[first_stream + taken].bank));
+        end
+        if (first_edge < 0) begin
+          first_edge = model.last_enqueue_edge;
+        end else if (model.last_enqueue_edge != last_edge + longint'(ENQUEUE_SPACING)) begin
+          fail($sformatf("rising stream: enqueue %0d, into %0d entries, was accepted %0d cycles after the previous one",
+                         taken, model.live[0].size() - 1, model.last_enqueue_edge - last_edge));
+        end
+        last_edge = model.last_enqueue_edge;
+        taken++;
+      end
+      quiesce();
+      read_counter(ADDR_SPLIT_COUNT, splits);
+      read_counter(ADDR_STALL_COUNT, stalls);
+      rate = 1000.0 * bank_limit / (real'(last_edge - first_edge + ENQUEUE_SPACING) * period_ns);
+      $display("FIGURE rising_stream_enq_rate_mops %0.2f", rate);
+      $display("FIGURE rising_stream_split_rise %0d", splits - splits_before);
+      $display("note: %s: %0d enqueues from cycle %0d to %0d, STALL_COUNT rose by %0d", test_name, bank_limit,
+               first_edge, last_edge, stalls - stalls_before);
+      if (stalls != stalls_before) begin
+        fail($sformatf("rising stream: STALL_COUNT rose by %0d", stalls - stalls_before));
+      end
+      if (splits - splits_before != tail_splits(bank_limit)) begin
+        fail($sformatf("rising stream: SPLIT_COUNT rose by %0d, the sublist rule gives %0d", splits - splits_before,
+                       tail_splits(bank_limit)));
+      end
+      check_counters(1'b1);
+
+      // everything leaves once the parked entries are due
+      while (model.now() < model.flows[parked].elig + 2) begin
+        @(posedge clk);
+      end
+      drain();
+      quiesce();
+      check_counters(1'b1);
     endtask
 
     // weight from 0 to 255, and every eighth flow unshaped
@@ -3135,11 +3287,11 @@ module limoges_sched_tb;
       end
     endtask
 
-    // Every bank takes rising ranks until it uses 39 sublists, one short of the merge threshold, so
-    // that the scrub walks every position up to there. The entries of rate 0 depend on the scrub to
-    // stay eligible through the wait, and the drain then checks the order. A bank learns T from the
-    // first request it sees, so a few requests come first, and +cold leaves them out. This run is
-    // not in the sign-off list.
+    // Every bank takes rising ranks in full sublists, 19 of them with the split of its first
+    // sublist, well short of the merge threshold, so that the scrub walks every position up to
+    // there. The entries of rate 0 depend on the scrub to stay eligible through the wait, and the
+    // drain then checks the order. A bank learns T from the first request it sees, so a few
+    // requests come first, and +cold leaves them out. This run is not in the sign-off list.
     task automatic run_long_wait();
       int early = 900;
       int shaped = 902;
@@ -3167,7 +3319,7 @@ module limoges_sched_tb;
       deq_mode = DEQ_LOW;
 
       // ranks rise through the three chains, and tied entries at V go to every bank's first
-      // sublist, five to each so that it never splits
+      // sublist, five to each, so that it splits once into nine and eight and then holds 13
       for (int i = 0; i < fill; i++) begin
         if (i >= 200 && (i - 200) % 49 == 0 && i < 200 + 20 * 49) begin
           offer(tied, rng.range(1, 16383));
@@ -3189,7 +3341,7 @@ module limoges_sched_tb;
             inserts[b]++;
           end
         end
-        expected += tail_splits(inserts[b]);
+        expected += tail_splits(inserts[b]) + ((inserts[b] < longint'(model.live[b].size())) ? 1 : 0);
       end
       read_counter(ADDR_SPLIT_COUNT, splits);
       read_counter(ADDR_MERGE_COUNT, merges);
@@ -3431,6 +3583,7 @@ module limoges_sched_tb;
         "edges": run_edges();
         "crowd": run_crowd();
         "busy_idle": run_busy_idle();
+        "rising_stream": run_rising_stream();
         "shaped_rate": run_shaped_rate();
         "wrap": run_wrap();
         "window_edge": begin
@@ -3488,6 +3641,7 @@ module limoges_sched_tb;
       "edges": return 100000;
       "crowd": return 60000;
       "busy_idle": return 250000;
+      "rising_stream": return 120000;
       "shaped_rate": return 400000;
       "wrap": return 1200000;
       "window_edge": return 60000;

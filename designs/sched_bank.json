@@ -56,7 +56,7 @@
       "+test=late +seed=9 +verilator+rand+reset+2 +verilator+seed+9",
       "+test=mixed +seed=10",
       "+test=starve +seed=11",
-      "+test=mixed +seed=12"
+      "+test=mixed +seed=12 +then=tail_stream"
     ]
   },
   "spec": "doc/specification.rst",

@@ -9,6 +9,7 @@ module sched_bank_tb;
   localparam int BUSY_LIMIT = 4000;
   localparam int HOLD_GAP = 16;
   localparam int BUSY_BOUND = 3000;
+  localparam int CEILING = 40000;
 
   logic        clk = 1'b0;
   logic        rst_n = 1'b0;
@@ -72,6 +73,7 @@ module sched_bank_tb;
   typedef struct {
     logic [17:0] rank;
     longint      abs_elig;
+    bit          ceiling;  // leaves rank_last alone
   } scripted_t;
 
   scripted_t script[$];
@@ -306,7 +308,7 @@ module sched_bank_tb;
       if (e.abs_elig < t0 + eff - 8) e.abs_elig = t0 + eff - 8;
       if (e.abs_elig > t0 + eff + FAR_OFFSET) e.abs_elig = t0 + eff + FAR_OFFSET;
       e.elig = 19'(e.abs_elig % (64'd1 << 19));
-      rank_last = e.rank;
+      if (!sc.ceiling) rank_last = e.rank;
       return e;
     end
     if (live_count != 0 && $urandom_range(99) < ph.dup_pct) begin
@@ -383,6 +385,39 @@ module sched_bank_tb;
     $display("%0d: phase %s, %0d entries live", edge_n, p.name, live_count);
     repeat (edges) @(posedge clk);
   endtask
+
+  // Rising ranks 2 to 4 apart. An insert that meets a full tail is ranked just below its last entry, so the tail
+  // splits into halves of eight and nine, where a rank past its end would take the tail split. Sublist k then holds
+  // sorted[8k] to sorted[8k + 7].
+  function automatic void rising_halves(int n, ref int ranks[$], ref int sorted[$]);
+    int tail;
+    int top;
+    tail = 0;
+    top = 0;
+    ranks.delete();
+    for (int i = 0; i < n; i++) begin
+      if (tail == 16) begin
+        ranks.push_back(top - 1);
+        tail = 9;
+      end else begin
+        top += $urandom_range(4, 2);
+        ranks.push_back(top);
+        tail++;
+      end
+    end
+    sorted = ranks;
+    sorted.sort();
+  endfunction
+
+  // An entry far above the rising ranks that follow holds the last place of the tail, so a full tail splits into
+  // halves as any other sublist does.
+  function automatic void push_ceiling(longint abs_elig);
+    scripted_t sc;
+    sc.rank = window_rank(rank_last) + 18'(CEILING);
+    sc.abs_elig = abs_elig;
+    sc.ceiling = 1'b1;
+    script.push_back(sc);
+  endfunction
 
   // A merge writes its descriptors at edge c. The scan starts no operation in the cycles that end at E + 1 to E + 6
   // of an insert, an operation writes five edges after its start at the earliest, and an insert's word abandons an
@@ -729,24 +764,49 @@ module sched_bank_tb;
   // equal ranks go to the tail and releases empty the head, so the free sublists run out at full rate
   task automatic test_capacity();
     phase_t p;
+    int busy_before;
+    int splits_before;
+    int merges_before;
+
+    // a ceiling keeps equal ranks from the tail split
+    busy_before = n_busy;
+    push_ceiling(0);
     p = base_phase("equal ranks, fill");
     p.req_min = 12; p.req_max = 30; p.gap_max = 4; p.taken_pct = 0; p.spread = 0; p.equal_pct = 0;
     p.dup_pct = 0; p.near_pct = 0; p.far_pct = 0; p.fill = MAX_ENTRIES; p.busy_lag = 8;
     run_phase(p, 2600);
+    if (n_busy == busy_before) fail("equal ranks filled the bank without busy");
     p.name = "equal ranks at capacity";
     p.req_min = 4; p.req_max = 4; p.taken_pct = 100;
     run_phase(p, 6000);
     drain(2400);
-    // sublists of eight packed low, and nothing released, so only merges can clear busy
+
+    // sublists of eight packed low under a ceiling, and nothing released, so only merges can clear busy
+    busy_before = n_busy;
+    merges_before = n_merges;
+    push_ceiling(0);
     p = base_phase("rising ranks, merges alone");
     p.rank_mode = RANK_RISING; p.spread = 3; p.req_max = 8; p.gap_max = 4; p.taken_pct = 0; p.equal_pct = 0;
     p.dup_pct = 0; p.near_pct = 0; p.far_pct = 0; p.fill = 17 * (SUBLISTS - 4) / 2 - 8;
     run_phase(p, 7000);
+    if (n_busy == busy_before || n_merges == merges_before || live_count != p.fill) begin
+      fail($sformatf("merges alone: %0d busy cycles, %0d merges, %0d of %0d entries", n_busy - busy_before,
+                     n_merges - merges_before, live_count, p.fill));
+    end
     drain(2000);
+
+    // tail splits alone reach the entry limit without busy
+    busy_before = n_busy;
+    splits_before = n_splits;
     p = base_phase("rising ranks at capacity");
-    p.rank_mode = RANK_RISING; p.spread = 3; p.req_max = 4; p.gap_max = 4; p.taken_pct = 0;
+    p.rank_mode = RANK_RISING; p.spread = 3; p.equal_pct = 0; p.dup_pct = 0; p.req_max = 4; p.gap_max = 4;
+    p.taken_pct = 0;
     p.fill = MAX_ENTRIES; p.busy_lag = 8; p.near_pct = 0; p.far_pct = 0;
     run_phase(p, 2000);
+    if (n_busy != busy_before || n_splits - splits_before != MAX_ENTRIES / 16 - 1 || live_count != MAX_ENTRIES) begin
+      fail($sformatf("rising ranks at capacity: %0d busy cycles, %0d splits, %0d entries", n_busy - busy_before,
+                     n_splits - splits_before, live_count));
+    end
     p.name = "rising ranks, churn";
     p.taken_pct = 100; p.req_max = 6;
     run_phase(p, 6000);
@@ -756,38 +816,47 @@ module sched_bank_tb;
     drain(4000);
   endtask
 
-  // rising ranks leave sublists of eight; six of them are filled and then split back to back, the last four after
-  // busy rises, while the old tail is emptied, so that all 48 are used and the last one is reclaimed
+  // rising ranks split into sublists of eight and a tail of nine; six of the eights are filled and then split back to
+  // back, the last four after busy rises, while the old tail is emptied, so that all 48 are used and the last one is
+  // reclaimed
   task automatic top_sublists();
     phase_t p;
     scripted_t sc;
-    logic [17:0] ranks[$];
+    int ranks[$];
+    int sorted[$];
     longint filled;
     longint ready;
     int n;
+    int splits_before;
+    int busy_before;
     n = 8 * (SUBLISTS - 6) + 1;
     filled = t0 + edge_n + 4 * n + 16;
     ready = filled + 4 * 54 + 3000;
-    sc.rank = rank_base;
-    for (int i = 0; i < n; i++) begin
-      sc.rank = sc.rank + 18'($urandom_range(4, 1));
-      sc.abs_elig = (i >= n - 9) ? filled : ready;
+    splits_before = n_splits;
+    busy_before = n_busy;
+    rising_halves(n, ranks, sorted);
+    foreach (ranks[i]) begin
+      sc.rank = rank_base + 18'(ranks[i]);
+      sc.abs_elig = ranks[i] >= sorted[n - 9] ? filled : ready;
       script.push_back(sc);
-      ranks.push_back(sc.rank);
     end
     sc.abs_elig = ready;
     for (int j = 0; j < 6; j++) begin
-      sc.rank = ranks[8 * j + 7];
+      sc.rank = rank_base + 18'(sorted[8 * j + 7]);
       repeat (8) script.push_back(sc);
     end
     for (int j = 0; j < 6; j++) begin
-      sc.rank = ranks[8 * j + 7];
+      sc.rank = rank_base + 18'(sorted[8 * j + 7]);
       script.push_back(sc);
     end
     p = base_phase("top sublists");
-    p.gap_max = 4; p.req_max = 6; p.taken_pct = 100; p.fill = MAX_ENTRIES; p.busy_lag = 8;
+    p.gap_max = 4; p.req_max = 6; p.taken_pct = 100; p.fill = MAX_ENTRIES; p.busy_lag = 8; p.scripted_only = 1'b1;
     run_phase(p, 4 * (n + 54) + 40);
     if (script.size() != 0) fail($sformatf("%0d scripted inserts not sent", script.size()));
+    if (n_splits - splits_before != SUBLISTS - 1 || n_busy == busy_before) begin
+      fail($sformatf("top sublists took %0d splits and %0d busy cycles, %0d splits and busy needed",
+                     n_splits - splits_before, n_busy - busy_before, SUBLISTS - 1));
+    end
     p.name = "head waiting";
     p.inserts = 1'b0;
     run_phase(p, int'(ready - t0 - edge_n));
@@ -800,7 +869,7 @@ module sched_bank_tb;
     top_sublists();
     p = base_phase("rising fill, bands");
     p.rank_mode = RANK_RISING; p.spread = 24; p.equal_pct = 5; p.dup_pct = 0; p.elig_mode = ELIG_BANDS;
-    p.band_ranks = 100; p.near_max = 3000; p.gap_max = 4; p.req_max = 6; p.taken_pct = 0; p.fill = MAX_ENTRIES;
+    p.band_ranks = 200; p.near_max = 3000; p.gap_max = 4; p.req_max = 6; p.taken_pct = 0; p.fill = MAX_ENTRIES;
     run_phase(p, 2400);
     p.name = "bands, a few taken";
     p.taken_pct = 20; p.gap_max = 40; p.req_max = 8;
@@ -824,44 +893,51 @@ module sched_bank_tb;
     p.taken_pct = 100; p.gap_max = 24;
     run_phase(p, 8000);
     p = base_phase("bands again");
-    p.rank_mode = RANK_RISING; p.spread = 16; p.elig_mode = ELIG_BANDS; p.band_ranks = 60; p.near_max = 1500;
+    p.rank_mode = RANK_RISING; p.spread = 16; p.elig_mode = ELIG_BANDS; p.band_ranks = 120; p.near_max = 1500;
     p.gap_max = 4; p.req_max = 5; p.taken_pct = 10; p.fill = MAX_ENTRIES;
     run_phase(p, 6000);
     drain(6000);
   endtask
 
-  // 41 sublists of nine entries, none of them mergeable, except that the first drops to one entry and the second
-  // is filled and loses its third one; the pair is then mergeable only after the second is compacted
+  // 39 sublists of nine entries and a tail of ten, none of them mergeable, except that the first drops to one entry
+  // and the second is filled and loses its third one; the pair is then mergeable only after the second is compacted
   task automatic compaction_merge();
     phase_t p;
     scripted_t sc;
-    logic [17:0] ranks[$];
+    int ranks[$];
+    int sorted[$];
     longint released;
     longint ready;
     int n;
+    int splits_before;
     int merges_before;
     n = 8 * 40 + 1;
     released = t0 + edge_n + 4 * (n + 47) + 40;
     ready = released + 6000;
-    sc.rank = rank_base;
-    for (int i = 0; i < n; i++) begin
-      sc.rank = sc.rank + 18'($urandom_range(4, 1));
-      sc.abs_elig = (i >= 1 && i <= 7) || i == 10 ? released : ready;
+    splits_before = n_splits;
+    merges_before = n_merges;
+    rising_halves(n, ranks, sorted);
+    foreach (ranks[i]) begin
+      sc.rank = rank_base + 18'(ranks[i]);
+      sc.abs_elig = (ranks[i] >= sorted[1] && ranks[i] <= sorted[7]) || ranks[i] == sorted[10] ? released : ready;
       script.push_back(sc);
-      ranks.push_back(sc.rank);
     end
     for (int j = 0; j < 40; j++) begin
-      sc.rank = ranks[8 * j + 7];
+      sc.rank = rank_base + 18'(sorted[8 * j + 7]);
       sc.abs_elig = j == 0 ? released : ready;
       script.push_back(sc);
     end
-    sc.rank = ranks[15];
+    sc.rank = rank_base + 18'(sorted[15]);
     sc.abs_elig = ready;
     repeat (7) script.push_back(sc);
     p = base_phase("sublists of nine");
-    p.gap_max = 4; p.req_max = 8; p.taken_pct = 100; p.fill = MAX_ENTRIES;
+    p.gap_max = 4; p.req_max = 8; p.taken_pct = 100; p.fill = MAX_ENTRIES; p.scripted_only = 1'b1;
     run_phase(p, 4 * (n + 47) + 20);
     if (script.size() != 0) fail($sformatf("%0d scripted inserts not sent", script.size()));
+    if (n_splits - splits_before != (n - 9) / 8 || n_merges != merges_before) begin
+      fail($sformatf("sublists of nine took %0d splits and %0d merges, %0d and none needed", n_splits - splits_before,
+                     n_merges - merges_before, (n - 9) / 8));
+    end
     merges_before = n_merges;
     p.name = "releases inside the first two";
     p.inserts = 1'b0;
@@ -894,14 +970,20 @@ module sched_bank_tb;
   endtask
 
   // the first `head` sublists hold waiting entries and the next one the first eligible entries, none of them taken,
-  // while rising ranks split the tail at every eighth insert; requests 12 cycles apart arrive `after` cycles after
-  // every third insert takes effect, so that every third split is the last one a request must not see (5) or the
-  // first one it must see (6)
+  // while rising ranks under a ceiling split the tail at every eighth insert; requests 12 cycles apart arrive `after`
+  // cycles after every third insert takes effect, so that every third split is the last one a request must not see
+  // (5) or the first one it must see (6)
   task automatic waiting_head(int head, int after);
     phase_t p;
     scripted_t sc;
     int fill;
+    int splits_before;
+    int busy_before;
     if (live_count != 0) fail($sformatf("waiting head needs an empty bank, %0d entries live", live_count));
+    splits_before = n_splits;
+    busy_before = n_busy;
+    // the ceiling takes the first insert, so the splits keep their old places in the stream
+    push_ceiling(t0 + edge_n + FAR_OFFSET);
     sc.rank = rank_base;
     for (int i = 0; i < 8 * (head + 1); i++) begin
       sc.rank = sc.rank + 18'($urandom_range(3, 1));
@@ -915,6 +997,10 @@ module sched_bank_tb;
     next_ins = edge_n + 8;
     next_req = next_ins + 1 + after;
     run_phase(p, 4 * fill + 100);
+    if (n_splits - splits_before != head + 10 || n_busy != busy_before) begin
+      fail($sformatf("%0d splits and %0d busy cycles under a head of %0d, %0d splits needed", n_splits - splits_before,
+                     n_busy - busy_before, head, head + 10));
+    end
     bank_reset(3);
   endtask
 
@@ -1067,13 +1153,16 @@ module sched_bank_tb;
       run_phase(p, 2000 + $urandom_range(4000));
       bank_reset(2 + $urandom_range(6));
     end
-    // rising ranks at capacity make the bank busy, and the reset then comes while it is
+    // rising ranks under a ceiling make the bank busy, and the reset then comes while it is
     for (int k = 0; k < 2; k++) begin
+      push_ceiling(0);
       p = base_phase("busy at reset");
       p.rank_mode = RANK_RISING; p.spread = 3; p.equal_pct = 0; p.dup_pct = 0; p.req_max = 4; p.gap_max = 4;
       p.taken_pct = 0; p.near_pct = 0; p.far_pct = 0; p.fill = MAX_ENTRIES; p.busy_lag = 8;
       ph = p;
       for (int i = 0; i < 3000 && !up_busy; i++) @(posedge clk);
+      if (!up_busy) fail("no busy before the reset");
+      script.delete();
       bank_reset(2);
     end
     test_mixed(8);
@@ -1122,12 +1211,13 @@ module sched_bank_tb;
     drain(2000);
   endtask
 
-  // ranks of the waiting entries of starve, rising, eight to a sublist and twelve in the last
+  // ranks of the waiting entries of starve in rank order, eight to a sublist and twelve in the last, the ceiling
+  // among them
   logic [17:0] wait_ranks[$];
 
-  // a rank that goes into waiting sublist k, after its entries
+  // a rank that goes into waiting sublist k, after its entries and below the ceiling
   function automatic logic [17:0] wait_sublist_rank(int k);
-    if (k >= 36) return wait_ranks[wait_ranks.size() - 1];
+    if (k >= 36) return wait_ranks[wait_ranks.size() - 2];
     if (rank_before(wait_ranks[8 * k + 7], wait_ranks[8 * k + 8])) return wait_ranks[8 * k + 7];
     return wait_ranks[8 * k + 8] - 18'd1;
   endfunction
@@ -1198,8 +1288,10 @@ module sched_bank_tb;
     p.gap_max = 4; p.req_min = 16; p.req_max = 16; p.taken_pct = 0; p.fill = 300;
     rank_last = rank_base + 18'd20000;
     hold_rank = rank_last;
+    push_ceiling(0);
     run_phase(p, 1400);
     foreach (entries[i]) wait_ranks.push_back(entries[i].rank);
+    wait_ranks.sort() with (18'(item - rank_base));
     p.name = "quiet";
     p.inserts = 1'b0; p.requests = 1'b0;
     run_phase(p, wait_edges);
@@ -1249,10 +1341,10 @@ module sched_bank_tb;
                   name, busy_last, busy_last - done, done);
   endtask
 
-  // The top's busy case in one bank: rising ranks in which every other split takes its insert into the lower half,
-  // so the bank ends with SUBLISTS - 4 sublists of nine and eight entries in turn and no neighbours ever hold 16
-  // entries or fewer together. Every entry waits about 2^17 cycles and no request comes, so only the bank's own
-  // maintenance can free a sublist. The bank is then filled to its limit at the tail.
+  // The top's busy case in one bank: rising ranks in which each insert into a full tail is ranked inside it, in the
+  // lower half and the upper half in turn, so the bank ends with SUBLISTS - 4 sublists of nine and eight entries in
+  // turn and no neighbours ever hold 16 entries or fewer together. Every entry waits about 2^17 cycles and no request
+  // comes, so only the bank's own maintenance can free a sublist. The bank is then filled to its limit at the tail.
   task automatic test_busy_idle();
     phase_t p;
     scripted_t sc;
@@ -1261,24 +1353,27 @@ module sched_bank_tb;
     int split_count;
     int splits_before;
     int merges_before;
+    int busy_before;
     int waited;
     top = 0;
     split_count = 0;
     splits_before = n_splits;
     merges_before = n_merges;
+    busy_before = n_busy;
     sc.abs_elig = t0 + edge_n + 2 * FAR_OFFSET;
     while (split_count < SUBLISTS - 5) begin
       if (tail.size() == 16 && split_count % 2 == 0) begin
         sc.rank = rank_base + 18'(tail[7] + 2);
         tail = tail[8:15];
         split_count++;
+      end else if (tail.size() == 16) begin
+        // just above the 15th entry, which leaves room below the last for the next split's insert
+        sc.rank = rank_base + 18'(tail[14] + 1);
+        tail = {tail[8:14], tail[14] + 1, tail[15]};
+        split_count++;
       end else begin
         top += 4;
         sc.rank = rank_base + 18'(top);
-        if (tail.size() == 16) begin
-          tail = tail[8:15];
-          split_count++;
-        end
         tail.push_back(top);
       end
       script.push_back(sc);
@@ -1290,13 +1385,17 @@ module sched_bank_tb;
     next_ins = edge_n + 2;
     run_phase(p, 4 * script.size() + 20);
     if (script.size() != 0) fail($sformatf("%0d scripted inserts not sent", script.size()));
-    if (n_splits - splits_before != SUBLISTS - 5 || n_merges != merges_before) begin
-      fail($sformatf("the layout took %0d splits and %0d merges, it needs %0d and none", n_splits - splits_before,
-                     n_merges - merges_before, SUBLISTS - 5));
+    if (n_splits - splits_before != SUBLISTS - 5 || n_merges != merges_before || n_busy != busy_before) begin
+      fail($sformatf("the layout took %0d splits, %0d merges and %0d busy cycles, it needs %0d splits and no busy",
+                     n_splits - splits_before, n_merges - merges_before, n_busy - busy_before, SUBLISTS - 5));
     end
     busy_bound("no pair to merge");
+    if (n_merges != merges_before) begin
+      fail($sformatf("%0d merges in a layout with no pair to merge", n_merges - merges_before));
+    end
 
-    // rising ranks at the tail up to the entry limit, sent while up_busy allows
+    // rising ranks at the tail up to the entry limit, sent while up_busy allows; the full tail takes one tail split
+    splits_before = n_splits;
     while (live_count + script.size() < MAX_ENTRIES) begin
       top += 4;
       sc.rank = rank_base + 18'(top);
@@ -1312,6 +1411,10 @@ module sched_bank_tb;
     end
     if (script.size() != 0) fail($sformatf("%0d inserts held back by up_busy", script.size()));
     busy_bound("entry limit");
+    if (n_splits - splits_before != 1 || n_merges != merges_before) begin
+      fail($sformatf("the fill took %0d splits and %0d merges, it needs one and none", n_splits - splits_before,
+                     n_merges - merges_before));
+    end
   endtask
 
   typedef enum int {UNIT_IDLE, UNIT_VISIT, UNIT_OPERATION} unit_t;
@@ -1376,6 +1479,8 @@ module sched_bank_tb;
     longint    merges[$];
     longint    busy[$];
     longint    visits[$];
+    longint    reads[$];
+    int        read_addresses[$];
     longint    passes[$];
     string     events[$];
     longint    run_pass = -1;
@@ -1484,10 +1589,38 @@ module sched_bank_tb;
       return target;
     endfunction
 
+    function int last_used();
+      int last;
+      last = -1;
+      for (int p = 0; p < SUBLISTS; p++) if (used[p]) last = p;
+      return last;
+    endfunction
+
+    // a full last sublist whose entries all rank at or below r keeps its word, and r opens a new sublist
+    function bit tail_split(int p, int r);
+      int a;
+      a = address[p];
+      return p == last_used() && count(p) == 16 && rank[a][highest(mask[a])] <= r;
+    endfunction
+
+    // splits into halves only
     function bit splits_at(longint n);
       int k;
+      int p;
       k = insert_at(n - 6);
-      return k >= 0 && count(insert_target(insert_rank[k])) == 16;
+      if (k < 0) return 1'b0;
+      p = insert_target(insert_rank[k]);
+      return count(p) == 16 && !tail_split(p, insert_rank[k]);
+    endfunction
+
+    // the word that the insert completing at n writes
+    function int insert_address(longint n);
+      int k;
+      int p;
+      k = insert_at(n - 6);
+      if (k < 0) return -1;
+      p = insert_target(insert_rank[k]);
+      return tail_split(p, insert_rank[k]) ? address[SUBLISTS - 1] : address[p];
     endfunction
 
     function void buffer_push(longint enter, longint age);
@@ -1527,6 +1660,21 @@ module sched_bank_tb;
       p = insert_target(insert_rank[k]);
       a = address[p];
       collect(a, old);
+      if (tail_split(p, insert_rank[k])) begin
+        if (used[SUBLISTS - 1]) begin
+          note("tail split without a free sublist");
+          return;
+        end
+        spare = address[SUBLISTS - 1];
+        for (int d = SUBLISTS - 1; d > p + 1; d--) address[d] = address[d - 1];
+        used[p + 1] = 1'b1;
+        address[p + 1] = spare;
+        low.push_back(insert_rank[k]);
+        write_word(spare, low, 0);
+        splits.push_back(n);
+        buffer_push(n, n);
+        return;
+      end
       used[p] = 1'b1;
       if (old.size() < 16) begin
         place(old, insert_rank[k]);
@@ -1604,7 +1752,9 @@ module sched_bank_tb;
         if (port == PORT_FREE && insert_at(n - 5) < 0 && !splits_at(n)
             && held <= ((k >= 0 || last_split == n - 1) ? 0 : 1)) begin
           visit_read = n;
-          if (k >= 0 && address[insert_target(insert_rank[k])] == visit_address) note("insert ended a visit");
+          reads.push_back(n);
+          read_addresses.push_back(visit_address);
+          if (insert_address(n) == visit_address) note("insert ended a visit");
         end else if (scan_on && !turn) begin
           note("scrub gave way to the scan");
         end
@@ -1893,6 +2043,134 @@ module sched_bank_tb;
     if (script.size() != 0 || insert_plan.size() != 0) fail($sformatf("%0d planned inserts not sent", script.size()));
   endtask
 
+  // Rising ranks four cycles apart take an empty bank to its entry limit, so every full tail takes the tail split, one
+  // every 16 inserts, and up_split is predicted at E + 6 of each with no busy. At chosen splits four entries of the
+  // full tail are eligible and everything else waits. A request taken three edges before the split's arrival has its
+  // extract at the completion edge, later ones read the full tail before the split or see it, and the insert after
+  // the split searches while it completes. The first split is put where the model reads address 0 for the scrub.
+  task automatic test_tail_stream();
+    maintenance_model probe;
+    scripted_t sc;
+    phase_t p;
+    bit target[int];
+    int request_offsets[$];
+    int request_taken[$];
+    int ranks[$];
+    int stream;
+    int split_total;
+    int splits_before;
+    int taken;
+    int d;
+    int best;
+    int best_miss;
+    longint start;
+    longint ready;
+
+    // splits met by requests
+    target[0] = 1'b1;
+    target[1] = 1'b1;
+    for (int m = 2; m < 22; m++) if ($urandom_range(2) == 0) target[m] = 1'b1;
+    stream = MAX_ENTRIES + 4 * target.num();
+    split_total = (stream - 1) / 16;
+
+    // requests as offsets from the first insert, one edge after the inserts' places; only the targets' are taken
+    d = 1;
+    foreach (target[m]) begin
+      int e;
+      e = 64 * (m + 1);
+      while (d < e - 3) begin
+        request_offsets.push_back(d);
+        request_taken.push_back(0);
+        d += 4 * $urandom_range(4, 1);
+      end
+      request_offsets.push_back(e - 3);
+      request_taken.push_back(1);
+      taken = 1;
+      for (int j = 1; j <= 3; j++) begin
+        request_offsets.push_back(e - 3 + 4 * j);
+        request_taken.push_back($urandom_range(1));
+        taken += request_taken[$];
+      end
+      for (d = e + 13; taken < 4; d += 4) begin
+        request_offsets.push_back(d);
+        request_taken.push_back(1);
+        taken++;
+      end
+    end
+    while (d < 4 * stream) begin
+      request_offsets.push_back(d);
+      request_taken.push_back(0);
+      d += 4 * $urandom_range(4, 1);
+    end
+
+    d = 0;
+    for (int i = 0; i < stream; i++) begin
+      d += $urandom_range(3);
+      ranks.push_back(d);
+    end
+
+    // The scrub visits address 0 once before the first split, which is too early, and reaches the second full tail,
+    // at the last address, after the free ones. The stream starts where the model puts that read nearest the second
+    // split's completion.
+    best = 0;
+    best_miss = 1000;
+    for (int offset = 0; offset < 96; offset++) begin
+      start = edge_n + 8 + offset;
+      probe = new(reset_edge);
+      for (int i = 0; i < 34; i++) probe.add_insert(start + 4 * i, ranks[i]);
+      foreach (request_offsets[j]) begin
+        if (request_offsets[j] < 150) probe.add_request(start + request_offsets[j], request_taken[j]);
+      end
+      probe.run_to(start + 150);
+      foreach (probe.reads[j]) begin
+        int miss;
+        miss = int'(probe.reads[j] - (start + 134));
+        if (miss < 0) miss = -miss;
+        if (probe.read_addresses[j] == SUBLISTS - 1 && miss < best_miss) begin
+          best = offset;
+          best_miss = miss;
+        end
+      end
+    end
+    start = edge_n + 8 + best;
+    $display("%0d inserts from %0d, %0d splits, %0d requests at %0d splits, scrub read %0d edges from the split at %0d",
+             stream, start, split_total, request_offsets.size(), target.num(), best_miss, start + 134);
+
+    // script and plan
+    ready = t0 + start + 4 * stream + 200;
+    foreach (ranks[i]) begin
+      sc.rank = rank_base + 18'(ranks[i]);
+      sc.abs_elig = target.exists(i / 16) && i % 16 < 4 ? 0 : ready;
+      script.push_back(sc);
+      insert_plan.push_back(start + 4 * i);
+    end
+    foreach (request_offsets[j]) begin
+      plan_gap.push_back(j + 1 < request_offsets.size() ? request_offsets[j + 1] - request_offsets[j] : 4);
+      plan_taken.push_back(request_taken[j]);
+    end
+    for (int k = 0; k < split_total; k++) split_due[start + 64 * (k + 1) + 6] = 1'b1;
+    expect_outputs = 1'b1;
+    splits_before = n_splits;
+
+    p = base_phase("tail stream");
+    p.scripted_only = 1'b1; p.fill = MAX_ENTRIES;
+    next_req = start + request_offsets[0];
+    plan_only = 1'b1;
+    run_phase(p, int'(start - edge_n) + 4 * stream + 40);
+    plan_only = 1'b0;
+    if (script.size() != 0 || insert_plan.size() != 0) fail($sformatf("%0d planned inserts not sent", script.size()));
+    if (live_count != MAX_ENTRIES || n_splits - splits_before != split_total) begin
+      fail($sformatf("the stream left %0d entries after %0d splits, %0d and %0d expected", live_count,
+                     n_splits - splits_before, MAX_ENTRIES, split_total));
+    end
+
+    p.name = "waiting";
+    p.inserts = 1'b0; p.requests = 1'b0;
+    run_phase(p, int'(ready - t0 - edge_n) + 10);
+    drain(4 * MAX_ENTRIES + 200);
+    if (live_count != 0) fail($sformatf("%0d entries left after the drain", live_count));
+  endtask
+
   initial begin
     int long_edges;
     string then_name;
@@ -1935,6 +2213,7 @@ module sched_bank_tb;
       "cold": test_cold(long_edges != 0 ? long_edges : (3 << 17) + 4096);
       "scrub": test_scrub();
       "busy_idle": test_busy_idle();
+      "tail_stream": test_tail_stream();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 
@@ -1950,6 +2229,7 @@ module sched_bank_tb;
       case (then_name)
         "scrub": test_scrub();
         "busy_idle": test_busy_idle();
+        "tail_stream": test_tail_stream();
         default: fail($sformatf("unknown test %s", then_name));
       endcase
     end

@@ -6,8 +6,8 @@ requirements and the plan, working concrete cases through it. Each row gives
 the failing case, its severity, the fix taken into the specification, and the
 test or run that covers it. A row whose test is not yet in place says so.
 Rows 31 to 37 come from the same kind of review of the busy and maintenance
-rules after they were changed, working from the requirements and the
-specification alone.
+rules after they were changed, and rows 38 to 41 from one of the tail split,
+each working from the requirements and the specification alone.
 
 .. list-table::
    :header-rows: 1
@@ -215,10 +215,10 @@ it bites, against a copy of the RTL with the matching fault put in by hand.
      - The specification now guards every insert from the end of its search to its completion, which the RTL already did.
      - the bank bench's merge edge check (search, completion and word edges of every insert); the target guard itself is not visible at the ports
    * - 33
-     - Merges and compactions start only while no insert is in flight, so a bank that takes every insert merges nothing: a rising-rank stream into one bank of 48 sublists turns it busy at 353 entries, and shaped streams sooner.
+     - Merges and compactions start only while no insert is in flight, so a bank that takes every insert merges nothing: a rising-rank stream into one bank of 48 sublists turned it busy at 353 entries, and shaped streams sooner.
      - serious
-     - None yet. A merge needs the engine's word register for several cycles, and an insert every four cycles leaves it free for one; a second register does not fit the bank's outline, which its cells already fill to 55.8% against the limit of 56%. The specification lists the case under Free sublists and busy.
-     - not covered; a probe with every insert into one bank and shaped flows gave 224.50 and 224.89 M/s
+     - Partly fixed. A full last sublist that an insert passes keeps its 16 entries and the new one opens a sublist of its own (tail split), so rising ranks leave full sublists and a stream of them reaches the limit without busy. A merge still needs the engine's word register for several cycles, and an insert every four cycles leaves it free for one or two; a second register does not fit the bank's outline, which its cells fill to 55.3% against the limit of 56%. A stream of shaped flows with ranks spread over the window into one bank still turns it busy now and then.
+     - ``rising_stream`` run (384 rising ranks into one bank at 225.02 M/s, no stall) and the bank's ``tail_stream``; a probe with every insert into one bank and shaped flows gave 224.48 and 224.75 M/s (seeds 1 and 2, at 8f38fe3), not covered by a test
    * - 34
      - A request's held candidate in the only mergeable pair protects it, so a busy bank can wait thousands of cycles while other banks win the picks.
      - minor
@@ -239,3 +239,23 @@ it bites, against a copy of the RTL with the matching fault put in by hand.
      - minor
      - Both rows now give the rule: inserts completing, a merge or a reclaim end busy, and a report in cycle ``c - 1`` holds ``enq_ready`` low in ``c``.
      - ``busy_idle`` and ``shaped_rate`` runs
+   * - 38
+     - An insert whose search stages meet the completion of a tail split still targets the full sublist, whose word is unchanged and passes the tail-split test again, so a second new sublist would open below the first and rank order would break. The specification gave the target rule for reclaims and merges only.
+     - serious
+     - The specification now states the rule for splits and tail splits: the insert takes the new sublist when its rank is not below that sublist's first rank, and a target above the split moves up by one.
+     - bank test ``tail_stream`` (an insert at ``E + 4`` at each chosen split), ``rising_stream`` run
+   * - 39
+     - The interface did not say whether a tail split raises ``up_split`` and counts in ``SPLIT_COUNT``.
+     - minor
+     - Both rows now say that it does.
+     - ``rising_stream`` (SPLIT_COUNT rises by 23), bank test ``tail_stream`` (``up_split`` at ``E + 6``)
+   * - 40
+     - The claim that rising ranks reach the limit without busy holds only from an empty bank or one of full sublists: 43 sublists of eight and a rising stream turn busy at 369 entries.
+     - minor
+     - The text now names the starting layouts for which it holds.
+     - ``rising_stream`` (from an empty bank)
+   * - 41
+     - The specification did not say which state of the full sublist a tail split leaves, so an extract between its read and its completion could come back.
+     - minor
+     - The text now says that the tail split leaves that sublist's mask as it stands at its completion, extracts included, and raises its ``min_eligibility``.
+     - bank test ``tail_stream`` (an extract of the held candidate at the split's completion edge)

@@ -374,7 +374,7 @@ and its flow record from ``a + 5``. A release by a request issued at edge
      - ``SPLIT_COUNT``
      - RO
      - [31:0]
-     - sublist splits, all banks
+          - sublist splits, all banks, tail splits included
    * - 0x050
      - ``MERGE_COUNT``
      - RO
@@ -519,8 +519,8 @@ Link timing, counted from the bank's input register edge ``q``:
   with it low. It is seen by requests that arrive six or more cycles after
   its effective arrival.
 * Requests are at least four cycles apart, and so are inserts.
-* An insert that splits a sublist raises ``up_split`` at edge ``E + 6``,
-  ``E`` being its effective arrival. ``up_merge`` rises at the edge at which
+* An insert that splits a sublist, by a tail split or any other, raises
+  ``up_split`` at edge ``E + 6``, ``E`` being its effective arrival. ``up_merge`` rises at the edge at which
   a merge writes its descriptors.
 * A bank registers ``up_busy`` high after each cycle in which its free
   sublists number two or fewer beyond the inserts it holds, an insert

@@ -472,7 +472,10 @@ two stages after it, its read takes the third cycle after it or the fourth if
 a request read takes the third, the word read is registered, and it completes
 in the sixth: the descriptor array and the held record are updated and the
 new word or words enter the write buffer. Requests that arrive in that sixth
-cycle or later see it.
+cycle or later see it. An insert whose search stages meet the completion of
+a split or tail split takes the new sublist as its target when its rank is
+not below that sublist's first rank. It keeps the split sublist otherwise,
+and a target above the split moves up by one.
 
 The sublist memories have one port. Over any four cycles the budget is the
 search read, the insert read and write, and one access for a split, merge or
@@ -596,7 +599,9 @@ reclaim waits until the scrub's visit is done. The unit is then
 idle at the next edge and the scrub examines the same address again when no
 reclaim or scan step takes the cycle. Every insert raises the old times of
 the word that it writes, and of its descriptor, as the scrub does. A tail
-split writes no old word and raises the full sublist's descriptor only. An
+split writes no old word. It leaves the full sublist's mask as it stands at
+its completion, extracts included, and raises that descriptor's
+``min_eligibility``. An
 insert that writes a sublist after the scrub has read it therefore leaves it
 raised. The word and the descriptor are written a few cycles apart, which no
 request can tell, because a raise keeps an eligible time eligible.
@@ -882,9 +887,9 @@ falls within 250 cycles. Three cases fall outside this bound:
   insert is in flight for the cycles that end at ``E + 1`` to ``E + 6``. A
   bank that takes every insert, one every four cycles, therefore merges
   nothing while that lasts. Rising ranks go to its last sublist, and each
-  tail split leaves that sublist full, so a stream of rising ranks into one
-  bank of 48 sublists reaches the entry limit of 384 in 24 full sublists
-  without busy. New ranks that fall inside full sublists split them into
+  tail split leaves that sublist full, so a stream of rising ranks into an
+  empty bank of 48 sublists, or one whose sublists are full, reaches the
+  entry limit of 384 in 24 full sublists without busy. New ranks that fall inside full sublists split them into
   halves, and a stream of those into one bank can use up its free sublists
   before the limit. The top's enqueues then pause until the bank's merges
   have freed sublists.

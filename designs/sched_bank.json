@@ -48,7 +48,7 @@
       "+test=workload +seed=1",
       "+test=phases +seed=2",
       "+test=capacity +seed=3 +then=busy_idle",
-      "+test=sublists +seed=4",
+      "+test=sublists +seed=4 +then=tail_merge",
       "+test=merges +seed=5",
       "+test=eligibility +seed=6",
       "+test=positions +seed=7 +then=scrub",

@@ -2171,6 +2171,130 @@ module sched_bank_tb;
     if (live_count != 0) fail($sformatf("%0d entries left after the drain", live_count));
   endtask
 
+  // Rising ranks 4 apart leave sublists of nine entries, except at positions pair - 1 and pair, where the split insert
+  // joins the upper half and leaves eight. The last insert leaves 12 sublists free, so the scan starts from index 0
+  // after it completes. The pair then needs a high compaction, whose first read waits for the drains of the last
+  // insert's words when the pair is 1 or 2.
+  task automatic tail_merge_case(int pair, bit halves);
+    maintenance_model model;
+    maintenance_model probe;
+    scripted_t sc;
+    phase_t p;
+    int tail[$];
+    int ranks[$];
+    int top;
+    int tries;
+    int split_count;
+    longint eff;
+    longint last;
+    string kind;
+
+    // ranks
+    top = 0;
+    split_count = 0;
+    while (split_count < SUBLISTS - 14) begin
+      if (tail.size() == 16) begin
+        if (split_count == pair - 1 || split_count == pair) begin
+          ranks.push_back(tail[14] + 1);
+          tail = tail[8:15];
+          tail.insert(7, ranks[$]);
+        end else begin
+          ranks.push_back(tail[7] + 1);
+          tail = tail[8:15];
+        end
+        split_count++;
+      end else begin
+        top += 4;
+        ranks.push_back(top);
+        tail.push_back(top);
+      end
+    end
+    while (tail.size() < 16) begin
+      top += 4;
+      ranks.push_back(top);
+      tail.push_back(top);
+    end
+    if (halves) begin
+      ranks.push_back(tail[14] + 1);
+      kind = "halves";
+    end else begin
+      ranks.push_back(top + 4);
+      kind = "the tail split";
+    end
+
+    // inserts, each at the first edge without a visit in its window
+    model = new(reset_edge);
+    eff = edge_n + 8 + $urandom_range(SUBLISTS - 1);
+    foreach (ranks[k]) begin
+      tries = 0;
+      forever begin
+        probe = new model;
+        probe.add_insert(eff, ranks[k]);
+        if (k + 1 < ranks.size()) begin
+          probe.run_to(eff + 9);
+        end else begin
+          while (probe.now < eff + 600 && (probe.merges.size() == 0 || probe.now < probe.merges[0] + 64)) probe.step();
+        end
+        if (probe.problem == "") break;
+        eff++;
+        tries++;
+        if (tries > 64) begin
+          fail($sformatf("no place for insert %0d: %s", k, probe.problem));
+          return;
+        end
+      end
+      model.add_insert(eff, ranks[k]);
+      model.run_to(eff);
+      sc.rank = rank_base + 18'(ranks[k]);
+      sc.abs_elig = t0 + eff;
+      sc.ceiling = 1'b0;
+      script.push_back(sc);
+      insert_plan.push_back(eff);
+      eff += 4 + $urandom_range(2);
+    end
+    last = insert_plan[$];
+    model = probe;
+    if (model.merges.size() != 1) fail($sformatf("model predicts %0d merges", model.merges.size()));
+    if (model.splits.size() != SUBLISTS - 13) fail($sformatf("model predicts %0d splits", model.splits.size()));
+
+    $display("pair %0d and %0d, last insert at %0d with %s, merge at E + %0d", pair - 1, pair, last, kind,
+             model.merges[0] - last);
+    foreach (model.events[j]) $display("model: %s", model.events[j]);
+    foreach (model.splits[j]) split_due[model.splits[j]] = 1'b1;
+    foreach (model.merges[j]) merge_due[model.merges[j]] = 1'b1;
+    foreach (model.busy[j]) busy_due[model.busy[j]] = 1'b1;
+    expect_outputs = 1'b1;
+
+    p = base_phase("tail merge");
+    p.scripted_only = 1'b1; p.fill = MAX_ENTRIES; p.requests = 1'b0;
+    run_phase(p, int'(model.now - edge_n) + 1);
+    if (script.size() != 0 || insert_plan.size() != 0) fail($sformatf("%0d planned inserts not sent", script.size()));
+    expect_outputs = 1'b0;
+    split_due.delete();
+    merge_due.delete();
+    busy_due.delete();
+    drain(4 * MAX_ENTRIES + 200);
+    if (live_count != 0) fail($sformatf("%0d entries left after the drain", live_count));
+  endtask
+
+  // pairs 3 and above read after those drains
+  task automatic test_tail_merge();
+    int pairs[$];
+    pairs = {1, 2, 3, $urandom_range(12, 4)};
+    foreach (pairs[j]) begin
+      for (int halves = 0; halves < 2; halves++) begin
+        if (j != 0 || halves != 0) begin
+          ph.inserts = 1'b0;
+          ph.requests = 1'b0;
+          repeat (20) @(posedge clk);
+          bank_reset(5);
+          repeat (2) @(posedge clk);
+        end
+        tail_merge_case(pairs[j], halves[0]);
+      end
+    end
+  endtask
+
   initial begin
     int long_edges;
     string then_name;
@@ -2214,6 +2338,7 @@ module sched_bank_tb;
       "scrub": test_scrub();
       "busy_idle": test_busy_idle();
       "tail_stream": test_tail_stream();
+      "tail_merge": test_tail_merge();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 
@@ -2230,6 +2355,7 @@ module sched_bank_tb;
         "scrub": test_scrub();
         "busy_idle": test_busy_idle();
         "tail_stream": test_tail_stream();
+        "tail_merge": test_tail_merge();
         default: fail($sformatf("unknown test %s", then_name));
       endcase
     end

@@ -217,7 +217,7 @@ it bites, against a copy of the RTL with the matching fault put in by hand.
    * - 33
      - Merges and compactions start only while no insert is in flight, so a bank that takes every insert merges nothing: a rising-rank stream into one bank of 48 sublists turned it busy at 353 entries, and shaped streams sooner.
      - serious
-     - Partly fixed. A full last sublist that an insert passes keeps its 16 entries and the new one opens a sublist of its own (tail split), so rising ranks leave full sublists and a stream of them reaches the limit without busy. A merge still needs the engine's word register for several cycles, and an insert every four cycles leaves it free for one or two; a second register does not fit the bank's outline, which its cells fill to 55.3% against the limit of 56%. A stream of shaped flows with ranks spread over the window into one bank still turns it busy now and then.
+     - Partly fixed. A full last sublist that an insert passes keeps its 16 entries and the new one opens a sublist of its own (tail split), so rising ranks leave full sublists and a stream of them reaches the limit without busy. A merge still needs the engine's word register for several cycles, and an insert every four cycles leaves it free for one or two; a second register does not fit the bank's outline, which its cells fill to 55.6% against the limit of 56%. A stream of shaped flows with ranks spread over the window into one bank still turns it busy now and then.
      - ``rising_stream`` run (384 rising ranks into one bank at 225.02 M/s, no stall) and the bank's ``tail_stream``; a probe with every insert into one bank and shaped flows gave 224.48 and 224.75 M/s (seeds 1 and 2, at 8f38fe3), not covered by a test
    * - 34
      - A request's held candidate in the only mergeable pair protects it, so a busy bank can wait thousands of cycles while other banks win the picks.

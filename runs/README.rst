@@ -348,6 +348,39 @@ estimates.
      - 1 track
      - 0
      - 3,342
+   * - ``bank-16``
+     - cfbeb82 (clean checkout)
+     - ``sched_bank``
+     - GDS, flow's timing only: setup missed after the tail split merged both halves' minima on the commit path, which led to 8f38fe3 (``final-13.rst``)
+     - 66,048 (54,097)
+     - -59.2 (flow)
+     - -39.2 (flow)
+     - +8.7 (flow)
+     - 61 tracks
+     - 0
+     - 9,296
+   * - ``bank-17``
+     - 8f38fe3 (clean checkout; sign-off at 72e952f)
+     - ``sched_bank``
+     - GDS, whole sign-off: SIGNOFF OPEN, 27 checks pass, mutants open as listed
+     - 64,998 (54,368)
+     - +23.0
+     - 0
+     - +10.8
+     - 28 tracks
+     - 0
+     - 9,296
+   * - ``top-17``
+     - 8f38fe3 (clean checkout; sign-off at e23d197)
+     - ``limoges_sched``
+     - GDS, whole sign-off: SIGNOFF OPEN, TOP_PASSED checks pass, mutants, gatesim and levels open as listed
+     - 22,175 (16,663)
+     - +86.1
+     - 0
+     - +12.0
+     - 3 tracks
+     - 0
+     - 3,377
 
 Records
 -------
@@ -396,6 +429,8 @@ Records
 * ``final-12.rst``: the bank's busy state repaired, the runs ``busy_idle``
   and ``shaped_rate``, the review of the new rules, the shift through the
   top's chains, and the whole runs of ``bank-15`` and ``top-16``.
+* ``final-13.rst``: the tail split, its review, the layout that missed setup
+  with its first form, and the whole runs of ``bank-17`` and ``top-17``.
 
 ``sched_bank_final.png`` and ``limoges_sched_final.png`` show the layouts of
-``bank-15`` and ``top-16``, without the supply straps.
+``bank-17`` and ``top-17``, without the supply straps.

@@ -173,5 +173,8 @@ Not checked
   ports; the bank's ``tail_stream`` places it there by the maintenance
   model, whose edges are a guide only with traffic so near.
 * A top bench run chained as ``+test=edges +seed=11 +then=long_wait``, which
-  is not in the sign-off list, stops at 89 us with neither a pass nor a fail
-  line. Each test passes on its own; the cause was not looked for.
+  is not in the sign-off list, stopped at 89 us with neither a pass nor a
+  fail line, because ``edges`` ends with the main clocks held for its reads
+  on the scan clock and the chain then waited for a ``clk`` edge. The chain
+  now releases them first (381623c) and the run passes; the
+  sign-off runs' figures are unchanged.

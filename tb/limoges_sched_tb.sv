@@ -3599,6 +3599,9 @@ module limoges_sched_tb;
 
     // stimulus back to its idle state ahead of a second test, whose start resets the scheduler
     task automatic clear_stimulus();
+      // edges ends with the main clocks held and the scan clock selected
+      test_mode = 1'b0;
+      clocks_held = 1'b0;
       @(posedge clk);
       #(period_ns * 0.1);
       offers.delete();

@@ -176,5 +176,5 @@ Not checked
   is not in the sign-off list, stopped at 89 us with neither a pass nor a
   fail line, because ``edges`` ends with the main clocks held for its reads
   on the scan clock and the chain then waited for a ``clk`` edge. The chain
-  now releases them first (381623c) and the run passes; the
+  now releases them first, and the run passes; the
   sign-off runs' figures are unchanged.

@@ -172,9 +172,10 @@ Not checked
 * The scrub meeting a tail split at its read edge cannot be seen at the
   ports; the bank's ``tail_stream`` places it there by the maintenance
   model, whose edges are a guide only with traffic so near.
-* A top bench run chained as ``+test=edges +seed=11 +then=long_wait``, which
-  is not in the sign-off list, stopped at 89 us with neither a pass nor a
-  fail line, because ``edges`` ends with the main clocks held for its reads
-  on the scan clock and the chain then waited for a ``clk`` edge. The chain
-  now releases them first, and the run passes; the
-  sign-off runs' figures are unchanged.
+
+A top bench run chained as ``+test=edges +seed=11 +then=long_wait``, which is
+not in the sign-off list, stopped at 89 us with neither a pass nor a fail
+line. ``edges`` ends with the main clocks held for its reads on the scan
+clock, and the chain then waited for a ``clk`` edge that never came. The
+chain now releases them first, and the run passes. The twelve sign-off runs
+give the same figures as before.

@@ -172,6 +172,9 @@ Not checked
 * The scrub meeting a tail split at its read edge cannot be seen at the
   ports; the bank's ``tail_stream`` places it there by the maintenance
   model, whose edges are a guide only with traffic so near.
+* ``tail_merge`` sees the extra drain of the top's survivor 22 but not its
+  wait of the scrub, since no visit waits to read at a tail split's
+  completion in its cases.
 
 A top bench run chained as ``+test=edges +seed=11 +then=long_wait``, which is
 not in the sign-off list, stopped at 89 us with neither a pass nor a fail

@@ -400,8 +400,9 @@ A reset leaves every descriptor free, with descriptor ``d`` holding address
 address of the last descriptor, position ``SUBLISTS - 1``, and moves the
 descriptors above the split up by one. A merge or a reclaim moves the
 descriptors above the freed one down by one and gives the freed address to
-the last descriptor. The first insert after a reset therefore takes address 0, and until the first merge or reclaim the
-splits take addresses from ``SUBLISTS - 1`` downward.
+the last descriptor. The first insert after a reset therefore takes address
+0, and until the first merge or reclaim the splits take addresses from
+``SUBLISTS - 1`` downward.
 
 Searches
 ~~~~~~~~
@@ -640,9 +641,10 @@ counts as an insert here. Any other split needs a sublist of 16 entries and
 leaves halves of 8 and 9, so a bank holds at most 24 sublists ready to split,
 and every further split needs seven inserts into one sublist or a merge.
 Inserts are at least four cycles apart, and none is in flight during a
-merge-scan pass. The scan passes once per address at most, a pass ends after 13 merges because the bank then has more than
-twelve sublists free, and a merge with the compaction before it takes at most
-80 cycles. A merge or compaction that finds a request's held candidate in one
+merge-scan pass. The scan passes once per address at most, a pass ends
+after 13 merges because the bank then has more than twelve sublists free,
+and a merge with the compaction before it takes at most 80 cycles. A merge or
+compaction that finds a request's held candidate in one
 of its sublists waits in its commit for 63 cycles at most and then gives up,
 and the scan passes that pair while the candidate is held. Only the held
 candidate's sublist can stop a commit that long, and it belongs to two pairs
@@ -889,9 +891,10 @@ falls within 250 cycles. Three cases fall outside this bound:
   nothing while that lasts. Rising ranks go to its last sublist, and each
   tail split leaves that sublist full, so a stream of rising ranks into an
   empty bank of 48 sublists, or one whose sublists are full, reaches the
-  entry limit of 384 in 24 full sublists without busy. New ranks that fall inside full sublists split them into
-  halves, and a stream of those into one bank can use up its free sublists
-  before the limit. The top's enqueues then pause until the bank's merges
+  entry limit of 384 in 24 full sublists without busy. New ranks that fall
+  inside full sublists split them into halves, and a stream of those into
+  one bank can use up its free sublists before the limit. The top's enqueues
+  then pause until the bank's merges
   have freed sublists.
 
 The merge scan starts while twelve or fewer sublists are free, well ahead of

@@ -373,7 +373,7 @@ estimates.
    * - ``top-17``
      - 8f38fe3 (clean checkout; sign-off at e23d197)
      - ``limoges_sched``
-     - GDS, whole sign-off: SIGNOFF OPEN, TOP_PASSED checks pass, mutants, gatesim and levels open as listed
+     - GDS, whole sign-off: SIGNOFF OPEN, 26 checks pass, mutants, gatesim and levels open as listed
      - 22,175 (16,663)
      - +86.1
      - 0

@@ -295,14 +295,16 @@ initializing end with ``apb_pslverr`` high and have no effect. Bits outside a
 register's fields read as 0 and are ignored on a write.
 
 Accesses to the main domain cross by a four-phase handshake. With both clocks
-at their rated periods such an access ends after three to five wait cycles.
-Three is the usual count, because the main domain answers within one APB
-cycle and the acknowledge takes two more to return. An access that follows
-another main-domain access with no idle cycle waits one more for the previous
-acknowledge to fall, and a flow access (0x014 to 0x020) can wait one more
-behind enqueues for the flow-state memory. The first access after an APB
-reset ends after at most eight wait cycles, because the APB side starts no
-access until three cycles after its reset synchronizer releases.
+at their rated periods an access that the main domain performs ends after
+three to five wait cycles. Three is the usual count, because the main domain
+answers within one APB cycle and the acknowledge takes two more to return. An
+access that follows another main-domain access with no idle cycle waits one
+more for the previous acknowledge to fall, and a flow access (0x014 to 0x020)
+can wait one more behind enqueues for the flow-state memory. The first access
+after an APB reset ends after at most eight wait cycles, because the APB side
+starts no access until three cycles after its reset synchronizer releases. A
+refused access ends sooner, with no wait cycle when the main domain is in
+reset or initializing as it starts.
 
 A read returns the registers as they stand after one main-clock edge between
 the first ``apb_clk`` edge with ``apb_psel`` high and the rise of
@@ -374,7 +376,7 @@ and its flow record from ``a + 5``. A release by a request issued at edge
      - ``SPLIT_COUNT``
      - RO
      - [31:0]
-          - sublist splits, all banks, tail splits included
+     - sublist splits, all banks, tail splits included
    * - 0x050
      - ``MERGE_COUNT``
      - RO

@@ -6,8 +6,9 @@ requirements and the plan, working concrete cases through it. Each row gives
 the failing case, its severity, the fix taken into the specification, and the
 test or run that covers it. A row whose test is not yet in place says so.
 Rows 31 to 37 come from the same kind of review of the busy and maintenance
-rules after they were changed, and rows 38 to 41 from one of the tail split,
-each working from the requirements and the specification alone.
+rules after they were changed, rows 38 to 41 from one of the tail split, and
+rows 42 to 46 from one of merges that run while inserts are in flight, each
+working from the requirements and the specification alone.
 
 .. list-table::
    :header-rows: 1
@@ -217,8 +218,8 @@ it bites, against a copy of the RTL with the matching fault put in by hand.
    * - 33
      - Merges and compactions start only while no insert is in flight, so a bank that takes every insert merges nothing: a rising-rank stream into one bank of 48 sublists turned it busy at 353 entries, and shaped streams sooner.
      - serious
-     - Partly fixed. A full last sublist that an insert passes keeps its 16 entries and the new one opens a sublist of its own (tail split), so rising ranks leave full sublists and a stream of them reaches the limit without busy. A merge still needs the engine's word register for several cycles, and an insert every four cycles leaves it free for one or two; a second register does not fit the bank's outline, which its cells fill to 55.6% against the limit of 56%. A stream of shaped flows with ranks spread over the window into one bank still turns it busy now and then.
-     - ``rising_stream`` run (384 rising ranks into one bank at 225.02 M/s, no stall) and the bank's ``tail_stream``; a probe with every insert into one bank and shaped flows gave 224.48 and 224.75 M/s (seeds 1 and 2, at 8f38fe3), not covered by a test
+     - A full last sublist that an insert passes keeps its 16 entries and the new one opens a sublist of its own (tail split), so rising ranks leave full sublists. Merges and compactions keep their word in the write buffer's last slot instead of the engine's word register, so they run while inserts are in flight. A run of splits that books the whole sublist port is left (row 42).
+     - ``rising_stream``, ``ceiling_stream`` (rising ranks below one higher entry) and ``onebank_shaped`` (shaped flows at 85% of one bank's limit) runs, each at 225.02 M/s with no stall; the bank's ``tail_stream`` and ``stream_merge``
    * - 34
      - A request's held candidate in the only mergeable pair protects it, so a busy bank can wait thousands of cycles while other banks win the picks.
      - minor
@@ -259,3 +260,28 @@ it bites, against a copy of the RTL with the matching fault put in by hand.
      - minor
      - The text now says that the tail split leaves that sublist's mask as it stands at its completion, extracts included, and raises its ``min_eligibility``.
      - bank test ``tail_stream`` (an extract of the held candidate at the split's completion edge)
+   * - 42
+     - Ten inserts one every four cycles, each into a different full sublist, with requests also every four cycles, book every edge of the sublist port (request read, insert read and the two drains of each split), so no merge can read during the run, and the bank turns busy at about 270 entries. 22 full sublists split once each leave sublists of 8 and 9 whose pairs cannot merge.
+     - serious
+     - No rule fits the port budget of four accesses in four cycles. Free sublists and busy lists the case: a run of splits longer than the free sublists beyond the two spare ones turns the bank busy below its limit until merges after the run free sublists.
+     - not covered by a run of its own; ``ceiling_stream`` and ``onebank_shaped`` measure the rate in streams that split
+   * - 43
+     - A split below the pair that completes between a merge's pair test and its write moves both sublists up by one, and a write at the old positions would overwrite another descriptor.
+     - serious
+     - The specification now states that an operation's positions follow the splits that complete while it runs, as a reclaim's do.
+     - bank tests ``stream_merge`` and ``late`` (inserts and merges together), top runs ``onebank_shaped`` and ``workload``
+   * - 44
+     - The scrub bound rested on a pass of the merge scan ending after 13 merges, but splits completing inside operations allow further merges, so a pass and the scrub's wait had no bound.
+     - serious
+     - A due scrub examination goes ahead of the merge scan once the time is known, so a visit waits for one operation at most. The bound was derived again: 48,118 cycles against 131,056.
+     - bank test ``starve`` (waiting entries kept eligible for 2^18 cycles while inserts keep one in flight)
+   * - 45
+     - A merge's descriptor kept the second sublist's ``min_eligibility`` unraised, so its entries could wait for the first sublist's next visit, up to about 196,000 cycles after the second was last visited.
+     - minor
+     - Both reads of a merge raise their words, and the merged ``min_eligibility`` is raised as the scrub raises it.
+     - not covered by a run of its own
+   * - 46
+     - The text did not say in which cycles an insert is in flight, which decides whether the scan or the scrub takes a cycle and which gap the scrub loads.
+     - minor
+     - The specification now defines it: from the cycle in which the insert is in the bank's input register to the cycle that ends at its completion.
+     - bank test ``scrub`` (examinations followed around inserts)

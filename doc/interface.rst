@@ -528,10 +528,9 @@ Link timing, counted from the bank's input register edge ``q``:
   sublists number two or fewer beyond the inserts it holds, an insert
   counting from the input register to its completion. It may still receive
   three inserts after that cycle, and each takes effect at its usual time.
-* Merges and compactions start only while no insert is in flight and end
-  before an insert that arrives meanwhile takes the engine, a compaction
-  keeping the moves already made. Reclaims also take place between inserts.
-  All share the bank's maintenance unit with its scrub. The
+* Merges, compactions and reclaims also take place while inserts are in
+  flight, so a bank that takes every insert frees sublists by its own
+  merges. All share the bank's maintenance unit with its scrub. The
   specification gives their edges, and so those of ``up_merge`` and of
   ``up_busy`` falling, in its sections Scrub and Merge scan and reclaim.
 * A cycle without a candidate carries a minimum-rank report.

@@ -488,7 +488,7 @@ scrub. In each cycle the port goes to the first of these that wants it:
    * - user
      - edge of the access
    * - request read
-     - ``q + 3``, for a request taken by the input register at edge ``q``
+     - ``q + 3``, for a request taken by the input register at edge ``q`` whose search finds an eligible sublist
    * - insert read
      - ``E + 3`` for an insert with effective arrival ``E``, or ``E + 4`` when it leaves ``E + 3`` to a request read or a drain
    * - write-buffer drain
@@ -503,16 +503,28 @@ the buffer, at ``E + 6``, and leaves the full sublist's word unwritten, so
 the port and the write buffer see it as an ordinary insert. Only the last
 sublist splits this way, because inside the rank order the same rule would
 leave a sublist of one entry behind every insert that falls between two full
-sublists. A scrub's word enters at the edge after its read, and a
-compaction's or merge's word at its descriptor edge. An insert leaves
+sublists. A scrub's word enters at the edge after its read. An insert leaves
 its third cycle to a drain only when the write buffer holds three words or
 more, one of them old enough to be written, and no request reads in the
-fourth, which the insert then takes. Merges and compactions start only in a
-window in which no insert is between its effective arrival and its
-completion, and a merge can write up to the edge at which the word of an
-insert that arrives meanwhile enters the engine. A compaction that an insert stops writes the
-entries moved so far. Reclaims need no engine and also take place between
-inserts. The scrub does not wait for such a window.
+fourth, which the insert then takes.
+
+A merge or compaction keeps its word in the last of the write buffer's four
+slots, so the engine's word register serves inserts alone and maintenance goes
+on while inserts are in flight. The operation's first read puts the raised
+word into that slot at the edge after the read and holds it. No read sees a
+held slot and no drain writes it. A merge's second read puts the second word's
+entries above the first word's highest valid position into the slot. A
+compaction moves one entry a cycle inside the slot through the engine's shift
+network, in every cycle that does not end at an insert's completion or at the
+push of a split's upper half, since those two use the network. Both reads
+raise the old times of their words as the scrub does, and a merge raises its
+descriptor's ``min_eligibility``. At its descriptor edge the operation
+releases the slot, which then holds an ordinary word that entered the buffer
+at that edge. An operation reads only where no insert completes and no upper
+half is pushed at the edge after the read, because its word enters the buffer
+there, and a first read also needs the last slot empty and another slot free.
+The held slot counts as free for every other rule of the buffer. An insert's
+word that finds no other slot free takes it, and the operation is abandoned.
 
 Scrub
 ~~~~~
@@ -526,15 +538,15 @@ the descriptor's ``min_eligibility`` in the same way.
 The scrub keeps an address and a gap counter, and a reset sets both to 0 with
 the maintenance unit idle. The scrub examines its address in every cycle in
 which the unit is idle and the counter is 0, unless the cycle goes to a
-reclaim or a merge-scan step (see Merge scan and reclaim). If the time is
-known and the address belongs to a used descriptor with a non-zero count,
-both as they stand after the previous edge, the edge that ends the cycle
-starts a visit. Otherwise that edge moves the scrub to the next address,
-``SUBLISTS - 1`` wrapping to 0, so a free or empty address costs one edge.
-The counter counts down by one at every edge until it reaches 0. An
-examination is counted at the edge that ends its cycle. Until the first
-visit, reclaim or scan step after a reset, the address after edge ``n`` is
-``n mod SUBLISTS``, edge 0 being the last edge with ``rst_n`` low.
+reclaim, or to a merge-scan step while the time is not yet known (see Merge
+scan and reclaim). If the time is known and the address belongs to a used
+descriptor with a non-zero count, both as they stand after the previous edge,
+the edge that ends the cycle starts a visit. Otherwise that edge moves the
+scrub to the next address, ``SUBLISTS - 1`` wrapping to 0, so a free or empty
+address costs one edge. The counter counts down by one at every edge until it
+reaches 0. An examination is counted at the edge that ends its cycle. Until
+the first visit, reclaim or scan step after a reset, the address after edge
+``n`` is ``n mod SUBLISTS``, edge 0 being the last edge with ``rst_n`` low.
 
 A visit that starts at edge ``s`` takes these steps:
 
@@ -558,11 +570,12 @@ A visit that starts at edge ``s`` takes these steps:
      - no insert completes at this edge, no insert's word enters the engine at it (``E + 4``, or ``E + 5`` after a late read), and no extract writes the minima of a taken candidate (``q + 9``, or ``q + 10`` when deferred)
    * - next examination
      - descriptor + 32
-     - the address moves on and the counter is loaded with 31 at the descriptor edge
+     - the address moves on and the counter is loaded with 31 at the descriptor edge, or with 255 when an insert is in flight and twelve or fewer sublists are free in the cycle before it, so that merges have the cycles
 
 An insert that completes at the read edge and writes the visited sublist's
 word ends the visit at its word edge, which then writes neither word nor
-descriptor, and the next examination comes 32 edges after that word edge.
+descriptor, and the next examination comes 32 edges after that word edge, or
+256 on the terms of the table.
 
 Without traffic a visit reads at ``s + 1``, puts its word in the write
 buffer at ``s + 2``, writes its descriptor at ``s + 3``, and the scrub
@@ -594,18 +607,16 @@ bench can follow them only from a reset, examination by examination, and
 exactly only while it keeps its traffic out of these windows, because inside
 them the edges also depend on the write buffer's contents.
 
-Before its read, the scrub gives way to a reclaim or, outside its turn in
-the merge scan, to the scan, once no insert is in flight. Between inserts a
-reclaim waits until the scrub's visit is done. The unit is then
-idle at the next edge and the scrub examines the same address again when no
-reclaim or scan step takes the cycle. Every insert raises the old times of
-the word that it writes, and of its descriptor, as the scrub does. A tail
-split writes no old word. It leaves the full sublist's mask as it stands at
-its completion, extracts included, and raises that descriptor's
-``min_eligibility``. An
-insert that writes a sublist after the scrub has read it therefore leaves it
-raised. The word and the descriptor are written a few cycles apart, which no
-request can tell, because a raise keeps an eligible time eligible.
+Before its read, the scrub gives way to a reclaim once no insert is in flight.
+Between inserts a reclaim waits until the scrub's visit is done. The unit is
+then idle at the next edge and the scrub examines the same address again when
+no reclaim takes the cycle. Every insert raises the old times of the word that
+it writes, and of its descriptor, as the scrub does. A tail split writes no
+old word. It leaves the full sublist's mask as it stands at its completion,
+extracts included, and raises that descriptor's ``min_eligibility``. An insert
+that writes a sublist after the scrub has read it therefore leaves it raised.
+The word and the descriptor are written a few cycles apart, which no request
+can tell, because a raise keeps an eligible time eligible.
 
 A time raised to ``T - 2^17`` must be raised again before it falls 2^18
 behind ``T``, so that every live time keeps 2^17 cycles to the edge of the
@@ -629,52 +640,52 @@ cycles.
      - 11 more at most
    * - wait for the descriptor, and its write
      - 4 and 1 at most
-   * - one pass of the merge scan with its merges, per address, in a bank with twelve or fewer sublists free and no insert in flight
-     - 49 + 13 x 80 + 2 x (80 + 63) = 1,375 at most
+   * - longer gap while inserts are in flight and twelve or fewer sublists are free
+     - 256 - 32 = 224 more
+   * - one merge or compaction under way when the examination is due
+     - 160 at most
 
 The read and descriptor waits come from a check of every insert and request
 timing that the interface allows on a cycle model of the port, the write
-buffer and both pipelines. Outside merge-scan passes a round of 48 addresses
-takes at most 48 x 45 = 2,160 cycles and 11 cycles for each split. A tail
-split uses the port and the write buffer as an ordinary insert does, so it
-counts as an insert here. Any other split needs a sublist of 16 entries and
-leaves halves of 8 and 9, so a bank holds at most 24 sublists ready to split,
-and every further split needs seven inserts into one sublist or a merge.
-Inserts are at least four cycles apart, and none is in flight during a
-merge-scan pass. The scan passes once per address at most, a pass ends
-after 13 merges because the bank then has more than twelve sublists free,
-and a merge with the compaction before it takes at most 80 cycles. A merge or
-compaction that finds a request's held candidate in one
-of its sublists waits in its commit for 63 cycles at most and then gives up,
-and the scan passes that pair while the candidate is held. Only the held
-candidate's sublist can stop a commit that long, and it belongs to two pairs
-at most, so a pass gives up at most two merges.
+buffer and both pipelines. A due examination goes ahead of the merge scan once
+the time is known, so it waits for the operation under way at most: two reads
+of up to 17 cycles each, up to 15 moves over at most 30 cycles, the 63-cycle
+write wait and the edges between them. The bound takes the reads of an
+operation as long as the scrub's, which the cycle model checked for the scrub
+alone. A split that completes while the read waits delays it by 11 cycles at
+most. The maintenance unit is held by the waiting visit, so no merge or
+reclaim frees a sublist meanwhile, and since busy holds further inserts at two
+free sublists beyond those held, at most 46 splits complete during one wait.
 
 .. list-table::
    :header-rows: 1
 
-   * - part of the round
+   * - part of a visit's interval
      - cycles
-   * - merge-scan passes, 48 x 1,375
-     - 66,000
-   * - visits, 24 splits ready and 624 prepared by merges, and one split for every 32 cycles of their own
-     - (2,160 + 11 x 648) x 32 / 21 = 14,154
-   * - round, and one visit more
-     - 80,154 + 45 = 80,199
+   * - gap, the longer one
+     - 256
+   * - operation under way
+     - 160
+   * - start, read, word and descriptor, with their waits
+     - 2 + 6 + 46 x 11 + 5 = 519
+   * - free addresses passed on the way, one edge each
+     - 47
 
-The longest interval between two visits of one sublist is thus at most 80,199
-cycles, 61% of the 131,056 allowed, however long the next request takes.
+A round of 48 addresses thus takes at most 48 x 982 = 47,136 cycles, and the
+longest interval between two visits of one sublist is at most that and one
+visit more, 48,118 cycles, 37% of the 131,056 allowed, however long the next
+request takes.
 
 Merge scan and reclaim
 ~~~~~~~~~~~~~~~~~~~~~~
 
 While twelve or fewer sublists are free, that is while descriptor
 ``SUBLISTS - 13`` is used, the maintenance unit scans the descriptors for
-neighbours to merge. The scan does not run while an insert is in flight,
-from its effective arrival ``E`` to its completion, so it takes none of the
-cycles that end at edges ``E + 1`` to ``E + 6``. The scrub examines its
-address in those cycles and may start a visit. Reclaims run at any occupancy,
-also between inserts.
+neighbours to merge. The scan and its operations also run while inserts are
+in flight, an insert being in flight from the cycle in which it is in the
+bank's input register to the cycle that ends at its completion ``E + 6``.
+A due scrub examination goes ahead of the scan once the time is known (see
+Scrub). Reclaims run at any occupancy, also between inserts.
 
 A used descriptor with count 0, as it stands after edge ``m``, is reclaimed
 ahead of any scan or scrub step. When the unit is idle after ``m`` and no
@@ -698,20 +709,28 @@ cycles apart, edge ``E + 1`` of each insert can take a reclaim, so a bank
 that takes every insert still reclaims the sublists that its releases
 empty.
 
-The scan keeps an index, 0 after a reset and unchanged while the scan does
-not run. It examines the index in every cycle in which the unit is idle,
-twelve or fewer sublists are free, no insert is in flight, no reclaim is due
-and the scrub has no turn pending. The edge that ends the cycle moves the
-index on, from ``SUBLISTS - 1`` back to 0, or starts an operation. When the
+The scan keeps an index, 0 after a reset and unchanged while the scan does not
+run. It examines the index in every cycle in which the unit is idle, twelve or
+fewer sublists are free, no reclaim is due, no scrub examination is due with
+the time known, no insert's word enters the engine (the engine then shows that
+insert's descriptor) and no insert completes at the edge that ends the cycle.
+The edge that ends the cycle moves the index on, from ``SUBLISTS - 1`` back to
+0, or starts an operation. In a cycle that the scan leaves only to an insert's
+word or completion, the scan keeps its index and the descriptor that it
+examined last, because a scan that started over there would meet the same
+cycles of every later insert. The completion discards that descriptor if it
+completes into it, or splits it or one below the index. When the
 scan examines index ``i`` at edge ``n`` and examined ``i - 1`` at edge
 ``n - 1``, it tests the pair: descriptor ``i - 1`` as it stood after edge
 ``n - 2`` and descriptor ``i`` as it stands after ``n - 1`` qualify when both
 are used, their counts add up to 16 or fewer, and no request protects either
 address. A request protects the sublist of its held candidate and of a
 deferred extract, and the one that it reads from its second search stage to
-its select. The first index examined after any cycle without a scan step
-is tested against nothing, so a scan resumed at index ``i`` does not test the
-pair ``i - 1`` and ``i``.
+its select. A pair also does not qualify while an insert past its search has
+either sublist as its target. Apart from the cycles that the scan keeps, the
+first index examined after any cycle without a scan step is tested against
+nothing, so a scan resumed at index ``i`` does not test the pair ``i - 1``
+and ``i``.
 
 A pair found at edge ``n`` starts an operation at ``n``, and the index steps
 back to ``i - 1``. The first row that applies to the words of the pair
@@ -726,17 +745,20 @@ decides the operation:
    * - the highest valid position of ``i - 1`` below the lowest valid position of ``i``, or either word empty
      - merge
      - ``i - 1`` takes both words' entries, the descriptors above ``i`` move down and the last one takes the address of ``i``
-   * - ``i - 1`` not packed from position 0
+   * - ``i - 1`` not packed from position 0, unless a high compaction of ``i`` alone would make the pair a merge with fewer holes to close than a low compaction
      - low compaction, entries of ``i - 1`` moved down to positions 0 upward
      - ``i - 1``
-   * - ``i - 1`` packed from position 0
+   * - any other
      - high compaction, entries of ``i`` moved up to positions 15 downward
      - ``i``
 
 A compaction closes one hole per edge. Its hole count ``h`` is the number of
 invalid positions below the highest valid entry for a low compaction, and
-above the lowest valid entry for a high one. An operation that starts at
-``n`` takes these edges:
+above the lowest valid entry for a high one. A low compaction alone makes
+the pair a merge when the lowest valid position of ``i`` is at least the
+count of ``i - 1``, a high one when the highest valid position of ``i - 1``
+is below 16 less the count of ``i``. An operation that starts at ``n`` takes
+these edges:
 
 .. list-table::
    :header-rows: 1
@@ -744,37 +766,43 @@ above the lowest valid entry for a high one. An operation that starts at
    * - step
      - edge
    * - first read
-     - ``n + 1``, or the first later edge at which no request read, insert read or drain takes the port
-   * - compaction, descriptor written and word into the write buffer
+     - ``n + 1``, or the first later edge at which no request read, insert read or drain takes the port and the held slot's terms (Sublist engine) are met
+   * - compaction, descriptor written and slot released
      - first read + 3 + ``h``
    * - merge, second read
-     - first read + 2, or later on the same terms as the first read
-   * - merge, descriptors written and word into the write buffer
+     - first read + 2, or later on the same terms as the first read, the held slot excepted
+   * - merge, descriptors written and slot released
      - second read + 2
 
-A merge writes at the edge of the table when it is not edge ``E + 2``,
-``E + 3`` or ``E + 6`` of an insert, and when, in the cycle before it, no
-outcome is in the input register, no extract is deferred, no upper half of a
-split waits, the write buffer has three or more free slots, no request is in
-the input register or its first search stage, no request protects either
-address and no insert past its search and not yet complete has either
-sublist as its target. Otherwise the write waits for such a cycle. The merge
-keeps its first descriptor from its first read on, so it can still write in
-the cycle in which an insert's word enters the engine. That word, an insert
-into either sublist, an extract from either, or a write that has waited 63
-cycles abandons the merge.
+A merge writes at the edge of the table when it is not edge ``E + 6`` of an
+insert, and when, in the cycle before it, no outcome is in the input register,
+no extract is deferred, no upper half of a split waits, the write buffer has
+three or more free slots, no request is in the input register or its first
+search stage, no request protects either address, no insert past its search
+and not yet complete has either sublist as its target, and neither sublist is
+among the positions that an insert in its second search stage can still
+choose. Those are the position that its first stage found and the one above
+it, and, when an insert completed during its search, that insert's position
+and the one above it. The second stage reads its target at once, so such an
+insert would get the old word. Otherwise the write waits for such a cycle. An
+insert in its search stages follows the merge: a target above the removed
+descriptor moves down by one, and a target on it becomes the merged sublist.
+The merge keeps both descriptors from their reads on, with the extracts from
+either sublist that come after them, since the entries keep their positions.
+An insert past its search into either sublist, an insert's word that takes the
+held slot, or a write that has waited 63 cycles abandons the merge.
 
-A compaction writes on the same terms, except that inserts stop it only
-where they meet its word. An insert that arrives before the compaction's
-first step abandons it. One that arrives during the steps ends them at the
-next edge, and the compaction then writes the entries moved so far. Its write
-needs no insert completing at that edge, no insert word entering the engine
-at it, no insert read at it, and no insert between its read and its
-completion with the compaction's sublist as target. An insert word that
-enters the engine, an insert into the sublist or an extract from it, or a
-write that has waited 63 cycles abandons the compaction and discards the
-moves not yet written, so a stop keeps its moves only when the write finds
-its edge before the insert's word enters the engine.
+A compaction writes its descriptor on the same terms for its one sublist. Its
+write also needs no insert completing at that edge, and not the first cycle
+after a deferred extract's write when an insert's word enters the engine,
+because the compaction then writes the minima from its own copy. An insert
+past its search into the sublist, an extract from it after the compaction's
+read, an insert's word that takes the held slot, or a write that has waited 63
+cycles abandons the compaction and discards its moves.
+
+The positions of an operation follow the splits that complete while it runs,
+as a reclaim's do: a split below the operation's first sublist moves both of
+its positions up by one.
 
 After an abandoned operation the unit is idle and the scan resumes at
 ``i - 1``.
@@ -789,17 +817,11 @@ lowest entries, followed by a second word of 9 entries packed from position
 compaction (``h`` = 7) and the merge. Without traffic they write at
 ``n + 6``, ``n + 20`` and ``n + 28``.
 
-Index ``SUBLISTS - 1`` ends a pass, and the scrub then has one turn. From the
-next edge on it examines one address per edge, passing free ones, until it
-starts a visit, and the scan examines index 0 two edges after that visit
-ends at its descriptor edge, or at its word edge when an insert ended it. If
-the scrub's counter is not 0 after the edge of index ``SUBLISTS - 1``, the
-turn is dropped and the scan examines index 0 two edges after that index.
-In a bank without traffic and with no pair to merge, a pass that examines
-index 0 at edge ``P`` examines index 47 at ``P + 47``. The turn passes ``f``
-free addresses from ``P + 48`` on, starts its visit at ``P + 48 + f`` and
-writes the descriptor at ``P + 51 + f``, and the next pass examines index 0
-at ``P + 53 + f``.
+Index ``SUBLISTS - 1`` is followed by index 0. In a bank without traffic and
+with no pair to merge, the scan examines one index per edge, except at the
+edges that the scrub's examinations take, one for each free address passed and
+four for a visit from its start to its descriptor edge, every 35 edges once
+the addresses in use are reached.
 
 The up link shows the engine's changes at these edges, each pulse lasting
 one cycle:
@@ -870,14 +892,16 @@ more, which takes at least ``17 * u / 2`` entries for even ``u`` and
      - 527
      - 512
 
-The fewest entries are above the limit for every even ``SUBLISTS`` from 48
-to 64 and every odd one from 51, and equal to it for 49. A busy bank below its
+The fewest entries are above the limit for every even ``SUBLISTS`` from 48 to
+64 and every odd one from 51, and equal to it for 49. A busy bank below its
 limit therefore always holds a mergeable pair, and its own merge scan frees a
 sublist without waiting for a release. Once the top has stopped, its last
-insert completes within 14 cycles. The scan then reaches the pair within one
-pass and the scrub turn after it, at most ``SUBLISTS`` + 83 cycles, and the
-merge with its compactions writes within 80 cycles more, so ``up_busy``
-falls within 250 cycles. Three cases fall outside this bound:
+insert completes within 14 cycles. The scan then reaches the pair within
+``SUBLISTS`` of its own steps, and the scrub takes at most four of every 35
+cycles and passes at most two free addresses at a time, which adds 16 cycles
+at most. The merge with its compactions writes within 80 cycles more and waits
+for one scrub visit of 45 cycles at most, so ``up_busy`` falls within 14 + 48
++ 16 + 80 + 45 = 203 cycles, within the 250 cycles of the interface. Two cases fall outside this bound:
 
 * A request whose held candidate lies in the only mergeable pair protects
   it. The merge waits up to 63 cycles for the candidate's outcome, and the
@@ -885,24 +909,19 @@ falls within 250 cycles. Three cases fall outside this bound:
   long as requests keep finding their candidate there and other banks win.
 * At 49 sublists a bank that holds exactly its limit of 392 entries can have
   no mergeable pair, and stays busy until it releases an entry.
-* Merges and compactions start only while no insert is in flight, and an
-  insert is in flight for the cycles that end at ``E + 1`` to ``E + 6``. A
-  bank that takes every insert, one every four cycles, therefore merges
-  nothing while that lasts. Rising ranks go to its last sublist, and each
-  tail split leaves that sublist full, so a stream of rising ranks into an
-  empty bank of 48 sublists, or one whose sublists are full, reaches the
-  entry limit of 384 in 24 full sublists without busy. New ranks that fall
-  inside full sublists split them into halves, and a stream of those into
-  one bank can use up its free sublists before the limit. The top's enqueues
-  then pause until the bank's merges
-  have freed sublists.
+* A run of inserts that each split a sublist, one every four cycles while
+  requests also come every four cycles, books every edge of the sublist
+  port: the request read, the insert read and the two drains of each split.
+  No merge reads until the run ends. A run of more splits than the free
+  sublists beyond the two spare ones makes the bank busy below its limit,
+  and it stays busy until its merges have freed sublists after the run.
 
 The merge scan starts while twelve or fewer sublists are free, well ahead of
-busy, so that busy is rare in ordinary traffic. Every pass of the merge scan
-ends with one turn of the scrub, which lasts until the scrub has passed the
-free addresses and visited one sublist (see Merge scan and reclaim).
-``enq_ready`` stays low while any bank is busy, and ``STALL_COUNT`` counts
-those cycles. Busy never holds a dequeue request.
+busy, and its merges and compactions go on while inserts are in flight, so a
+bank that takes every insert, one every four cycles, frees sublists as its
+splits use them and busy is rare in ordinary traffic. ``enq_ready`` stays low
+while any bank is busy, and ``STALL_COUNT`` counts those cycles. Busy never
+holds a dequeue request.
 
 Cells by unit
 ~~~~~~~~~~~~~

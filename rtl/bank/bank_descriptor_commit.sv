@@ -15,7 +15,8 @@ module bank_descriptor_commit
 
   // background operations
   input  descriptor_t                                  engine_descriptor,
-  input  logic [ENTRIES_PER_SUBLIST-1:0]               engine_valid,
+  input  logic                                         insert_arrives,
+  input  logic [ENTRIES_PER_SUBLIST-1:0]               work_valid,
   input  logic                                         merge_commit,
   input  logic                                         reclaim_commit,
   input  logic                                         write_commit,
@@ -89,6 +90,8 @@ module bank_descriptor_commit
       primary.min_rank = (first_mask != '0) ? first_rank : second_rank;
       primary.min_eligibility = eligibility_merge(first_eligibility, first_mask != '0,
                                                   second_eligibility, second_mask != '0, time_now, time_known);
+      // the second sublist's minimum now waits for the first one's scrub visit
+      if (time_known) primary.min_eligibility = raise_eligibility(primary.min_eligibility, time_now);
       tail_address = second_address;
       take_primary = operation_target;
       for (int d = 0; d < SUBLISTS; d++) begin
@@ -104,7 +107,14 @@ module bank_descriptor_commit
       if (scrub) begin
         primary.min_eligibility = raise_eligibility(engine_descriptor.min_eligibility, time_now);
       end else begin
-        primary.mask = engine_valid;
+        // a compaction keeps the minima, taken from a copy when an insert's word holds the engine descriptor
+        primary.used = 1'b1;
+        primary.address = first_address;
+        primary.mask = work_valid;
+        if (insert_arrives) begin
+          primary.min_rank = first_rank;
+          primary.min_eligibility = first_eligibility;
+        end
       end
       take_primary = operation_target;
     end else if (deferred_valid) begin

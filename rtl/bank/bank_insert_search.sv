@@ -22,9 +22,11 @@ module bank_insert_search
   input  logic [RANK_W-1:0]                       commit_lower_rank,
   input  logic [RANK_W-1:0]                       commit_upper_rank,
 
-  // descriptor removed by a reclaim or merge of this edge
+  // descriptor removed by a reclaim or merge of this edge, a merge's entries going to the one below
   input  logic                                    remove,
   input  logic [INDEX_W-1:0]                      remove_index,
+  input  logic                                    merge,
+  input  logic [SUBLIST_ADDR_W-1:0]               merge_address,
 
   // sublist store port
   input  logic                                    request_read,
@@ -39,6 +41,7 @@ module bank_insert_search
   output logic [1:0]                              pipeline_count,
   output logic                                    searching,
   output logic                                    target_valid,
+  output logic [SUBLISTS-1:0]                     target_options,
   output logic                                    insert_valid,
   output logic                                    insert_read_done,
   output logic                                    insert_complete,
@@ -122,8 +125,12 @@ module bank_insert_search
 
   always_ff @(posedge clk) begin
     stage2_entry <= stage1_entry;
-    stage2_index <= stage1_last;
+    stage2_index <= (merge && stage1_last >= remove_index) ? stage1_last - INDEX_W'(1) : stage1_last;
     stage2_commit <= stage1_commit.valid ? stage1_commit : commit_view;
+    // a merge never takes the sublist of an insert that completed during this search, only its position
+    if (merge && stage1_commit.valid && stage1_commit.index > remove_index) begin
+      stage2_commit.index <= stage1_commit.index - INDEX_W'(1);
+    end
     stage2_relaunch <= stage1_relaunch;
   end
 
@@ -194,6 +201,10 @@ module bank_insert_search
       insert_entry <= stage2_entry;
       insert_index <= (remove && target_index > remove_index) ? target_index - INDEX_W'(1) : target_index;
       insert_address <= target_address;
+      if (merge && target_index == remove_index) begin
+        insert_index <= target_index - INDEX_W'(1);
+        insert_address <= merge_address;
+      end
       insert_relaunch <= stage2_relaunch;
     end else if (remove && insert_index > remove_index) begin
       insert_index <= insert_index - INDEX_W'(1);
@@ -204,6 +215,17 @@ module bank_insert_search
   assign pipeline_count = 2'(stage1_valid) + 2'(stage2_valid) + 2'(insert_valid);
   assign searching = stage1_valid;
   assign target_valid = stage2_valid;
+
+  // every position that the second stage can choose, from its registers alone
+  always_comb begin
+    target_options = '0;
+    if (stage2_valid) begin
+      target_options = one_hot(stage2_index) | (one_hot(stage2_index) << 1);
+      if (stage2_commit.valid) begin
+        target_options = target_options | one_hot(stage2_commit.index) | (one_hot(stage2_commit.index) << 1);
+      end
+    end
+  end
   assign insert_complete = insert_valid && insert_age == 3'd5;
   assign complete_next = insert_valid && insert_age == 3'd4;
   assign insert_time = time_now + TIME_W'(6) - TIME_W'(insert_age);

@@ -23,11 +23,19 @@ module bank_store_port
   input  word_t                     commit_lower_word,
   input  word_t                     commit_upper_word,
   input  logic [SUBLIST_ADDR_W-1:0] tail_address,
-  input  logic                      maintenance_write,
+  input  logic                      scrub_push,
   input  logic [SUBLIST_ADDR_W-1:0] maintenance_write_address,
-  input  word_t                     engine_word,
-  input  logic                      scrub_write,
   input  word_t                     raised_word,
+
+  // the word of a merge or compaction, held in the buffer's last slot
+  input  logic                           hold_push,
+  input  logic [ENTRIES_PER_SUBLIST-1:0] hold_entry_load,
+  input  logic                           hold_step,
+  input  logic                           hold_release,
+  input  logic                           hold_drop,
+  output logic                           hold_free,
+  output logic                           hold_lost,
+  output word_t                          hold_word,
 
   output logic [WORD_W-1:0]         read_word,
   output logic                      read_for_engine,
@@ -83,6 +91,14 @@ module bank_store_port
     .push_word       (push_word),
     .push_late       (upper_pending),
     .push_slot       (push_slot),
+    .hold_push       (hold_push),
+    .traffic_push    (upper_pending || commit),
+    .hold_entry_load (hold_entry_load),
+    .hold_release    (hold_release),
+    .hold_drop       (hold_drop),
+    .hold_free       (hold_free),
+    .hold_lost       (hold_lost),
+    .hold_word       (hold_word),
     .drain           (drain),
     .drain_ready     (drain_ready),
     .drain_address   (drain_address),
@@ -146,6 +162,7 @@ module bank_store_port
   // the upper half of a split is pushed one cycle later from the engine registers, which still hold it
   assign upper_hit = upper_pending && newest_address == upper_address;
 
+  // a compaction step takes the shifted word in a cycle without an insert commit
   always_comb begin
     push = 1'b0;
     push_address = commit_address;
@@ -156,12 +173,11 @@ module bank_store_port
       push_word = commit_upper_word;
     end else if (commit) begin
       push = 1'b1;
-    end else if (maintenance_write) begin
-      push = 1'b1;
+    end else if (!hold_step) begin
+      // a merge's second word reaches the held slot the same way, without a push
+      push = scrub_push || hold_push;
       push_address = maintenance_write_address;
-      push_word = engine_word;
-      // the scrub pushes the word in the cycle in which it arrives, so the engine may hold an insert meanwhile
-      if (scrub_write) push_word = raised_word;
+      push_word = raised_word;
     end
   end
 
@@ -186,7 +202,9 @@ module bank_store_port
   always @(posedge clk) begin
     if (!rst_n) begin
       reset_seen <= 1'b1;
-    end else if (reset_seen && ((push && push_slot == '0) || (maintenance_write && (upper_pending || commit)))) begin
+    end else if (reset_seen && ((push && push_slot == '0)
+                                || ((scrub_push || hold_push || hold_entry_load != '0) && (upper_pending || commit))
+                                || (hold_release && hold_lost))) begin
       $error("sched_bank: a word for the sublist store was lost to a full write buffer or a busy push");
     end
   end

@@ -41,20 +41,16 @@ module bank_sublist_engine
   input  logic [TIME_W-1:0]                            record_rest_eligibility,
   input  logic                                         extract_now,
 
-  // background operations
+  // background operation, whose compaction shifts its word held in the write buffer
   input  logic [INDEX_W-1:0]                           probe_index,
-  input  logic                                         compact_low,
   input  logic                                         step_active,
-  input  logic                                         first_arrives,
-  input  logic                                         second_arrives,
-  input  logic [POSITION_W-1:0]                        first_last_slot,
-  input  logic                                         abandon,
-  output logic                                         step_done,
+  input  word_t                                        hold_word,
+  input  logic [ENTRIES_PER_SUBLIST-1:0]               work_valid,
+  input  logic                                         compact_low,
+  input  logic [4:0]                                   step_hole,
 
   output logic                                         insert_arrives,
   output descriptor_t                                  engine_descriptor,
-  output word_t                                        engine_word,
-  output logic [ENTRIES_PER_SUBLIST-1:0]               engine_valid,
 
   // insert commit
   output move_t                                        move,
@@ -204,54 +200,33 @@ module bank_sublist_engine
     move_time <= insert_time;
   end
 
-  // compaction step
-  logic [4:0] step_hole;
+  // the insert's target as its commit sees it
+  logic [ENTRIES_PER_SUBLIST-1:0] current_mask;
+
+  assign record_here = record_valid && record_address == insert_address && !move_bound[4];
+  assign extract_here = extract_now && record_address == insert_address;
+  assign no_free = move_split && used[SUBLISTS-1];
+
   always_comb begin
-    logic above;
-    logic below;
-    logic [ENTRIES_PER_SUBLIST-1:0] gap_low;
-    logic [ENTRIES_PER_SUBLIST-1:0] gap_high;
-    above = 1'b0;
-    below = 1'b0;
-    for (int j = ENTRIES_PER_SUBLIST - 1; j >= 0; j--) begin
-      gap_low[j] = !engine_valid[j] && above;
-      above = above || engine_valid[j];
-    end
-    for (int j = 0; j < ENTRIES_PER_SUBLIST; j++) begin
-      gap_high[j] = !engine_valid[j] && below;
-      below = below || engine_valid[j];
-    end
-    step_hole = '0;
-    if (compact_low) begin
-      step_done = gap_low == '0;
-      for (int j = ENTRIES_PER_SUBLIST - 1; j >= 0; j--) begin
-        if (gap_low[j]) step_hole = 5'(j);
-      end
-    end else begin
-      step_done = gap_high == '0;
-      for (int j = 0; j < ENTRIES_PER_SUBLIST; j++) begin
-        if (gap_high[j]) step_hole = 5'(j);
-      end
-    end
+    current_mask = target.mask;
+    if (extract_here) current_mask = current_mask & ~(ENTRIES_PER_SUBLIST'(1) << record_position);
   end
 
-  // shift network
+  // shift network, on the insert's word or the held word of a compaction
+  word_t                          engine_word;
+  word_t                          source_word;
   logic                           shift_up;
   logic [4:0]                     shift_low;
   logic [4:0]                     shift_high;
   logic                           shift_new_valid;
   logic [ENTRIES_PER_SUBLIST-1:0] shift_valid;
-  logic [ENTRIES_PER_SUBLIST-1:0] current_mask;
   extended_word_t                 shifted_word;
   logic [ENTRIES_PER_SUBLIST:0]   shifted_valid;
 
   always_comb begin
-    record_here = record_valid && record_address == insert_address && !move_bound[4];
-    extract_here = extract_now && record_address == insert_address;
-    current_mask = target.mask;
-    if (extract_here) current_mask = current_mask & ~(ENTRIES_PER_SUBLIST'(1) << record_position);
+    source_word = step_active ? hold_word : engine_word;
     if (step_active) begin
-      shift_valid = engine_valid;
+      shift_valid = work_valid;
       shift_new_valid = 1'b0;
       shift_up = !compact_low;
       shift_low = compact_low ? step_hole : 5'd0;
@@ -270,11 +245,11 @@ module bank_sublist_engine
       logic previous_valid;
       entry_t next_entry;
       logic next_valid;
-      own_entry = (j < ENTRIES_PER_SUBLIST) ? engine_word[(j < ENTRIES_PER_SUBLIST) ? j : 0] : '0;
+      own_entry = (j < ENTRIES_PER_SUBLIST) ? source_word[(j < ENTRIES_PER_SUBLIST) ? j : 0] : '0;
       own_valid = (j < ENTRIES_PER_SUBLIST) ? shift_valid[(j < ENTRIES_PER_SUBLIST) ? j : 0] : 1'b0;
-      previous_entry = (j > 0) ? engine_word[(j > 0) ? j - 1 : 0] : '0;
+      previous_entry = (j > 0) ? source_word[(j > 0) ? j - 1 : 0] : '0;
       previous_valid = (j > 0) ? shift_valid[(j > 0) ? j - 1 : 0] : 1'b0;
-      next_entry = (j < ENTRIES_PER_SUBLIST - 1) ? engine_word[(j < ENTRIES_PER_SUBLIST - 1) ? j + 1 : 0] : '0;
+      next_entry = (j < ENTRIES_PER_SUBLIST - 1) ? source_word[(j < ENTRIES_PER_SUBLIST - 1) ? j + 1 : 0] : '0;
       next_valid = (j < ENTRIES_PER_SUBLIST - 1) ? shift_valid[(j < ENTRIES_PER_SUBLIST - 1) ? j + 1 : 0] : 1'b0;
       shifted_word[j] = own_entry;
       shifted_valid[j] = own_valid;
@@ -332,7 +307,6 @@ module bank_sublist_engine
     move.bound = move_bound;
     move.entry = insert_entry;
     old_mask = current_mask;
-    no_free = move_split && used[SUBLISTS-1];
 
     // ordinary insert
     if (extract_here) begin
@@ -467,56 +441,23 @@ module bank_sublist_engine
     end
   end
 
-  // engine word register
-  logic [ENTRIES_PER_SUBLIST-1:0] slot_load;
-  word_t                          word_next;
-  logic                           valid_load;
-  logic [ENTRIES_PER_SUBLIST-1:0] valid_next;
-
-  always_comb begin
-    slot_load = '0;
-    word_next = raised_word;
-    valid_load = 1'b0;
-    valid_next = engine_descriptor.mask;
-    if (word_arrives) begin
-      slot_load = '1;
-    end else if (first_arrives) begin
-      slot_load = '1;
-      valid_load = 1'b1;
-    end else if (second_arrives) begin
-      for (int j = 0; j < ENTRIES_PER_SUBLIST; j++) begin
-        slot_load[j] = POSITION_W'(j) > first_last_slot || engine_valid == '0;
-      end
-    end else if (step_active && !abandon && !step_done) begin
-      slot_load = '1;
-      word_next = shifted_word[ENTRIES_PER_SUBLIST-1:0];
-      valid_load = 1'b1;
-      valid_next = shifted_valid[ENTRIES_PER_SUBLIST-1:0];
-    end
-  end
-
+  // engine word register, loaded only by inserts
   for (genvar j = 0; j < ENTRIES_PER_SUBLIST; j++) begin : g_slot
     logic   slot_clk;
     entry_t slot_q;
 
     clock_gate u_gate (
       .clk        (clk),
-      .enable     (slot_load[j]),
+      .enable     (word_arrives),
       .test_enable(scan_en),
       .gated_clk  (slot_clk)
     );
 
     always_ff @(posedge slot_clk) begin
-      slot_q <= word_next[j];
+      slot_q <= raised_word[j];
     end
 
     assign engine_word[j] = slot_q;
-  end
-
-  always_ff @(posedge clk) begin
-    if (valid_load) begin
-      engine_valid <= valid_next;
-    end
   end
 
 endmodule

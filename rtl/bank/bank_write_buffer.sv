@@ -13,6 +13,16 @@ module bank_write_buffer
   input  logic                       push_late,
   output logic [SLOTS-1:0]           push_slot,
 
+  // the last slot can be held for a merge or compaction, unseen by lookups and drains until released
+  input  logic                           hold_push,
+  input  logic                           traffic_push,
+  input  logic [ENTRIES_PER_SUBLIST-1:0] hold_entry_load,
+  input  logic                           hold_release,
+  input  logic                           hold_drop,
+  output logic                           hold_free,
+  output logic                           hold_lost,
+  output logic [WORD_W-1:0]              hold_word,
+
   input  logic                       drain,
   output logic                       drain_ready,
   output logic [SUBLIST_ADDR_W-1:0]  drain_address,
@@ -33,25 +43,45 @@ module bank_write_buffer
 );
 
   localparam int AGE_W = 4;
+  localparam int HOLD = SLOTS - 1;
 
   logic [SLOTS-1:0]                     valid;
+  logic [SLOTS-1:0]                     visible;
+  logic                                 held;
   logic [SLOTS-1:0][SUBLIST_ADDR_W-1:0] address;
   logic [SLOTS-1:0][AGE_W-1:0]          age;
   logic [SLOTS-1:0][WORD_W-1:0]         word;
   logic [SLOTS-1:0]                     drain_slot;
 
-  // first free slot
+  always_comb begin
+    visible = valid;
+    visible[HOLD] = valid[HOLD] && !held;
+  end
+
+  // first free slot for an insert's word, the held slot only when no other is free
   always_comb begin
     logic taken;
     push_slot = '0;
     taken = 1'b0;
     for (int s = 0; s < SLOTS; s++) begin
-      if (!valid[s] && !taken) begin
+      if (!visible[s] && !taken) begin
         push_slot[s] = 1'b1;
         taken = 1'b1;
       end
     end
   end
+
+  // the maintenance word goes into the last slot, which is free whenever it is pushed
+  logic [SLOTS-1:0] write_slot;
+
+  always_comb begin
+    write_slot = push_slot;
+    if (hold_push) write_slot = SLOTS'(1) << HOLD;
+  end
+
+  assign hold_free = !valid[HOLD];
+  // an insert's word takes the held slot when every other slot is in use
+  assign hold_lost = held && traffic_push && (&visible[HOLD-1:0]);
 
   // the oldest copy leaves first, and not before three cycles after its commit
   always_comb begin
@@ -60,14 +90,14 @@ module bank_write_buffer
     oldest = '0;
     found = 1'b0;
     for (int s = 0; s < SLOTS; s++) begin
-      if (valid[s] && (!found || age[s] > oldest)) begin
+      if (visible[s] && (!found || age[s] > oldest)) begin
         oldest = age[s];
         found = 1'b1;
       end
     end
     drain_slot = '0;
     for (int s = 0; s < SLOTS; s++) begin
-      if (valid[s] && age[s] == oldest && drain_slot == '0) begin
+      if (visible[s] && age[s] == oldest && drain_slot == '0) begin
         drain_slot[s] = 1'b1;
       end
     end
@@ -91,12 +121,12 @@ module bank_write_buffer
     snapshot_age = '1;
     newest_age = '1;
     for (int s = 0; s < SLOTS; s++) begin
-      if (valid[s] && address[s] == snapshot_address && age[s] >= AGE_W'(2)
+      if (visible[s] && address[s] == snapshot_address && age[s] >= AGE_W'(2)
           && (!snapshot_hit || age[s] < snapshot_age)) begin
         snapshot_hit = 1'b1;
         snapshot_age = age[s];
       end
-      if (valid[s] && address[s] == newest_address && (!newest_hit || age[s] < newest_age)) begin
+      if (visible[s] && address[s] == newest_address && (!newest_hit || age[s] < newest_age)) begin
         newest_hit = 1'b1;
         newest_age = age[s];
       end
@@ -104,11 +134,11 @@ module bank_write_buffer
     snapshot_slot = '0;
     newest_slot = '0;
     for (int s = 0; s < SLOTS; s++) begin
-      if (snapshot_hit && valid[s] && address[s] == snapshot_address && age[s] == snapshot_age
+      if (snapshot_hit && visible[s] && address[s] == snapshot_address && age[s] == snapshot_age
           && snapshot_slot == '0) begin
         snapshot_slot[s] = 1'b1;
       end
-      if (newest_hit && valid[s] && address[s] == newest_address && age[s] == newest_age && newest_slot == '0) begin
+      if (newest_hit && visible[s] && address[s] == newest_address && age[s] == newest_age && newest_slot == '0) begin
         newest_slot[s] = 1'b1;
       end
     end
@@ -126,7 +156,7 @@ module bank_write_buffer
   always_comb begin
     free_slots = '0;
     for (int s = 0; s < SLOTS; s++) begin
-      free_slots = free_slots + {{($clog2(SLOTS+1)-1){1'b0}}, !valid[s]};
+      free_slots = free_slots + {{($clog2(SLOTS+1)-1){1'b0}}, !visible[s]};
     end
   end
 
@@ -137,7 +167,7 @@ module bank_write_buffer
       address <= '0;
     end else begin
       for (int s = 0; s < SLOTS; s++) begin
-        if (push && push_slot[s]) begin
+        if (push && write_slot[s]) begin
           valid[s] <= 1'b1;
           age[s] <= push_late ? AGE_W'(1) : '0;
           address[s] <= push_address;
@@ -145,7 +175,12 @@ module bank_write_buffer
           if (drain && drain_slot[s]) begin
             valid[s] <= 1'b0;
           end
-          if (age[s] != '1) begin
+          if (s == HOLD && hold_drop && held) begin
+            valid[s] <= 1'b0;
+          end
+          if (s == HOLD && hold_release) begin
+            age[s] <= '0;
+          end else if (age[s] != '1) begin
             age[s] <= age[s] + AGE_W'(1);
           end
         end
@@ -153,13 +188,24 @@ module bank_write_buffer
     end
   end
 
-  for (genvar s = 0; s < SLOTS; s++) begin : g_slot
+  // a released word counts as pushed at its release
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      held <= 1'b0;
+    end else if (hold_push) begin
+      held <= 1'b1;
+    end else if (hold_release || hold_drop || hold_lost) begin
+      held <= 1'b0;
+    end
+  end
+
+  for (genvar s = 0; s < HOLD; s++) begin : g_slot
     logic              slot_clk;
     logic [WORD_W-1:0] word_q;
 
     clock_gate u_gate (
       .clk        (clk),
-      .enable     (push && push_slot[s]),
+      .enable     (push && write_slot[s]),
       .test_enable(scan_en),
       .gated_clk  (slot_clk)
     );
@@ -170,5 +216,26 @@ module bank_write_buffer
 
     assign word[s] = word_q;
   end
+
+  // the held slot also takes single entries
+  for (genvar j = 0; j < ENTRIES_PER_SUBLIST; j++) begin : g_hold_entry
+    logic               entry_clk;
+    logic [ENTRY_W-1:0] entry_q;
+
+    clock_gate u_gate (
+      .clk        (clk),
+      .enable     ((push && write_slot[HOLD]) || hold_entry_load[j]),
+      .test_enable(scan_en),
+      .gated_clk  (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      entry_q <= push_word[j*ENTRY_W +: ENTRY_W];
+    end
+
+    assign word[HOLD][j*ENTRY_W +: ENTRY_W] = entry_q;
+  end
+
+  assign hold_word = word[HOLD];
 
 endmodule

@@ -177,6 +177,7 @@ module sched_bank
   logic [1:0]                           insert_count;
   logic                                 insert_searching;
   logic                                 insert_target_valid;
+  logic [SUBLISTS-1:0]                  insert_target_options;
   logic                                 remove;
   logic [INDEX_W-1:0]                   remove_index;
   logic                                 insert_valid;
@@ -199,9 +200,7 @@ module sched_bank
   // sublist engine
   logic                                 insert_arrives;
   descriptor_t                          engine_descriptor;
-  word_t                                engine_word;
-  logic [ENTRIES_PER_SUBLIST-1:0]       engine_valid;
-  logic                                 step_done;
+  logic [ENTRIES_PER_SUBLIST-1:0]       work_valid;
   move_t                                move;
   logic                                 tail_split;
   logic                                 history_tail_split;
@@ -226,16 +225,21 @@ module sched_bank
   logic [SUBLIST_ADDR_W-1:0]            maintenance_read_address;
   logic                                 maintenance_granted;
   logic                                 scrub;
-  logic                                 compact_low;
   logic                                 step_active;
-  logic                                 first_arrives;
-  logic                                 second_arrives;
-  logic [POSITION_W-1:0]                first_last_slot;
-  logic                                 abandon;
+  logic                                 step_write;
+  logic                                 compact_low;
+  logic [4:0]                           step_hole;
+  word_t                                hold_word;
+  logic                                 hold_push;
+  logic [ENTRIES_PER_SUBLIST-1:0]       hold_entry_load;
+  logic                                 hold_release;
+  logic                                 hold_drop;
+  logic                                 hold_free;
+  logic                                 hold_lost;
   logic                                 merge_commit;
   logic                                 reclaim_commit;
   logic                                 write_commit;
-  logic                                 word_commit;
+  logic                                 scrub_push;
   logic [INDEX_W-1:0]                   operation_index;
   logic [SUBLIST_ADDR_W-1:0]            first_address;
   logic [SUBLIST_ADDR_W-1:0]            second_address;
@@ -436,6 +440,8 @@ module sched_bank
     .commit_upper_rank(descriptor_upper.min_rank),
     .remove           (remove),
     .remove_index     (remove_index),
+    .merge            (merge_commit),
+    .merge_address    (first_address),
     .request_read     (stage2_valid),
     .request_next     (stage1_valid),
     .drain_ready      (drain_ready),
@@ -447,6 +453,7 @@ module sched_bank
     .pipeline_count   (insert_count),
     .searching        (insert_searching),
     .target_valid     (insert_target_valid),
+    .target_options   (insert_target_options),
     .insert_valid     (insert_valid),
     .insert_read_done (insert_read_done),
     .insert_complete  (insert_complete),
@@ -477,14 +484,20 @@ module sched_bank
     .commit                   (commit),
     .commit_split             (move.split && !tail_split),
     .commit_address           (tail_split ? address[SUBLISTS-1] : insert_address),
-    .commit_lower_word        (tail_split ? word_upper : word_lower),
+    .commit_lower_word        ((tail_split && !step_active) ? word_upper : word_lower),
     .commit_upper_word        (word_upper),
     .tail_address             (address[SUBLISTS-1]),
-    .maintenance_write        (word_commit),
+    .scrub_push               (scrub_push),
     .maintenance_write_address(first_address),
-    .engine_word              (engine_word),
-    .scrub_write              (scrub),
     .raised_word              (raised_word),
+    .hold_push                (hold_push),
+    .hold_entry_load          (hold_entry_load),
+    .hold_step                (step_write),
+    .hold_release             (hold_release),
+    .hold_drop                (hold_drop),
+    .hold_free                (hold_free),
+    .hold_lost                (hold_lost),
+    .hold_word                (hold_word),
     .read_word                (read_word),
     .read_for_engine          (read_for_engine),
     .drain_ready              (drain_ready),
@@ -523,17 +536,13 @@ module sched_bank
     .record_rest_eligibility(record_rest_eligibility),
     .extract_now            (extract_now),
     .probe_index            (probe_index),
-    .compact_low            (compact_low),
     .step_active            (step_active),
-    .first_arrives          (first_arrives),
-    .second_arrives         (second_arrives),
-    .first_last_slot        (first_last_slot),
-    .abandon                (abandon),
-    .step_done              (step_done),
+    .hold_word              (hold_word),
+    .work_valid             (work_valid),
+    .compact_low            (compact_low),
+    .step_hole              (step_hole),
     .insert_arrives         (insert_arrives),
     .engine_descriptor      (engine_descriptor),
-    .engine_word            (engine_word),
-    .engine_valid           (engine_valid),
     .move                   (move),
     .no_free                (no_free),
     .extract_here           (extract_here),
@@ -558,11 +567,11 @@ module sched_bank
     .external_insert     (external_insert),
     .park_launch         (park_launch),
     .insert_busy         (insert_busy),
-    .insert_reading      (insert_read),
     .insert_holding      (insert_valid),
     .insert_address      (insert_address),
     .insert_searching    (insert_searching),
     .insert_target_valid (insert_target_valid),
+    .insert_target_options(insert_target_options),
     .insert_arrives      (insert_arrives),
     .insert_commit_next  (commit_next),
     .insert_commit       (commit),
@@ -579,8 +588,13 @@ module sched_bank
     .free_slots          (free_slots),
     .record_valid        (record_valid),
     .record_address      (record_address),
+    .record_position     (record_position),
+    .record_rest_rank    (record_rest_rank),
+    .record_rest_eligibility(record_rest_eligibility),
     .deferred_valid      (deferred_valid),
     .deferred_address    (deferred_address),
+    .deferred_rank       (deferred_rank),
+    .deferred_eligibility(deferred_eligibility),
     .stage1_held_valid   (stage1_held_valid),
     .stage1_held_address (stage1_held_address),
     .stage2_valid        (stage2_valid),
@@ -594,22 +608,26 @@ module sched_bank
     .address             (address),
     .mask                (mask),
     .engine_descriptor   (engine_descriptor),
-    .step_done           (step_done),
     .read_granted        (maintenance_granted),
+    .hold_free           (hold_free),
+    .hold_lost           (hold_lost),
     .probe_index         (probe_index),
     .read_request        (maintenance_read),
     .read_request_address(maintenance_read_address),
     .scrub               (scrub),
-    .compact_low         (compact_low),
+    .hold_push           (hold_push),
+    .hold_entry_load     (hold_entry_load),
     .step_active         (step_active),
-    .first_arrives       (first_arrives),
-    .second_arrives      (second_arrives),
-    .first_last_slot     (first_last_slot),
-    .abandon             (abandon),
+    .step_write          (step_write),
+    .compact_low         (compact_low),
+    .step_hole           (step_hole),
+    .work_valid          (work_valid),
+    .hold_release        (hold_release),
+    .hold_drop           (hold_drop),
     .merge_commit        (merge_commit),
     .reclaim_commit      (reclaim_commit),
     .write_commit        (write_commit),
-    .word_commit         (word_commit),
+    .scrub_push          (scrub_push),
     .remove              (remove),
     .remove_index        (remove_index),
     .operation_index     (operation_index),
@@ -633,7 +651,8 @@ module sched_bank
     .descriptor_lower       (descriptor_lower),
     .descriptor_upper       (descriptor_upper),
     .engine_descriptor      (engine_descriptor),
-    .engine_valid           (engine_valid),
+    .insert_arrives         (insert_arrives),
+    .work_valid             (work_valid),
     .merge_commit           (merge_commit),
     .reclaim_commit         (reclaim_commit),
     .write_commit           (write_commit),

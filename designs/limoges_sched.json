@@ -81,8 +81,8 @@
       "+test=onebank +seed=3 +then=rising_stream",
       "+test=full +seed=4 +then=busy_idle",
       "+test=windows +seed=5",
-      "+test=pairs +seed=6",
-      "+test=duplicates +seed=7",
+      "+test=pairs +seed=6 +then=ceiling_stream",
+      "+test=duplicates +seed=7 +then=onebank_shaped",
       "+test=resets +seed=8",
       "+test=reset_start +seed=9 +verilator+rand+reset+2 +verilator+seed+9",
       "+test=mixed +seed=10",

@@ -38,6 +38,9 @@ module limoges_sched_tb;
   localparam int SHAPED_WINDOW = 100000;
   localparam int SHAPED_SPAN = 20000;
   localparam real RATE_GOAL_MOPS = 225.0;
+  localparam int ONEBANK_SETTLE = 2000;
+  localparam int ONEBANK_WINDOW = 16000;
+  localparam int ONEBANK_WINDOWS = 4;
 
   typedef struct {
     int flow;
@@ -2999,12 +3002,12 @@ module limoges_sched_tb;
     endtask
 
     // weight from 0 to 255, and every eighth flow unshaped
-    task automatic shape_flow(int flow);
+    task automatic shape_flow(int flow, int top_rate);
       int weight = rng.range(0, 255);
       if (flow % 8 == 0) begin
         set_weight(flow, weight);
       end else begin
-        configure_flow(flow, weight, rng.range(1, 320));
+        configure_flow(flow, weight, rng.range(1, top_rate));
       end
     endtask
 
@@ -3040,7 +3043,7 @@ module limoges_sched_tb;
       model.allow_busy = 1'b1;
       shaped_pool.delete();
       for (int f = 0; f < backlog + 96; f++) begin
-        shape_flow(f);
+        shape_flow(f, 320);
         shaped_pool.push_back(f);
       end
       for (int b = 0; b < BANKS; b++) begin
@@ -3054,7 +3057,7 @@ module limoges_sched_tb;
       fork
         begin
           for (int f = shaped_pool.size(); f < FLOWS && feeding; f++) begin
-            shape_flow(f);
+            shape_flow(f, 320);
             shaped_pool.push_back(f);
           end
           $display("note: %s: %0d flows configured by cycle %0d", test_name, shaped_pool.size(), cycle);
@@ -3133,6 +3136,315 @@ module limoges_sched_tb;
       quiesce();
       check_counters(1'b0);
       check_stalls();
+    endtask
+
+    // Banks 1 to 3 are filled to their limit with entries due long after the run, while bank 0 takes
+    // flows 0 upward and is then emptied, so that bank 0 takes every later enqueue. Each of those banks
+    // holds one flow of weight 255 and rate 2,048, enqueued again and again, because a flow of its own
+    // for each entry would cost about 135 cycles of APB writes per entry. Bank 0 sees the same lower
+    // rank edge either way.
+    task automatic fill_other_banks();
+      int bank_limit = model.capacity / BANKS;
+      longint rank_step = (16383 * 255) / 64;
+      longint time_step = (16383 * 2048) / 256;
+      longint vtime = model.vtime;
+      longint waited = 0;
+      for (int b = 1; b < BANKS; b++) begin
+        configure_flow(bank_limit + b - 1, 255, 2048);
+      end
+
+      // one round gives each bank one entry, ties going to the lower bank
+      deq_mode = DEQ_LOW;
+      offer_percent = 100;
+      for (int i = 0; i < bank_limit; i++) begin
+        offer(i, 64);
+        for (int b = 1; b < BANKS; b++) begin
+          offer(bank_limit + b - 1, 16383);
+        end
+      end
+      take_offers();
+      quiesce();
+
+      // placement
+      for (int b = 0; b < BANKS; b++) begin
+        if (model.live[b].size() != bank_limit) begin
+          fail($sformatf("one-bank start: bank %0d holds %0d entries after the fill, the run needs %0d", b,
+                         model.live[b].size(), bank_limit));
+        end
+        foreach (model.live[b][i]) begin
+          entry_t entry = model.live[b][i];
+          if (b == 0 && entry.flow != i) begin
+            fail($sformatf("one-bank start: entry %0d of bank 0 is flow %0d", i, entry.flow));
+          end
+          if (b > 0 && (entry.flow != bank_limit + b - 1 || entry.rank < vtime + rank_step ||
+                        entry.elig - (entry.accepted - model.time_zero) < time_step)) begin
+            fail($sformatf("one-bank start: flow %0d in bank %0d ranks %0d and is due %0d cycles after its enqueue",
+                           entry.flow, b, entry.rank, entry.elig - (entry.accepted - model.time_zero)));
+          end
+        end
+      end
+      check_counters(1'b0);
+
+      // bank 0 emptied
+      deq_mode = DEQ_HIGH;
+      while (model.live[0].size() > 0 || model.releases_in_flight() > 0 || model.output_queue.size() > 0) begin
+        @(posedge clk);
+        waited++;
+        if (waited > WAIT_TIMEOUT) begin
+          fail($sformatf("one-bank start: bank 0 still holds %0d entries", model.live[0].size()));
+        end
+      end
+      quiesce();
+      check_other_banks("one-bank start");
+    endtask
+
+    task automatic check_other_banks(input string name);
+      for (int b = 1; b < BANKS; b++) begin
+        if (model.live[b].size() != model.capacity / BANKS) begin
+          fail($sformatf("%s: bank %0d holds %0d entries, it must keep its limit of %0d", name, b,
+                         model.live[b].size(), model.capacity / BANKS));
+        end
+      end
+    endtask
+
+    // Bank 0 takes a high entry and then a stream of new flows whose ranks rise below it, one every
+    // four cycles, from empty to its limit. Each insert lands inside the last sublist instead of past
+    // it, so full sublists split into halves, and the bank must still take every insert.
+    task automatic run_ceiling_stream();
+      int bank_limit = model.capacity / BANKS;
+      longint vtime;
+      longint splits_before;
+      longint merges_before;
+      longint stalls_before;
+      longint splits;
+      longint merges;
+      longint stalls;
+      longint first_edge = -1;
+      longint last_edge = -1;
+      longint waited = 0;
+      int gap_enqueue = 0;
+      int gap_held = 0;
+      longint gap = 0;
+      int taken = 0;
+      real rate;
+      start_run(1'b0);
+      model.allow_busy = 1'b1;
+
+      // flow 0 is the ceiling, and flows 1 upward gain one unit of rank per 16 bytes
+      fork
+        begin
+          configure_flow(0, 255, 2048);
+          for (int k = 1; k < bank_limit; k++) begin
+            set_weight(k, 4);
+          end
+        end
+        fill_other_banks();
+      join
+      read_counter(ADDR_SPLIT_COUNT, splits_before);
+      read_counter(ADDR_MERGE_COUNT, merges_before);
+      read_counter(ADDR_STALL_COUNT, stalls_before);
+
+      // the stream, back to back with deq_ready low
+      vtime = model.vtime;
+      offer(0, 16383);
+      for (int k = 1; k < bank_limit; k++) begin
+        offer(k, 16 * k);
+      end
+      offers_paused = 1'b0;
+      while (taken < bank_limit) begin
+        longint rank;
+        @(posedge clk);
+        waited++;
+        if (waited > WAIT_TIMEOUT) begin
+          fail($sformatf("ceiling stream: only %0d of %0d enqueues were accepted", taken, bank_limit));
+        end
+        if (!model.enq_fire) begin
+          continue;
+        end
+        rank = (taken == 0) ? vtime + (16383 * 255) / 64 : vtime + taken;
+        if (model.flows[taken].bank != 0 || model.flows[taken].finish != rank) begin
+          fail($sformatf("ceiling stream: flow %0d went to bank %0d at rank %0d, the run needs bank 0 and rank %0d",
+                         taken, model.flows[taken].bank, model.flows[taken].finish, rank));
+        end
+        if (first_edge < 0) begin
+          first_edge = model.last_enqueue_edge;
+        end else if (gap_enqueue == 0 && model.last_enqueue_edge != last_edge + longint'(ENQUEUE_SPACING)) begin
+          gap_enqueue = taken + 1;
+          gap_held = model.live[0].size() - 1;
+          gap = model.last_enqueue_edge - last_edge;
+        end
+        last_edge = model.last_enqueue_edge;
+        taken++;
+      end
+      quiesce();
+      read_counter(ADDR_SPLIT_COUNT, splits);
+      read_counter(ADDR_MERGE_COUNT, merges);
+      read_counter(ADDR_STALL_COUNT, stalls);
+      rate = 1000.0 * bank_limit / (real'(last_edge - first_edge + ENQUEUE_SPACING) * period_ns);
+      $display("FIGURE ceiling_stream_enq_rate_mops %0.2f", rate);
+      $display("note: %s: %0d enqueues from cycle %0d to %0d, STALL_COUNT +%0d, SPLIT_COUNT +%0d, MERGE_COUNT +%0d",
+               test_name, bank_limit, first_edge, last_edge, stalls - stalls_before, splits - splits_before,
+               merges - merges_before);
+
+      // every entry below the ceiling leaves in rank order, and the ceiling stays until long after the run
+      deq_mode = DEQ_HIGH;
+      waited = 0;
+      while (model.live[0].size() > 1 || model.releases_in_flight() > 0 || model.output_queue.size() > 0) begin
+        @(posedge clk);
+        waited++;
+        if (waited > WAIT_TIMEOUT) begin
+          fail($sformatf("ceiling stream: bank 0 still holds %0d entries", model.live[0].size()));
+        end
+      end
+      quiesce();
+      if (model.live[0].size() != 1 || model.live[0][0].flow != 0) begin
+        fail($sformatf("ceiling stream: bank 0 holds %0d entries, the run needs the ceiling alone",
+                       model.live[0].size()));
+      end
+      check_other_banks("ceiling stream");
+      check_counters(1'b0);
+      check_stalls();
+
+      if (gap_enqueue > 0) begin
+        fail({$sformatf("ceiling stream: enqueue %0d of %0d, into %0d entries, was accepted %0d cycles after ",
+                        gap_enqueue, bank_limit, gap_held, gap),
+              $sformatf("the previous one, %0.2f M/s over the stream", rate)});
+      end
+      if (stalls != stalls_before) begin
+        fail($sformatf("ceiling stream: STALL_COUNT rose by %0d", stalls - stalls_before));
+      end
+    endtask
+
+    // Bank 0 takes short shaped units, one offered in every cycle. deq_ready stays low until the bank
+    // holds 85% of its limit and is then high whenever it holds at least eight entries fewer, so the
+    // scheduler is never full and only a busy bank can hold enq_ready low.
+    task automatic run_onebank_shaped();
+      int bank_limit = model.capacity / BANKS;
+      int top = bank_limit * 85 / 100;
+      int accepted[ONEBANK_WINDOWS];
+      int busy[ONEBANK_WINDOWS];
+      int longest[ONEBANK_WINDOWS];
+      longint start;
+      longint first;
+      longint last;
+      longint stalls_before;
+      longint stalls;
+      longint waited = 0;
+      real worst = 0.0;
+      int worst_window = 0;
+      start_run(1'b0);
+      model.allow_busy = 1'b1;
+      shaped_pool.delete();
+      for (int w = 0; w < ONEBANK_WINDOWS; w++) begin
+        accepted[w] = 0;
+        busy[w] = 0;
+        longest[w] = 0;
+      end
+
+      // The unit flows are configured while the other banks fill. Flows 0 up to the bank limit leave about
+      // 60 without an entry at any time, and configuring the rest as well would add some 65,000 cycles.
+      // Their rates reach the workload's 320, whose deeper shaping thins the bank's sublists out faster.
+      fork
+        for (int f = 0; f < bank_limit; f++) begin
+          shape_flow(f, 320);
+          shaped_pool.push_back(f);
+        end
+        fill_other_banks();
+      join
+
+      deq_mode = DEQ_LOW;
+      backlog_floor = (BANKS - 1) * bank_limit + top - 8;
+      offer_percent = 100;
+      offers_paused = 1'b0;
+      feeding = 1'b1;
+      fork
+        begin
+          while (feeding) begin
+            @(posedge clk);
+            if (offers.size() == 0) begin
+              offer(free_flow(), rng.range(64, 1500));
+            end
+          end
+        end
+        begin
+          while (model.live[0].size() < top) begin
+            @(posedge clk);
+            waited++;
+            if (waited > WAIT_TIMEOUT) begin
+              fail($sformatf("onebank shaped: bank 0 reached only %0d entries", model.live[0].size()));
+            end
+          end
+          deq_mode = DEQ_BACKLOG;
+          start = model.cycle + 1;
+          first = start + ONEBANK_SETTLE;
+          last = first + ONEBANK_WINDOWS * ONEBANK_WINDOW - 1;
+          $display("note: %s: bank 0 holds %0d entries at cycle %0d, windows from cycle %0d to %0d", test_name, top,
+                   start, first, last);
+          fork
+            begin
+              while (model.cycle < last) begin
+                int w;
+                @(posedge clk);
+                if (model.held_entries() >= model.capacity) begin
+                  fail("onebank shaped: the scheduler is full");
+                end
+                check_other_banks("onebank shaped");
+                if (model.cycle < first) begin
+                  continue;
+                end
+                w = int'((model.cycle - first) / ONEBANK_WINDOW);
+                accepted[w] += int'(model.enq_fire);
+                busy[w] += int'(model.busy_run > 0);
+                if (model.busy_run > longest[w]) begin
+                  longest[w] = model.busy_run;
+                end
+              end
+            end
+
+            // A read samples the counter within about 55 cycles of its start, so the first one starts
+            // ahead of the windows and the second may count a few cycles after them.
+            begin
+              wait_judged(first - 64);
+              read_counter(ADDR_STALL_COUNT, stalls_before);
+              wait_judged(last);
+              read_counter(ADDR_STALL_COUNT, stalls);
+            end
+          join
+          feeding = 1'b0;
+        end
+      join
+      offers.delete();
+
+      // rate in each window
+      for (int w = 0; w < ONEBANK_WINDOWS; w++) begin
+        real rate = 1000.0 * accepted[w] / (ONEBANK_WINDOW * period_ns);
+        $display("note: %s: window %0d, cycles %0d to %0d: %0d enqueues, %0.2f M/s, busy %0d cycles, longest %0d",
+                 test_name, w, first + w * ONEBANK_WINDOW, first + (w + 1) * ONEBANK_WINDOW - 1, accepted[w], rate,
+                 busy[w], longest[w]);
+        if (w == 0 || rate < worst) begin
+          worst = rate;
+          worst_window = w;
+        end
+      end
+      $display("FIGURE onebank_shaped_worst_enq_rate_mops %0.2f", worst);
+      $display("note: %s: STALL_COUNT rose by %0d over the windows, %0d flows in the pool, %0d ranks clamped",
+               test_name, stalls - stalls_before, shaped_pool.size(), model.clamped_rank_total);
+
+      quiesce();
+      check_other_banks("onebank shaped");
+      check_counters(1'b0);
+      check_stalls();
+
+      // one enqueue is allowed for the edges of a window
+      if (accepted[worst_window] < ONEBANK_WINDOW / ENQUEUE_SPACING - 1) begin
+        fail({$sformatf("onebank shaped: window %0d took %0d enqueues in %0d cycles, %0.2f M/s, ", worst_window,
+                        accepted[worst_window], ONEBANK_WINDOW, worst),
+              $sformatf("with enq_ready held low by busy in %0d cycles, longest hold %0d", busy[worst_window],
+                        longest[worst_window])});
+      end
+      if (stalls != stalls_before) begin
+        fail($sformatf("onebank shaped: STALL_COUNT rose by %0d over the windows", stalls - stalls_before));
+      end
     endtask
 
     // A flow left idle across almost a whole wrap of V or T would find its stored tags inside the
@@ -3585,6 +3897,8 @@ module limoges_sched_tb;
         "busy_idle": run_busy_idle();
         "rising_stream": run_rising_stream();
         "shaped_rate": run_shaped_rate();
+        "ceiling_stream": run_ceiling_stream();
+        "onebank_shaped": run_onebank_shaped();
         "wrap": run_wrap();
         "window_edge": begin
           automatic int lag = 8;
@@ -3646,6 +3960,8 @@ module limoges_sched_tb;
       "busy_idle": return 250000;
       "rising_stream": return 120000;
       "shaped_rate": return 400000;
+      "ceiling_stream": return 80000;
+      "onebank_shaped": return 160000;
       "wrap": return 1200000;
       "window_edge": return 60000;
       "long_wait": return 430000;

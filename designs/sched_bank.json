@@ -46,7 +46,7 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload +seed=1",
-      "+test=phases +seed=2",
+      "+test=phases +seed=2 +then=stream_merge",
       "+test=capacity +seed=3 +then=busy_idle",
       "+test=sublists +seed=4 +then=tail_merge",
       "+test=merges +seed=5",

@@ -3,7 +3,8 @@ BUILD ?= $(ROOT)/build/bank_rtl/sim
 TEST ?= phases
 SEED ?= 1
 SEEDS ?= 1 2 3 4
-TESTS ?= workload phases capacity sublists merges eligibility positions late resets mixed scrub busy_idle tail_stream tail_merge
+TESTS ?= workload phases capacity sublists merges eligibility positions late resets mixed scrub busy_idle tail_stream tail_merge \
+  stream_merge
 LONG ?= 420000
 JOBS ?= 4
 

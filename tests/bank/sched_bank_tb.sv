@@ -10,6 +10,8 @@ module sched_bank_tb;
   localparam int HOLD_GAP = 16;
   localparam int BUSY_BOUND = 3000;
   localparam int CEILING = 40000;
+  localparam int STREAM_INSERTS = 12000;
+  localparam int STREAM_CEILING = 100000;
 
   logic        clk = 1'b0;
   logic        rst_n = 1'b0;
@@ -62,6 +64,7 @@ module sched_bank_tb;
     logic [17:0] rank;
     logic [18:0] elig;
     longint      abs_elig;
+    longint      arrive;
     longint      visible;
     longint      gone;
     bit          removed;
@@ -94,7 +97,7 @@ module sched_bank_tb;
   outcome_t outcomes[$];
 
   // rank draws
-  typedef enum int {RANK_SPREAD, RANK_RISING, RANK_NEAR, RANK_FALLING, RANK_BASE} rank_mode_t;
+  typedef enum int {RANK_SPREAD, RANK_RISING, RANK_NEAR, RANK_FALLING, RANK_BASE, RANK_MIXED} rank_mode_t;
 
   // eligibility draws
   typedef enum int {ELIG_MIX, ELIG_BANDS, ELIG_FALLING} elig_mode_t;
@@ -121,6 +124,7 @@ module sched_bank_tb;
     int         elig_span;
     int         fill;
     int         busy_lag;
+    int         level;
     bit         inserts;
     bit         requests;
     bit         scripted_only;
@@ -159,9 +163,32 @@ module sched_bank_tb;
   // insert completions
   bit     commit_edge[longint];
 
-  // the last few inserts by effective arrival and requests by input register edge, for the merge write rule
-  longint recent_inserts[$];
+  // the last few inserts and requests, for the merge write rule
+  typedef struct {
+    longint      eff;
+    logic [17:0] rank;
+    longint      read;
+  } insert_note_t;
+
+  insert_note_t recent_inserts[$];
   longint recent_requests[$];
+
+  // write buffer words that the link shows, fewer than the bank holds or as many
+  typedef struct {
+    longint enter;
+    longint age;
+  } word_note_t;
+
+  word_note_t buffer_words[$];
+  longint upper_edge = -100;
+
+  // stream_merge
+  bit     stream_on = 1'b0;
+  int     stream_merges = 0;
+  int     stream_merges_flight = 0;
+  int     stream_low = MAX_ENTRIES;
+  int     stream_high = 0;
+  int     run_left = 0;
 
   // inserts at planned effective arrivals, and the maintenance outputs predicted for them
   longint insert_plan[$];
@@ -295,6 +322,7 @@ module sched_bank_tb;
   function automatic entry_t make_entry(longint eff);
     entry_t e;
     int pick;
+    int roll;
     int offset;
     logic [17:0] low;
     e.removed = 1'b0;
@@ -335,6 +363,36 @@ module sched_bank_tb;
           e.rank = low - 18'($urandom_range(ph.spread));
         end
         RANK_BASE: e.rank = rank_base;
+        RANK_MIXED: begin
+          // the ceiling (hold_rank) is never taken, so entries drawn next to it would pile up below it
+          roll = $urandom_range(99);
+          pick = live_count != 0 ? live_index($urandom_range(live_count - 1)) : -1;
+          if (pick >= 0 && !rank_before(entries[pick].rank, hold_rank)) pick = -1;
+          if (run_left > 0) begin
+            run_left--;
+            e.rank = rank_last + 18'($urandom_range(4, 1));
+          end else if (roll < 40) begin
+            // a run that starts above the highest entry below the ceiling, so every full tail splits into halves
+            run_left = $urandom_range(12, 3);
+            e.rank = rank_base;
+            foreach (entries[i]) begin
+              if (!entries[i].removed && rank_before(entries[i].rank, hold_rank)
+                  && rank_before(e.rank, entries[i].rank)) e.rank = entries[i].rank;
+            end
+            e.rank = e.rank + 18'($urandom_range(4, 1));
+          end else if (roll < 50 && pick >= 0) begin
+            run_left = $urandom_range(12, 3);
+            e.rank = entries[pick].rank + 18'($urandom_range(4, 1));
+          end else if (roll < 70 && pick >= 0) begin
+            e.rank = entries[pick].rank + 18'($urandom_range(4)) - 18'd2;
+          end else begin
+            e.rank = rank_base + 18'($urandom_range(ph.spread));
+          end
+          if (!rank_before(e.rank, hold_rank)) begin
+            run_left = 0;
+            e.rank = rank_base + 18'($urandom_range(ph.spread));
+          end
+        end
         default: begin
           if ($urandom_range(1) == 0 && live_min(low) && rank_before(rank_base, low)) e.rank = low;
           else e.rank = rank_base;
@@ -374,6 +432,7 @@ module sched_bank_tb;
     p.elig_span = 2000;
     p.fill = 300;
     p.busy_lag = 0;
+    p.level = 0;
     p.inserts = 1'b1;
     p.requests = 1'b1;
     p.scripted_only = 1'b0;
@@ -409,40 +468,162 @@ module sched_bank_tb;
     sorted.sort();
   endfunction
 
+  // Rising ranks 4 apart in which each insert into a full tail is ranked inside it, between its eighth and ninth
+  // entries and between its 15th and 16th in turn, so that the splits leave nine and eight entries in turn and no two
+  // neighbours ever hold 16 entries or fewer together.
+  function automatic void nine_eight_ranks(int count, ref int ranks[$]);
+    int tail[$];
+    int top;
+    int split_count;
+    top = 0;
+    split_count = 0;
+    ranks.delete();
+    while (ranks.size() < count) begin
+      if (tail.size() == 16 && split_count % 2 == 0) begin
+        ranks.push_back(tail[7] + 2);
+        tail = tail[8:15];
+        split_count++;
+      end else if (tail.size() == 16) begin
+        // just above the 15th entry, which leaves room below the last for the next split's insert
+        ranks.push_back(tail[14] + 1);
+        tail = {tail[8:14], tail[14] + 1, tail[15]};
+        split_count++;
+      end else begin
+        top += 4;
+        ranks.push_back(top);
+        tail.push_back(top);
+      end
+    end
+  endfunction
+
+  // Groups of equal ranks 4 apart under a ceiling. Each group takes the tail to eight entries and the next one to 15
+  // below the ceiling, and the split insert then equals the 15th entry or the eighth in turn. It joins the upper half
+  // or the lower one, so that the splits leave sublists of eight and nine entries of one rank in turn.
+  function automatic void equal_group_ranks(int count, ref int ranks[$]);
+    int tail;
+    int group;
+    int split_count;
+    tail = 0;
+    group = 1;
+    split_count = 0;
+    ranks.delete();
+    while (ranks.size() < count) begin
+      if (tail == 15) begin
+        ranks.push_back(4 * (split_count % 2 == 0 ? group + 1 : group));
+        tail = split_count % 2 == 0 ? 8 : 7;
+        group++;
+        split_count++;
+      end else begin
+        ranks.push_back(4 * (tail < 8 ? group : group + 1));
+        tail++;
+      end
+    end
+  endfunction
+
   // An entry far above the rising ranks that follow holds the last place of the tail, so a full tail splits into
   // halves as any other sublist does.
-  function automatic void push_ceiling(longint abs_elig);
+  function automatic void push_ceiling(longint abs_elig, int distance = CEILING);
     scripted_t sc;
-    sc.rank = window_rank(rank_last) + 18'(CEILING);
+    sc.rank = window_rank(rank_last) + 18'(distance);
     sc.abs_elig = abs_elig;
     sc.ceiling = 1'b1;
     script.push_back(sc);
   endfunction
 
-  // A merge writes its descriptors at edge c. The scan starts no operation in the cycles that end at E + 1 to E + 6
-  // of an insert, an operation writes five edges after its start at the earliest, and an insert's word abandons an
-  // unwritten merge when it enters the engine at E + 4, or E + 5 after a late read, so no write falls from E + 6 to
-  // E + 11. The other terms are those of the cycle before c that the link shows.
-  function automatic void merge_write_rule(longint c);
+  // entries from the edge at which their insert is in the input register until the extract of their candidate
+  function automatic int entries_held(longint n);
+    int count;
+    count = 0;
+    foreach (entries[i]) count += int'(entries[i].arrive <= n && entries[i].gone > n);
+    return count;
+  endfunction
+
+  // inserts held in the cycle that ends at n, from the input register to the completion
+  function automatic int inserts_in_flight(longint n);
+    int count;
+    count = 0;
+    foreach (entries[i]) count += int'(entries[i].arrive < n && entries[i].visible >= n);
+    return count;
+  endfunction
+
+  // A split goes into halves, and so has an upper half waiting after its completion, when an entry ranked above the
+  // insert stays in the bank from its effective arrival to its completion, because a tail split needs every entry of
+  // the full last sublist at or below the new rank. Other splits may be either kind.
+  function automatic bit split_into_halves(insert_note_t ins);
+    foreach (entries[i]) begin
+      if (entries[i].visible <= ins.eff && entries[i].gone > ins.eff + 6
+          && rank_before(ins.rank, entries[i].rank)) return 1'b1;
+    end
+    return 1'b0;
+  endfunction
+
+  // the oldest word in the cycle that ends at n, if it may be written at n
+  function automatic bit buffer_drainable(longint n);
+    foreach (buffer_words[j]) if (buffer_words[j].enter < n) return buffer_words[j].age + 3 <= n;
+    return 1'b0;
+  endfunction
+
+  function automatic int buffer_held(longint n);
+    int count;
+    count = 0;
+    foreach (buffer_words[j]) count += int'(buffer_words[j].enter < n);
+    return count;
+  endfunction
+
+  function automatic void buffer_push(longint enter, longint age);
+    int j;
+    j = 0;
+    while (j < buffer_words.size() && buffer_words[j].age <= age) j++;
+    buffer_words.insert(j, '{enter: enter, age: age});
+  endfunction
+
+  // Edge n of the buffer, with its outputs up_split and up_merge. Request reads are left out, because a request whose
+  // search finds no eligible sublist reads nothing, and an insert is taken to leave E + 3 to a drain whenever a word
+  // is ready. The bench then drains no later than the bank.
+  function automatic void buffer_step(longint n);
+    bit taken;
+    taken = 1'b0;
     foreach (recent_inserts[k]) begin
-      longint d;
-      d = c - recent_inserts[k];
-      if (d == 2) fail($sformatf("merge at %0d while the insert of %0d is in its first search stage", c,
-                                 recent_inserts[k]));
-      if (d == 6) fail($sformatf("merge at %0d, the completion of the insert of %0d", c, recent_inserts[k]));
-      if (d >= 7 && d <= 11) begin
-        fail($sformatf("merge at %0d, %0d edges after the insert of %0d", c, d, recent_inserts[k]));
-      end
-      // a request read at E + 4 leaves the insert its read at E + 3, so the word entered at E + 4
-      if (d == 5) begin
-        foreach (recent_requests[j]) begin
-          if (recent_requests[j] == c - 4) begin
-            fail($sformatf("merge at %0d, after the word of the insert of %0d entered the engine at %0d", c,
-                           recent_inserts[k], c - 1));
-          end
+      if (recent_inserts[k].eff + 3 == n) begin
+        if (buffer_drainable(n)) begin
+          recent_inserts[k].read = n + 1;
+        end else begin
+          recent_inserts[k].read = n;
+          taken = 1'b1;
         end
+      end else if (recent_inserts[k].read == n) begin
+        taken = 1'b1;
       end
     end
+    if (!taken && buffer_drainable(n)) begin
+      int oldest;
+      oldest = 0;
+      while (buffer_words[oldest].enter >= n) oldest++;
+      buffer_words.delete(oldest);
+    end
+
+    foreach (recent_inserts[k]) begin
+      if (recent_inserts[k].eff + 6 != n) continue;
+      buffer_push(n, n);
+      if (up_split && split_into_halves(recent_inserts[k])) begin
+        buffer_push(n + 1, n);
+        upper_edge = n + 1;
+      end
+    end
+    if (up_merge) buffer_push(n, n);
+  endfunction
+
+  // terms of the merge write rule that the link shows, for a merge whose descriptors were written at edge c
+  function automatic void merge_write_rule(longint c);
+    int held;
+    foreach (recent_inserts[k]) begin
+      if (c == recent_inserts[k].eff + 6) begin
+        fail($sformatf("merge at %0d, the completion of the insert of %0d", c, recent_inserts[k].eff));
+      end
+    end
+    if (c == upper_edge) fail($sformatf("merge at %0d while the upper half of the split at %0d waits", c, c - 1));
+    held = buffer_held(c);
+    if (held > 1) fail($sformatf("merge at %0d with %0d words in the write buffer", c, held));
     foreach (recent_requests[j]) begin
       longint d;
       d = c - recent_requests[j];
@@ -509,8 +690,9 @@ module sched_bank_tb;
           outcome_t oc;
           oc.due = rq.arrive + 8;
           oc.taken = 1'b0;
-          if (b >= 0 && (rq.outcome >= 0 ? rq.outcome == 1 : ($urandom_range(99) < ph.taken_pct
-              && !(ph.hold_high && !rank_before(entries[b].rank, hold_rank))))) begin
+          if (b >= 0 && (rq.outcome >= 0 ? rq.outcome == 1
+              : ((ph.level != 0 && live_count >= ph.level || $urandom_range(99) < ph.taken_pct)
+                 && !(ph.hold_high && !rank_before(entries[b].rank, hold_rank))))) begin
             n_found++;
             oc.taken = 1'b1;
             entries[b].removed = 1'b1;
@@ -547,7 +729,12 @@ module sched_bank_tb;
         n_merges++;
         merge_write_rule(e - 1);
         if (up_split) fail("split and merge together");
+        if (stream_on) begin
+          stream_merges++;
+          if (inserts_in_flight(e - 1) != 0) stream_merges_flight++;
+        end
       end
+      buffer_step(e - 1);
       commit_edge.delete(e);
       if (expect_outputs && (up_split != split_due.exists(e - 1) || up_merge != merge_due.exists(e - 1)
           || up_busy != busy_due.exists(e - 1))) begin
@@ -557,6 +744,16 @@ module sched_bank_tb;
       if (expect_outputs && up_merge) $display("%0d: merge registered at %0d", e, e - 1);
       // busy counts the inserts held from the input register on, so it rises only as one arrives there
       if (up_busy && !busy_prev && in_edge != e - 2) fail($sformatf("busy rose at %0d with no insert arriving", e - 1));
+      if (stream_on) begin
+        int held;
+        held = entries_held(e - 2);
+        if (held < stream_low) stream_low = held;
+        if (held > stream_high) stream_high = held;
+        if (up_busy && !busy_prev && held < MAX_ENTRIES) begin
+          fail($sformatf("busy rose at %0d with %0d entries held and %0d inserts in flight, limit %0d", e - 1,
+                         held - inserts_in_flight(e - 1), inserts_in_flight(e - 1), MAX_ENTRIES));
+        end
+      end
       if (up_busy) begin
         n_busy++;
         busy_last = e - 1;
@@ -642,6 +839,7 @@ module sched_bank_tb;
           if (req_here) fail("planned insert met a request");
         end
         ne = make_entry(eff);
+        ne.arrive = req_here ? eff : eff - 1;
         ne.visible = eff + 6;
         changes[eff + 6] = 1'b1;
         commit_edge[eff + 7] = 1'b1;
@@ -651,8 +849,8 @@ module sched_bank_tb;
         if (live_count > max_live) max_live = live_count;
         if (eff - last_ins_eff < 4) fail("bench spaced inserts too closely");
         last_ins_eff = eff;
-        recent_inserts.push_back(eff);
-        if (recent_inserts.size() > 4) void'(recent_inserts.pop_front());
+        recent_inserts.push_back('{eff: eff, rank: ne.rank, read: -1});
+        if (recent_inserts.size() > 6) void'(recent_inserts.pop_front());
         gap = $urandom_range(ph.gap_max, ph.gap_min);
         if (ph.pause_pct != 0 && $urandom_range(99) < ph.pause_pct) gap = gap + $urandom_range(ph.pause_max);
         next_ins = e + 1 + longint'(gap);
@@ -684,6 +882,9 @@ module sched_bank_tb;
     outcomes.delete();
     changes.delete();
     commit_edge.delete();
+    recent_inserts.delete();
+    recent_requests.delete();
+    buffer_words.delete();
     rep_t = -10;
     live_count = 0;
     n_resets++;
@@ -761,37 +962,103 @@ module sched_bank_tb;
     run_phase(p, 6000);
   endtask
 
-  // equal ranks go to the tail and releases empty the head, so the free sublists run out at full rate
+  // One insert into each sublist of `full`, each filled to 16, four cycles apart. Each split into halves blocks a
+  // merge's write at E + 6 to E + 9, so a run of them leaves no edge for one. No request is sent, because an insert that
+  // meets one goes late and opens a gap, and the outcomes still due take nothing, so no full sublist loses an entry.
+  task automatic split_burst(int full[$], ref int sorted[$], input logic [17:0] origin, input longint abs_elig,
+                             input int busy_lag);
+    phase_t p;
+    scripted_t sc;
+    int splits_before;
+    int merges_before;
+    sc.abs_elig = abs_elig;
+    foreach (full[j]) begin
+      sc.rank = origin + 18'(sorted[8 * full[j] + 7]);
+      script.push_back(sc);
+    end
+    splits_before = n_splits;
+    merges_before = n_merges;
+    p = base_phase("splits back to back");
+    p.requests = 1'b0; p.taken_pct = 0; p.gap_min = 4; p.gap_max = 4; p.fill = MAX_ENTRIES; p.busy_lag = busy_lag;
+    p.scripted_only = 1'b1;
+    next_ins = edge_n + 2;
+    ph = p;
+    $display("%0d: phase %s, %0d entries live", edge_n, p.name, live_count);
+    for (int i = 0; i < 4 * full.size() + 40 && n_splits - splits_before < full.size(); i++) @(posedge clk);
+    if (n_splits - splits_before != full.size() || n_merges != merges_before) begin
+      fail($sformatf("%0d splits back to back took %0d splits and %0d merges", full.size(), n_splits - splits_before,
+                     n_merges - merges_before));
+    end
+  endtask
+
+  // SUBLISTS - 13 sublists in halves leave 13 free, so the merge scan does not run while they are built
+  function automatic void halves_base(ref int ranks[$], ref int sorted[$]);
+    rising_halves(8 * (SUBLISTS - 13) + 1, ranks, sorted);
+  endfunction
+
   task automatic test_capacity();
     phase_t p;
+    scripted_t sc;
+    int ranks[$];
+    int sorted[$];
+    int full[$];
+    logic [17:0] origin;
     int busy_before;
     int splits_before;
     int merges_before;
 
-    // a ceiling keeps equal ranks from the tail split
+    // equal ranks in groups under a ceiling leave no pair to merge, so the bank goes busy near its limit
     busy_before = n_busy;
+    splits_before = n_splits;
+    merges_before = n_merges;
     push_ceiling(0);
+    equal_group_ranks(MAX_ENTRIES - 1, ranks);
+    sc.abs_elig = 0;
+    foreach (ranks[i]) begin
+      sc.rank = rank_base + 18'(ranks[i]);
+      script.push_back(sc);
+    end
     p = base_phase("equal ranks, fill");
     p.req_min = 12; p.req_max = 30; p.gap_max = 4; p.taken_pct = 0; p.spread = 0; p.equal_pct = 0;
-    p.dup_pct = 0; p.near_pct = 0; p.far_pct = 0; p.fill = MAX_ENTRIES; p.busy_lag = 8;
+    p.dup_pct = 0; p.near_pct = 0; p.far_pct = 0; p.fill = MAX_ENTRIES; p.busy_lag = 8; p.scripted_only = 1'b1;
     run_phase(p, 2600);
     if (n_busy == busy_before) fail("equal ranks filled the bank without busy");
+    if (n_splits - splits_before != SUBLISTS - 4 || n_merges != merges_before || live_count != MAX_ENTRIES) begin
+      fail($sformatf("equal ranks took %0d splits and %0d merges to %0d entries, %0d splits and no merge needed",
+                     n_splits - splits_before, n_merges - merges_before, live_count, SUBLISTS - 4));
+    end
     p.name = "equal ranks at capacity";
-    p.req_min = 4; p.req_max = 4; p.taken_pct = 100;
+    p.req_min = 4; p.req_max = 4; p.taken_pct = 100; p.scripted_only = 1'b0;
     run_phase(p, 6000);
     drain(2400);
 
-    // sublists of eight packed low under a ceiling, and nothing released, so only merges can clear busy
+    // eleven full sublists split back to back take the bank to 46 sublists, and nothing is released, so only merges
+    // can clear busy
+    if (live_count != 0) fail($sformatf("merges alone need an empty bank, %0d entries live", live_count));
     busy_before = n_busy;
     merges_before = n_merges;
-    push_ceiling(0);
-    p = base_phase("rising ranks, merges alone");
-    p.rank_mode = RANK_RISING; p.spread = 3; p.req_max = 8; p.gap_max = 4; p.taken_pct = 0; p.equal_pct = 0;
-    p.dup_pct = 0; p.near_pct = 0; p.far_pct = 0; p.fill = 17 * (SUBLISTS - 4) / 2 - 8;
-    run_phase(p, 7000);
-    if (n_busy == busy_before || n_merges == merges_before || live_count != p.fill) begin
+    halves_base(ranks, sorted);
+    for (int j = 0; j < 11; j++) full.push_back(3 * j);
+    origin = rank_base;
+    sc.abs_elig = 0;
+    foreach (ranks[i]) begin
+      sc.rank = origin + 18'(ranks[i]);
+      script.push_back(sc);
+    end
+    foreach (full[j]) begin
+      sc.rank = origin + 18'(sorted[8 * full[j] + 7]);
+      repeat (8) script.push_back(sc);
+    end
+    p = base_phase("sublists in halves, eleven filled");
+    p.req_max = 8; p.gap_max = 4; p.taken_pct = 0; p.fill = MAX_ENTRIES; p.scripted_only = 1'b1;
+    run_phase(p, 4 * script.size() + 40);
+    split_burst(full, sorted, origin, 0, 0);
+    p.name = "merges alone";
+    p.inserts = 1'b0;
+    run_phase(p, 3000);
+    if (n_busy == busy_before || n_merges == merges_before || live_count != ranks.size() + 9 * full.size()) begin
       fail($sformatf("merges alone: %0d busy cycles, %0d merges, %0d of %0d entries", n_busy - busy_before,
-                     n_merges - merges_before, live_count, p.fill));
+                     n_merges - merges_before, live_count, ranks.size() + 9 * full.size()));
     end
     drain(2000);
 
@@ -816,49 +1083,71 @@ module sched_bank_tb;
     drain(4000);
   endtask
 
-  // rising ranks split into sublists of eight and a tail of nine; six of the eights are filled and then split back to
-  // back, the last four after busy rises, while the old tail is emptied, so that all 48 are used and the last one is
-  // reclaimed
+  // Sublists in halves, 13 of them filled to 16 and split back to back, the last four after busy rises, so that every
+  // sublist is used. The other eights lose their first entry once the halves are built, so that the entries fit, and
+  // the tail is emptied after the splits and reclaimed. An entry taken from the tail before its split would turn the
+  // split into a tail split.
   task automatic top_sublists();
     phase_t p;
     scripted_t sc;
     int ranks[$];
     int sorted[$];
-    longint filled;
+    int full[$];
+    bit thinned[int];
+    logic [17:0] origin;
+    longint thin;
+    longint burst;
+    longint emptied;
     longint ready;
     int n;
     int splits_before;
+    int merges_before;
     int busy_before;
-    n = 8 * (SUBLISTS - 6) + 1;
-    filled = t0 + edge_n + 4 * n + 16;
-    ready = filled + 4 * 54 + 3000;
     splits_before = n_splits;
+    merges_before = n_merges;
     busy_before = n_busy;
-    rising_halves(n, ranks, sorted);
+    halves_base(ranks, sorted);
+    origin = rank_base;
+    n = ranks.size();
+    for (int j = 1; j < 26; j += 2) full.push_back(j);
+    for (int j = 0; j < SUBLISTS - 14; j++) if (!(j inside {full})) thinned[sorted[8 * j]] = 1'b1;
+    thin = t0 + edge_n + 4 * n + 100;
+    burst = t0 + edge_n + 4 * (n + 8 * full.size()) + 200;
+    emptied = burst + 100;
+    ready = burst + 3000;
     foreach (ranks[i]) begin
-      sc.rank = rank_base + 18'(ranks[i]);
-      sc.abs_elig = ranks[i] >= sorted[n - 9] ? filled : ready;
+      sc.rank = origin + 18'(ranks[i]);
+      if (ranks[i] >= sorted[n - 9]) sc.abs_elig = emptied;
+      else if (thinned.exists(ranks[i])) sc.abs_elig = thin;
+      else sc.abs_elig = ready;
       script.push_back(sc);
     end
     sc.abs_elig = ready;
-    for (int j = 0; j < 6; j++) begin
-      sc.rank = rank_base + 18'(sorted[8 * j + 7]);
+    foreach (full[j]) begin
+      sc.rank = origin + 18'(sorted[8 * full[j] + 7]);
       repeat (8) script.push_back(sc);
     end
-    for (int j = 0; j < 6; j++) begin
-      sc.rank = rank_base + 18'(sorted[8 * j + 7]);
-      script.push_back(sc);
-    end
-    p = base_phase("top sublists");
+    p = base_phase("sublists in halves, 13 filled");
     p.gap_max = 4; p.req_max = 6; p.taken_pct = 100; p.fill = MAX_ENTRIES; p.busy_lag = 8; p.scripted_only = 1'b1;
-    run_phase(p, 4 * (n + 54) + 40);
+    run_phase(p, 4 * script.size() + 40);
     if (script.size() != 0) fail($sformatf("%0d scripted inserts not sent", script.size()));
-    if (n_splits - splits_before != SUBLISTS - 1 || n_busy == busy_before) begin
-      fail($sformatf("top sublists took %0d splits and %0d busy cycles, %0d splits and busy needed",
-                     n_splits - splits_before, n_busy - busy_before, SUBLISTS - 1));
-    end
-    p.name = "head waiting";
+    p.name = "first entries taken";
     p.inserts = 1'b0;
+    run_phase(p, int'(burst - t0 - edge_n));
+    if (live_count != n + 8 * full.size() - thinned.num()) begin
+      fail($sformatf("%0d entries live before the splits, %0d expected", live_count,
+                     n + 8 * full.size() - thinned.num()));
+    end
+
+    split_burst(full, sorted, origin, ready, 8);
+    if (n_splits - splits_before != SUBLISTS - 1 || n_merges != merges_before || n_busy == busy_before) begin
+      fail($sformatf("top sublists took %0d splits, %0d merges and %0d busy cycles, %0d splits, no merge and busy needed",
+                     n_splits - splits_before, n_merges - merges_before, n_busy - busy_before, SUBLISTS - 1));
+    end
+    p.name = "tail emptied";
+    p.inserts = 1'b0; p.requests = 1'b1;
+    run_phase(p, int'(emptied - t0 - edge_n) + 400);
+    p.name = "head waiting";
     run_phase(p, int'(ready - t0 - edge_n));
     drain(2000);
   endtask
@@ -909,6 +1198,7 @@ module sched_bank_tb;
     longint released;
     longint ready;
     int n;
+    int split_count;
     int splits_before;
     int merges_before;
     n = 8 * 40 + 1;
@@ -917,16 +1207,22 @@ module sched_bank_tb;
     splits_before = n_splits;
     merges_before = n_merges;
     rising_halves(n, ranks, sorted);
+    split_count = 0;
     foreach (ranks[i]) begin
       sc.rank = rank_base + 18'(ranks[i]);
       sc.abs_elig = (ranks[i] >= sorted[1] && ranks[i] <= sorted[7]) || ranks[i] == sorted[10] ? released : ready;
       script.push_back(sc);
+      // the lower half takes its ninth entry right after the split, before the next split can leave an eight beside it
+      if (i > 0 && ranks[i] < ranks[i - 1]) begin
+        sc.rank = rank_base + 18'(sorted[8 * split_count + 7]);
+        sc.abs_elig = split_count == 0 ? released : ready;
+        script.push_back(sc);
+        split_count++;
+      end
     end
-    for (int j = 0; j < 40; j++) begin
-      sc.rank = rank_base + 18'(sorted[8 * j + 7]);
-      sc.abs_elig = j == 0 ? released : ready;
-      script.push_back(sc);
-    end
+    sc.rank = rank_base + 18'(sorted[8 * split_count + 7]);
+    sc.abs_elig = ready;
+    script.push_back(sc);
     sc.rank = rank_base + 18'(sorted[15]);
     sc.abs_elig = ready;
     repeat (7) script.push_back(sc);
@@ -1143,6 +1439,8 @@ module sched_bank_tb;
 
   task automatic test_resets();
     phase_t p;
+    scripted_t sc;
+    int ranks[$];
     for (int k = 0; k < 8; k++) begin
       p = base_phase("before reset");
       p.req_max = 4 + 4 * (k % 3); p.gap_max = 4 + 2 * (k % 4); p.taken_pct = 20 + 10 * k; p.near_pct = 20;
@@ -1153,12 +1451,16 @@ module sched_bank_tb;
       run_phase(p, 2000 + $urandom_range(4000));
       bank_reset(2 + $urandom_range(6));
     end
-    // rising ranks under a ceiling make the bank busy, and the reset then comes while it is
+    // sublists of nine and eight in turn make the bank busy near its limit, and the reset then comes while it is
     for (int k = 0; k < 2; k++) begin
-      push_ceiling(0);
+      nine_eight_ranks(MAX_ENTRIES, ranks);
+      sc.abs_elig = 0;
+      foreach (ranks[i]) begin
+        sc.rank = rank_base + 18'(ranks[i]);
+        script.push_back(sc);
+      end
       p = base_phase("busy at reset");
-      p.rank_mode = RANK_RISING; p.spread = 3; p.equal_pct = 0; p.dup_pct = 0; p.req_max = 4; p.gap_max = 4;
-      p.taken_pct = 0; p.near_pct = 0; p.far_pct = 0; p.fill = MAX_ENTRIES; p.busy_lag = 8;
+      p.req_max = 4; p.gap_max = 4; p.taken_pct = 0; p.fill = MAX_ENTRIES; p.busy_lag = 8; p.scripted_only = 1'b1;
       ph = p;
       for (int i = 0; i < 3000 && !up_busy; i++) @(posedge clk);
       if (!up_busy) fail("no busy before the reset");
@@ -1348,35 +1650,22 @@ module sched_bank_tb;
   task automatic test_busy_idle();
     phase_t p;
     scripted_t sc;
-    int tail[$];
+    int ranks[$];
     int top;
-    int split_count;
     int splits_before;
     int merges_before;
     int busy_before;
     int waited;
-    top = 0;
-    split_count = 0;
     splits_before = n_splits;
     merges_before = n_merges;
     busy_before = n_busy;
     sc.abs_elig = t0 + edge_n + 2 * FAR_OFFSET;
-    while (split_count < SUBLISTS - 5) begin
-      if (tail.size() == 16 && split_count % 2 == 0) begin
-        sc.rank = rank_base + 18'(tail[7] + 2);
-        tail = tail[8:15];
-        split_count++;
-      end else if (tail.size() == 16) begin
-        // just above the 15th entry, which leaves room below the last for the next split's insert
-        sc.rank = rank_base + 18'(tail[14] + 1);
-        tail = {tail[8:14], tail[14] + 1, tail[15]};
-        split_count++;
-      end else begin
-        top += 4;
-        sc.rank = rank_base + 18'(top);
-        tail.push_back(top);
-      end
+    nine_eight_ranks(17 * (SUBLISTS - 4) / 2, ranks);
+    top = 0;
+    foreach (ranks[i]) begin
+      sc.rank = rank_base + 18'(ranks[i]);
       script.push_back(sc);
+      if (ranks[i] > top) top = ranks[i];
     end
     $display("%0d: %0d inserts for %0d sublists", edge_n, script.size(), SUBLISTS - 4);
 
@@ -1462,10 +1751,8 @@ module sched_bank_tb;
     // merge scan
     int        scan_index = 0;
     longint    scan_last = -10;
-    longint    scan_resume = 0;
-    bit        turn = 1'b0;
-    int        turn_passed;
-    int        last_turn_passed = 0;
+    int        free_passed = 0;
+    bit        free_run_passed = 1'b0;
     operation_t op_kind;
     int        op_index;
     int        op_holes;
@@ -1732,20 +2019,20 @@ module sched_bank_tb;
         visit_read = -1;
         visit_word = -1;
         visits.push_back(n);
-        if (turn && turn_passed != 0) begin
-          events.push_back($sformatf("turn passes %0d free addresses and visits address %0d at %0d", turn_passed,
-                                     scrub_address, n));
+        if (used[SUBLISTS - 13] && used_count() < SUBLISTS && free_passed >= SUBLISTS - used_count()) begin
+          free_run_passed = 1'b1;
         end
+        free_passed = 0;
         if (insert_between(n - 9, n - 1) || request_between(n - 9, n - 1) || op_write == n - 2) begin
           note($sformatf("visit of address %0d inside a traffic window", scrub_address));
         end
         return;
       end
       scrub_address = (scrub_address + 1) % SUBLISTS;
-      if (turn) turn_passed++;
+      if (p < 0) free_passed++;
     endfunction
 
-    function void visit_step(longint n, bit scan_on);
+    function void visit_step(longint n);
       int k;
       if (visit_read < 0) begin
         k = insert_at(n - 6);
@@ -1755,8 +2042,6 @@ module sched_bank_tb;
           reads.push_back(n);
           read_addresses.push_back(visit_address);
           if (insert_address(n) == visit_address) note("insert ended a visit");
-        end else if (scan_on && !turn) begin
-          note("scrub gave way to the scan");
         end
         return;
       end
@@ -1767,20 +2052,19 @@ module sched_bank_tb;
       end
       if (insert_at(n - 6) >= 0 || insert_engine(n) || extract_at(n)) return;
 
-      // descriptor
+      // descriptor, and the longer gap that leaves merges the cycles between inserts
       scrub_address = (visit_address + 1) % SUBLISTS;
-      count_next = 31;
+      count_next = inserts_held(n) != 0 && used[SUBLISTS - 13] ? 255 : 31;
       unit = UNIT_IDLE;
-      if (turn) begin
-        turn = 1'b0;
-        scan_resume = n + 2;
-        last_turn_passed = turn_passed;
-      end
     endfunction
 
+    // a low compaction gives way to a high one that alone makes the pair a merge with fewer holes to close
     function void start_operation(longint n, int i);
       int a0;
       int a1;
+      int low_holes;
+      int high_holes;
+      bit high_merges;
       a0 = address[i - 1];
       a1 = address[i];
       op_index = i;
@@ -1788,14 +2072,17 @@ module sched_bank_tb;
       op_second = -1;
       op_due = -1;
       op_holes = 0;
+      low_holes = highest(mask[a0]) + 1 - $countones(mask[a0]);
+      high_holes = 16 - lowest(mask[a1]) - $countones(mask[a1]);
+      high_merges = highest(mask[a0]) < 16 - $countones(mask[a1]);
       if (mask[a0] == '0 || mask[a1] == '0 || highest(mask[a0]) < lowest(mask[a1])) begin
         op_kind = MERGE_PAIR;
-      end else if (mask[a0] != 16'((32'd1 << $countones(mask[a0])) - 1)) begin
+      end else if (low_holes != 0 && !(high_merges && high_holes < low_holes)) begin
         op_kind = COMPACT_LOW;
-        op_holes = highest(mask[a0]) + 1 - $countones(mask[a0]);
+        op_holes = low_holes;
       end else begin
         op_kind = COMPACT_HIGH;
-        op_holes = 16 - lowest(mask[a1]) - $countones(mask[a1]);
+        op_holes = high_holes;
       end
       unit = UNIT_OPERATION;
       events.push_back($sformatf("pair %0d and %0d found at %0d: %s, %0d holes", i - 1, i, n, op_kind.name(), op_holes));
@@ -1839,17 +2126,21 @@ module sched_bank_tb;
       unit = UNIT_IDLE;
     endfunction
 
+    // A read puts its word into the held slot at the next edge, where no insert may complete and no upper half enter,
+    // and a first read needs the last slot empty and another one free.
     function void operation_step(longint n);
+      bit slot;
       if (insert_between(n - 6, n + 1)) note("operation met an insert");
+      slot = port == PORT_FREE && insert_at(n - 5) < 0 && !splits_at(n);
       if (op_read < 0) begin
-        if (port == PORT_FREE) begin
+        if (slot && held <= 2) begin
           op_read = n;
           if (op_kind != MERGE_PAIR) op_due = n + 3 + op_holes;
         end
         return;
       end
       if (op_kind == MERGE_PAIR && op_second < 0) begin
-        if (n >= op_read + 2 && port == PORT_FREE) begin
+        if (n >= op_read + 2 && slot) begin
           op_second = n;
           op_due = n + 2;
         end
@@ -1870,8 +2161,7 @@ module sched_bank_tb;
       i = scan_index;
       if (i == 0) begin
         passes.push_back(n);
-        if (run_pass < 0 && last_turn_passed != 0 && last_turn_passed == SUBLISTS - used_count()) run_pass = n;
-        last_turn_passed = 0;
+        if (run_pass < 0 && free_run_passed) run_pass = n;
       end
       pair = i > 0 && scan_last == n - 1 && used_older[i - 1] && used[i] && count_older[i - 1] + count(i) <= 16;
       scan_last = n;
@@ -1881,20 +2171,7 @@ module sched_bank_tb;
         scan_index = i - 1;
         return;
       end
-      if (i < SUBLISTS - 1) begin
-        scan_index = i + 1;
-        return;
-      end
-
-      // end of a pass
-      scan_index = 0;
-      if (count_next != 0) begin
-        scan_resume = n + 2;
-        events.push_back($sformatf("turn dropped at %0d", n));
-      end else begin
-        turn = 1'b1;
-        turn_passed = 0;
-      end
+      scan_index = (i + 1) % SUBLISTS;
     endfunction
 
     function void step();
@@ -1930,13 +2207,20 @@ module sched_bank_tb;
       // maintenance unit
       count_next = scrub_count > 0 ? scrub_count - 1 : 0;
       if (used_before[SUBLISTS - 3 - inserts_held(n)]) busy.push_back(n);
-      scan_on = used[SUBLISTS - 13] && !insert_between(n - 6, n - 1);
+      // a due examination goes first, and the scan keeps its place across an insert's word and completion, which
+      // the model does not follow
+      scan_on = used[SUBLISTS - 13];
       case (unit)
         UNIT_IDLE: begin
-          if (scan_on && !turn && n >= scan_resume) scan_step(n);
-          else if (scrub_count == 0) examine(n);
+          if (scrub_count == 0) begin
+            examine(n);
+          end else if (scan_on && (insert_engine(n) || insert_at(n - 6) >= 0)) begin
+            note("scan met an insert");
+          end else if (scan_on) begin
+            scan_step(n);
+          end
         end
-        UNIT_VISIT: visit_step(n, scan_on);
+        UNIT_VISIT: visit_step(n);
         default: operation_step(n);
       endcase
 
@@ -2012,9 +2296,9 @@ module sched_bank_tb;
       eff += 4;
     end
 
-    // requests after the turn across the free addresses
+    // requests early in the first pass after the scrub has passed the free addresses
     while (model.run_pass < 0 && model.now < eff + 10000) model.step();
-    if (model.run_pass < 0) fail("no turn across the free addresses");
+    if (model.run_pass < 0) fail("the scrub never passed the free addresses");
     used_sublists = model.used_count();
     first = model.run_pass + 4;
     model.add_request(first, 1'b1);
@@ -2295,6 +2579,64 @@ module sched_bank_tb;
     end
   endtask
 
+  // An insert every four cycles and a request every four cycles, the bank held near 85% of its limit by the candidates
+  // taken, and ranks that split sublists into halves under a ceiling and thin them out. The bank must free the
+  // sublists that its splits take by merges made while inserts are in flight, so up_busy never rises.
+  task automatic test_stream_merge();
+    phase_t p;
+    int align;
+    int inserts_before;
+    int splits_before;
+    int busy_before;
+    int level;
+
+    // An insert on the request's edge goes late, and its search stages then take the two edges that the request's
+    // stages leave. The stream puts its inserts one to three edges after the requests unless +align sets the offset.
+    if (!$value$plusargs("align=%d", align)) align = 1 + seed % 3;
+    level = MAX_ENTRIES * 85 / 100;
+    push_ceiling(0, STREAM_CEILING);
+    hold_rank = script[$].rank;
+    inserts_before = n_inserts;
+    splits_before = n_splits;
+    busy_before = n_busy;
+    stream_merges = 0;
+    stream_merges_flight = 0;
+
+    p = base_phase($sformatf("stream, inserts %0d edges after the requests", align));
+    p.rank_mode = RANK_MIXED; p.spread = 1500; p.equal_pct = 0; p.dup_pct = 0; p.near_pct = 20; p.near_max = 1500;
+    p.far_pct = 0; p.req_min = 4; p.req_max = 4; p.gap_min = 4; p.gap_max = 4; p.taken_pct = 10; p.level = level;
+    p.hold_high = 1'b1; p.fill = MAX_ENTRIES; p.busy_lag = 8;
+    next_req = edge_n + 4;
+    next_ins = next_req + align;
+    stream_on = 1'b1;
+    run_phase(p, 0);
+    for (int i = 0; i < 8 * level && live_count < level; i++) @(posedge clk);
+    $display("%0d: stream reached %0d entries after %0d inserts", edge_n, live_count, n_inserts - inserts_before);
+    stream_low = MAX_ENTRIES;
+    stream_high = 0;
+    run_phase(p, 4 * (STREAM_INSERTS - (n_inserts - inserts_before)));
+    stream_on = 1'b0;
+
+    $display("%0d: stream: %0d inserts, %0d splits, %0d merges, %0d of them with an insert in flight", edge_n,
+             n_inserts - inserts_before, n_splits - splits_before, stream_merges, stream_merges_flight);
+    $display("%0d: stream: %0d to %0d entries held, %0d busy cycles, ceiling %0d ranks above the last release", edge_n,
+             stream_low, stream_high, n_busy - busy_before, 18'(hold_rank - rank_base));
+    if (n_inserts - inserts_before < STREAM_INSERTS - 1) begin
+      fail($sformatf("stream sent %0d inserts of %0d", n_inserts - inserts_before, STREAM_INSERTS));
+    end
+    if (stream_low < level - 16) fail($sformatf("stream held only %0d entries", stream_low));
+    if (stream_merges_flight * 10 < n_splits - splits_before) begin
+      fail($sformatf("%0d merges with an insert in flight against %0d splits", stream_merges_flight,
+                     n_splits - splits_before));
+    end
+
+    p.name = "stream ended";
+    p.inserts = 1'b0;
+    run_phase(p, 1000);
+    drain(4 * live_count + 400);
+    if (live_count != 0) fail($sformatf("%0d entries left after the drain", live_count));
+  endtask
+
   initial begin
     int long_edges;
     string then_name;
@@ -2339,6 +2681,7 @@ module sched_bank_tb;
       "busy_idle": test_busy_idle();
       "tail_stream": test_tail_stream();
       "tail_merge": test_tail_merge();
+      "stream_merge": test_stream_merge();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 
@@ -2356,6 +2699,7 @@ module sched_bank_tb;
         "busy_idle": test_busy_idle();
         "tail_stream": test_tail_stream();
         "tail_merge": test_tail_merge();
+        "stream_merge": test_stream_merge();
         default: fail($sformatf("unknown test %s", then_name));
       endcase
     end

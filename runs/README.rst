@@ -381,6 +381,28 @@ estimates.
      - 3 tracks
      - 0
      - 3,377
+   * - ``bank-18``
+     - 32c0ecc (clean checkout; sign-off at e01bae4)
+     - ``sched_bank``
+     - GDS, whole sign-off: SIGNOFF PASS, 28 checks pass
+     - 64,422 (54,118)
+     - +11.2
+     - 0
+     - +11.2
+     - 63 tracks
+     - 0
+     - 9,293
+   * - ``top-18``
+     - 32c0ecc (clean checkout; sign-off at 6e62e65)
+     - ``limoges_sched``
+     - GDS, whole sign-off: SIGNOFF OPEN, 27 checks pass, mutants and gatesim open as listed
+     - 22,144 (16,663)
+     - +112.0
+     - 0
+     - +13.9
+     - 1 track
+     - 0
+     - 3,383
 
 Records
 -------
@@ -431,6 +453,9 @@ Records
   top's chains, and the whole runs of ``bank-15`` and ``top-16``.
 * ``final-13.rst``: the tail split, its review, the layout that missed setup
   with its first form, and the whole runs of ``bank-17`` and ``top-17``.
+* ``final-14.rst``: merges and compactions while inserts are in flight, the
+  faults found on the way, the review of the changed rules, and the whole
+  runs of ``bank-18`` (signed off) and ``top-18``.
 
 ``sched_bank_final.png`` and ``limoges_sched_final.png`` show the layouts of
-``bank-17`` and ``top-17``, without the supply straps.
+``bank-18`` and ``top-18``, without the supply straps.

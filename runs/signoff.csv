@@ -1,34 +1,36 @@
 name,figure,value
+limoges_sched,bench_ceiling_stream_enq_rate_mops,225.02
 limoges_sched,bench_deq_latency_cycles,10
 limoges_sched,bench_deq_rate_mops,225.02
 limoges_sched,bench_enq_rate_mops,225.02
+limoges_sched,bench_onebank_shaped_worst_enq_rate_mops,225.02
 limoges_sched,bench_rising_stream_enq_rate_mops,225.02
 limoges_sched,bench_rising_stream_split_rise,23
 limoges_sched,bench_shaped_end_ns,311792
 limoges_sched,bench_shaped_start_ns,200692
-limoges_sched,cell_area_um2,3377.24
+limoges_sched,cell_area_um2,3383.38
 limoges_sched,core_area_um2,173464
 limoges_sched,die_area_um2,175319
 limoges_sched,excepted_endpoints,308
 limoges_sched,exceptions,11
-limoges_sched,hold_slack_ns,0.012042
+limoges_sched,hold_slack_ns,0.013938
 limoges_sched,max_delays_ns,11.111
 limoges_sched,period_ns,1.111
-limoges_sched,power_mw,155.918
-limoges_sched,setup_slack_ns,0.086076
+limoges_sched,power_mw,158.811
+limoges_sched,setup_slack_ns,0.111961
 limoges_sched,synth_cells,16663
 limoges_sched,timed_endpoints,21122
-limoges_sched,wire_length_um,293973
+limoges_sched,wire_length_um,296736
 sched_bank,bench_cycles,44227
-sched_bank,cell_area_um2,9295.68
+sched_bank,cell_area_um2,9293.31
 sched_bank,core_area_um2,22052.2
 sched_bank,die_area_um2,22698.4
 sched_bank,excepted_endpoints,0
 sched_bank,exceptions,1
-sched_bank,hold_slack_ns,0.01082
+sched_bank,hold_slack_ns,0.011245
 sched_bank,period_ns,1.111
-sched_bank,power_mw,30.9395
-sched_bank,setup_slack_ns,0.023
-sched_bank,synth_cells,54368
-sched_bank,timed_endpoints,46557
-sched_bank,wire_length_um,540344
+sched_bank,power_mw,31.6652
+sched_bank,setup_slack_ns,0.011178
+sched_bank,synth_cells,54118
+sched_bank,timed_endpoints,46617
+sched_bank,wire_length_um,535974

@@ -161,7 +161,8 @@ bank's chains (4 of 2,221 flops, each inverting) and the top's (4 of 9,843),
 the four-state check after reset, the SLVT share (25.0% and 4.4%), the bank's
 utilization (55.6%), the channels (11.880 and 11.934 um), the IR drops added
 (1.81% on VDD, 1.80% on VSS), the dequeue latency (10 cycles from each bank),
-flat timing and the link share. ``make handoff`` built and read back every
+flat timing, the link share, and the gate-level runs of both netlists
+(``make gate-sim``, standing in for the sign-off command's gatesim). ``make handoff`` built and read back every
 view of both levels (worst setup +2.7 and +102.3 ps, hold +11.5 and +14.4 ps
 in its reads).
 

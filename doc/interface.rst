@@ -216,8 +216,11 @@ Enqueue
 * no bank reported busy in cycle ``c - 1``.
 
 At most one enqueue is accepted every four cycles, so a source that holds
-``enq_valid`` high gets 225 M enqueues/s. Each accepted enqueue becomes one
-entry, including a second enqueue of a flow that already has an entry.
+``enq_valid`` high gets 225 M enqueues/s while no bank reports busy. Below
+capacity a bank reports busy only while its merges lag behind its splits, and
+in a run of splits in a bank that already holds 374 entries at 48 sublists,
+which no merge can follow (see the specification, Free sublists and busy). Each accepted enqueue becomes one entry,
+including a second enqueue of a flow that already has an entry.
 
 The entry goes to the bank that holds fewest entries, ties to the lower bank
 index, counting enqueues accepted before ``a`` and releases by requests issued

@@ -396,9 +396,9 @@ equal ranks in arrival order. A used descriptor may have count 0; the
 searches pass over it and the engine returns it to the tail.
 
 A reset leaves every descriptor free, with descriptor ``d`` holding address
-``d``. A split gives its upper half, and a tail split its new sublist, the
-address of the last descriptor, position ``SUBLISTS - 1``, and moves the
-descriptors above the split up by one. A merge or a reclaim moves the
+``d``. A split gives the half that takes the new entry the address of the
+last descriptor, position ``SUBLISTS - 1``, and moves the descriptors above
+the split up by one. A merge or a reclaim moves the
 descriptors above the freed one down by one and gives the freed address to
 the last descriptor. The first insert after a reset therefore takes address
 0, and until the first merge or reclaim the splits take addresses from
@@ -425,8 +425,10 @@ Requests may be four cycles apart, so a bank searches for request ``k``
 before it knows whether its candidate for ``k - 1`` was taken. It keeps that
 candidate until its outcome arrives: sublist address, position, flow, rank,
 and the count and earliest eligibility of the rest of that sublist. Every
-write to that sublist before the outcome arrives updates the record. The
-outcome stays in a register until the next select has used it.
+insert into that sublist before the outcome arrives updates the record, and
+a split moves it with its entry's half, to the free sublist when that half
+takes the new entry. The outcome stays in a register until the next select
+has used it.
 
 The select finds the first valid eligible entry of the word read, with and
 without the held entry, and the output stage chooses once the outcome is
@@ -436,7 +438,10 @@ which the record holds, so an extract takes no memory access.
 
 A request sees the descriptors as they were at its first search stage, and
 reads the sublist word as it was then, so an insert that completes while the
-request is between search and read is not seen by it. The write buffer keeps
+request is between search and read is not seen by it. A split in that window
+leaves the old word in place, and the request reads it at its old address
+with its old mask. Its select then follows the entry that it finds, and the
+rest of the sublist, into the half that holds them now. The write buffer keeps
 each word at least three cycles before it is written, and a read takes the
 newest buffered copy that is older than the request's search.
 
@@ -453,14 +458,14 @@ Sublist engine
      - read, write
      - every insert; the new word drops cleared entries, places the new one after every entry of equal or lower rank, and raises old eligibility times as the scrub does
    * - split
-     - read, two writes
-     - insert into a sublist with 16 valid entries: the old entries divide 8 and 8 by position, and the new one joins the lower half when at most eight old entries rank at or below it, else the upper half, which takes a free sublist
+     - read, write
+     - insert into a sublist with 16 valid entries: the old entries divide 8 and 8 by position, and the new one joins the lower half when at most eight old entries rank at or below it, else the upper half; the half with the new entry is written to a free sublist, a lower half from position 0 and an upper half from position 7, and the other half stays in the old word at its positions, 0 to 7 or 8 to 15, with only its mask changed
    * - tail split
      - read, write
      - insert into the last used sublist with 16 valid entries, all of which rank at or below the new one: the old entries stay where they are, and the new one alone takes a free sublist, at position 0
    * - merge
      - two reads, one write
-     - while twelve or fewer sublists are free, two neighbours with 16 entries or fewer together are joined
+     - two neighbours with 16 entries or fewer together are joined
    * - scrub
      - read, write
      - every sublist in turn, also while inserts are in flight (below)
@@ -472,15 +477,17 @@ An insert's effective arrival is fixed by ``dn_late``. Its search uses the
 two stages after it, its read takes the third cycle after it or the fourth if
 a request read takes the third, the word read is registered, and it completes
 in the sixth: the descriptor array and the held record are updated and the
-new word or words enter the write buffer. Requests that arrive in that sixth
+new word enters the write buffer. Requests that arrive in that sixth
 cycle or later see it. An insert whose search stages meet the completion of
-a split or tail split takes the new sublist as its target when its rank is
-not below that sublist's first rank. It keeps the split sublist otherwise,
+a split or tail split takes the upper half, one position above the split
+sublist, as its target when its rank is not below the upper half's first
+rank. It takes the lower half, at the split sublist's position, otherwise,
 and a target above the split moves up by one.
 
 The sublist memories have one port. Over any four cycles the budget is the
-search read, the insert read and write, and one access for a split, merge or
-scrub. In each cycle the port goes to the first of these that wants it:
+search read, the insert read and write, and one access for a merge,
+compaction or scrub, also while every insert splits. In each cycle the port
+goes to the first of these that wants it:
 
 .. list-table::
    :header-rows: 1
@@ -492,18 +499,19 @@ scrub. In each cycle the port goes to the first of these that wants it:
    * - insert read
      - ``E + 3`` for an insert with effective arrival ``E``, or ``E + 4`` when it leaves ``E + 3`` to a request read or a drain
    * - write-buffer drain
-     - ``x + 3`` at the earliest for a word that entered the buffer at edge ``x``, oldest word first, the upper half of a split counting as entering with its lower half
+     - ``x + 3`` at the earliest for a word that entered the buffer at edge ``x``, oldest word first
    * - maintenance read, for a scrub, compaction or merge
      - the first edge at which none of the above takes the port
 
-An insert's word enters the write buffer at its completion edge ``E + 6``,
-and the upper half of a split at ``E + 7``. Both halves may be written from
-``E + 9``, one per cycle. A tail split puts only the new sublist's word into
-the buffer, at ``E + 6``, and leaves the full sublist's word unwritten, so
-the port and the write buffer see it as an ordinary insert. Only the last
-sublist splits this way, because inside the rank order the same rule would
-leave a sublist of one entry behind every insert that falls between two full
-sublists. A scrub's word enters at the edge after its read. An insert leaves
+An insert's word enters the write buffer at its completion edge ``E + 6``.
+A split puts only the word of the half with the new entry into the buffer,
+at ``E + 6`` and addressed to the free sublist that it takes, and leaves the
+old word unwritten, so the port and the write buffer see every split as an
+ordinary insert. A tail split is the one case in which that half holds the
+new entry alone. Only the last sublist splits this way, because inside the
+rank order the same rule would leave a sublist of one entry behind every
+insert that falls between two full sublists. A scrub's word enters at the
+edge after its read. An insert leaves
 its third cycle to a drain only when the write buffer holds three words or
 more, one of them old enough to be written, and no request reads in the
 fourth, which the insert then takes.
@@ -515,14 +523,13 @@ word into that slot at the edge after the read and holds it. No read sees a
 held slot and no drain writes it. A merge's second read puts the second word's
 entries above the first word's highest valid position into the slot. A
 compaction moves one entry a cycle inside the slot through the engine's shift
-network, in every cycle that does not end at an insert's completion or at the
-push of a split's upper half, since those two use the network. Both reads
+network, in every cycle that does not end at an insert's completion, which
+uses the network. Both reads
 raise the old times of their words as the scrub does, and a merge raises its
 descriptor's ``min_eligibility``. At its descriptor edge the operation
 releases the slot, which then holds an ordinary word that entered the buffer
-at that edge. An operation reads only where no insert completes and no upper
-half is pushed at the edge after the read, because its word enters the buffer
-there, and a first read also needs the last slot empty and another slot free.
+at that edge. An operation reads only where no insert completes at the edge
+after the read, because its word enters the buffer there, and a first read also needs the last slot empty and another slot free.
 The held slot counts as free for every other rule of the buffer. An insert's
 word that finds no other slot free takes it, and the operation is abandoned.
 
@@ -561,7 +568,7 @@ A visit that starts at edge ``s`` takes these steps:
      - as above
    * - read
      - ``s + 1``, or the first later edge that meets the condition
-     - no request read, insert read or drain takes the port, no insert completes at the next edge, no split other than a tail split completes at this one, and the write buffer holds at most one word in the cycle before this edge, none if an insert completes or an upper half enters at it
+     - no request read, insert read or drain takes the port, no insert completes at the next edge, and the write buffer holds at most one word in the cycle before this edge, none if an insert completes at it
    * - word
      - read + 1
      - always met, because the raised word goes from the read data into the write buffer and the engine may hold an insert meanwhile
@@ -611,10 +618,14 @@ Before its read, the scrub gives way to a reclaim once no insert is in flight.
 Between inserts a reclaim waits until the scrub's visit is done. The unit is
 then idle at the next edge and the scrub examines the same address again when
 no reclaim takes the cycle. Every insert raises the old times of the word that
-it writes, and of its descriptor, as the scrub does. A tail split writes no
-old word. It leaves the full sublist's mask as it stands at its completion,
-extracts included, and raises that descriptor's ``min_eligibility``. An insert
-that writes a sublist after the scrub has read it therefore leaves it raised.
+it writes, and of its descriptor, as the scrub does. A split writes no old
+word. The half that stays keeps its entries as they are, with its mask as
+it stands at the completion, extracts included, and its descriptor takes
+that half's minima with the times raised, or for a tail split the full
+sublist's minima, raised. An insert that writes a sublist after the
+scrub has read it therefore leaves it raised. A visit follows its sublist's
+descriptor when a split moves it up by one, which a split whose lower half
+moves to the free sublist does to the split sublist itself.
 The word and the descriptor are written a few cycles apart, which no request
 can tell, because a raise keeps an eligible time eligible.
 
@@ -652,8 +663,10 @@ the time is known, so it waits for the operation under way at most: two reads
 of up to 17 cycles each, up to 15 moves over at most 30 cycles, the 63-cycle
 write wait and the edges between them. The bound takes the reads of an
 operation as long as the scrub's, which the cycle model checked for the scrub
-alone. A split that completes while the read waits delays it by 11 cycles at
-most. The maintenance unit is held by the waiting visit, so no merge or
+alone. The table allows 11 cycles for each split that completes while the
+read waits, which the cycle model found for splits that wrote two words. A
+split now writes one word as an ordinary insert does, so the allowance is a
+margin. The maintenance unit is held by the waiting visit, so no merge or
 reclaim frees a sublist meanwhile, and since busy holds further inserts at two
 free sublists beyond those held, at most 46 splits complete during one wait.
 
@@ -679,11 +692,11 @@ request takes.
 Merge scan and reclaim
 ~~~~~~~~~~~~~~~~~~~~~~
 
-While twelve or fewer sublists are free, that is while descriptor
-``SUBLISTS - 13`` is used, the maintenance unit scans the descriptors for
-neighbours to merge. The scan and its operations also run while inserts are
-in flight, an insert being in flight from the cycle in which it is in the
-bank's input register to the cycle that ends at its completion ``E + 6``.
+The maintenance unit scans the descriptors for neighbours to merge at every
+occupancy, so that pairs are joined as soon as releases thin them out. The
+scan and its operations also run while inserts are in flight, an insert
+being in flight from the cycle in which it is in the bank's input register
+to the cycle that ends at its completion ``E + 6``.
 A due scrub examination goes ahead of the scan once the time is known (see
 Scrub). Reclaims run at any occupancy, also between inserts.
 
@@ -693,8 +706,8 @@ insert completes at ``m + 1``, the lowest such descriptor is taken at edge
 ``m + 1``. The descriptors are written at ``m + 2``, or at the first later
 edge, that is not edge ``E + 2``, ``E + 3`` or ``E + 6`` of an insert nor the
 edge at which an insert's word enters the engine, and before which no
-outcome is in the input register, no extract is deferred, no upper half of a
-split waits, no request protects the address and no insert past its search
+outcome is in the input register, no extract is deferred, no request
+protects the address and no insert past its search
 and not yet complete has that descriptor as its target. The taken position
 follows the splits of the wait. The unit is idle again and tries anew if the
 descriptor takes an entry or the wait reaches 63 cycles. An extract that
@@ -710,8 +723,8 @@ that takes every insert still reclaims the sublists that its releases
 empty.
 
 The scan keeps an index, 0 after a reset and unchanged while the scan does not
-run. It examines the index in every cycle in which the unit is idle, twelve or
-fewer sublists are free, no reclaim is due, no scrub examination is due with
+run. It examines the index in every cycle in which the unit is idle, no
+reclaim is due, no scrub examination is due with
 the time known, no insert's word enters the engine (the engine then shows that
 insert's descriptor) and no insert completes at the edge that ends the cycle.
 The edge that ends the cycle moves the index on, from ``SUBLISTS - 1`` back to
@@ -776,7 +789,7 @@ these edges:
 
 A merge writes at the edge of the table when it is not edge ``E + 6`` of an
 insert, and when, in the cycle before it, no outcome is in the input register,
-no extract is deferred, no upper half of a split waits, the write buffer has
+no extract is deferred, the write buffer has
 three or more free slots, no request is in the input register or its first
 search stage, no request protects either address, no insert past its search
 and not yet complete has either sublist as its target, and neither sublist is
@@ -909,17 +922,37 @@ for one scrub visit of 45 cycles at most, so ``up_busy`` falls within 14 + 48
   long as requests keep finding their candidate there and other banks win.
 * At 49 sublists a bank that holds exactly its limit of 392 entries can have
   no mergeable pair, and stays busy until it releases an entry.
-* A run of inserts that each split a sublist, one every four cycles while
-  requests also come every four cycles, books every edge of the sublist
-  port: the request read, the insert read and the two drains of each split.
-  No merge reads until the run ends. A run of more splits than the free
-  sublists beyond the two spare ones makes the bank busy below its limit,
-  and it stays busy until its merges have freed sublists after the run.
 
-The merge scan starts while twelve or fewer sublists are free, well ahead of
-busy, and its merges and compactions go on while inserts are in flight, so a
-bank that takes every insert, one every four cycles, frees sublists as its
-splits use them and busy is rare in ordinary traffic. ``enq_ready`` stays low
+While inserts are held, busy can also come below the limit with no pair to
+merge, because with two inserts held the bank is busy while four or fewer
+sublists are free. A split leaves halves of 8 and 9 entries, and neighbours
+of 8 and 9 cannot merge. With no mergeable pair, ``SUBLISTS - 4`` used
+sublists take at least ``17 * (SUBLISTS - 4) / 2`` entries for even
+``SUBLISTS`` and ``17 * (SUBLISTS - 5) / 2 + 1`` for odd, which is 374 at 48
+sublists, 375 at 49 and 510 at 64. For example, 22 sublists of 16 entries,
+each split once by an insert that joins its lower half with no release
+between them, leave 44 sublists of 9 and 8 entries in turn and 374 entries,
+and the bank is busy once the next two inserts are held. No maintenance can
+prevent this, so from that count to its limit a bank can hold ``enq_ready``
+low for a few cycles at a time in a stream of splits.
+
+Below that count a busy bank always holds a mergeable pair, but a merge
+takes three of the port accesses left to maintenance, one in every four
+cycles, while a run of splits takes a free sublist every four cycles. A run
+of splits whose mergeable pairs come only from the splits themselves can
+therefore still make a bank busy below 374 entries. For example, 18 full
+sublists each followed by a sublist of one entry hold 306 entries in 36
+sublists with no mergeable pair. Inserts that each split a different full
+sublist, with requests every four cycles, make each one-entry sublist
+mergeable with a half, but the first merge completes after a few splits and
+the next ones one in 12 cycles at best, so by this count the bank is busy
+after about ten splits, near 316 entries, until its merges catch up.
+
+The merge scan runs at every occupancy, and its merges and compactions go on
+while inserts are in flight with one port access in every four left to them
+even while every insert splits. A bank that takes every insert, one every
+four cycles, therefore frees sublists as its releases thin them out, and busy
+is rare in ordinary traffic. ``enq_ready`` stays low
 while any bank is busy, and ``STALL_COUNT`` counts those cycles. Busy never
 holds a dequeue request.
 

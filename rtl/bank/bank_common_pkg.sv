@@ -8,7 +8,7 @@ package bank_common_pkg;
   // before the top sees busy, and two or fewer free sublists guarantee a pair to merge below the entry limit
   parameter int SPARE = 2;
 
-  // the merge scan runs while this many sublists or fewer are free
+  // the scrub leaves longer gaps for merges while inserts are in flight and this many sublists or fewer are free
   parameter int MERGE_FREE = 12;
 
   typedef logic [ENTRY_W-1:0] entry_t;
@@ -30,7 +30,9 @@ package bank_common_pkg;
   // entry moves of one insert
   typedef struct packed {
     logic [SUBLIST_ADDR_W-1:0] address;
+    logic [SUBLIST_ADDR_W-1:0] lower_address;
     logic [SUBLIST_ADDR_W-1:0] upper_address;
+    logic [4:0]                upper_offset;
     logic                      split;
     logic [4:0]                low;
     logic [4:0]                high;
@@ -125,13 +127,21 @@ package bank_common_pkg;
     logic [4:0] slot;
     if (address != move.address) return {address, position};
     slot = remap_slot({1'b0, position}, move.low, move.high, move.up);
-    if (move.split && slot >= move.bound) return {move.upper_address, POSITION_W'(slot - move.bound)};
-    return {address, slot[POSITION_W-1:0]};
+    if (move.split && slot >= move.bound) return {move.upper_address, POSITION_W'(slot - move.upper_offset)};
+    return {move.lower_address, slot[POSITION_W-1:0]};
   endfunction
 
   function automatic logic [SUBLIST_ADDR_W+POSITION_W-1:0] new_entry_place(input move_t move);
-    if (move.split && move.new_slot >= move.bound) return {move.upper_address, POSITION_W'(move.new_slot - move.bound)};
-    return {move.address, move.new_slot[POSITION_W-1:0]};
+    if (move.split && move.new_slot >= move.bound) begin
+      return {move.upper_address, POSITION_W'(move.new_slot - move.upper_offset)};
+    end
+    return {move.lower_address, move.new_slot[POSITION_W-1:0]};
+  endfunction
+
+  // a split writes only the half that takes the new entry, into the free sublist
+  function automatic logic [SUBLIST_ADDR_W-1:0] written_address(input move_t move);
+    if (!move.split) return move.address;
+    return (move.lower_address != move.address) ? move.lower_address : move.upper_address;
   endfunction
 
   // rest summaries

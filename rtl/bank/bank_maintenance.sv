@@ -20,7 +20,7 @@ module bank_maintenance
   input  logic                                         insert_commit_next,
   input  logic                                         insert_commit,
   input  logic                                         insert_split,
-  input  logic                                         insert_upper,
+  input  logic                                         insert_lower_moves,
   input  logic [INDEX_W-1:0]                           insert_index,
   input  logic                                         last_insert_valid,
   input  logic [SUBLIST_ADDR_W-1:0]                    last_insert_address,
@@ -28,7 +28,6 @@ module bank_maintenance
   input  logic                                         stage1_valid,
   input  logic                                         outcome_valid,
   input  logic                                         extract_now,
-  input  logic                                         upper_pending,
   input  logic [2:0]                                   free_slots,
 
   // sublists a layout change must avoid
@@ -146,8 +145,8 @@ module bank_maintenance
   // insert.
   assign scrub_first = time_known && scrub_wait == '0;
   assign scrub_gap = (insert_pending && few_free) ? 8'(SCRUB_GAP_BUSY - 1) : 8'(SCRUB_GAP - 1);
-  assign scan_hold = !reclaim_found && few_free && !scrub_first && (insert_arrives || insert_commit);
-  assign scan_now = !reclaim_found && few_free && !scrub_first && !insert_arrives && !insert_commit;
+  assign scan_hold = !reclaim_found && !scrub_first && (insert_arrives || insert_commit);
+  assign scan_now = !reclaim_found && !scrub_first && !insert_arrives && !insert_commit;
 
   // the engine shows the descriptor that the operation works on
   always_comb begin
@@ -232,17 +231,19 @@ module bank_maintenance
   end
 
   // the scrub pushes its word into the write buffer as the word arrives, so it reads only in a cycle after which no
-  // insert completes, no upper half is pushed and the buffer keeps three slots free
+  // insert completes and the buffer keeps three slots free
   logic scrub_slot;
   logic scrub_replaced;
 
-  assign scrub_slot = !insert_commit_next && !(insert_commit && insert_upper)
-                      && free_slots >= ((insert_commit || upper_pending) ? 3'd4 : 3'd3);
+  assign scrub_slot = !insert_commit_next && free_slots >= (insert_commit ? 3'd4 : 3'd3);
   assign scrub_replaced = last_insert_valid && last_insert_address == first_address;
 
-  // a split moves the descriptors above it one place up, also the one that an operation is writing
+  // A split moves the descriptors above it one place up, also the one that an operation is writing. When the lower
+  // half moves to the free sublist, the split sublist itself moves up with its upper half.
   function automatic logic [INDEX_W-1:0] follow(input logic [INDEX_W-1:0] index);
-    if (insert_commit && insert_split && index > insert_index) return index + INDEX_W'(1);
+    if (insert_commit && insert_split && (index > insert_index || (insert_lower_moves && index == insert_index))) begin
+      return index + INDEX_W'(1);
+    end
     return index;
   endfunction
 
@@ -263,12 +264,12 @@ module bank_maintenance
   assign insert_may_read_first = (insert_target_options & one_hot(operation_index)) != '0;
   assign insert_may_read_second = (insert_target_options & one_hot(operation_index + INDEX_W'(1))) != '0;
 
-  // a merge or compaction reads only in a cycle after which no insert completes and no upper half is pushed, since
-  // its word goes into the write buffer as it arrives
+  // a merge or compaction reads only in a cycle after which no insert completes, since its word goes into the write
+  // buffer as it arrives
   logic operation_slot;
   logic holding;
 
-  assign operation_slot = !insert_commit_next && !(insert_commit && insert_upper);
+  assign operation_slot = !insert_commit_next;
   assign holding = (operation == MERGE || compaction)
                    && (state == STEP || state == READ_SECOND || state == WAIT_SECOND || state == COMMIT);
 
@@ -279,15 +280,15 @@ module bank_maintenance
     logic blocked;
     // the copy of the minima that a compaction writes in a cycle with an insert's word misses a deferred write of
     // the edge before
-    steady = !outcome_valid && !deferred_valid && !upper_pending && free_slots >= 3'd3 && !insert_commit
+    steady = !outcome_valid && !deferred_valid && free_slots >= 3'd3 && !insert_commit
              && !insert_may_read_first && !insert_here && !(insert_arrives && deferred_last);
     // a reclaim needs no engine, so it also takes place between inserts, whose descriptor positions follow it
-    reclaim_quiet = !outcome_valid && !deferred_valid && !upper_pending && !insert_commit && !insert_arrives
+    reclaim_quiet = !outcome_valid && !deferred_valid && !insert_commit && !insert_arrives
                     && !insert_searching && !insert_target_valid && !park_launch
                     && !(insert_holding && insert_address == engine_descriptor.address);
     // an insert search follows a merge's removal, also into the merged sublist, but an insert that reads either
     // sublist in the cycle of the write would get its old word
-    merge_quiet = !outcome_valid && !deferred_valid && !upper_pending && free_slots >= 3'd3 && !insert_commit
+    merge_quiet = !outcome_valid && !deferred_valid && free_slots >= 3'd3 && !insert_commit
                   && !park_launch && !insert_in_pair && !insert_may_read_first && !insert_may_read_second;
     if (operation == RECLAIM) begin
       blocked = address_protected(engine_descriptor.address) || !engine_descriptor.used
@@ -566,9 +567,8 @@ module bank_maintenance
     end
   end
 
-  // the step shifts the held word through the engine's network, which an insert uses at its completion and at the
-  // push of an upper half
-  assign step_active = state == STEP && !insert_commit && !upper_pending;
+  // the step shifts the held word through the engine's network, which an insert uses at its completion
+  assign step_active = state == STEP && !insert_commit;
   assign step_write = step_active && !abandon && !step_done;
   assign compact_low = operation == COMPACT_LOW;
 

@@ -39,12 +39,17 @@ module bank_request_search
   // insert commits
   input  logic                                         commit,
   input  logic                                         commit_split,
+  input  logic                                         commit_lower_moves,
+  input  logic [SUBLIST_ADDR_W-1:0]                    commit_address,
+  input  logic [SUBLIST_ADDR_W-1:0]                    commit_lower_address,
   input  logic [INDEX_W-1:0]                           commit_index,
   input  logic                                         remove,
   input  logic [INDEX_W-1:0]                           remove_index,
   input  logic                                         last_insert_valid,
   input  logic [INDEX_W-1:0]                           last_insert_index,
   input  logic [ENTRIES_PER_SUBLIST-1:0]               last_insert_mask,
+  input  logic                                         last_insert_lower_moves,
+  input  logic [SUBLIST_ADDR_W-1:0]                    last_insert_address,
 
   output logic [SUBLISTS-1:0]                          outcome_match,
   output logic                                         stage1_valid,
@@ -106,11 +111,12 @@ module bank_request_search
     end
   end
 
-  logic [TIME_W-1:0]       stage1_time;
-  logic [SUBLISTS-1:0]     stage1_flags;
-  logic [POSITION_W-1:0]   stage1_held_position;
-  logic                    stage1_held_occupied;
-  logic [TIME_W-1:0]       stage1_held_eligibility;
+  logic [TIME_W-1:0]         stage1_time;
+  logic [SUBLISTS-1:0]       stage1_flags;
+  logic [SUBLIST_ADDR_W-1:0] stage1_held_view;
+  logic [POSITION_W-1:0]     stage1_held_position;
+  logic                      stage1_held_occupied;
+  logic [TIME_W-1:0]         stage1_held_eligibility;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -123,16 +129,23 @@ module bank_request_search
   end
 
   // held candidate at the snapshot
+  logic [SUBLIST_ADDR_W-1:0] held_address_next;
+
+  assign held_address_next = (record_load || record_hold) ? snapshot_address : record_address;
+
   always_ff @(posedge clk) begin
     stage1_time <= time_now;
     stage1_flags <= flags_next;
+    stage1_held_address <= held_address_next;
+    // the split sublist of this edge keeps the lower position in the snapshot, where the array now holds the
+    // address that its lower half moved to
+    stage1_held_view <= (commit && commit_lower_moves && held_address_next == commit_address)
+                        ? commit_lower_address : held_address_next;
     if (record_load || record_hold) begin
-      stage1_held_address <= snapshot_address;
       stage1_held_position <= snapshot_position;
       stage1_held_occupied <= snapshot_occupied;
       stage1_held_eligibility <= snapshot_eligibility;
     end else begin
-      stage1_held_address <= record_address;
       stage1_held_position <= record_position;
       stage1_held_occupied <= record_rest_count != 0;
       stage1_held_eligibility <= record_rest_eligibility;
@@ -150,13 +163,25 @@ module bank_request_search
   logic [SUBLIST_ADDR_W-1:0]      first_address;
   logic [ENTRIES_PER_SUBLIST-1:0] first_mask;
 
+  // a split of the previous edge whose lower half moved has left the snapshot's sublist at its old address
+  logic [SUBLISTS-1:0][SUBLIST_ADDR_W-1:0] snapshot_view;
+
+  always_comb begin
+    snapshot_view = address;
+    for (int d = 0; d < SUBLISTS; d++) begin
+      if (last_insert_valid && last_insert_lower_moves && d == int'(last_insert_index)) begin
+        snapshot_view[d] = last_insert_address;
+      end
+    end
+  end
+
   always_comb begin
     logic rest_eligible;
     logic seen;
     logic seen_any;
     rest_eligible = stage1_held_occupied && time_eligible(stage1_held_eligibility, stage1_time);
     for (int d = 0; d < SUBLISTS; d++) begin
-      held_match[d] = stage1_held_valid && used[d] && address[d] == stage1_held_address;
+      held_match[d] = stage1_held_valid && used[d] && address[d] == stage1_held_view;
       eligible[d] = held_match[d] ? rest_eligible : stage1_flags[d];
     end
     seen = 1'b0;
@@ -174,7 +199,7 @@ module bank_request_search
     first_mask = '0;
     for (int d = 0; d < SUBLISTS; d++) begin
       if (first[d]) begin
-        first_address = first_address | address[d];
+        first_address = first_address | snapshot_view[d];
         first_mask = first_mask | mask[d];
       end
     end

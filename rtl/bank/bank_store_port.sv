@@ -18,11 +18,8 @@ module bank_store_port
 
   // words to write
   input  logic                      commit,
-  input  logic                      commit_split,
   input  logic [SUBLIST_ADDR_W-1:0] commit_address,
-  input  word_t                     commit_lower_word,
-  input  word_t                     commit_upper_word,
-  input  logic [SUBLIST_ADDR_W-1:0] tail_address,
+  input  word_t                     commit_word,
   input  logic                      scrub_push,
   input  logic [SUBLIST_ADDR_W-1:0] maintenance_write_address,
   input  word_t                     raised_word,
@@ -40,8 +37,7 @@ module bank_store_port
   output logic [WORD_W-1:0]         read_word,
   output logic                      read_for_engine,
   output logic                      drain_ready,
-  output logic [2:0]                free_slots,
-  output logic                      upper_pending
+  output logic [2:0]                free_slots
 );
 
   localparam int BUFFER_SLOTS = 4;
@@ -70,8 +66,6 @@ module bank_store_port
   logic [SUBLIST_ADDR_W-1:0] push_address;
   logic [WORD_W-1:0]         push_word;
   logic [BUFFER_SLOTS-1:0]   push_slot;
-  logic [SUBLIST_ADDR_W-1:0] upper_address;
-  logic                      upper_hit;
   logic                      drain;
   logic [SUBLIST_ADDR_W-1:0] drain_address;
   logic                      snapshot_hit;
@@ -89,10 +83,9 @@ module bank_store_port
     .push            (push),
     .push_address    (push_address),
     .push_word       (push_word),
-    .push_late       (upper_pending),
     .push_slot       (push_slot),
     .hold_push       (hold_push),
-    .traffic_push    (upper_pending || commit),
+    .traffic_push    (commit),
     .hold_entry_load (hold_entry_load),
     .hold_release    (hold_release),
     .hold_drop       (hold_drop),
@@ -153,25 +146,18 @@ module bank_store_port
         read_hit <= snapshot_hit;
         read_slot <= snapshot_slot;
       end else begin
-        read_hit <= ((insert_read && !insert_yield) || maintenance_granted) && (newest_hit || upper_hit);
-        read_slot <= upper_hit ? push_slot : newest_slot;
+        read_hit <= ((insert_read && !insert_yield) || maintenance_granted) && newest_hit;
+        read_slot <= newest_slot;
       end
     end
   end
-
-  // the upper half of a split is pushed one cycle later from the engine registers, which still hold it
-  assign upper_hit = upper_pending && newest_address == upper_address;
 
   // a compaction step takes the shifted word in a cycle without an insert commit
   always_comb begin
     push = 1'b0;
     push_address = commit_address;
-    push_word = commit_lower_word;
-    if (upper_pending) begin
-      push = 1'b1;
-      push_address = upper_address;
-      push_word = commit_upper_word;
-    end else if (commit) begin
+    push_word = commit_word;
+    if (commit) begin
       push = 1'b1;
     end else if (!hold_step) begin
       // a merge's second word reaches the held slot the same way, without a push
@@ -179,18 +165,6 @@ module bank_store_port
       push_address = maintenance_write_address;
       push_word = raised_word;
     end
-  end
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      upper_pending <= 1'b0;
-    end else begin
-      upper_pending <= commit && commit_split;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    upper_address <= tail_address;
   end
 
 `ifndef SYNTHESIS
@@ -203,7 +177,7 @@ module bank_store_port
     if (!rst_n) begin
       reset_seen <= 1'b1;
     end else if (reset_seen && ((push && push_slot == '0)
-                                || ((scrub_push || hold_push || hold_entry_load != '0) && (upper_pending || commit))
+                                || ((scrub_push || hold_push || hold_entry_load != '0) && commit)
                                 || (hold_release && hold_lost))) begin
       $error("sched_bank: a word for the sublist store was lost to a full write buffer or a busy push");
     end

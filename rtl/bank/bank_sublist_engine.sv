@@ -297,8 +297,11 @@ module bank_sublist_engine
     logic [TIME_W-1:0] upper_future;
     rest_t record_rest;
 
+    // the half that takes the new entry moves to the free sublist, the other one stays in its word
     move.address = insert_address;
-    move.upper_address = address[SUBLISTS-1];
+    move.lower_address = (move_split && move_bound == 5'd9) ? address[SUBLISTS-1] : insert_address;
+    move.upper_address = (move_split && move_bound == 5'd9) ? insert_address : address[SUBLISTS-1];
+    move.upper_offset = move_bound[4] ? 5'd16 : 5'd1;
     move.split = move_split;
     move.low = move_low;
     move.high = move_high;
@@ -319,7 +322,7 @@ module bank_sublist_engine
       base_eligibility = target.min_eligibility;
     end
     descriptor_lower.used = 1'b1;
-    descriptor_lower.address = insert_address;
+    descriptor_lower.address = move.lower_address;
     descriptor_lower.mask = shifted_valid[ENTRIES_PER_SUBLIST-1:0];
     descriptor_lower.min_rank = rank_merge(base_rank, base_occupied, entry_rank(insert_entry), 1'b1);
     // raised as the scrub raises it, because this commit overwrites any scrub of the sublist since the read
@@ -329,23 +332,23 @@ module bank_sublist_engine
                                                          time_now, time_known);
     word_lower = shifted_word[ENTRIES_PER_SUBLIST-1:0];
 
-    // the old entries of a split divide 8 and 8 by slot and the new one joins its half, except at the tail
+    // The old entries of a split divide 8 and 8 by slot and the new one joins its half, except at the tail. The
+    // upper half sits one position below its shifted slots, so an upper half without the new entry keeps the
+    // positions of its old word.
     bound_nine = move_bound == 5'd9;
     tail_split = move_bound[4];
     new_in_lower = bound_nine;
     for (int j = 0; j < ENTRIES_PER_SUBLIST; j++) begin
       lower_mask[j] = shifted_valid[j] && 5'(j) < move_bound;
       upper_mask[j] = 1'b0;
-      word_upper[j] = '0;
-      if (j == 0 && tail_split) begin
-        upper_mask[j] = shifted_valid[16];
-        word_upper[j] = shifted_word[16];
-      end else if (j < 8) begin
-        upper_mask[j] = !tail_split && (bound_nine ? shifted_valid[j+9] : shifted_valid[j+8]);
-        word_upper[j] = bound_nine ? shifted_word[j+9] : shifted_word[j+8];
-      end else if (j == 8) begin
-        upper_mask[j] = !bound_nine && !tail_split && shifted_valid[16];
-        word_upper[j] = shifted_word[16];
+      word_upper[j] = shifted_word[j+1];
+      if (tail_split) begin
+        if (j == 0) begin
+          upper_mask[j] = shifted_valid[16];
+          word_upper[j] = shifted_word[16];
+        end
+      end else if (5'(j) + 5'd1 >= move_bound) begin
+        upper_mask[j] = shifted_valid[j+1];
       end
     end
     lower = rest_of_word(lower_mask, shifted_word[ENTRIES_PER_SUBLIST-1:0], move_time);
@@ -399,7 +402,7 @@ module bank_sublist_engine
     rest_upper = upper;
 
     descriptor_upper.used = 1'b1;
-    descriptor_upper.address = address[SUBLISTS-1];
+    descriptor_upper.address = move.upper_address;
     descriptor_upper.min_rank = upper.first_rank[0];
     descriptor_upper.min_eligibility = rest_min_eligibility(upper);
     descriptor_upper.mask = upper_mask;

@@ -10,7 +10,6 @@ module bank_write_buffer
   input  logic                       push,
   input  logic [SUBLIST_ADDR_W-1:0]  push_address,
   input  logic [WORD_W-1:0]          push_word,
-  input  logic                       push_late,
   output logic [SLOTS-1:0]           push_slot,
 
   // the last slot can be held for a merge or compaction, unseen by lookups and drains until released
@@ -169,7 +168,7 @@ module bank_write_buffer
       for (int s = 0; s < SLOTS; s++) begin
         if (push && write_slot[s]) begin
           valid[s] <= 1'b1;
-          age[s] <= push_late ? AGE_W'(1) : '0;
+          age[s] <= '0;
           address[s] <= push_address;
         end else begin
           if (drain && drain_slot[s]) begin

@@ -195,15 +195,14 @@ module sched_bank
   logic                                 read_for_engine;
   logic                                 drain_ready;
   logic [2:0]                           free_slots;
-  logic                                 upper_pending;
 
   // sublist engine
   logic                                 insert_arrives;
   descriptor_t                          engine_descriptor;
   logic [ENTRIES_PER_SUBLIST-1:0]       work_valid;
   move_t                                move;
-  logic                                 tail_split;
-  logic                                 history_tail_split;
+  logic                                 upper_written;
+  logic                                 lower_moves;
   logic                                 no_free;
   logic                                 extract_here;
   logic [ENTRIES_PER_SUBLIST-1:0]       old_mask;
@@ -279,12 +278,17 @@ module sched_bank
     .snapshot_eligibility   (snapshot_eligibility),
     .commit                 (commit),
     .commit_split           (move.split),
+    .commit_lower_moves     (lower_moves),
+    .commit_address         (move.address),
+    .commit_lower_address   (move.lower_address),
     .commit_index           (insert_index),
     .remove                 (remove),
     .remove_index           (remove_index),
     .last_insert_valid      (last_insert_valid),
     .last_insert_index      (last_insert_index),
     .last_insert_mask       (last_insert_mask),
+    .last_insert_lower_moves(history_move.split && history_move.bound == 5'd9),
+    .last_insert_address    (history_move.address),
     .outcome_match          (outcome_match),
     .stage1_valid           (stage1_valid),
     .stage1_held_valid      (stage1_held_valid),
@@ -465,9 +469,9 @@ module sched_bank
     .insert_time      (insert_time)
   );
 
-  // a tail split writes only its new sublist, as an ordinary insert writes its own
-  assign tail_split = move.split && move.bound[4];
-  assign history_tail_split = history_move.split && history_move.bound[4];
+  // a split writes only its new sublist, which takes the half with the new entry
+  assign upper_written = move.split && move.bound != 5'd9;
+  assign lower_moves = move.split && move.bound == 5'd9;
 
   bank_store_port u_store_port (
     .clk                      (clk),
@@ -482,11 +486,8 @@ module sched_bank
     .maintenance_address      (maintenance_read_address),
     .maintenance_granted      (maintenance_granted),
     .commit                   (commit),
-    .commit_split             (move.split && !tail_split),
-    .commit_address           (tail_split ? address[SUBLISTS-1] : insert_address),
-    .commit_lower_word        ((tail_split && !step_active) ? word_upper : word_lower),
-    .commit_upper_word        (word_upper),
-    .tail_address             (address[SUBLISTS-1]),
+    .commit_address           (written_address(move)),
+    .commit_word              ((upper_written && !step_active) ? word_upper : word_lower),
     .scrub_push               (scrub_push),
     .maintenance_write_address(first_address),
     .raised_word              (raised_word),
@@ -501,8 +502,7 @@ module sched_bank
     .read_word                (read_word),
     .read_for_engine          (read_for_engine),
     .drain_ready              (drain_ready),
-    .free_slots               (free_slots),
-    .upper_pending            (upper_pending)
+    .free_slots               (free_slots)
   );
 
   bank_sublist_engine u_sublist_engine (
@@ -576,15 +576,14 @@ module sched_bank
     .insert_commit_next  (commit_next),
     .insert_commit       (commit),
     .insert_split        (move.split),
-    .insert_upper        (move.split && !tail_split),
+    .insert_lower_moves  (lower_moves),
     .insert_index        (insert_index),
     .last_insert_valid   (last_insert_valid),
-    .last_insert_address (history_tail_split ? history_move.upper_address : history_move.address),
+    .last_insert_address (written_address(history_move)),
     .request_now         (request_now),
     .stage1_valid        (stage1_valid),
     .outcome_valid       (outcome_valid),
     .extract_now         (extract_now),
-    .upper_pending       (upper_pending),
     .free_slots          (free_slots),
     .record_valid        (record_valid),
     .record_address      (record_address),

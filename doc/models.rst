@@ -31,15 +31,15 @@ only if every such variant reports its counterexample.
    * - link
      - two banks, three entries a bank
      - 2,592,185
-     - 92 s
+     - 71 s
    * - pipeline
      - one bank, three entries, two ranks, four time values
-     - 5,588,897
-     - 137 s
+     - 5,052,839
+     - 96 s
    * - crowded
      - one bank, four entries, two ranks, every entry eligible
-     - 10,865,938
-     - 187 s
+     - 9,790,936
+     - 130 s
 
 The times were taken with four threads on the project's machine. Every run
 also checks for deadlock, that is a state without a successor.
@@ -93,8 +93,14 @@ flows and a write buffer of four words.
   ``q + 4`` (select of both outcomes) and ``q + 5`` (output and held record).
 * Outcome in the input register at ``q + 8`` and extract commit at ``q + 9``.
 * Insert search at ``e + 1``, read at ``e + 3`` or ``e + 4`` and completion at
-  ``e + 6`` through the write buffer, with splits into halves of one and two
-  entries, merges and reclaims.
+  ``e + 6`` through the write buffer, with splits, merges and reclaims.
+* Splits of a full sublist of two entries. The old entries divide one and one
+  by slot, and the new entry joins the lower one unless it ranks at or above
+  both. That half of two entries is written to the free sublist, and the
+  other entry stays unwritten in its old word with only its mask cut. When
+  the lower half moves, the free sublist takes the split sublist's position
+  and the old address moves up by one. A request whose snapshot predates the
+  split reads the whole old word at the old address.
 * A write buffer that keeps each word three cycles and drains the oldest word
   in a cycle without a request read or insert read. Requests read the newest
   copy that is older than their search.
@@ -127,8 +133,10 @@ and the main run covers eligibility.
 Ranks take two values. With arrival order for equal ranks that gives every
 relation two entries can have. Time values are kept relative to the oldest
 request in flight, so four values cover four distinct eligibility times
-against the requests in flight. Scrubs, the 2^19 wrap of ``T`` and the rank
-window are left out. Merge reads are not placed on the memory port.
+against the requests in flight. Scrubs, tail splits, the 2^19 wrap of ``T``
+and the rank window are left out, so an insert that ranks at or above both
+entries of the last sublist splits it as any other. Merge reads are not
+placed on the memory port.
 
 Readings taken
 --------------

@@ -321,21 +321,20 @@ begin
   endif;
 end;
 
--- the record follows its entry through a rewrite of its sublist
-procedure follow(var r: result_t; list: moved_list_t; n: list_t; a: addr_t; lower: list_t; b: addr_t);
-var i: position_count_t;
+-- the record follows its entry into a word written with list[from..upto) from slot start
+procedure follow(var r: result_t; list: moved_list_t; from: list_t; upto: list_t; a: addr_t; start: slot_t);
+var
+  i: position_count_t;
+  moved: boolean;
 begin
   if r.valid & !isundefined(r.addr) then
+    moved := false;
     for k: 0..SLOTS do
-      if k < n then
+      if k >= from & k < upto & !moved then
         if !list[k].fresh & list[k].addr = r.addr & list[k].slot = r.slot then
-          if k < lower then
-            r.addr := a;
-            r.slot := k;
-          else
-            r.addr := b;
-            r.slot := k - lower;
-          endif;
+          r.addr := a;
+          r.slot := start + k - from;
+          moved := true;
         endif;
       endif;
     end;
@@ -348,21 +347,13 @@ begin
   endif;
 end;
 
-procedure set_descriptor(i: position_t; a: addr_t; list: moved_list_t; from: list_t; upto: list_t);
-var w: word_t;
+procedure set_minima(i: position_t; list: moved_list_t; from: list_t; upto: list_t);
 begin
-  undefine w;
-  descriptors[i].used := true;
-  descriptors[i].addr := a;
   descriptors[i].count := upto - from;
   undefine descriptors[i].min_rank;
   undefine descriptors[i].min_elig;
-  for p: slot_t do
-    descriptors[i].mask[p] := from + p < upto;
-  end;
   for k: 0..SLOTS do
     if k >= from & k < upto then
-      w[k - from] := list[k].entry;
       if k = from then
         descriptors[i].min_rank := list[k].entry.rank;
         descriptors[i].min_elig := list[k].entry.elig;
@@ -371,7 +362,39 @@ begin
       endif;
     endif;
   end;
+end;
+
+-- list[from..upto) written to address a from slot start
+procedure set_descriptor(i: position_t; a: addr_t; list: moved_list_t; from: list_t; upto: list_t; start: slot_t);
+var w: word_t;
+begin
+  undefine w;
+  descriptors[i].used := true;
+  descriptors[i].addr := a;
+  for p: slot_t do
+    descriptors[i].mask[p] := p >= start & p < start + upto - from;
+  end;
+  for k: 0..SLOTS do
+    if k >= from & k < upto then w[start + k - from] := list[k].entry; endif;
+  end;
+  set_minima(i, list, from, upto);
   push_word(a, w);
+end;
+
+-- list[from..upto) left unwritten in its old word at address a, only the mask cut
+procedure keep_descriptor(i: position_t; a: addr_t; list: moved_list_t; from: list_t; upto: list_t);
+begin
+  descriptors[i].used := true;
+  descriptors[i].addr := a;
+  for p: slot_t do descriptors[i].mask[p] := false; end;
+  for k: 0..SLOTS do
+    if k >= from & k < upto then
+      if list[k].fresh then error "a kept half holds the new entry"; endif;
+      if list[k].addr != a then error "a kept half holds an entry of another word"; endif;
+      descriptors[i].mask[list[k].slot] := true;
+    endif;
+  end;
+  set_minima(i, list, from, upto);
 end;
 
 procedure free_descriptor(i: position_t);
@@ -649,6 +672,7 @@ var
   list: moved_list_t;
   n: list_t;
   placed: boolean;
+  fresh_at: list_t;
   x: moved_t;
   m: position_count_t;
 begin
@@ -674,6 +698,7 @@ begin
     if descriptors[i].mask[p] then
       if !placed & inserts[k].word[p].rank > inserts[k].rank then
         list[n] := x;
+        fresh_at := n;
         n := n + 1;
         placed := true;
       endif;
@@ -686,12 +711,13 @@ begin
   end;
   if !placed then
     list[n] := x;
+    fresh_at := n;
     n := n + 1;
   endif;
 
   if n <= SLOTS then
-    set_descriptor(i, a, list, 0, n);
-    follow(held, list, n, a, n, a);
+    set_descriptor(i, a, list, 0, n, 0);
+    follow(held, list, 0, n, a, 0);
   else
     j := first_free();
     if j = SUBLISTS then return false; endif;
@@ -701,9 +727,17 @@ begin
       descriptors[m] := descriptors[m - 1];
       m := m - 1;
     end;
-    set_descriptor(i, a, list, 0, n / 2);
-    set_descriptor(i + 1, b, list, n / 2, n);
-    follow(held, list, n, a, n / 2, b);
+
+    -- the half with the new entry goes to the free sublist, the other half keeps its word
+    if fresh_at <= SLOTS / 2 then
+      set_descriptor(i, b, list, 0, SLOTS / 2 + 1, 0);
+      keep_descriptor(i + 1, a, list, SLOTS / 2 + 1, n);
+      follow(held, list, 0, SLOTS / 2 + 1, b, 0);
+    else
+      keep_descriptor(i, a, list, 0, SLOTS / 2);
+      set_descriptor(i + 1, b, list, SLOTS / 2, n, SLOTS / 2 - 1);
+      follow(held, list, SLOTS / 2, n, b, SLOTS / 2 - 1);
+    endif;
   endif;
   if TRACK_HELD then resolve(held); endif;
   return true;
@@ -751,8 +785,8 @@ begin
             end;
             a := descriptors[i].addr;
             free_descriptor(i + 1);
-            set_descriptor(i, a, list, 0, n);
-            follow(held, list, n, a, n, a);
+            set_descriptor(i, a, list, 0, n, 0);
+            follow(held, list, 0, n, a, 0);
             if TRACK_HELD then resolve(held); endif;
             done := true;
           endif;

@@ -49,7 +49,7 @@
       "+test=phases +seed=2 +then=stream_merge",
       "+test=capacity +seed=3 +then=busy_idle",
       "+test=sublists +seed=4 +then=tail_merge",
-      "+test=merges +seed=5",
+      "+test=merges +seed=5 +then=split_run",
       "+test=eligibility +seed=6",
       "+test=positions +seed=7 +then=scrub",
       "+test=resets +seed=8",

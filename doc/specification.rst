@@ -473,6 +473,13 @@ Sublist engine
      - none
      - a used descriptor with count 0 is returned to the tail
 
+In a word with free positions, the new entry goes to the position after the
+last entry of equal or lower rank, and the entries from there up to the
+nearest free position move up by one. With no free position above, the
+entries from the nearest free position below up to the last entry of equal
+or lower rank move down by one, and the new entry takes that entry's old
+position.
+
 An insert's effective arrival is fixed by ``dn_late``. Its search uses the
 two stages after it, its read takes the third cycle after it or the fourth if
 a request read takes the third, the word read is registered, and it completes
@@ -758,7 +765,7 @@ decides the operation:
    * - the highest valid position of ``i - 1`` below the lowest valid position of ``i``, or either word empty
      - merge
      - ``i - 1`` takes both words' entries, the descriptors above ``i`` move down and the last one takes the address of ``i``
-   * - ``i - 1`` not packed from position 0, unless a high compaction of ``i`` alone would make the pair a merge with fewer holes to close than a low compaction
+   * - ``i - 1`` not packed from position 0, unless a high compaction of ``i`` alone would make the pair a merge and a low compaction alone would not, or would have more holes to close
      - low compaction, entries of ``i - 1`` moved down to positions 0 upward
      - ``i - 1``
    * - any other

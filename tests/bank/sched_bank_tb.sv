@@ -146,6 +146,7 @@ module sched_bank_tb;
   entry_t ins_pending;
   bit     driving = 1'b0;
   bit     time_due = 1'b0;
+  longint time_edge = -1;
   bit     rst_prev = 1'b0;
   bit     busy_prev = 1'b0;
   longint in_edge = -100;
@@ -165,22 +166,15 @@ module sched_bank_tb;
 
   // the last few inserts and requests, for the merge write rule
   typedef struct {
-    longint      eff;
-    logic [17:0] rank;
-    longint      read;
+    longint eff;
+    longint read;
   } insert_note_t;
 
   insert_note_t recent_inserts[$];
   longint recent_requests[$];
 
-  // write buffer words that the link shows, fewer than the bank holds or as many
-  typedef struct {
-    longint enter;
-    longint age;
-  } word_note_t;
-
-  word_note_t buffer_words[$];
-  longint upper_edge = -100;
+  // edges at which the words that the link shows entered the write buffer, fewer words than the bank holds or as many
+  longint buffer_words[$];
 
   // stream_merge
   bit     stream_on = 1'b0;
@@ -189,6 +183,9 @@ module sched_bank_tb;
   int     stream_low = MAX_ENTRIES;
   int     stream_high = 0;
   int     run_left = 0;
+
+  // up_busy may rise only while the bank holds this many entries or more, counting the inserts that it holds
+  int     busy_floor = 0;
 
   // inserts at planned effective arrivals, and the maintenance outputs predicted for them
   longint insert_plan[$];
@@ -445,6 +442,52 @@ module sched_bank_tb;
     repeat (edges) @(posedge clk);
   endtask
 
+  // Rising ranks 4 apart that leave a sublist behind the tail at each split, one letter of kinds for each. L ranks
+  // the insert between the eighth and ninth entries of the full tail and leaves nine, U ranks it between the 15th and
+  // 16th and leaves eight, and T ranks it above all 16, the tail split, and leaves them all. The tail then takes
+  // tail_count entries. Sublist k holds sorted[first[k]] to sorted[first[k] + counts[k] - 1].
+  function automatic void tail_layout(string kinds, int tail_count, ref int ranks[$], ref int first[$],
+                                      ref int counts[$]);
+    int tail[$];
+    int top;
+    int left;
+    ranks.delete();
+    first.delete();
+    counts.delete();
+    top = 0;
+    left = 0;
+    for (int k = 0; k < kinds.len(); k++) begin
+      while (tail.size() < 16) begin
+        top += 4;
+        ranks.push_back(top);
+        tail.push_back(top);
+      end
+      first.push_back(left);
+      if (kinds[k] == "L") begin
+        ranks.push_back(tail[7] + 1);
+        counts.push_back(9);
+        tail = tail[8:15];
+      end else if (kinds[k] == "U") begin
+        ranks.push_back(tail[14] + 1);
+        counts.push_back(8);
+        tail = {tail[8:14], tail[14] + 1, tail[15]};
+      end else begin
+        top += 4;
+        ranks.push_back(top);
+        counts.push_back(16);
+        tail = {top};
+      end
+      left += counts[$];
+    end
+    while (tail.size() < tail_count) begin
+      top += 4;
+      ranks.push_back(top);
+      tail.push_back(top);
+    end
+    first.push_back(left);
+    counts.push_back(tail.size());
+  endfunction
+
   // Rising ranks 2 to 4 apart. An insert that meets a full tail is ranked just below its last entry, so the tail
   // splits into halves of eight and nine, where a rank past its end would take the tail split. Sublist k then holds
   // sorted[8k] to sorted[8k + 7].
@@ -546,40 +589,21 @@ module sched_bank_tb;
     return count;
   endfunction
 
-  // A split goes into halves, and so has an upper half waiting after its completion, when an entry ranked above the
-  // insert stays in the bank from its effective arrival to its completion, because a tail split needs every entry of
-  // the full last sublist at or below the new rank. Other splits may be either kind.
-  function automatic bit split_into_halves(insert_note_t ins);
-    foreach (entries[i]) begin
-      if (entries[i].visible <= ins.eff && entries[i].gone > ins.eff + 6
-          && rank_before(ins.rank, entries[i].rank)) return 1'b1;
-    end
-    return 1'b0;
-  endfunction
-
   // the oldest word in the cycle that ends at n, if it may be written at n
   function automatic bit buffer_drainable(longint n);
-    foreach (buffer_words[j]) if (buffer_words[j].enter < n) return buffer_words[j].age + 3 <= n;
-    return 1'b0;
+    return buffer_words.size() != 0 && buffer_words[0] < n && buffer_words[0] + 3 <= n;
   endfunction
 
   function automatic int buffer_held(longint n);
     int count;
     count = 0;
-    foreach (buffer_words[j]) count += int'(buffer_words[j].enter < n);
+    foreach (buffer_words[j]) count += int'(buffer_words[j] < n);
     return count;
   endfunction
 
-  function automatic void buffer_push(longint enter, longint age);
-    int j;
-    j = 0;
-    while (j < buffer_words.size() && buffer_words[j].age <= age) j++;
-    buffer_words.insert(j, '{enter: enter, age: age});
-  endfunction
-
-  // Edge n of the buffer, with its outputs up_split and up_merge. Request reads are left out, because a request whose
-  // search finds no eligible sublist reads nothing, and an insert is taken to leave E + 3 to a drain whenever a word
-  // is ready. The bench then drains no later than the bank.
+  // Edge n of the buffer, with its output up_merge. Request reads are left out, because a request whose search finds
+  // no eligible sublist reads nothing, and an insert is taken to leave E + 3 to a drain whenever a word is ready. The
+  // bench then drains no later than the bank.
   function automatic void buffer_step(longint n);
     bit taken;
     taken = 1'b0;
@@ -595,22 +619,10 @@ module sched_bank_tb;
         taken = 1'b1;
       end
     end
-    if (!taken && buffer_drainable(n)) begin
-      int oldest;
-      oldest = 0;
-      while (buffer_words[oldest].enter >= n) oldest++;
-      buffer_words.delete(oldest);
-    end
+    if (!taken && buffer_drainable(n)) void'(buffer_words.pop_front());
 
-    foreach (recent_inserts[k]) begin
-      if (recent_inserts[k].eff + 6 != n) continue;
-      buffer_push(n, n);
-      if (up_split && split_into_halves(recent_inserts[k])) begin
-        buffer_push(n + 1, n);
-        upper_edge = n + 1;
-      end
-    end
-    if (up_merge) buffer_push(n, n);
+    foreach (recent_inserts[k]) if (recent_inserts[k].eff + 6 == n) buffer_words.push_back(n);
+    if (up_merge) buffer_words.push_back(n);
   endfunction
 
   // terms of the merge write rule that the link shows, for a merge whose descriptors were written at edge c
@@ -621,7 +633,6 @@ module sched_bank_tb;
         fail($sformatf("merge at %0d, the completion of the insert of %0d", c, recent_inserts[k].eff));
       end
     end
-    if (c == upper_edge) fail($sformatf("merge at %0d while the upper half of the split at %0d waits", c, c - 1));
     held = buffer_held(c);
     if (held > 1) fail($sformatf("merge at %0d with %0d words in the write buffer", c, held));
     foreach (recent_requests[j]) begin
@@ -744,14 +755,14 @@ module sched_bank_tb;
       if (expect_outputs && up_merge) $display("%0d: merge registered at %0d", e, e - 1);
       // busy counts the inserts held from the input register on, so it rises only as one arrives there
       if (up_busy && !busy_prev && in_edge != e - 2) fail($sformatf("busy rose at %0d with no insert arriving", e - 1));
-      if (stream_on) begin
+      if (stream_on || busy_floor != 0) begin
         int held;
         held = entries_held(e - 2);
-        if (held < stream_low) stream_low = held;
-        if (held > stream_high) stream_high = held;
-        if (up_busy && !busy_prev && held < MAX_ENTRIES) begin
+        if (stream_on && held < stream_low) stream_low = held;
+        if (stream_on && held > stream_high) stream_high = held;
+        if (up_busy && !busy_prev && held < busy_floor) begin
           fail($sformatf("busy rose at %0d with %0d entries held and %0d inserts in flight, limit %0d", e - 1,
-                         held - inserts_in_flight(e - 1), inserts_in_flight(e - 1), MAX_ENTRIES));
+                         held - inserts_in_flight(e - 1), inserts_in_flight(e - 1), busy_floor));
         end
       end
       if (up_busy) begin
@@ -791,6 +802,7 @@ module sched_bank_tb;
       dn_late <= 1'b1;
       dn_payload <= {29'b0, time_at(e + 1)};
       time_due = 1'b0;
+      time_edge = e + 1;
     end else if (rst_n && driving) begin
       if (outcomes.size() != 0 && outcomes[0].due == e + 1) begin
         outcome_t oc;
@@ -849,7 +861,7 @@ module sched_bank_tb;
         if (live_count > max_live) max_live = live_count;
         if (eff - last_ins_eff < 4) fail("bench spaced inserts too closely");
         last_ins_eff = eff;
-        recent_inserts.push_back('{eff: eff, rank: ne.rank, read: -1});
+        recent_inserts.push_back('{eff: eff, read: -1});
         if (recent_inserts.size() > 6) void'(recent_inserts.pop_front());
         gap = $urandom_range(ph.gap_max, ph.gap_min);
         if (ph.pause_pct != 0 && $urandom_range(99) < ph.pause_pct) gap = gap + $urandom_range(ph.pause_max);
@@ -962,18 +974,18 @@ module sched_bank_tb;
     run_phase(p, 6000);
   endtask
 
-  // One insert into each sublist of `full`, each filled to 16, four cycles apart. Each split into halves blocks a
-  // merge's write at E + 6 to E + 9, so a run of them leaves no edge for one. No request is sent, because an insert that
-  // meets one goes late and opens a gap, and the outcomes still due take nothing, so no full sublist loses an entry.
-  task automatic split_burst(int full[$], ref int sorted[$], input logic [17:0] origin, input longint abs_elig,
-                             input int busy_lag);
+  // One insert into each full sublist, at the ranks given, four cycles apart and with no request, so that no full
+  // sublist loses an entry. The layouts leave no mergeable pair until the last splits make one, and a pair that they
+  // make needs a compaction first, so no merge comes before the last split.
+  task automatic split_burst(int ranks[$], input logic [17:0] origin, input longint abs_elig, input int busy_lag);
     phase_t p;
     scripted_t sc;
     int splits_before;
     int merges_before;
     sc.abs_elig = abs_elig;
-    foreach (full[j]) begin
-      sc.rank = origin + 18'(sorted[8 * full[j] + 7]);
+    sc.ceiling = 1'b0;
+    foreach (ranks[j]) begin
+      sc.rank = origin + 18'(ranks[j]);
       script.push_back(sc);
     end
     splits_before = n_splits;
@@ -984,23 +996,20 @@ module sched_bank_tb;
     next_ins = edge_n + 2;
     ph = p;
     $display("%0d: phase %s, %0d entries live", edge_n, p.name, live_count);
-    for (int i = 0; i < 4 * full.size() + 40 && n_splits - splits_before < full.size(); i++) @(posedge clk);
-    if (n_splits - splits_before != full.size() || n_merges != merges_before) begin
-      fail($sformatf("%0d splits back to back took %0d splits and %0d merges", full.size(), n_splits - splits_before,
+    for (int i = 0; i < 4 * ranks.size() + 40 && n_splits - splits_before < ranks.size(); i++) @(posedge clk);
+    if (n_splits - splits_before != ranks.size() || n_merges != merges_before) begin
+      fail($sformatf("%0d splits back to back took %0d splits and %0d merges", ranks.size(), n_splits - splits_before,
                      n_merges - merges_before));
     end
   endtask
-
-  // SUBLISTS - 13 sublists in halves leave 13 free, so the merge scan does not run while they are built
-  function automatic void halves_base(ref int ranks[$], ref int sorted[$]);
-    rising_halves(8 * (SUBLISTS - 13) + 1, ranks, sorted);
-  endfunction
 
   task automatic test_capacity();
     phase_t p;
     scripted_t sc;
     int ranks[$];
     int sorted[$];
+    int first[$];
+    int counts[$];
     int full[$];
     logic [17:0] origin;
     int busy_before;
@@ -1032,33 +1041,33 @@ module sched_bank_tb;
     run_phase(p, 6000);
     drain(2400);
 
-    // eleven full sublists split back to back take the bank to 46 sublists, and nothing is released, so only merges
-    // can clear busy
+    // Eleven sublists of 16 split back to back take the bank to 46 sublists, and nothing is released, so only merges
+    // can clear busy. The first ten lie side by side and take the new entry into the lower half, between eights and
+    // nines that leave no pair to merge, and the last one splits beside a tail of one entry, the only pair.
     if (live_count != 0) fail($sformatf("merges alone need an empty bank, %0d entries live", live_count));
     busy_before = n_busy;
     merges_before = n_merges;
-    halves_base(ranks, sorted);
-    for (int j = 0; j < 11; j++) full.push_back(3 * j);
+    tail_layout("ULULULULULUTTTTTTTTTTLULULULULULUT", 1, ranks, first, counts);
+    sorted = ranks;
+    sorted.sort();
+    for (int k = 11; k <= 20; k++) full.push_back(sorted[first[k] + 7] + 1);
+    full.push_back(sorted[first[33] + 7] + 1);
     origin = rank_base;
     sc.abs_elig = 0;
     foreach (ranks[i]) begin
       sc.rank = origin + 18'(ranks[i]);
       script.push_back(sc);
     end
-    foreach (full[j]) begin
-      sc.rank = origin + 18'(sorted[8 * full[j] + 7]);
-      repeat (8) script.push_back(sc);
-    end
-    p = base_phase("sublists in halves, eleven filled");
+    p = base_phase("sublists of 16 between eights and nines");
     p.req_max = 8; p.gap_max = 4; p.taken_pct = 0; p.fill = MAX_ENTRIES; p.scripted_only = 1'b1;
     run_phase(p, 4 * script.size() + 40);
-    split_burst(full, sorted, origin, 0, 0);
+    split_burst(full, origin, 0, 0);
     p.name = "merges alone";
     p.inserts = 1'b0;
     run_phase(p, 3000);
-    if (n_busy == busy_before || n_merges == merges_before || live_count != ranks.size() + 9 * full.size()) begin
+    if (n_busy == busy_before || n_merges == merges_before || live_count != ranks.size() + full.size()) begin
       fail($sformatf("merges alone: %0d busy cycles, %0d merges, %0d of %0d entries", n_busy - busy_before,
-                     n_merges - merges_before, live_count, ranks.size() + 9 * full.size()));
+                     n_merges - merges_before, live_count, ranks.size() + full.size()));
     end
     drain(2000);
 
@@ -1083,63 +1092,69 @@ module sched_bank_tb;
     drain(4000);
   endtask
 
-  // Sublists in halves, 13 of them filled to 16 and split back to back, the last four after busy rises, so that every
-  // sublist is used. The other eights lose their first entry once the halves are built, so that the entries fit, and
-  // the tail is emptied after the splits and reclaimed. An entry taken from the tail before its split would turn the
-  // split into a tail split.
+  // Thirteen sublists of 16 split back to back, the last four after busy rises, so that every sublist is used. Four of
+  // them alternate with sublists that lose all but their last entry once both neighbours hold 16, so that the entries
+  // fit, and split last, because the pairs that they then make may merge. The other nine lie side by side between
+  // a nine and the tail. The tail is emptied after the splits. An entry taken from the tail before its split would
+  // turn that split into a tail split.
   task automatic top_sublists();
     phase_t p;
     scripted_t sc;
     int ranks[$];
     int sorted[$];
+    int first[$];
+    int counts[$];
     int full[$];
-    bit thinned[int];
+    longint thin[int];
     logic [17:0] origin;
-    longint thin;
     longint burst;
     longint emptied;
     longint ready;
     int n;
+    int expected;
     int splits_before;
     int merges_before;
     int busy_before;
     splits_before = n_splits;
     merges_before = n_merges;
     busy_before = n_busy;
-    halves_base(ranks, sorted);
+    tail_layout("UTUTUTUTLULULULULULULULULTTTTTTTTT", 8, ranks, first, counts);
+    sorted = ranks;
+    sorted.sort();
     origin = rank_base;
     n = ranks.size();
-    for (int j = 1; j < 26; j += 2) full.push_back(j);
-    for (int j = 0; j < SUBLISTS - 14; j++) if (!(j inside {full})) thinned[sorted[8 * j]] = 1'b1;
-    thin = t0 + edge_n + 4 * n + 100;
-    burst = t0 + edge_n + 4 * (n + 8 * full.size()) + 200;
+    for (int k = 25; k <= 33; k++) full.push_back(sorted[first[k] + 14] + 1);
+    for (int k = 7; k >= 1; k -= 2) full.push_back(sorted[first[k] + 14] + 1);
+
+    // each thin sublist loses its entries once the tail split after it completes
+    for (int k = 0; k < 8; k += 2) begin
+      int index;
+      index = 0;
+      while (ranks[index] != sorted[first[k + 2]]) index++;
+      for (int j = 0; j < 7; j++) thin[sorted[first[k] + j]] = t0 + edge_n + 4 * index + 100;
+    end
+    burst = t0 + edge_n + 4 * n + 200;
     emptied = burst + 100;
     ready = burst + 3000;
+    sc.ceiling = 1'b0;
     foreach (ranks[i]) begin
       sc.rank = origin + 18'(ranks[i]);
-      if (ranks[i] >= sorted[n - 9]) sc.abs_elig = emptied;
-      else if (thinned.exists(ranks[i])) sc.abs_elig = thin;
+      if (ranks[i] >= sorted[first[34]]) sc.abs_elig = emptied;
+      else if (thin.exists(ranks[i])) sc.abs_elig = thin[ranks[i]];
       else sc.abs_elig = ready;
       script.push_back(sc);
     end
-    sc.abs_elig = ready;
-    foreach (full[j]) begin
-      sc.rank = origin + 18'(sorted[8 * full[j] + 7]);
-      repeat (8) script.push_back(sc);
-    end
-    p = base_phase("sublists in halves, 13 filled");
+    p = base_phase("sublists of 16, eights and nines");
     p.gap_max = 4; p.req_max = 6; p.taken_pct = 100; p.fill = MAX_ENTRIES; p.busy_lag = 8; p.scripted_only = 1'b1;
     run_phase(p, 4 * script.size() + 40);
     if (script.size() != 0) fail($sformatf("%0d scripted inserts not sent", script.size()));
-    p.name = "first entries taken";
+    p.name = "sublists thinned to one entry";
     p.inserts = 1'b0;
     run_phase(p, int'(burst - t0 - edge_n));
-    if (live_count != n + 8 * full.size() - thinned.num()) begin
-      fail($sformatf("%0d entries live before the splits, %0d expected", live_count,
-                     n + 8 * full.size() - thinned.num()));
-    end
+    expected = n - thin.num();
+    if (live_count != expected) fail($sformatf("%0d entries live before the splits, %0d expected", live_count, expected));
 
-    split_burst(full, sorted, origin, ready, 8);
+    split_burst(full, origin, ready, 8);
     if (n_splits - splits_before != SUBLISTS - 1 || n_merges != merges_before || n_busy == busy_before) begin
       fail($sformatf("top sublists took %0d splits, %0d merges and %0d busy cycles, %0d splits, no merge and busy needed",
                      n_splits - splits_before, n_merges - merges_before, n_busy - busy_before, SUBLISTS - 1));
@@ -1713,6 +1728,7 @@ module sched_bank_tb;
   // maintenance unit edge by edge, with ranks as offsets from the rank origin
   class maintenance_model;
     longint    now;
+    longint    time_edge;
     string     problem = "";
 
     // descriptors by position, words by address
@@ -1720,10 +1736,6 @@ module sched_bank_tb;
     int        address[SUBLISTS];
     bit [15:0] mask[SUBLISTS];
     int        rank[SUBLISTS][16];
-    bit        used_before[SUBLISTS];
-    int        count_before[SUBLISTS];
-    bit        used_older[SUBLISTS];
-    int        count_older[SUBLISTS];
 
     // traffic
     longint    insert_eff[$];
@@ -1733,11 +1745,9 @@ module sched_bank_tb;
     bit        request_taken[$];
 
     // write buffer and port
-    longint    buffer_enter[$];
-    longint    buffer_age[$];
+    longint    buffer[$];
     int        held;
     port_t     port;
-    longint    last_split = -10;
 
     // scrub
     int        scrub_address = 0;
@@ -1748,9 +1758,11 @@ module sched_bank_tb;
     longint    visit_read;
     longint    visit_word;
 
-    // merge scan
+    // merge scan, with the descriptor that it examined last
     int        scan_index = 0;
-    longint    scan_last = -10;
+    bit        kept_valid = 1'b0;
+    bit        kept_used;
+    bit [15:0] kept_mask;
     int        free_passed = 0;
     bit        free_run_passed = 1'b0;
     operation_t op_kind;
@@ -1759,7 +1771,6 @@ module sched_bank_tb;
     longint    op_read;
     longint    op_second;
     longint    op_due;
-    longint    op_write = -10;
 
     // predictions and events
     longint    splits[$];
@@ -1769,17 +1780,18 @@ module sched_bank_tb;
     longint    reads[$];
     int        read_addresses[$];
     longint    passes[$];
+    operation_t operations[$];
     string     events[$];
     longint    run_pass = -1;
 
-    function new(longint reset_edge);
+    // the time is known in the cycles after the edge at which the input register takes the time transfer
+    function new(longint reset_edge, longint transfer_edge);
       now = reset_edge;
+      time_edge = transfer_edge;
       for (int d = 0; d < SUBLISTS; d++) begin
         used[d] = 1'b0;
         address[d] = d;
         mask[d] = '0;
-        used_before[d] = 1'b0;
-        count_before[d] = 0;
       end
     endfunction
 
@@ -1790,6 +1802,12 @@ module sched_bank_tb;
 
     function int count(int p);
       return used[p] ? $countones(mask[address[p]]) : 0;
+    endfunction
+
+    // a used sublist with entries, which the scrub visits
+    function bit address_visited(int a);
+      for (int p = 0; p < SUBLISTS; p++) if (used[p] && address[p] == a && count(p) != 0) return 1'b1;
+      return 1'b0;
     endfunction
 
     function int used_count();
@@ -1883,36 +1901,14 @@ module sched_bank_tb;
       return last;
     endfunction
 
-    // a full last sublist whose entries all rank at or below r keeps its word, and r opens a new sublist
-    function bit tail_split(int p, int r);
-      int a;
-      a = address[p];
-      return p == last_used() && count(p) == 16 && rank[a][highest(mask[a])] <= r;
-    endfunction
-
-    // splits into halves only
-    function bit splits_at(longint n);
-      int k;
-      int p;
-      k = insert_at(n - 6);
-      if (k < 0) return 1'b0;
-      p = insert_target(insert_rank[k]);
-      return count(p) == 16 && !tail_split(p, insert_rank[k]);
-    endfunction
-
-    // the word that the insert completing at n writes
+    // the word that the insert completing at n writes, a free sublist for every split
     function int insert_address(longint n);
       int k;
       int p;
       k = insert_at(n - 6);
       if (k < 0) return -1;
       p = insert_target(insert_rank[k]);
-      return tail_split(p, insert_rank[k]) ? address[SUBLISTS - 1] : address[p];
-    endfunction
-
-    function void buffer_push(longint enter, longint age);
-      buffer_enter.push_back(enter);
-      buffer_age.push_back(age);
+      return count(p) == 16 ? address[SUBLISTS - 1] : address[p];
     endfunction
 
     function void write_word(int a, int entries[$], int first);
@@ -1936,53 +1932,54 @@ module sched_bank_tb;
       entries.insert(j, r);
     endfunction
 
+    // The entries between the new one and the nearest free position above it move up by one. Without a free
+    // position above, those below it down to the nearest free one move down.
+    function void add_entry(int a, int r);
+      int slot;
+      int hole;
+      slot = 0;
+      for (int j = 0; j < 16; j++) if (mask[a][j] && rank[a][j] <= r) slot = j + 1;
+      hole = -1;
+      for (int j = 15; j >= slot; j--) if (!mask[a][j]) hole = j;
+      if (hole >= 0) begin
+        for (int j = hole; j > slot; j--) rank[a][j] = rank[a][j - 1];
+        rank[a][slot] = r;
+      end else begin
+        for (int j = 0; j < slot; j++) if (!mask[a][j]) hole = j;
+        for (int j = hole; j < slot - 1; j++) rank[a][j] = rank[a][j + 1];
+        rank[a][slot - 1] = r;
+      end
+      mask[a][hole] = 1'b1;
+    endfunction
+
     function void complete_insert(int k, longint n);
       int p;
       int a;
+      int r;
       int spare;
       int below;
+      bit tail;
       int old[$];
-      int low[$];
-      int high[$];
-      p = insert_target(insert_rank[k]);
+      int half[$];
+      r = insert_rank[k];
+      p = insert_target(r);
       a = address[p];
-      collect(a, old);
-      if (tail_split(p, insert_rank[k])) begin
-        if (used[SUBLISTS - 1]) begin
-          note("tail split without a free sublist");
-          return;
-        end
-        spare = address[SUBLISTS - 1];
-        for (int d = SUBLISTS - 1; d > p + 1; d--) address[d] = address[d - 1];
-        used[p + 1] = 1'b1;
-        address[p + 1] = spare;
-        low.push_back(insert_rank[k]);
-        write_word(spare, low, 0);
-        splits.push_back(n);
-        buffer_push(n, n);
-        return;
-      end
-      used[p] = 1'b1;
-      if (old.size() < 16) begin
-        place(old, insert_rank[k]);
-        write_word(a, old, 0);
-        buffer_push(n, n);
+      buffer.push_back(n);
+      if (count(p) < 16) begin
+        used[p] = 1'b1;
+        add_entry(a, r);
         return;
       end
 
-      // split
-      below = 0;
-      foreach (old[j]) begin
-        if (old[j] <= insert_rank[k]) below++;
-        if (j < 8) low.push_back(old[j]);
-        else high.push_back(old[j]);
-      end
-      if (below <= 8) place(low, insert_rank[k]);
-      else place(high, insert_rank[k]);
+      // split, the half with the new entry into the free sublist
       if (used[SUBLISTS - 1]) begin
         note("split without a free sublist");
         return;
       end
+      collect(a, old);
+      tail = p == last_used() && old[15] <= r;
+      below = 0;
+      foreach (old[j]) below += int'(old[j] <= r);
       spare = address[SUBLISTS - 1];
       for (int d = SUBLISTS - 1; d > p + 1; d--) begin
         used[d] = used[d - 1];
@@ -1990,12 +1987,23 @@ module sched_bank_tb;
       end
       used[p + 1] = 1'b1;
       address[p + 1] = spare;
-      write_word(a, low, 0);
-      write_word(spare, high, 0);
+      if (tail) begin
+        half.push_back(r);
+        write_word(spare, half, 0);
+      end else if (below <= 8) begin
+        half = old[0:7];
+        place(half, r);
+        write_word(spare, half, 0);
+        mask[a] = mask[a] & 16'hff00;
+        address[p] = spare;
+        address[p + 1] = a;
+      end else begin
+        half = old[8:15];
+        place(half, r);
+        write_word(spare, half, 7);
+        mask[a] = mask[a] & 16'h00ff;
+      end
       splits.push_back(n);
-      last_split = n;
-      buffer_push(n, n);
-      buffer_push(n + 1, n);
     endfunction
 
     // the candidate of a request that sees every entry eligible
@@ -2013,7 +2021,7 @@ module sched_bank_tb;
       int p;
       p = -1;
       for (int d = 0; d < SUBLISTS; d++) if (used[d] && address[d] == scrub_address) p = d;
-      if (p >= 0 && count(p) != 0) begin
+      if (n > time_edge && address_visited(scrub_address)) begin
         unit = UNIT_VISIT;
         visit_address = scrub_address;
         visit_read = -1;
@@ -2023,7 +2031,7 @@ module sched_bank_tb;
           free_run_passed = 1'b1;
         end
         free_passed = 0;
-        if (insert_between(n - 9, n - 1) || request_between(n - 9, n - 1) || op_write == n - 2) begin
+        if (insert_between(n - 9, n - 1) || request_between(n - 9, n - 1)) begin
           note($sformatf("visit of address %0d inside a traffic window", scrub_address));
         end
         return;
@@ -2033,11 +2041,8 @@ module sched_bank_tb;
     endfunction
 
     function void visit_step(longint n);
-      int k;
       if (visit_read < 0) begin
-        k = insert_at(n - 6);
-        if (port == PORT_FREE && insert_at(n - 5) < 0 && !splits_at(n)
-            && held <= ((k >= 0 || last_split == n - 1) ? 0 : 1)) begin
+        if (port == PORT_FREE && insert_at(n - 5) < 0 && held <= (insert_at(n - 6) >= 0 ? 0 : 1)) begin
           visit_read = n;
           reads.push_back(n);
           read_addresses.push_back(visit_address);
@@ -2047,7 +2052,7 @@ module sched_bank_tb;
       end
       if (visit_word < 0) begin
         visit_word = n;
-        buffer_push(n, n);
+        buffer.push_back(n);
         return;
       end
       if (insert_at(n - 6) >= 0 || insert_engine(n) || extract_at(n)) return;
@@ -2058,26 +2063,30 @@ module sched_bank_tb;
       unit = UNIT_IDLE;
     endfunction
 
-    // a low compaction gives way to a high one that alone makes the pair a merge with fewer holes to close
+    // A low compaction gives way to a high one that alone makes the pair a merge with fewer holes to close. The
+    // rules leave open the case in which only the high one alone makes a merge, with as many holes or more.
     function void start_operation(longint n, int i);
-      int a0;
-      int a1;
+      bit [15:0] first;
+      bit [15:0] second;
       int low_holes;
       int high_holes;
+      bit low_merges;
       bit high_merges;
-      a0 = address[i - 1];
-      a1 = address[i];
+      first = kept_mask;
+      second = mask[address[i]];
       op_index = i;
       op_read = -1;
       op_second = -1;
       op_due = -1;
       op_holes = 0;
-      low_holes = highest(mask[a0]) + 1 - $countones(mask[a0]);
-      high_holes = 16 - lowest(mask[a1]) - $countones(mask[a1]);
-      high_merges = highest(mask[a0]) < 16 - $countones(mask[a1]);
-      if (mask[a0] == '0 || mask[a1] == '0 || highest(mask[a0]) < lowest(mask[a1])) begin
+      low_holes = highest(first) + 1 - $countones(first);
+      high_holes = 16 - lowest(second) - $countones(second);
+      low_merges = lowest(second) >= $countones(first);
+      high_merges = highest(first) < 16 - $countones(second);
+      if (first == '0 || second == '0 || highest(first) < lowest(second)) begin
         op_kind = MERGE_PAIR;
       end else if (low_holes != 0 && !(high_merges && high_holes < low_holes)) begin
+        if (high_merges && !low_merges) note("compaction of a pair that only a high compaction alone merges");
         op_kind = COMPACT_LOW;
         op_holes = low_holes;
       end else begin
@@ -2085,6 +2094,7 @@ module sched_bank_tb;
         op_holes = high_holes;
       end
       unit = UNIT_OPERATION;
+      operations.push_back(op_kind);
       events.push_back($sformatf("pair %0d and %0d found at %0d: %s, %0d holes", i - 1, i, n, op_kind.name(), op_holes));
     endfunction
 
@@ -2121,17 +2131,16 @@ module sched_bank_tb;
         end
       endcase
       events.push_back($sformatf("%s of pair %0d and %0d written at %0d", op_kind.name(), op_index - 1, op_index, n));
-      buffer_push(n, n);
-      op_write = n;
+      buffer.push_back(n);
       unit = UNIT_IDLE;
     endfunction
 
-    // A read puts its word into the held slot at the next edge, where no insert may complete and no upper half enter,
-    // and a first read needs the last slot empty and another one free.
+    // A read puts its word into the held slot at the next edge, where no insert may complete, and a first read needs
+    // the last slot empty and another one free.
     function void operation_step(longint n);
       bit slot;
       if (insert_between(n - 6, n + 1)) note("operation met an insert");
-      slot = port == PORT_FREE && insert_at(n - 5) < 0 && !splits_at(n);
+      slot = port == PORT_FREE && insert_at(n - 5) < 0;
       if (op_read < 0) begin
         if (slot && held <= 2) begin
           op_read = n;
@@ -2155,77 +2164,73 @@ module sched_bank_tb;
       write_operation(n);
     endfunction
 
+    // the pair is the descriptor kept from the last examination and the one at the index as it stands
     function void scan_step(longint n);
       int i;
-      bit pair;
       i = scan_index;
       if (i == 0) begin
         passes.push_back(n);
         if (run_pass < 0 && free_run_passed) run_pass = n;
       end
-      pair = i > 0 && scan_last == n - 1 && used_older[i - 1] && used[i] && count_older[i - 1] + count(i) <= 16;
-      scan_last = n;
-      if (pair) begin
+      if (i > 0 && kept_valid && kept_used && used[i] && $countones(kept_mask) + count(i) <= 16) begin
         if (request_between(n - 12, n)) note("pair test near a request");
         start_operation(n, i);
         scan_index = i - 1;
+        kept_valid = 1'b0;
         return;
       end
+      kept_valid = i != SUBLISTS - 1;
+      kept_used = used[i];
+      kept_mask = mask[address[i]];
       scan_index = (i + 1) % SUBLISTS;
     endfunction
 
     function void step();
       longint n;
-      bit scan_on;
       int k;
+      int p;
       n = now + 1;
-      used_older = used_before;
-      count_older = count_before;
-      for (int p = 0; p < SUBLISTS; p++) begin
-        used_before[p] = used[p];
-        count_before[p] = count(p);
-      end
 
       // port
       held = 0;
-      foreach (buffer_enter[j]) if (buffer_enter[j] < n) held++;
+      foreach (buffer[j]) if (buffer[j] < n) held++;
       k = insert_at(n - 3);
       if (k >= 0) begin
         if (request_between(n - 3, n - 3)) insert_read[k] = n + 1;
-        else if (held >= 3 && buffer_age[0] + 3 <= n && !request_between(n - 2, n - 2)) insert_read[k] = n + 1;
+        else if (held >= 3 && buffer[0] + 3 <= n && !request_between(n - 2, n - 2)) insert_read[k] = n + 1;
         else insert_read[k] = n;
       end
       if (request_between(n - 3, n - 3)) port = PORT_REQUEST;
       else if (insert_reads(n)) port = PORT_INSERT;
-      else if (held != 0 && buffer_enter[0] < n && buffer_age[0] + 3 <= n) port = PORT_DRAIN;
+      else if (held != 0 && buffer[0] < n && buffer[0] + 3 <= n) port = PORT_DRAIN;
       else port = PORT_FREE;
-      if (port == PORT_DRAIN) begin
-        void'(buffer_enter.pop_front());
-        void'(buffer_age.pop_front());
-      end
+      if (port == PORT_DRAIN) void'(buffer.pop_front());
 
       // maintenance unit
       count_next = scrub_count > 0 ? scrub_count - 1 : 0;
-      if (used_before[SUBLISTS - 3 - inserts_held(n)]) busy.push_back(n);
-      // a due examination goes first, and the scan keeps its place across an insert's word and completion, which
-      // the model does not follow
-      scan_on = used[SUBLISTS - 13];
-      case (unit)
-        UNIT_IDLE: begin
-          if (scrub_count == 0) begin
-            examine(n);
-          end else if (scan_on && (insert_engine(n) || insert_at(n - 6) >= 0)) begin
-            note("scan met an insert");
-          end else if (scan_on) begin
-            scan_step(n);
-          end
+      if (used[SUBLISTS - 3 - inserts_held(n)]) busy.push_back(n);
+      k = insert_at(n - 6);
+      if (unit != UNIT_IDLE) begin
+        kept_valid = 1'b0;
+        if (unit == UNIT_VISIT) visit_step(n);
+        else operation_step(n);
+      end else if (n > time_edge && scrub_count == 0) begin
+        // a due examination goes ahead of the scan once the time is known
+        kept_valid = 1'b0;
+        examine(n);
+      end else if (insert_engine(n) || k >= 0) begin
+        // the scan keeps its place and its descriptor, which a completion into that descriptor or a split at or
+        // below it discards
+        if (scrub_count == 0) examine(n);
+        if (k >= 0) begin
+          p = insert_target(insert_rank[k]);
+          if (p == scan_index - 1 || (count(p) == 16 && p < scan_index)) kept_valid = 1'b0;
         end
-        UNIT_VISIT: visit_step(n);
-        default: operation_step(n);
-      endcase
+      end else begin
+        scan_step(n);
+      end
 
       // completions and extracts
-      k = insert_at(n - 6);
       if (k >= 0) complete_insert(k, n);
       if (extract_at(n)) extract();
       scrub_count = count_next;
@@ -2237,19 +2242,51 @@ module sched_bank_tb;
     endfunction
   endclass
 
-  // rising ranks, with each split insert placed between the eighth and ninth entries of the full tail, leave 36
-  // sublists that cannot merge and 12 free, so the merge scan starts with the last split, and every insert waits for
-  // an edge at which the model starts no visit in its window. Two requests early in the pass after the scrub's turn
-  // across the free addresses then make the first two sublists a pair that merges after two compactions.
+  // Each insert goes to the first edge from eff on at which the model starts no visit inside the insert's window, and
+  // the next one goes at least four edges later, up to `spread` more. An eligibility time below 0 stands for the
+  // insert's own T.
+  task automatic plan_inserts(maintenance_model model, int ranks[$], longint eligibility[$], ref longint eff,
+                              input int spread);
+    maintenance_model probe;
+    scripted_t sc;
+    int tries;
+    foreach (ranks[k]) begin
+      tries = 0;
+      forever begin
+        probe = new model;
+        probe.add_insert(eff, ranks[k]);
+        probe.run_to(eff + 9);
+        if (probe.problem == "") break;
+        eff++;
+        tries++;
+        if (tries > 64) begin
+          fail($sformatf("no place for insert %0d: %s", k, probe.problem));
+          return;
+        end
+      end
+      model.add_insert(eff, ranks[k]);
+      model.run_to(eff);
+      sc.rank = rank_base + 18'(ranks[k]);
+      sc.abs_elig = eligibility[k] < 0 ? t0 + eff : eligibility[k];
+      sc.ceiling = 1'b0;
+      script.push_back(sc);
+      insert_plan.push_back(eff);
+      eff += 4 + $urandom_range(spread);
+    end
+  endtask
+
+  // Rising ranks, with each split insert placed between the eighth and ninth entries of the full tail, leave 36
+  // sublists that cannot merge and 12 free, and every insert waits for an edge at which the model starts no visit in
+  // its window. Two requests early in a pass after the scrub's turn across the free addresses then make the first two
+  // sublists a pair that merges after two compactions.
   task automatic test_scrub();
     maintenance_model model;
     maintenance_model probe;
-    scripted_t sc;
     phase_t p;
     int tail[$];
     int ranks[$];
+    longint eligibility[$];
     int top;
-    int tries;
     int split_count;
     int used_sublists;
     longint eff;
@@ -2270,40 +2307,30 @@ module sched_bank_tb;
       end
     end
 
-    // inserts
-    model = new(reset_edge);
+    // inserts, after the time transfer, which ends the merge scan's lead over the scrub
+    while (time_due) @(posedge clk);
+    model = new(reset_edge, time_edge);
     eff = edge_n + 8;
-    foreach (ranks[k]) begin
-      tries = 0;
-      forever begin
-        probe = new model;
-        probe.add_insert(eff, ranks[k]);
-        probe.run_to(eff + 9);
-        if (probe.problem == "") break;
-        eff++;
-        tries++;
-        if (tries > 64) begin
-          fail($sformatf("no place for insert %0d: %s", k, probe.problem));
-          return;
-        end
-      end
-      model.add_insert(eff, ranks[k]);
-      model.run_to(eff);
-      sc.rank = rank_base + 18'(ranks[k]);
-      sc.abs_elig = t0 + eff;
-      script.push_back(sc);
-      insert_plan.push_back(eff);
-      eff += 4;
-    end
+    foreach (ranks[k]) eligibility.push_back(-1);
+    plan_inserts(model, ranks, eligibility, eff, 0);
 
-    // requests early in the first pass after the scrub has passed the free addresses
+    // requests early in a pass after the scrub has passed the free addresses, the first such pass in which no visit
+    // starts inside their windows
     while (model.run_pass < 0 && model.now < eff + 10000) model.step();
     if (model.run_pass < 0) fail("the scrub never passed the free addresses");
     used_sublists = model.used_count();
-    first = model.run_pass + 4;
-    model.add_request(first, 1'b1);
-    model.add_request(first + 4, 1'b1);
-    while (model.now < first + 2000 && (model.merges.size() == 0 || model.now < model.merges[0] + 64)) model.step();
+    for (int pass = 0; pass < 16; pass++) begin
+      int pass_count;
+      first = model.passes[$] + 4;
+      probe = new model;
+      probe.add_request(first, 1'b1);
+      probe.add_request(first + 4, 1'b1);
+      while (probe.now < first + 2000 && (probe.merges.size() == 0 || probe.now < probe.merges[0] + 64)) probe.step();
+      if (probe.problem == "" || pass == 15) break;
+      pass_count = model.passes.size();
+      while (model.passes.size() == pass_count) model.step();
+    end
+    model = probe;
     if (model.problem != "") fail($sformatf("maintenance model: %s", model.problem));
     if (model.merges.size() != 1) fail($sformatf("model predicts %0d merges", model.merges.size()));
 
@@ -2398,9 +2425,10 @@ module sched_bank_tb;
     // split's completion.
     best = 0;
     best_miss = 1000;
+    while (time_due) @(posedge clk);
     for (int offset = 0; offset < 96; offset++) begin
       start = edge_n + 8 + offset;
-      probe = new(reset_edge);
+      probe = new(reset_edge, time_edge);
       for (int i = 0; i < 34; i++) probe.add_insert(start + 4 * i, ranks[i]);
       foreach (request_offsets[j]) begin
         if (request_offsets[j] < 150) probe.add_request(start + request_offsets[j], request_taken[j]);
@@ -2455,94 +2483,69 @@ module sched_bank_tb;
     if (live_count != 0) fail($sformatf("%0d entries left after the drain", live_count));
   endtask
 
-  // Rising ranks 4 apart leave sublists of nine entries, except at positions pair - 1 and pair, where the split insert
-  // joins the upper half and leaves eight. The last insert leaves 12 sublists free, so the scan starts from index 0
-  // after it completes. The pair then needs a high compaction, whose first read waits for the drains of the last
-  // insert's words when the pair is 1 or 2.
-  task automatic tail_merge_case(int pair, bit halves);
+  // Sublists of nine entries, a sublist of 16 left by a tail split, and a sublist of eight beside it, below it when
+  // the last insert joins the upper half of the 16 and above it when the last insert joins the lower half. The split
+  // then leaves eight entries beside the eight, the pair's only mergeable pair, which needs compactions of eight
+  // holes before the merge.
+  task automatic tail_merge_case(int split, bit lower);
     maintenance_model model;
     maintenance_model probe;
     scripted_t sc;
     phase_t p;
-    int tail[$];
+    string kinds;
     int ranks[$];
-    int top;
-    int tries;
-    int split_count;
+    int sorted[$];
+    int first[$];
+    int counts[$];
+    longint eligibility[$];
+    int last_rank;
+    int pair;
     longint eff;
     longint last;
-    string kind;
 
     // ranks
-    top = 0;
-    split_count = 0;
-    while (split_count < SUBLISTS - 14) begin
-      if (tail.size() == 16) begin
-        if (split_count == pair - 1 || split_count == pair) begin
-          ranks.push_back(tail[14] + 1);
-          tail = tail[8:15];
-          tail.insert(7, ranks[$]);
-        end else begin
-          ranks.push_back(tail[7] + 1);
-          tail = tail[8:15];
-        end
-        split_count++;
-      end else begin
-        top += 4;
-        ranks.push_back(top);
-        tail.push_back(top);
-      end
+    kinds = "";
+    for (int k = 0; k < SUBLISTS - 14; k++) begin
+      if (k == split) kinds = {kinds, "T"};
+      else if (k == (lower ? split + 1 : split - 1)) kinds = {kinds, "U"};
+      else kinds = {kinds, "L"};
     end
-    while (tail.size() < 16) begin
-      top += 4;
-      ranks.push_back(top);
-      tail.push_back(top);
-    end
-    if (halves) begin
-      ranks.push_back(tail[14] + 1);
-      kind = "halves";
-    end else begin
-      ranks.push_back(top + 4);
-      kind = "the tail split";
-    end
+    tail_layout(kinds, 8, ranks, first, counts);
+    sorted = ranks;
+    sorted.sort();
+    last_rank = sorted[first[split] + (lower ? 7 : 14)] + 1;
+    pair = lower ? split + 2 : split;
 
-    // inserts, each at the first edge without a visit in its window
-    model = new(reset_edge);
+    // inserts after the time transfer, the last one where the model also follows the merge
+    while (time_due) @(posedge clk);
+    model = new(reset_edge, time_edge);
     eff = edge_n + 8 + $urandom_range(SUBLISTS - 1);
-    foreach (ranks[k]) begin
-      tries = 0;
-      forever begin
-        probe = new model;
-        probe.add_insert(eff, ranks[k]);
-        if (k + 1 < ranks.size()) begin
-          probe.run_to(eff + 9);
-        end else begin
-          while (probe.now < eff + 600 && (probe.merges.size() == 0 || probe.now < probe.merges[0] + 64)) probe.step();
-        end
-        if (probe.problem == "") break;
-        eff++;
-        tries++;
-        if (tries > 64) begin
-          fail($sformatf("no place for insert %0d: %s", k, probe.problem));
-          return;
-        end
-      end
-      model.add_insert(eff, ranks[k]);
-      model.run_to(eff);
-      sc.rank = rank_base + 18'(ranks[k]);
-      sc.abs_elig = t0 + eff;
-      sc.ceiling = 1'b0;
-      script.push_back(sc);
-      insert_plan.push_back(eff);
-      eff += 4 + $urandom_range(2);
+    foreach (ranks[k]) eligibility.push_back(-1);
+    plan_inserts(model, ranks, eligibility, eff, 2);
+    for (int tries = 0; tries <= 64; tries++) begin
+      probe = new model;
+      probe.add_insert(eff, last_rank);
+      while (probe.now < eff + 600 && (probe.merges.size() == 0 || probe.now < probe.merges[0] + 64)) probe.step();
+      if (probe.problem == "") break;
+      eff++;
     end
-    last = insert_plan[$];
+    if (probe.problem != "") fail($sformatf("no place for the last insert: %s", probe.problem));
+    sc.rank = rank_base + 18'(last_rank);
+    sc.abs_elig = t0 + eff;
+    sc.ceiling = 1'b0;
+    script.push_back(sc);
+    insert_plan.push_back(eff);
+    last = eff;
     model = probe;
     if (model.merges.size() != 1) fail($sformatf("model predicts %0d merges", model.merges.size()));
     if (model.splits.size() != SUBLISTS - 13) fail($sformatf("model predicts %0d splits", model.splits.size()));
+    if (model.operations.size() != (lower ? 3 : 2) || model.operations[0] != (lower ? COMPACT_LOW : COMPACT_HIGH)) begin
+      fail($sformatf("model predicts %0d operations, the first a %s", model.operations.size(),
+                     model.operations[0].name()));
+    end
 
-    $display("pair %0d and %0d, last insert at %0d with %s, merge at E + %0d", pair - 1, pair, last, kind,
-             model.merges[0] - last);
+    $display("split of %0d into the %s half, pair %0d and %0d, last insert at %0d, merge at E + %0d", split,
+             lower ? "lower" : "upper", pair - 1, pair, last, model.merges[0] - last);
     foreach (model.events[j]) $display("model: %s", model.events[j]);
     foreach (model.splits[j]) split_due[model.splits[j]] = 1'b1;
     foreach (model.merges[j]) merge_due[model.merges[j]] = 1'b1;
@@ -2561,20 +2564,19 @@ module sched_bank_tb;
     if (live_count != 0) fail($sformatf("%0d entries left after the drain", live_count));
   endtask
 
-  // pairs 3 and above read after those drains
   task automatic test_tail_merge();
-    int pairs[$];
-    pairs = {1, 2, 3, $urandom_range(12, 4)};
-    foreach (pairs[j]) begin
-      for (int halves = 0; halves < 2; halves++) begin
-        if (j != 0 || halves != 0) begin
+    int splits[$];
+    splits = {1, 2, 3, $urandom_range(12, 4)};
+    foreach (splits[j]) begin
+      for (int lower = 0; lower < 2; lower++) begin
+        if (j != 0 || lower != 0) begin
           ph.inserts = 1'b0;
           ph.requests = 1'b0;
           repeat (20) @(posedge clk);
           bank_reset(5);
           repeat (2) @(posedge clk);
         end
-        tail_merge_case(pairs[j], halves[0]);
+        tail_merge_case(splits[j], lower[0]);
       end
     end
   endtask
@@ -2609,6 +2611,7 @@ module sched_bank_tb;
     next_req = edge_n + 4;
     next_ins = next_req + align;
     stream_on = 1'b1;
+    busy_floor = MAX_ENTRIES;
     run_phase(p, 0);
     for (int i = 0; i < 8 * level && live_count < level; i++) @(posedge clk);
     $display("%0d: stream reached %0d entries after %0d inserts", edge_n, live_count, n_inserts - inserts_before);
@@ -2616,6 +2619,7 @@ module sched_bank_tb;
     stream_high = 0;
     run_phase(p, 4 * (STREAM_INSERTS - (n_inserts - inserts_before)));
     stream_on = 1'b0;
+    busy_floor = 0;
 
     $display("%0d: stream: %0d inserts, %0d splits, %0d merges, %0d of them with an insert in flight", edge_n,
              n_inserts - inserts_before, n_splits - splits_before, stream_merges, stream_merges_flight);
@@ -2633,6 +2637,107 @@ module sched_bank_tb;
     p.name = "stream ended";
     p.inserts = 1'b0;
     run_phase(p, 1000);
+    drain(4 * live_count + 400);
+    if (live_count != 0) fail($sformatf("%0d entries left after the drain", live_count));
+  endtask
+
+  // Fourteen sublists of 16 left by tail splits, each followed by a sublist of nine and the last by a tail of one
+  // entry, built where the model starts no visit in an insert's window, so that the model knows where the merge scan
+  // and the scrub stand. The run starts as the scan reaches index 30, above the used sublists, and after a visit that
+  // leaves the scrub at a used address, so that its next visit comes about 30 edges into the run and is followed by
+  // the long gap. Requests come every four cycles, and one insert goes into each sublist of 16, from the lowest up
+  // and four cycles apart, between its eighth and ninth entries. Eight inserts at the tail follow. The new entries are
+  // eligible at once and the requests take them, which leaves each lower half below its upper half, a pair that
+  // merges without compaction. The nines keep each upper half from pairing with the next lower half, which would need
+  // compactions. The scan wraps to index 0 as the first pairs form and then falls behind the splits. The tail's
+  // entries are candidates that are never taken, so every request reads, and every other entry waits until the run
+  // is over.
+  task automatic test_split_run();
+    maintenance_model model;
+    phase_t p;
+    scripted_t sc;
+    int ranks[$];
+    int sorted[$];
+    int first[$];
+    int counts[$];
+    longint eligibility[$];
+    int run[$];
+    int align;
+    int splits_before;
+    int merges_before;
+    int run_merges;
+    longint eff;
+    longint start;
+    longint ready;
+
+    if (!$value$plusargs("align=%d", align)) align = 1 + seed % 3;
+    tail_layout("TLTLTLTLTLTLTLTLTLTLTLTLTLT", 1, ranks, first, counts);
+    sorted = ranks;
+    sorted.sort();
+    while (time_due) @(posedge clk);
+    ready = t0 + edge_n + 8 * ranks.size() + 3000;
+    foreach (ranks[i]) eligibility.push_back(ranks[i] >= sorted[first[27]] ? 0 : ready);
+    model = new(reset_edge, time_edge);
+    eff = edge_n + 8;
+    plan_inserts(model, ranks, eligibility, eff, 2);
+    while (model.now < eff + 40) model.step();
+    while (model.now < eff + 2000 && !(model.unit == UNIT_IDLE && model.scan_index == 36 && model.scrub_count >= 28
+                                         && model.address_visited(model.scrub_address))) begin
+      model.step();
+    end
+    start = model.now;
+    if (model.problem != "") fail($sformatf("maintenance model: %s", model.problem));
+    if (model.used_count() != 28 || model.merges.size() != 0 || model.scan_index != 36 || start + 400 > ready - t0) begin
+      fail($sformatf("model predicts %0d sublists, %0d merges and the scan at %0d at %0d", model.used_count(),
+                     model.merges.size(), model.scan_index, start));
+    end
+    foreach (model.splits[j]) split_due[model.splits[j]] = 1'b1;
+    foreach (model.busy[j]) busy_due[model.busy[j]] = 1'b1;
+    expect_outputs = 1'b1;
+    hold_rank = rank_base + 18'(sorted[first[27]]);
+    busy_floor = 17 * (SUBLISTS - 4) / 2;
+
+    p = base_phase("sublists of 16 and nines");
+    p.requests = 1'b0; p.taken_pct = 100; p.hold_high = 1'b1; p.fill = MAX_ENTRIES; p.busy_lag = 8;
+    p.scripted_only = 1'b1;
+    run_phase(p, int'(start - 2 - edge_n));
+    if (script.size() != 0 || insert_plan.size() != 0) fail($sformatf("%0d planned inserts not sent", script.size()));
+    expect_outputs = 1'b0;
+    split_due.delete();
+    busy_due.delete();
+
+    for (int k = 0; k < 27; k += 2) run.push_back(sorted[first[k] + 7] + 1);
+    sc.abs_elig = 0;
+    sc.ceiling = 1'b0;
+    foreach (run[j]) begin
+      sc.rank = rank_base + 18'(run[j]);
+      script.push_back(sc);
+    end
+    for (int j = 1; j <= 8; j++) begin
+      sc.rank = rank_base + 18'(sorted[$] + 4 * j);
+      script.push_back(sc);
+    end
+    splits_before = n_splits;
+    merges_before = n_merges;
+    p.name = $sformatf("run of splits, inserts %0d edges after the requests", align);
+    p.requests = 1'b1; p.req_min = 4; p.req_max = 4; p.gap_min = 4; p.gap_max = 4;
+    next_req = start;
+    next_ins = start + align;
+    run_phase(p, 0);
+    for (int i = 0; i < 4 * run.size() + 40 && n_splits - splits_before < run.size(); i++) @(posedge clk);
+    run_merges = n_merges - merges_before;
+    $display("%0d: run of %0d splits from %0d with %0d merges, %0d entries live", edge_n, n_splits - splits_before,
+             start, run_merges, live_count);
+    if (n_splits - splits_before != run.size()) fail($sformatf("the run took %0d splits of %0d",
+                                                               n_splits - splits_before, run.size()));
+    if (run_merges == 0) fail("no merge during the run of splits");
+    run_phase(p, 4 * script.size() + 40);
+    if (script.size() != 0) fail($sformatf("%0d scripted inserts not sent", script.size()));
+
+    p.name = "waiting";
+    p.inserts = 1'b0;
+    run_phase(p, int'(ready - t0 - edge_n) + 10);
+    busy_floor = 0;
     drain(4 * live_count + 400);
     if (live_count != 0) fail($sformatf("%0d entries left after the drain", live_count));
   endtask
@@ -2682,6 +2787,7 @@ module sched_bank_tb;
       "tail_stream": test_tail_stream();
       "tail_merge": test_tail_merge();
       "stream_merge": test_stream_merge();
+      "split_run": test_split_run();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 
@@ -2700,6 +2806,7 @@ module sched_bank_tb;
         "tail_stream": test_tail_stream();
         "tail_merge": test_tail_merge();
         "stream_merge": test_stream_merge();
+        "split_run": test_split_run();
         default: fail($sformatf("unknown test %s", then_name));
       endcase
     end

@@ -149,6 +149,7 @@ module limoges_sched_tb;
   int next_spare;
   offer_t steer_offers[$];
   offer_t filler_offers[$];
+  longint steer_finish[int];
   longint placed_ranks[$];
   int placed_flow;
 
@@ -2496,10 +2497,24 @@ module limoges_sched_tb;
       script_ready.delete();
     endtask
 
-    // One bank is brought near its sublist limit with full sublists and one-entry sublists, then
-    // takes inserts four cycles apart that split full sublists while requests run. Each new entry
+    // a steered entry at a given rank, for a flow of weight 64 and no release before it is taken
+    function automatic void steer_rank(int flow, longint rank);
+      longint start = steer_finish.exists(flow) ? steer_finish[flow] : model.rank_start(flow, model.cycle);
+      if (rank - start < 1 || rank - start > 16383) begin
+        fail($sformatf("no length of flow %0d takes it from rank %0d to %0d", flow, start, rank));
+      end
+      steer_offers.push_back('{flow: flow, length: int'(rank - start)});
+      steer_finish[flow] = rank;
+    endfunction
+
+    // One bank takes 16 low entries, eight sublists that keep one chain d entry each once chain c
+    // has left, and 22 full sublists of chains a and b. The eight one-entry sublists merge into one,
+    // and the low entries leave once the other banks hold more. Inserts four cycles apart then
+    // split every full sublist, each joining its lower half, while requests run. Each new entry
     // ranks lowest of the eligible ones, so the model expects it from the first request that can see it.
     task automatic crowded_bank(int crowded);
+      int full_count = 22;
+      int single_count = 8;
       int filler = 710;
       int low = 712;
       int chain_a = 714;
@@ -2507,127 +2522,149 @@ module limoges_sched_tb;
       int chain_c = 718;
       int chain_d = 720;
       int probe = 722;
-      longint base;
-      longint release_edge;
+      longint first;
+      longint full_first;
       longint splits_before;
       longint merges_before;
       longint splits;
       longint merges;
-      longint target;
+      longint merges_built;
       longint stalls_before;
       longint stalls;
-      longint held_before;
-      int lead;
-      set_rate(filler, 141);
-      set_rate(low, 109);
-      configure_flow(chain_a, 64, 141);
-      configure_flow(chain_b, 64, 141);
-      set_weight(chain_c, 128);
-      configure_flow(chain_d, 128, 100);
+      longint busy_before;
+      longint inserts[BANKS];
+      longint expected = 0;
+      int waited = 0;
+      set_rate(filler, 255);
+      configure_flow(low, 64, 80);
+      configure_flow(chain_a, 64, 255);
+      configure_flow(chain_b, 64, 255);
+      set_weight(chain_c, 64);
+      configure_flow(chain_d, 64, 255);
       set_weight(probe, 128);
       drain();
       quiesce();
       read_counter(ADDR_SPLIT_COUNT, splits_before);
       read_counter(ADDR_MERGE_COUNT, merges_before);
-      base = model.vtime;
+      for (int b = 0; b < BANKS; b++) begin
+        inserts[b] = model.bank_inserts[b];
+      end
       filler_offers.delete();
       filler_offers.push_back('{flow: filler, length: 16383});
       for (int i = 0; i < 1400; i++) begin
         filler_offers.push_back('{flow: filler, length: 1});
       end
 
-      // a low entry that becomes eligible after the build
-      steer_offers.push_back('{flow: low, length: 16383});
-      steer(crowded);
-
-      // full sublists
-      // Chain a rises one unit an entry and chain b repeats its ranks. The lead gives the first rank
-      // of descriptor 12 bit 1, so a stored first rank without that bit would draw the chain b entry
-      // two below it into the wrong sublist.
-      lead = 16380;
-      while (((base + longint'(lead) + 95) & 2) == 0) begin
-        lead++;
+      // low entries, then chain d with chain c above each entry
+      first = model.vtime + 16000;
+      full_first = first + 16 + 16 * single_count;
+      steer_finish.delete();
+      for (int i = 0; i < 16; i++) begin
+        steer_rank(low, first + i);
       end
-      steer_offers.push_back('{flow: chain_a, length: lead});
-      for (int i = 0; i < 111; i++) begin
-        steer_offers.push_back('{flow: chain_a, length: 1});
-      end
-      steer_offers.push_back('{flow: chain_b, length: lead});
-      for (int i = 0; i < 111; i++) begin
-        steer_offers.push_back('{flow: chain_b, length: 1});
-      end
-      steer(crowded);
-
-      // one-entry sublists, from one chain d entry in each eight and chain c leaving
-      for (int batch = 0; batch < 3; batch++) begin
-        for (int group = 0; group < 8; group++) begin
-          steer_offers.push_back('{flow: chain_d, length: (batch == 0 && group == 0) ? 16383 : 32});
-          for (int i = 0; i < 7; i++) begin
-            steer_offers.push_back('{flow: chain_c, length: (batch == 0 && group == 0 && i == 0) ? 16383 : 4});
-          end
+      for (int k = 0; k < single_count; k++) begin
+        steer_rank(chain_d, first + 16 + 16 * k);
+        for (int j = 1; j < 16; j++) begin
+          steer_rank(chain_c, first + 16 + 16 * k + j);
         end
-        steer(crowded);
-        quiesce();
-        release_flow(chain_c, "one-entry sublists");
       end
-      $display("note: %s: bank %0d is crowded, the banks hold %0d, %0d, %0d and %0d entries", test_name, crowded,
-               model.live[0].size(), model.live[1].size(), model.live[2].size(), model.live[3].size());
 
-      // V back down to the low entry
+      // full sublists, chains a and b in equal pairs
+      // Chain c leaves once the first full sublist closes the last chain d sublist, because an
+      // entry above a sublist that is not full would join it.
+      for (int k = 0; k < full_count; k++) begin
+        if (k == 1) begin
+          steer(crowded);
+          quiesce();
+          if (model.flows[low].elig < model.now() + 400) begin
+            fail("crowded bank: the low entries become eligible before chain c leaves");
+          end
+          release_flow(chain_c, "one-entry sublists");
+          steer_finish.delete();
+        end
+        for (int i = 0; i < 8; i++) begin
+          steer_rank(chain_a, full_first + 16 * k + 2 * i);
+          steer_rank(chain_b, full_first + 16 * k + 2 * i);
+        end
+      end
+      steer(crowded);
+      steer_finish.delete();
+      quiesce();
+      for (int b = 0; b < BANKS; b++) begin
+        expected += tail_splits(model.bank_inserts[b] - inserts[b]);
+      end
+      read_counter(ADDR_SPLIT_COUNT, splits);
+      if (splits - splits_before != expected) begin
+        fail($sformatf("crowded bank: the build took %0d splits, it needs %0d", splits - splits_before, expected));
+      end
+
+      // the low entries leave
       while (model.now() < model.flows[low].elig + 2) begin
         @(posedge clk);
       end
-      release_edge = cycle + 2;
-      request_at(release_edge);
-      expect_request(release_edge, low, "crowded bank");
-      quiesce();
-      script_ready.delete();
-      if (model.vtime != base) begin
-        fail($sformatf("crowded bank: V is %0d after the low entry left, the sequence needs %0d", model.vtime, base));
+      release_flow(low, "low entries");
+      read_counter(ADDR_MERGE_COUNT, merges_built);
+      $display("note: %s: bank %0d is crowded, the banks hold %0d, %0d, %0d and %0d entries", test_name, crowded,
+               model.live[0].size(), model.live[1].size(), model.live[2].size(), model.live[3].size());
+      if (model.live[crowded].size() != 16 * full_count + single_count) begin
+        fail($sformatf("crowded bank: bank %0d holds %0d entries, the layout needs %0d", crowded,
+                       model.live[crowded].size(), 16 * full_count + single_count));
       end
       for (int b = 0; b < BANKS; b++) begin
-        if (b != crowded && model.live[b].size() < model.live[crowded].size() + 21) begin
+        if (b != crowded && model.live[b].size() < model.live[crowded].size() + 8) begin
           fail($sformatf("crowded bank: bank %0d holds %0d entries against %0d", b, model.live[b].size(),
                          model.live[crowded].size()));
         end
       end
-      if (model.flows[chain_a].elig < model.now() + 400 || model.flows[chain_b].elig < model.now() + 400) begin
+      if (model.flows[chain_a].elig < model.now() + 400 || model.flows[chain_b].elig < model.now() + 400 ||
+          model.flows[chain_d].elig < model.now() + 400 || model.flows[filler].elig < model.now() + 400) begin
         fail("crowded bank: the full sublists become eligible before the splits");
       end
 
-      // splits into full sublists with requests running, the last ones held by the busy bank
+      // splits with requests running
+      // With the one-entry sublists merged, the bank holds 360 entries in 23 sublists and reaches 45,
+      // so more than two sublists beyond the inserts held stay free with no merge during the run.
+      // Had the one-entry sublists stayed apart, the bank would turn busy.
       read_counter(ADDR_STALL_COUNT, stalls_before);
-      held_before = model.busy_held_cycles;
+      read_counter(ADDR_SPLIT_COUNT, splits_before);
+      busy_before = model.busy_cycles;
       // Each probe entry is released while later ones are offered, so its record is often old, and
       // its length is fitted to the start it will see.
       deq_mode = DEQ_HIGH;
       placed_flow = probe;
-      for (int j = 1; j <= 12; j++) begin
-        target = base + longint'(lead) + longint'(8 * j + 3);
-        if ((target - base) % 2 != 0) begin
-          target++;
+      for (int k = 0; k < full_count; k++) begin
+        placed_ranks.push_back(full_first + 16 * k + 5);
+      end
+      offers_paused = 1'b0;
+      while (placed_ranks.size() > 0 || enq_valid || waited < VISIBLE_AFTER + QUEUE_WRITE_AFTER + 8) begin
+        @(posedge clk);
+        if (placed_ranks.size() == 0 && !enq_valid) begin
+          waited++;
         end
-        placed_ranks.push_back(target);
+        if (model.busy_cycles != busy_before) begin
+          fail($sformatf("crowded bank: bank %0d turned busy at %0d entries with %0d splits to go", crowded,
+                         model.live[crowded].size(), placed_ranks.size() + int'(enq_valid)));
+        end
       end
-      for (int i = 0; i < 8; i++) begin
-        offer(spare_flow(), 64);
-      end
-      take_offers();
-      wait_cycles(VISIBLE_AFTER + QUEUE_WRITE_AFTER + 8);
       if (model.flows[probe].bank != crowded) begin
         fail("crowded bank: the splitting entries left the crowded bank");
       end
       deq_mode = DEQ_LOW;
       quiesce();
       read_counter(ADDR_STALL_COUNT, stalls);
-      $display("note: %s: bank %0d busy, STALL_COUNT rose by %0d, %0d cycles held an offered enqueue", test_name,
-               crowded, stalls - stalls_before, model.busy_held_cycles - held_before);
-      if (model.busy_held_cycles == held_before) begin
-        fail("crowded bank: no enqueue waited for the busy bank");
+      read_counter(ADDR_SPLIT_COUNT, splits);
+      $display("note: %s: %0d splits into bank %0d after %0d merges, STALL_COUNT rose by %0d", test_name,
+               splits - splits_before, crowded, merges_built - merges_before, stalls - stalls_before);
+      if (stalls != stalls_before || model.busy_cycles != busy_before) begin
+        fail($sformatf("crowded bank: STALL_COUNT rose by %0d over the splits", stalls - stalls_before));
       end
-      if (stalls - stalls_before < model.busy_held_cycles - held_before) begin
-        fail($sformatf("STALL_COUNT rose by %0d over %0d cycles in which bank %0d held an enqueue",
-                       stalls - stalls_before, model.busy_held_cycles - held_before, crowded));
+      if (splits - splits_before != full_count) begin
+        fail($sformatf("crowded bank: SPLIT_COUNT rose by %0d over %0d inserts into full sublists",
+                       splits - splits_before, full_count));
+      end
+      if (merges_built - merges_before != single_count - 1) begin
+        fail($sformatf("crowded bank: %0d merges before the splits, the one-entry sublists need %0d",
+                       merges_built - merges_before, single_count - 1));
       end
 
       // everything leaves once eligible
@@ -2638,16 +2675,150 @@ module limoges_sched_tb;
       filler_offers.delete();
       drain();
       quiesce();
+      read_counter(ADDR_MERGE_COUNT, merges);
+      $display("note: %s: %0d merges after the splits", test_name, merges - merges_built);
+      if (merges == merges_built) begin
+        fail("crowded bank: no merge after the splits");
+      end
+    endtask
+
+    // Bank 0 takes 22 full sublists of rising ranks, then inserts offered back to back with deq_ready
+    // low, one inside each full sublist where it joins the lower half, and eight more above them.
+    // The splits leave 44 sublists of 9 and 8 entries in turn, 374 entries with no pair to merge,
+    // and the bank is busy while two of the later inserts are held (specification, Free sublists
+    // and busy). Two sublists of early entries below the chain let the other banks reach 383.
+    task automatic unavoidable_busy();
+      int full_count = (limoges_pkg::SUBLISTS - 4) / 2;
+      int later = 8;
+      int filler = 740;
+      int early = 742;
+      int chain = 744;
+      int probe = 746;
+      longint first;
+      longint splits_before;
+      longint merges_before;
+      longint stalls_before;
+      longint splits;
+      longint merges;
+      longint stalls;
+      longint held_before;
+      longint busy_before;
+      longint accepted[$];
+      int waited = 0;
+      set_rate(filler, 160);
+      configure_flow(chain, 64, 160);
+      set_weight(early, 64);
+      set_weight(probe, 64);
+      drain();
+      quiesce();
+
+      // fill, with fillers for three other banks of 383
+      first = model.vtime + 16000;
+      steer_finish.delete();
+      for (int i = 0; i < 32; i++) begin
+        steer_rank(early, first + i);
+      end
+      for (int i = 0; i < 16 * full_count; i++) begin
+        steer_rank(chain, first + 32 + i);
+      end
+      filler_offers.delete();
+      filler_offers.push_back('{flow: filler, length: 16383});
+      for (int i = 1; i < (BANKS - 1) * (steer_offers.size() - 1); i++) begin
+        filler_offers.push_back('{flow: filler, length: 1});
+      end
+      steer(0);
+      steer_finish.delete();
+      quiesce();
+      release_flow(early, "early entries");
+      $display("note: %s: bank 0 holds %0d entries in full sublists, the others %0d, %0d and %0d", test_name,
+               model.live[0].size(), model.live[1].size(), model.live[2].size(), model.live[3].size());
+      if (model.live[0].size() != 16 * full_count || model.live[1].size() < 17 * full_count + later) begin
+        fail($sformatf("unavoidable busy: banks 0 and 1 hold %0d and %0d entries", model.live[0].size(),
+                       model.live[1].size()));
+      end
+      if (model.flows[chain].elig < model.now() + 1000 || model.flows[filler].elig < model.now() + 1000) begin
+        fail("unavoidable busy: the held entries become eligible before the splits");
+      end
+
+      // splits, then later inserts above every entry
+      read_counter(ADDR_SPLIT_COUNT, splits_before);
+      read_counter(ADDR_MERGE_COUNT, merges_before);
+      read_counter(ADDR_STALL_COUNT, stalls_before);
+      held_before = model.busy_held_cycles;
+      busy_before = model.busy_cycles;
+      offer(probe, 4);
+      for (int k = 1; k < full_count; k++) begin
+        offer(probe, 16);
+      end
+      offer(probe, 13);
+      for (int i = 1; i < later; i++) begin
+        offer(probe, 1);
+      end
+      offers_paused = 1'b0;
+      while (offers.size() > 0 || enq_valid) begin
+        @(posedge clk);
+        if (model.enq_fire) begin
+          accepted.push_back(model.cycle);
+        end
+        waited++;
+        if (waited > WAIT_TIMEOUT) begin
+          fail($sformatf("unavoidable busy: %0d of %0d inserts were accepted", accepted.size(), full_count + later));
+        end
+      end
+      quiesce();
       read_counter(ADDR_SPLIT_COUNT, splits);
       read_counter(ADDR_MERGE_COUNT, merges);
-      $display("note: %s: the crowded bank phase gave %0d splits and %0d merges", test_name, splits - splits_before,
-               merges - merges_before);
-      if (splits - splits_before < 12) begin
-        fail($sformatf("crowded bank: SPLIT_COUNT rose by only %0d", splits - splits_before));
+      read_counter(ADDR_STALL_COUNT, stalls);
+      $display("note: %s: bank 0 holds %0d entries after %0d splits and %0d merges, STALL_COUNT rose by %0d, %s",
+               test_name, model.live[0].size(), splits - splits_before, merges - merges_before, stalls - stalls_before,
+               $sformatf("enq_ready held low by the busy bank in %0d cycles, %0d of them with an enqueue offered",
+                         model.busy_cycles - busy_before, model.busy_held_cycles - held_before));
+      if (splits - splits_before != full_count || merges != merges_before) begin
+        fail($sformatf("unavoidable busy: %0d splits and %0d merges, the inserts give %0d splits and no merge",
+                       splits - splits_before, merges - merges_before, full_count));
       end
-      if (merges == merges_before) begin
-        fail("crowded bank: no merge after the bank passed its sublist limit");
+      expect_read(ADDR_BANK_OCCUPANCY, 32'(17 * full_count + later), 32'h0000_07FF, "BANK_OCCUPANCY0");
+      expect_read(ADDR_STATUS, 32'h0000_0001, 32'h0000_003F, "STATUS after the inserts");
+
+      // busy only once 44 sublists are used and two inserts are held
+      // The 24th insert reaches the input register seven or eight cycles after its acceptance, and
+      // enq_ready falls three edges after the cycle that the bank judges busy, so the 25th and 26th
+      // enqueues keep their spacing.
+      for (int i = 1; i < full_count + 4 && i < accepted.size(); i++) begin
+        if (accepted[i] != accepted[i - 1] + longint'(ENQUEUE_SPACING)) begin
+          fail($sformatf("unavoidable busy: enqueue %0d was accepted %0d cycles after the one before", i + 1,
+                         accepted[i] - accepted[i - 1]));
+        end
       end
+      if (model.busy_held_cycles == held_before) begin
+        fail("unavoidable busy: no enqueue waited for the busy bank");
+      end
+
+      // held enqueues taken once the older insert in flight completes
+      // It completes at most 14 cycles after its acceptance, and busy then falls at the bank, the
+      // top's copy follows and enq_ready rises, so the held enqueue is accepted four edges later.
+      for (int i = 2; i < accepted.size(); i++) begin
+        if (accepted[i] - accepted[i - 2] > 18) begin
+          fail($sformatf("unavoidable busy: enqueue %0d was accepted %0d cycles after the one two before", i + 1,
+                         accepted[i] - accepted[i - 2]));
+        end
+      end
+
+      // STALL_COUNT against the busy cycles seen at the port
+      // A busy cycle holds enq_ready low in the next one, which the model sees unless the spacing
+      // after an accepted enqueue holds it anyway, for at most three cycles after each later insert.
+      if (stalls - stalls_before < model.busy_cycles - busy_before ||
+          stalls - stalls_before > model.busy_cycles - busy_before + 3 * later) begin
+        fail($sformatf("unavoidable busy: STALL_COUNT rose by %0d with enq_ready held low by busy in %0d cycles",
+                       stalls - stalls_before, model.busy_cycles - busy_before));
+      end
+
+      // everything leaves once eligible
+      while (model.now() < model.flows[filler].elig + 2 || model.now() < model.flows[chain].elig + 2) begin
+        @(posedge clk);
+      end
+      drain();
+      quiesce();
     endtask
 
     // about three quarters of the capacity at one rank from a shaped flow whose times grow along the
@@ -2720,6 +2891,7 @@ module limoges_sched_tb;
       rising_splits(700);
       crowded_bank(0);
       crowded_bank(1);
+      unavoidable_busy();
       equal_fill();
       check_counters(1'b0);
       check_stalls();
@@ -3926,6 +4098,7 @@ module limoges_sched_tb;
       feeding = 1'b0;
       steering = 1'b0;
       steer_offers.delete();
+      steer_finish.delete();
       filler_offers.delete();
       placed_ranks.delete();
       script_ready.delete();
@@ -3956,7 +4129,7 @@ module limoges_sched_tb;
       "reset_start": return 40000;
       "mixed": return 60000;
       "edges": return 100000;
-      "crowd": return 60000;
+      "crowd": return 120000;
       "busy_idle": return 250000;
       "rising_stream": return 120000;
       "shaped_rate": return 400000;

@@ -7,8 +7,10 @@ the failing case, its severity, the fix taken into the specification, and the
 test or run that covers it. A row whose test is not yet in place says so.
 Rows 31 to 37 come from the same kind of review of the busy and maintenance
 rules after they were changed, rows 38 to 41 from one of the tail split, and
-rows 42 to 46 from one of merges that run while inserts are in flight, each
-working from the requirements and the specification alone.
+rows 42 to 46 from one of merges that run while inserts are in flight, and
+rows 47 to 52 from one of the split that writes one word and the merge scan
+that runs at every occupancy, each working from the requirements and the
+specification alone.
 
 .. list-table::
    :header-rows: 1
@@ -139,7 +141,7 @@ current state of each; those still open stand in ``signoff/pending``.
      - A bank that runs out of free sublists raises busy only after the insert that needs a split was accepted, and that insert then misses its visibility time.
      - serious
      - A bank reports busy while four or fewer sublists are free, the most inserts the top can still send after busy rises, and merges start at eight free. Every accepted insert then finds a free sublist and is seen at its stated time. Fixed without a new link field.
-     - ``crowd`` run (banks 0 and 1 filled to 48 of 48 sublists, then twelve splitting inserts with requests running), and the bank bench's ``capacity`` and ``sublists`` runs
+     - ``crowd`` run (its ``unavoidable_busy`` phase: 22 splits into one bank with 22 full sublists, busy at 44 used sublists, every held enqueue accepted once the inserts in flight complete), and the bank bench's ``capacity`` and ``sublists`` runs
    * - 22
      - Equal clamped ranks resolved to the lower bank index let bank 0 win every tie and starve the other banks while the oldest flow waits.
      - minor
@@ -263,8 +265,8 @@ it bites, against a copy of the RTL with the matching fault put in by hand.
    * - 42
      - Ten inserts one every four cycles, each into a different full sublist, with requests also every four cycles, book every edge of the sublist port (request read, insert read and the two drains of each split), so no merge can read during the run, and the bank turns busy at about 270 entries. 22 full sublists split once each leave sublists of 8 and 9 whose pairs cannot merge.
      - serious
-     - No rule fits the port budget of four accesses in four cycles. Free sublists and busy lists the case: a run of splits longer than the free sublists beyond the two spare ones turns the bank busy below its limit until merges after the run free sublists.
-     - not covered by a run of its own; ``ceiling_stream`` and ``onebank_shaped`` measure the rate in streams that split
+     - A split now writes one word, the half that takes the new entry, to the free sublist and leaves the other half unwritten in the old word, so the run books three edges in every four and maintenance reads in the fourth. Partly fixed, because a long enough run still turns the bank busy below its limit (row 49).
+     - the bank bench's ``split_run`` test (a merge completes during a run of 14 splits with requests every four cycles; it fails on the RTL before this change) and the top bench's ``crowd`` run (22 splits with requests running and no busy at 360 to 382 entries)
    * - 43
      - A split below the pair that completes between a merge's pair test and its write moves both sublists up by one, and a write at the old positions would overwrite another descriptor.
      - serious
@@ -285,3 +287,33 @@ it bites, against a copy of the RTL with the matching fault put in by hand.
      - minor
      - The specification now defines it: from the cycle in which the insert is in the bank's input register to the cycle that ends at its completion.
      - bank test ``scrub`` (examinations followed around inserts)
+   * - 47
+     - Sublist A at position ``p`` holds ranks 10 to 160, and the sublist above it starts at 200. An insert of rank 15 splits A with the new entry in the lower half, so the free sublist takes ranks 10 to 80 at ``p`` and A keeps 90 to 160 at ``p + 1``. An insert of rank 120 four cycles later finds A in its first search stage and meets the split in its second. The rule for an insert that meets a split sends it to the new sublist, whose first rank is 10, so rank 120 is released ahead of 90 to 110. With A at position 0, an insert of rank 5 is kept in A, now at position 1, and is released after rank 80.
+     - serious
+     - Sublist engine now says that such an insert takes the upper half, one position above the split sublist, when its rank is not below the upper half's first rank, and the lower half at the split sublist's position otherwise. The search follows positions, not addresses, so the lower half's move to the free address needs no rule of its own. Descriptor array gives the new address to the half that takes the new entry.
+     - not covered by a directed test
+   * - 48
+     - A holds ranks 10 to 160, all eligible. A request taken by the input register at ``E + 3`` to ``E + 5`` searches before an insert of rank 15 splits A at ``E + 6`` and reads A after it. The split leaves that word unwritten, so the request selects rank 10 at position 0, which now lies at position 0 of the free sublist. The taken extract clears bit 0 of A, which the split has already cleared, so a later request releases the same flow again. It also writes the minima of a 15-entry rest into A, which gives A a first rank of 20 one position above ranks up to 80, and the next insert of rank 50 goes into A. A candidate already held in a half that moves, or an extract deferred to ``q + 10`` past a split at ``q + 9``, fails the same way. A record left with the rest of the whole word gives a kept half the earliest eligibility of entries that have moved.
+     - serious
+     - Held candidate and select now says that every insert into the candidate's sublist updates the record and that a split moves it with its entry's half, to the free sublist when that half takes the new entry, with the rest cut to that half. A request whose snapshot predates the split reads the old word at its old address with its old mask, and its select follows the entry that it finds into the half that holds it. The protection follows the record from the select on, before any merge or compaction of the new sublist can write, since the new descriptor appears only at the split's completion.
+     - the pipeline model (requests, held record and extracts across both kinds of split, at its size) and the bank bench's ``split_run`` test, whose requests take the new entries during the run
+   * - 49
+     - At 48 sublists a bank holds 18 full sublists, each followed by one of a single entry (306 entries, 36 sublists used, 12 free, no mergeable pair). It takes every insert, one every four cycles, each into a different full sublist, while requests every four cycles are won by other banks. Each split takes a free sublist every four cycles, but a merge needs three of the accesses left to maintenance (two reads and its drain), so at most one merge completes in 12 cycles. After 14 splits in 56 cycles at most four merges have written and two sublists are free, so the bank is busy at 320 entries, well below the 374 of Free sublists and busy.
+     - serious
+     - None within one port of four accesses in four cycles, because a merge frees one sublist for three accesses while a split takes one every four cycles. The claim in Merge scan and reclaim is gone, and Free sublists and busy lists the case with a smaller form of this layout as measured: 16 full sublists each followed by one of a single entry (272 entries) take 16 splits with no merge completing during the run, and the bank is busy from 275 entries for over 100 cycles.
+     - the top bench's ``split_pairs`` run, outside the sign-off list, on a smaller form of this layout; it fails and stays listed as open
+   * - 50
+     - The rewritten Scrub paragraph dropped the rule of row 41 that a split leaves the mask as it stands at its completion, extracts included, and the split row says only that the half that stays has its mask changed. A request taken at ``E - 4`` extracts its candidate at position 10 of A at ``E + 5``, after the split's read at ``E + 3``. A kept mask taken from that read sets bit 10 again at ``E + 6``, and the flow is released twice. A tail split is exposed in the same way.
+     - minor
+     - Scrub now says that the half that stays keeps its mask as it stands at the completion, extracts included, for every kind of split.
+     - the pipeline model, which checks every timing of an extract against an insert at its size
+   * - 51
+     - Free sublists and busy says that 22 full sublists split once by 22 inserts leave the bank busy while the last insert is held. With that insert held, 43 sublists are used and five are free, which is not busy with one or two inserts held. The bank turns busy only after that insert completes, with 44 used, four free and the next two inserts held. A split with the new entry in the upper half beside one with it in the lower half also leaves two halves of 8 side by side, which merge. The count is given for even ``SUBLISTS`` only, and at 49 it is 375.
+     - minor
+     - The example now splits every sublist with its new entry in the lower half and says that the bank is busy once the next two inserts are held, and the odd count, ``17 * (SUBLISTS - 5) / 2 + 1``, stands beside the even one.
+     - the top bench's ``crowd`` run, whose ``unavoidable_busy`` phase splits 22 full sublists into lower halves and turns busy only once 44 sublists are used
+   * - 52
+     - Sublist engine still says that at an insert's completion "the new word or words enter the write buffer", the one rule left that allows a split a second word. A write-buffer model built from it reserves two slots for a split, which changes the scrub's read condition and the merge's free-slot test.
+     - minor
+     - The sentence now reads "the new word enters the write buffer".
+     - not covered, because the fault is in the wording alone and has no behaviour of its own

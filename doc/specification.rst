@@ -947,13 +947,16 @@ Below that count a busy bank always holds a mergeable pair, but a merge
 takes three of the port accesses left to maintenance, one in every four
 cycles, while a run of splits takes a free sublist every four cycles. A run
 of splits whose mergeable pairs come only from the splits themselves can
-therefore still make a bank busy below 374 entries. For example, 18 full
-sublists each followed by a sublist of one entry hold 306 entries in 36
-sublists with no mergeable pair. Inserts that each split a different full
-sublist, with requests every four cycles, make each one-entry sublist
-mergeable with a half, but the first merge completes after a few splits and
-the next ones one in 12 cycles at best, so by this count the bank is busy
-after about ten splits, near 316 entries, until its merges catch up.
+therefore still make a bank busy below 374 entries. For example, 16 full
+sublists each followed by a sublist of one entry hold 272 entries in 32
+sublists with no mergeable pair. Sixteen inserts four cycles apart that each
+split a different full sublist into halves of 9 and 8, with requests
+running, make each half of 8 mergeable with its one-entry neighbour, but no
+merge completes during the run, since the scan and the merge's reads and
+write find few open cycles in it. All 48 sublists are then used, and the
+bank is busy from 275 entries for over 100 cycles until its merges catch up
+(the top bench's ``split_pairs`` run, kept outside its sign-off list, which
+fails on this case). A run of 11 such splits leaves it short of busy.
 
 The merge scan runs at every occupancy, and its merges and compactions go on
 while inserts are in flight with one port access in every four left to them

@@ -2897,6 +2897,260 @@ module limoges_sched_tb;
       check_stalls();
     endtask
 
+    // Bank 0 takes a full sublist of low entries, then pairs of a full sublist of chains a and b and a
+    // sublist of one chain d entry under 15 chain c entries. Chain c leaves four pairs at a time, which
+    // keeps the bank under its limit, and the bank ends with 16 full sublists, each followed by one of
+    // a single entry. The low entries leave last, which brings V back below the full sublists. Inserts
+    // four cycles apart then split the first split_count full sublists, each joining the lower half,
+    // while requests release each new entry. Each split leaves an upper half of 8 that could merge with
+    // the single entry above it. The bank judges busy a few cycles after an insert is taken, so later
+    // inserts of one unit keep the source offering after the splits.
+    task automatic run_split_pairs();
+      int pairs = 16;
+      int group = 4;
+      int split_count = pairs;
+      int later = 8;
+      int settle = 2000;
+      int filler = 760;
+      int low = 762;
+      int chain_a = 764;
+      int chain_b = 766;
+      int chain_d = 768;
+      int chain_c[4] = '{770, 772, 774, 776};
+      int probe = 778;
+      longint first;
+      longint full_first;
+      longint splits_before;
+      longint merges_before;
+      longint stalls_before;
+      longint splits;
+      longint merges;
+      longint stalls;
+      longint inserts[BANKS];
+      longint expected = 0;
+      longint busy_before;
+      longint held_before;
+      int accepted = 0;
+      longint last_accepted = -1;
+      longint busy_first = -1;
+      int busy_entries = 0;
+      int busy_inserts = 0;
+      longint busy_splits = 0;
+      longint busy_merges = 0;
+      longint busy_read = -1;
+      bit split_held = 1'b0;
+      int dropped = 0;
+      longint run_merges = 0;
+      longint run_read = -1;
+      bit running;
+      int waited = 0;
+      void'($value$plusargs("split_count=%d", split_count));
+      void'($value$plusargs("later=%d", later));
+      if (split_count < 1 || split_count > pairs || later < 0 || later > 8) begin
+        fail($sformatf("split_count %0d and later %0d, the layout takes 1 to %0d and 0 to 8", split_count, later,
+                       pairs));
+      end
+      start_run(1'b0);
+      model.allow_busy = 1'b1;
+      set_rate(filler, 255);
+      configure_flow(low, 64, 160);
+      configure_flow(chain_a, 64, 255);
+      configure_flow(chain_b, 64, 255);
+      configure_flow(chain_d, 64, 255);
+      foreach (chain_c[g]) begin
+        set_weight(chain_c[g], 64);
+      end
+      set_weight(probe, 128);
+      read_counter(ADDR_SPLIT_COUNT, splits_before);
+      read_counter(ADDR_MERGE_COUNT, merges_before);
+      for (int b = 0; b < BANKS; b++) begin
+        inserts[b] = model.bank_inserts[b];
+      end
+      filler_offers.delete();
+      filler_offers.push_back('{flow: filler, length: 16383});
+      for (int i = 0; i < 1200; i++) begin
+        filler_offers.push_back('{flow: filler, length: 1});
+      end
+
+      // low entries, then full sublists and the sublists that chain c leaves
+      // A group of chain c leaves once the next full sublist has closed its last sublist, because an
+      // entry above a sublist that is not full would join it.
+      first = model.vtime + 16000;
+      full_first = first + 16;
+      steer_finish.delete();
+      for (int i = 0; i < 16; i++) begin
+        steer_rank(low, first + i);
+      end
+      for (int k = 0; k <= pairs; k++) begin
+        if (k < pairs) begin
+          for (int i = 0; i < 8; i++) begin
+            steer_rank(chain_a, full_first + 32 * k + 2 * i);
+            steer_rank(chain_b, full_first + 32 * k + 2 * i);
+          end
+        end
+        if (k > 0 && k % group == 0) begin
+          steer(0);
+          quiesce();
+          if (model.flows[low].elig < model.now() + 400) begin
+            fail("split pairs: the low entries become eligible before chain c leaves");
+          end
+          release_flow(chain_c[k / group - 1], "one-entry sublists");
+          steer_finish.delete();
+        end
+        if (k < pairs) begin
+          steer_rank(chain_d, full_first + 32 * k + 16);
+          for (int j = 1; j < 16; j++) begin
+            steer_rank(chain_c[k / group], full_first + 32 * k + 16 + j);
+          end
+        end
+      end
+      for (int b = 0; b < BANKS; b++) begin
+        expected += tail_splits(model.bank_inserts[b] - inserts[b]);
+      end
+      read_counter(ADDR_SPLIT_COUNT, splits);
+      if (splits - splits_before != expected) begin
+        fail($sformatf("split pairs: the build took %0d splits, it needs %0d", splits - splits_before, expected));
+      end
+
+      // the low entries leave
+      while (model.now() < model.flows[low].elig + 2) begin
+        @(posedge clk);
+      end
+      release_flow(low, "low entries");
+      read_counter(ADDR_MERGE_COUNT, merges);
+      $display("note: %s: bank 0 holds %0d entries in %0d sublists, the others %0d, %0d and %0d, %0d merges",
+               test_name, model.live[0].size(), 2 * pairs, model.live[1].size(), model.live[2].size(),
+               model.live[3].size(), merges - merges_before);
+      if (model.live[0].size() != 17 * pairs || merges != merges_before) begin
+        fail($sformatf("split pairs: bank 0 holds %0d entries after %0d merges, the layout needs %0d and none",
+                       model.live[0].size(), merges - merges_before, 17 * pairs));
+      end
+      for (int b = 1; b < BANKS; b++) begin
+        if (model.live[b].size() < model.live[0].size() + split_count + later) begin
+          fail($sformatf("split pairs: bank %0d holds %0d entries against %0d", b, model.live[b].size(),
+                         model.live[0].size()));
+        end
+      end
+      if (model.flows[chain_a].elig < model.now() + 1000 || model.flows[chain_b].elig < model.now() + 1000 ||
+          model.flows[chain_d].elig < model.now() + 1000 || model.flows[filler].elig < model.now() + 1000) begin
+        fail("split pairs: the full sublists become eligible before the splits");
+      end
+
+      // splits with requests running
+      read_counter(ADDR_STALL_COUNT, stalls_before);
+      read_counter(ADDR_SPLIT_COUNT, splits_before);
+      read_counter(ADDR_MERGE_COUNT, merges_before);
+      busy_before = model.busy_cycles;
+      held_before = model.busy_held_cycles;
+      deq_mode = DEQ_HIGH;
+      placed_flow = probe;
+      for (int k = 0; k < split_count; k++) begin
+        placed_ranks.push_back(full_first + 32 * k + 5);
+      end
+      for (int i = 0; i < later; i++) begin
+        offer(probe, 1);
+      end
+      offer_percent = 100;
+      running = 1'b1;
+      offers_paused = 1'b0;
+      fork
+        begin
+          while (placed_ranks.size() > 0 || offers.size() > 0 || enq_valid ||
+                 cycle < last_accepted + VISIBLE_AFTER + QUEUE_WRITE_AFTER + 8) begin
+            @(posedge clk);
+
+            // A held entry keeps the length fitted to the start it would have seen, so the splits
+            // still to come can no longer be placed and are dropped.
+            if (model.busy_held_cycles != held_before && !split_held && accepted < split_count) begin
+              split_held = 1'b1;
+              dropped = placed_ranks.size();
+              placed_ranks.delete();
+            end
+            if (model.enq_fire) begin
+              accepted++;
+              last_accepted = model.cycle;
+              if (model.flows[probe].bank != 0) begin
+                fail($sformatf("split pairs: insert %0d went to bank %0d", accepted, model.flows[probe].bank));
+              end
+            end
+            if (model.busy_run == 1 && busy_first < 0) begin
+              busy_first = model.cycle;
+              busy_entries = model.live[0].size();
+              busy_inserts = accepted;
+            end
+            waited++;
+            if (waited > WAIT_TIMEOUT) begin
+              fail($sformatf("split pairs: %0d of %0d inserts were accepted", accepted, split_count + later));
+            end
+          end
+          running = 1'b0;
+        end
+
+        // counters from the first busy cycle, and once the last insert is taken
+        begin
+          while (running && busy_first < 0) begin
+            @(posedge clk);
+          end
+          if (busy_first >= 0) begin
+            read_counter(ADDR_MERGE_COUNT, busy_merges);
+            read_counter(ADDR_SPLIT_COUNT, busy_splits);
+            busy_read = cycle;
+          end
+        end
+        begin
+          while (running && (placed_ranks.size() > 0 || offers.size() > 0 || enq_valid)) begin
+            @(posedge clk);
+          end
+          read_counter(ADDR_MERGE_COUNT, run_merges);
+          run_read = cycle;
+        end
+      join
+      deq_mode = DEQ_LOW;
+      quiesce();
+      read_counter(ADDR_STALL_COUNT, stalls);
+      read_counter(ADDR_SPLIT_COUNT, splits);
+      $display("note: %s: %0d splitting and %0d later inserts into bank 0 with %0d of %0d entries held, %s", test_name,
+               split_count, later, model.held_entries(), model.capacity,
+               $sformatf("busy in %0d cycles, %0d of them with an enqueue offered, STALL_COUNT +%0d",
+                         model.busy_cycles - busy_before, model.busy_held_cycles - held_before,
+                         stalls - stalls_before));
+      if (busy_first >= 0) begin
+        $display("note: %s: busy first at cycle %0d after %0d inserts, with %0d entries in bank 0, %s", test_name,
+                 busy_first, busy_inserts, busy_entries,
+                 $sformatf("MERGE_COUNT +%0d and SPLIT_COUNT +%0d read by cycle %0d, or %0d sublists used",
+                           busy_merges - merges_before, busy_splits - splits_before, busy_read,
+                           2 * pairs + (busy_splits - splits_before) - (busy_merges - merges_before)));
+      end
+      $display("note: %s: %0d merges by cycle %0d, %0d cycles after the last insert was taken", test_name,
+               run_merges - merges_before, run_read, run_read - last_accepted);
+
+      // merges with nothing released
+      wait_cycles(settle);
+      read_counter(ADDR_MERGE_COUNT, merges);
+      $display("note: %s: %0d merges in the %0d cycles after the run", test_name, merges - run_merges, settle);
+      if (split_held) begin
+        $display("note: %s: busy held a splitting insert, and the %0d after it were dropped", test_name, dropped);
+      end else if (splits - splits_before != split_count) begin
+        fail($sformatf("split pairs: SPLIT_COUNT rose by %0d over %0d inserts into full sublists",
+                       splits - splits_before, split_count));
+      end
+      if (model.busy_held_cycles != held_before) begin
+        fail($sformatf("split pairs: a busy bank held an offered enqueue in %0d cycles with %0d of %0d entries held",
+                       model.busy_held_cycles - held_before, model.held_entries(), model.capacity));
+      end
+
+      // everything leaves once eligible
+      while (model.now() < model.flows[filler].elig + 2 || model.now() < model.flows[chain_a].elig + 2 ||
+             model.now() < model.flows[chain_b].elig + 2 || model.now() < model.flows[chain_d].elig + 2) begin
+        @(posedge clk);
+      end
+      filler_offers.delete();
+      drain();
+      quiesce();
+      check_counters(1'b0);
+      check_stalls();
+    endtask
+
     // Bank 0 takes rising ranks, sixteen to a sublist, then one entry inside each sublist, which splits it into nine
     // and eight, so that it ends with SUBLISTS - 4 sublists of nine and eight entries in turn and no pair to merge.
     // The other banks take entries of weight 0, whose equal ranks fill their sublists in the same way. Every entry
@@ -4066,6 +4320,7 @@ module limoges_sched_tb;
         "mixed": run_mixed();
         "edges": run_edges();
         "crowd": run_crowd();
+        "split_pairs": run_split_pairs();
         "busy_idle": run_busy_idle();
         "rising_stream": run_rising_stream();
         "shaped_rate": run_shaped_rate();
@@ -4130,6 +4385,7 @@ module limoges_sched_tb;
       "mixed": return 60000;
       "edges": return 100000;
       "crowd": return 120000;
+      "split_pairs": return 60000;
       "busy_idle": return 250000;
       "rising_stream": return 120000;
       "shaped_rate": return 400000;

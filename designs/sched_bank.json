@@ -45,12 +45,12 @@
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload +seed=1",
+      "+test=workload +seed=1 +then=tail_pair",
       "+test=phases +seed=2 +then=stream_merge",
       "+test=capacity +seed=3 +then=busy_idle",
       "+test=sublists +seed=4 +then=tail_merge",
       "+test=merges +seed=5 +then=split_run",
-      "+test=eligibility +seed=6",
+      "+test=eligibility +seed=6 +then=merge_release",
       "+test=positions +seed=7 +then=scrub",
       "+test=resets +seed=8",
       "+test=late +seed=9 +verilator+rand+reset+2 +verilator+seed+9",

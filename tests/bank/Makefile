@@ -4,7 +4,7 @@ TEST ?= phases
 SEED ?= 1
 SEEDS ?= 1 2 3 4
 TESTS ?= workload phases capacity sublists merges eligibility positions late resets mixed scrub busy_idle tail_stream tail_merge \
-  stream_merge split_run
+  stream_merge split_run tail_pair merge_release
 LONG ?= 420000
 JOBS ?= 4
 

@@ -152,6 +152,7 @@ module sched_bank_tb;
   longint in_edge = -100;
   int     busy_run = 0;
   longint busy_last = -1;
+  longint merge_last = -1;
   longint busy_rose = -1;
   int     request_budget = -1;
 
@@ -738,6 +739,7 @@ module sched_bank_tb;
       end
       if (up_merge) begin
         n_merges++;
+        merge_last = e - 1;
         merge_write_rule(e - 1);
         if (up_split) fail("split and merge together");
         if (stream_on) begin
@@ -1743,6 +1745,7 @@ module sched_bank_tb;
     longint    insert_read[$];
     longint    request_edge[$];
     bit        request_taken[$];
+    int        request_rank[$];
 
     // write buffer and port
     longint    buffer[$];
@@ -1781,6 +1784,7 @@ module sched_bank_tb;
     int        read_addresses[$];
     longint    passes[$];
     operation_t operations[$];
+    longint    starts[$];
     string     events[$];
     longint    run_pass = -1;
 
@@ -1833,9 +1837,11 @@ module sched_bank_tb;
       insert_read.push_back(-1);
     endfunction
 
-    function void add_request(longint q, bit taken);
+    // a rank below 0 takes the lowest entry, as a request that sees every entry eligible does
+    function void add_request(longint q, bit taken, int r = -1);
       request_edge.push_back(q);
       request_taken.push_back(taken);
+      request_rank.push_back(r);
     endfunction
 
     function bit insert_between(longint low, longint high);
@@ -1882,6 +1888,13 @@ module sched_bank_tb;
         if (request_edge[k] == n - 9 && request_taken[k]) return 1'b1;
       end
       return 1'b0;
+    endfunction
+
+    function int extract_rank(longint n);
+      for (int k = request_edge.size() - 1; k >= 0 && request_edge[k] >= n - 9; k--) begin
+        if (request_edge[k] == n - 9 && request_taken[k]) return request_rank[k];
+      end
+      return -1;
     endfunction
 
     // last used descriptor with entries whose minimum is not above r, else position 0
@@ -2006,15 +2019,19 @@ module sched_bank_tb;
       splits.push_back(n);
     endfunction
 
-    // the candidate of a request that sees every entry eligible
-    function void extract();
+    // the entry of rank r, or the lowest one
+    function void extract(int r);
       for (int p = 0; p < SUBLISTS; p++) begin
-        if (count(p) != 0) begin
-          mask[address[p]][lowest(mask[address[p]])] = 1'b0;
-          if (count(p) == 0) note("sublist emptied, reclaim not modelled");
-          return;
+        if (count(p) == 0) continue;
+        for (int j = 0; j < 16; j++) begin
+          if (mask[address[p]][j] && (r < 0 || rank[address[p]][j] == r)) begin
+            mask[address[p]][j] = 1'b0;
+            if (count(p) == 0) note("sublist emptied, reclaim not modelled");
+            return;
+          end
         end
       end
+      note($sformatf("no entry of rank %0d to extract", r));
     endfunction
 
     function void examine(longint n);
@@ -2095,6 +2112,7 @@ module sched_bank_tb;
       end
       unit = UNIT_OPERATION;
       operations.push_back(op_kind);
+      starts.push_back(n);
       events.push_back($sformatf("pair %0d and %0d found at %0d: %s, %0d holes", i - 1, i, n, op_kind.name(), op_holes));
     endfunction
 
@@ -2232,7 +2250,7 @@ module sched_bank_tb;
 
       // completions and extracts
       if (k >= 0) complete_insert(k, n);
-      if (extract_at(n)) extract();
+      if (extract_at(n)) extract(extract_rank(n));
       scrub_count = count_next;
       now = n;
     endfunction
@@ -2742,6 +2760,193 @@ module sched_bank_tb;
     if (live_count != 0) fail($sformatf("%0d entries left after the drain", live_count));
   endtask
 
+  // A tail split leaves the new entry alone at position 0 of its word. The split of the full sublist before it then
+  // makes a half and the tail a pair that needs a low compaction, a high one of the tail and the merge, all predicted.
+  task automatic tail_pair_case(int nines, bit lower, int tail_count);
+    maintenance_model model;
+    maintenance_model probe;
+    scripted_t sc;
+    phase_t p;
+    string kinds;
+    int ranks[$];
+    int sorted[$];
+    int first[$];
+    int counts[$];
+    longint eligibility[$];
+    int last_rank;
+    longint eff;
+
+    kinds = "";
+    repeat (nines) kinds = {kinds, "L"};
+    kinds = {kinds, "T"};
+    tail_layout(kinds, tail_count, ranks, first, counts);
+    sorted = ranks;
+    sorted.sort();
+    last_rank = sorted[first[nines] + (lower ? 7 : 14)] + 1;
+
+    while (time_due) @(posedge clk);
+    model = new(reset_edge, time_edge);
+    eff = edge_n + 8 + $urandom_range(SUBLISTS - 1);
+    foreach (ranks[k]) eligibility.push_back(-1);
+    plan_inserts(model, ranks, eligibility, eff, 2);
+    for (int tries = 0; tries <= 64; tries++) begin
+      probe = new model;
+      probe.add_insert(eff, last_rank);
+      while (probe.now < eff + 600 && (probe.merges.size() == 0 || probe.now < probe.merges[0] + 64)) probe.step();
+      if (probe.problem == "") break;
+      eff++;
+    end
+    if (probe.problem != "") fail($sformatf("no place for the last insert: %s", probe.problem));
+    sc.rank = rank_base + 18'(last_rank);
+    sc.abs_elig = t0 + eff;
+    sc.ceiling = 1'b0;
+    script.push_back(sc);
+    insert_plan.push_back(eff);
+    model = probe;
+    if (model.merges.size() != 1 || model.splits.size() != nines + 2 || model.operations.size() != 3
+        || model.operations[0] != COMPACT_LOW || model.operations[1] != COMPACT_HIGH) begin
+      fail($sformatf("model predicts %0d splits and %0d operations, the first a %s", model.splits.size(),
+                     model.operations.size(), model.operations[0].name()));
+    end
+
+    $display("%0d nines, split into the %s half beside a tail of %0d, last insert at %0d, merge at E + %0d", nines,
+             lower ? "lower" : "upper", tail_count, eff, model.merges[0] - eff);
+    foreach (model.events[j]) $display("model: %s", model.events[j]);
+    foreach (model.splits[j]) split_due[model.splits[j]] = 1'b1;
+    foreach (model.merges[j]) merge_due[model.merges[j]] = 1'b1;
+    foreach (model.busy[j]) busy_due[model.busy[j]] = 1'b1;
+    expect_outputs = 1'b1;
+
+    p = base_phase("tail pair");
+    p.scripted_only = 1'b1; p.fill = MAX_ENTRIES; p.requests = 1'b0;
+    run_phase(p, int'(model.now - edge_n) + 1);
+    if (script.size() != 0 || insert_plan.size() != 0) fail($sformatf("%0d planned inserts not sent", script.size()));
+    expect_outputs = 1'b0;
+    split_due.delete();
+    merge_due.delete();
+    busy_due.delete();
+    drain(4 * live_count + 200);
+    if (live_count != 0) fail($sformatf("%0d entries left after the drain", live_count));
+  endtask
+
+  task automatic test_tail_pair();
+    int cases[$][3];
+    cases = '{'{0, 1, 1}, '{0, 0, 1}, '{$urandom_range(8, 1), 1, $urandom_range(7, 2)},
+              '{$urandom_range(8, 1), 0, $urandom_range(7, 2)}};
+    foreach (cases[j]) begin
+      if (j != 0) begin
+        ph.inserts = 1'b0;
+        ph.requests = 1'b0;
+        repeat (20) @(posedge clk);
+        bank_reset(5);
+        repeat (2) @(posedge clk);
+      end
+      tail_pair_case(cases[j][0], cases[j][1][0], cases[j][2]);
+    end
+  endtask
+
+  // Sublist 0 keeps one waiting entry at position 0 and sublist 1 holds 16. Taking the lowest entry of sublist 1
+  // makes the pair, which merges with no compaction, and the waiting entry turns eligible and is taken by a request
+  // that comes `offset` edges after the scan finds the pair. Its extract falls between the merge's reads and its
+  // write, so the merged sublist takes the minimum rank of the second.
+  task automatic merge_release_case(int offset);
+    maintenance_model model;
+    maintenance_model probe;
+    phase_t p;
+    int ranks[$];
+    int sorted[$];
+    int first[$];
+    int counts[$];
+    int taken[$];
+    longint eligibility[$];
+    longint arrivals[$];
+    longint eff;
+    longint q;
+    longint found;
+    logic [17:0] second_min;
+    int waiting;
+    int shift;
+
+    tail_layout("T", 16, ranks, first, counts);
+    sorted = ranks;
+    sorted.sort();
+
+    // the second sublist's minimum after its first entry is taken, with bit 12 clear so that a wrong copy shows
+    second_min = rank_base + 18'(sorted[17]);
+    shift = second_min[12] ? 4096 - int'(second_min[11:0]) : 0;
+    foreach (ranks[k]) ranks[k] += shift;
+    foreach (sorted[k]) sorted[k] += shift;
+
+    while (time_due) @(posedge clk);
+    model = new(reset_edge, time_edge);
+    eff = edge_n + 8 + $urandom_range(SUBLISTS - 1);
+    foreach (ranks[k]) eligibility.push_back(-1);
+    waiting = script.size();
+    plan_inserts(model, ranks, eligibility, eff, 2);
+
+    // requests for entries 1 to 15 of sublist 0 and then entry 0 of sublist 1, placed as the inserts are
+    for (int k = 1; k <= 16; k++) taken.push_back(sorted[k]);
+    q = eff + 8;
+    foreach (taken[k]) begin
+      for (int tries = 0; tries <= 64; tries++) begin
+        probe = new model;
+        probe.add_request(q, 1'b1, taken[k]);
+        probe.run_to(q + 13);
+        if (probe.problem == "") break;
+        q++;
+      end
+      if (probe.problem != "") fail($sformatf("no place for request %0d: %s", k, probe.problem));
+      model.add_request(q, 1'b1, taken[k]);
+      model.run_to(q);
+      arrivals.push_back(q);
+      q += 4;
+    end
+    probe = new model;
+    while (probe.now < q + 600 && probe.starts.size() == 0) probe.step();
+    if (probe.problem != "" || probe.starts.size() == 0 || probe.operations[0] != MERGE_PAIR) begin
+      fail($sformatf("model finds no merge after the last request: %s", probe.problem));
+    end
+    found = probe.starts[0];
+    arrivals.push_back(found + offset);
+    script[waiting].abs_elig = t0 + arrivals[$ - 1] + 6;
+
+    $display("requests from %0d to %0d, pair found at %0d, request at %0d", arrivals[0], arrivals[$ - 1], found,
+             arrivals[$]);
+    foreach (arrivals[j]) begin
+      plan_gap.push_back(j + 1 < arrivals.size() ? int'(arrivals[j + 1] - arrivals[j]) : 4);
+      plan_taken.push_back(1);
+    end
+    plan_only = 1'b1;
+    next_req = arrivals[0];
+
+    p = base_phase("merge release");
+    p.scripted_only = 1'b1; p.fill = MAX_ENTRIES;
+    run_phase(p, int'(arrivals[$] - edge_n) + 40);
+    plan_only = 1'b0;
+    if (script.size() != 0 || insert_plan.size() != 0) fail($sformatf("%0d planned inserts not sent", script.size()));
+    if (merge_last <= arrivals[$] + 9) begin
+      fail($sformatf("no merge after the extract of the request at %0d, the last at %0d", arrivals[$], merge_last));
+    end
+    $display("merge at %0d, %0d edges after the extract", merge_last, merge_last - arrivals[$] - 9);
+    drain(4 * live_count + 200);
+    if (live_count != 0) fail($sformatf("%0d entries left after the drain", live_count));
+  endtask
+
+  task automatic test_merge_release();
+    int offsets[$];
+    offsets = '{-2, -1, 0, 1, 2, 3, 4};
+    foreach (offsets[j]) begin
+      if (j != 0) begin
+        ph.inserts = 1'b0;
+        ph.requests = 1'b0;
+        repeat (20) @(posedge clk);
+        bank_reset(5);
+        repeat (2) @(posedge clk);
+      end
+      merge_release_case(offsets[j]);
+    end
+  endtask
+
   initial begin
     int long_edges;
     string then_name;
@@ -2788,6 +2993,8 @@ module sched_bank_tb;
       "tail_merge": test_tail_merge();
       "stream_merge": test_stream_merge();
       "split_run": test_split_run();
+      "tail_pair": test_tail_pair();
+      "merge_release": test_merge_release();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 
@@ -2807,6 +3014,8 @@ module sched_bank_tb;
         "tail_merge": test_tail_merge();
         "stream_merge": test_stream_merge();
         "split_run": test_split_run();
+        "tail_pair": test_tail_pair();
+        "merge_release": test_merge_release();
         default: fail($sformatf("unknown test %s", then_name));
       endcase
     end

@@ -32,7 +32,6 @@ package bank_common_pkg;
     logic [SUBLIST_ADDR_W-1:0] address;
     logic [SUBLIST_ADDR_W-1:0] lower_address;
     logic [SUBLIST_ADDR_W-1:0] upper_address;
-    logic [4:0]                upper_offset;
     logic                      split;
     logic [4:0]                low;
     logic [4:0]                high;
@@ -121,19 +120,24 @@ package bank_common_pkg;
     return (slot > low && slot <= high) ? slot - 5'd1 : slot;
   endfunction
 
+  // an upper half sits one position below its shifted slot, a tail split's entry at position 0
+  function automatic logic [POSITION_W-1:0] upper_position(input logic [4:0] slot, input move_t move);
+    return move.bound[4] ? slot[POSITION_W-1:0] : POSITION_W'(slot - 5'd1);
+  endfunction
+
   function automatic logic [SUBLIST_ADDR_W+POSITION_W-1:0] remap_entry(input logic [SUBLIST_ADDR_W-1:0] address,
                                                                        input logic [POSITION_W-1:0] position,
                                                                        input move_t move);
     logic [4:0] slot;
     if (address != move.address) return {address, position};
     slot = remap_slot({1'b0, position}, move.low, move.high, move.up);
-    if (move.split && slot >= move.bound) return {move.upper_address, POSITION_W'(slot - move.upper_offset)};
+    if (move.split && slot >= move.bound) return {move.upper_address, upper_position(slot, move)};
     return {move.lower_address, slot[POSITION_W-1:0]};
   endfunction
 
   function automatic logic [SUBLIST_ADDR_W+POSITION_W-1:0] new_entry_place(input move_t move);
     if (move.split && move.new_slot >= move.bound) begin
-      return {move.upper_address, POSITION_W'(move.new_slot - move.upper_offset)};
+      return {move.upper_address, upper_position(move.new_slot, move)};
     end
     return {move.lower_address, move.new_slot[POSITION_W-1:0]};
   endfunction

@@ -163,18 +163,6 @@ module bank_request_search
   logic [SUBLIST_ADDR_W-1:0]      first_address;
   logic [ENTRIES_PER_SUBLIST-1:0] first_mask;
 
-  // a split of the previous edge whose lower half moved has left the snapshot's sublist at its old address
-  logic [SUBLISTS-1:0][SUBLIST_ADDR_W-1:0] snapshot_view;
-
-  always_comb begin
-    snapshot_view = address;
-    for (int d = 0; d < SUBLISTS; d++) begin
-      if (last_insert_valid && last_insert_lower_moves && d == int'(last_insert_index)) begin
-        snapshot_view[d] = last_insert_address;
-      end
-    end
-  end
-
   always_comb begin
     logic rest_eligible;
     logic seen;
@@ -199,13 +187,15 @@ module bank_request_search
     first_mask = '0;
     for (int d = 0; d < SUBLISTS; d++) begin
       if (first[d]) begin
-        first_address = first_address | snapshot_view[d];
+        first_address = first_address | address[d];
         first_mask = first_mask | mask[d];
       end
     end
-    // the insert of the previous edge is not in this request's snapshot
+    // The insert of the previous edge is not in this request's snapshot. A split whose lower half moved has left
+    // the snapshot's sublist at its old address.
     if (last_insert_valid && first[last_insert_index]) begin
       first_mask = last_insert_mask;
+      if (last_insert_lower_moves) first_address = last_insert_address;
     end
   end
 

@@ -301,7 +301,6 @@ module bank_sublist_engine
     move.address = insert_address;
     move.lower_address = (move_split && move_bound == 5'd9) ? address[SUBLISTS-1] : insert_address;
     move.upper_address = (move_split && move_bound == 5'd9) ? insert_address : address[SUBLISTS-1];
-    move.upper_offset = move_bound[4] ? 5'd16 : 5'd1;
     move.split = move_split;
     move.low = move_low;
     move.high = move_high;
@@ -338,15 +337,15 @@ module bank_sublist_engine
     bound_nine = move_bound == 5'd9;
     tail_split = move_bound[4];
     new_in_lower = bound_nine;
+    // an upper half uses positions 7 to 15 and a tail split's entry position 0, so the others carry nothing
     for (int j = 0; j < ENTRIES_PER_SUBLIST; j++) begin
       lower_mask[j] = shifted_valid[j] && 5'(j) < move_bound;
       upper_mask[j] = 1'b0;
-      word_upper[j] = shifted_word[j+1];
+      word_upper[j] = '0;
+      if (j == 0) word_upper[j] = shifted_word[16];
+      else if (j >= 7) word_upper[j] = shifted_word[j+1];
       if (tail_split) begin
-        if (j == 0) begin
-          upper_mask[j] = shifted_valid[16];
-          word_upper[j] = shifted_word[16];
-        end
+        if (j == 0) upper_mask[j] = shifted_valid[16];
       end else if (5'(j) + 5'd1 >= move_bound) begin
         upper_mask[j] = shifted_valid[j+1];
       end

@@ -403,6 +403,39 @@ estimates.
      - 1 track
      - 0
      - 3,383
+   * - ``bank-19``
+     - 821ad92 (clean checkout; sign-off at 18d9e18)
+     - ``sched_bank``
+     - GDS, whole sign-off: SIGNOFF PASS, 28 checks pass (the first run at 821ad92's bench failed only its mutants, 25 of 30)
+     - 64,860 (54,050)
+     - +21.7
+     - 0
+     - +10.4
+     - 33 tracks
+     - 0
+     - 9,368
+   * - ``top-19``
+     - 821ad92 (clean checkout; sign-off at 857f759)
+     - ``limoges_sched``
+     - GDS, whole sign-off: SIGNOFF FAIL, 26 checks pass, mutants and gatesim open as listed; levels failed on the bank's first run and passes alone on its second
+     - 22,493 (16,663)
+     - +24.2
+     - 0
+     - +19.2
+     - 1 track
+     - 0
+     - 3,409
+   * - ``bank-20``
+     - 57be2b2 (clean checkout; sign-off at 7d8ab71)
+     - ``sched_bank``
+     - GDS, whole sign-off: SIGNOFF PASS, 28 checks pass; the top was not laid out around it
+     - 64,299 (53,004)
+     - +13.2
+     - 0
+     - +10.7
+     - 34 tracks
+     - 0
+     - 9,278
 
 Records
 -------
@@ -456,6 +489,10 @@ Records
 * ``final-14.rst``: merges and compactions while inserts are in flight, the
   faults found on the way, the review of the changed rules, and the whole
   runs of ``bank-18`` (signed off) and ``top-18``.
+* ``final-15.rst``: the split that writes one word, the merge scan at every
+  occupancy, the review of the changed rules, the case that stays open, and
+  the whole runs of ``bank-19`` (signed off) and ``top-19``, and the area
+  trim signed off as ``bank-20``.
 
 ``sched_bank_final.png`` and ``limoges_sched_final.png`` show the layouts of
-``bank-18`` and ``top-18``, without the supply straps.
+``bank-19`` and ``top-19``, without the supply straps.

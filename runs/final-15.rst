@@ -182,7 +182,7 @@ below.
 
 Not checked: the sign-off command's gate-level ``edges`` run of the top
 still fails in its simulator at 1.6d (the ``tool:`` row, tried again on the
-``top-18`` build this session with the same result), and ``make gate-sim``
+``top-18`` build on 2026-12-27 with the same result), and ``make gate-sim``
 stands in. The shaping depths beyond the workload's were measured with a
 probe outside the bench, not kept.
 

@@ -428,7 +428,7 @@ estimates.
    * - ``bank-20``
      - 57be2b2 (clean checkout; sign-off at 7d8ab71)
      - ``sched_bank``
-     - GDS, whole sign-off: SIGNOFF PASS, 28 checks pass; the top was not laid out around it
+     - GDS, whole sign-off: SIGNOFF PASS, 28 checks pass
      - 64,299 (53,004)
      - +13.2
      - 0
@@ -436,6 +436,17 @@ estimates.
      - 34 tracks
      - 0
      - 9,278
+   * - ``top-20``
+     - 57be2b2 (clean checkout; layout at dad8f54, same RTL)
+     - ``limoges_sched``
+     - GDS around ``bank-20``, no sign-off run
+     - 22,120 (16,671 in the flow's count)
+     - +93.0 (flow)
+     - 0 (flow)
+     - +19.6 (flow)
+     - 16 tracks
+     - 0
+     - 3,380
 
 Records
 -------

@@ -228,7 +228,9 @@ setup +13.2 ps, hold +10.7 ps at FF, clock slew 38.2 ps, IR drop 0.31%,
 control logic (survivors 1, 15 and 19 as on ``bank-19``, and one that holds
 bit 3 of a write-buffer slot's age at 0, which matters only for a word older
 than seven cycles). The bank's scan shift passes on its four chains of
-2,222, 2,222, 2,222 and 2,223 flops. The top was not laid out again around
-it, so its chain table in the integration notes still gives ``bank-19``'s
-lengths. A continuous-integration run of 7d8ab71 from a clean clone with an
+2,222, 2,222, 2,222 and 2,223 flops. A layout of the top around it from the
+same checkout, ``top-20``, reached GDS with setup +93.0 ps and hold +19.6 ps
+in the flow's own timing (22,120 cells), but has had no sign-off run and no
+own checks, so the chain table in the integration notes still gives
+``bank-19``'s lengths. A continuous-integration run of 7d8ab71 from a clean clone with an
 empty HOME passed all eight steps.

@@ -365,10 +365,10 @@ rises, once the flow-state memories are cleared.
 
 There are four chains, from ``scan_si[i]`` through bank 0 to bank 3 and then
 the top's own flops to ``scan_so[i]``. The lengths are those of the chain
-lists of ``bank-19`` and ``top-19``. ASAP7's scan flop has only an inverted
+lists of ``bank-20`` and ``top-20``. ASAP7's scan flop has only an inverted
 output, so a chain inverts when it passes an odd number of flops. The bank's
-chains 0 to 2 hold 2,223 flops each and invert, and chain 3 holds 2,224 and
-does not. With the top's 959 flops every top chain inverts.
+chains 0 to 2 hold 2,222 flops each and do not invert, and chain 3 holds 2,223
+and does. With the top's 959 flops every top chain inverts.
 
 .. list-table::
    :header-rows: 1
@@ -379,24 +379,24 @@ does not. With the top's 959 flops every top chain inverts.
      - length
      - inverts
    * - 0
-     - 4 x 2,223
+     - 4 x 2,222
      - 959
-     - 9,851
+     - 9,847
      - yes
    * - 1
-     - 4 x 2,223
+     - 4 x 2,222
      - 959
-     - 9,851
+     - 9,847
      - yes
    * - 2
+     - 4 x 2,222
+     - 959
+     - 9,847
+     - yes
+   * - 3
      - 4 x 2,223
      - 959
      - 9,851
-     - yes
-   * - 3
-     - 4 x 2,224
-     - 959
-     - 9,855
      - yes
 
 Shift runs on ``scan_clk`` at 100 MHz with ``test_mode`` and ``scan_en``

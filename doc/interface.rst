@@ -306,8 +306,13 @@ more for the previous acknowledge to fall, and a flow access (0x014 to 0x020)
 can wait one more behind enqueues for the flow-state memory. The first access
 after an APB reset ends after at most eight wait cycles, because the APB side
 starts no access until three cycles after its reset synchronizer releases. A
-refused access ends sooner, with no wait cycle when the main domain is in
-reset or initializing as it starts.
+refused access ends with no wait cycle when the main domain is in reset or
+initializing as it starts. An access that a main reset cuts short ends with
+``apb_pslverr`` after at most six wait cycles, or nine if it is the first
+after an APB reset. This is at most one cycle later than the access would
+have ended without the reset, because the acknowledge and the main domain's
+ready flag fall on the same ``clk`` edge but cross in synchronizers of their
+own, which can resolve one APB cycle apart.
 
 A read returns the registers as they stand after one main-clock edge between
 the first ``apb_clk`` edge with ``apb_psel`` high and the rise of

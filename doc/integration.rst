@@ -9,12 +9,9 @@ is left to the traffic manager's descriptor memory. The block runs at
 900 MHz on ``clk``, with APB on ``apb_clk`` and scan shift on ``scan_clk``,
 both at 100 MHz. Ports, registers and ordering rules are given in the
 interface document; this note gives what an integrator needs beside them.
-Figures come from the layouts ``bank-19`` and ``top-19``, built from a clean
-checkout of 821ad92, and their runs, recorded in the run record *final-15*.
-The RTL as committed trims the bank's area after these layouts with no
-change of function. Its bank is signed off as ``bank-20``, with scan chains
-of 2,222, 2,222, 2,222 and 2,223 flops, and the top has not been laid out
-around it. Timing through the
+Figures come from the layouts ``bank-20`` and ``top-20``, built from a clean
+checkout of 57be2b2, and their runs, recorded in the run record *final-16*.
+Timing through the
 SRAMs rests on their typical-only views with a 10% derate, so every timing
 and power figure here is an estimate.
 
@@ -41,11 +38,11 @@ banks below it, each placed as often as the netlists place it (3 in the bank,
 4 and 12 in the top). It refuses a GDS in which one is missing, as
 ``make handoff-bad`` shows.
 
-On ``bank-19`` and ``top-19`` the target built and read back every view of
+On ``bank-20`` and ``top-20`` the target built and read back every view of
 both levels. Each LEF agrees with its GDS outline (150.93 x 150.39 um and
 529.632 x 331.02 um), and nine timing reads of the bank's views and seven of
 the top's, across corners and modes, ran without an error, with worst setup
-+13.1 ps and +32.1 ps and hold +10.5 ps and +19.6 ps. From a clean clone of
++4.8 ps and +97.0 ps and hold +11.0 ps and +19.2 ps. From a clean clone of
 d50c129 the target had rebuilt ``bank-8`` and ``top-9`` in 24 minutes, with netlists,
 SPEF, Liberty, LEF and SDC equal byte for byte and GDS files that differed
 only in their dates (``runs/handoff-clean.rst``).
@@ -79,14 +76,14 @@ Every input is driven by ``BUFx4_ASAP7_75t_R`` and every output loads 8 fF.
 The 0.722 ns is 65% of the 1.111 ns period left to the top's register and
 wiring; the bank keeps 35%. Both ends of each link are registered at the
 bank's pins, so the budget holds in every position and orientation. The
-bank's own tree puts its registers 258.2 ps after its ``clk`` pin on average
+bank's own tree puts its registers 259.0 ps after its ``clk`` pin on average
 at SS in the bank's own sign-off run, where a ``BUFx4`` drives the pin, and
-about 254 ps after it on average in the flat timing below (``bank-19`` in
-``top-19``).
+about 253 ps after it on average in the flat timing below (``bank-20`` in
+``top-20``).
 
 Flat timing of both levels together, with both netlists linked and each
 level's extracted parasitics (the bank's under each instance), propagated
-clocks, SS for setup and FF for hold (``make flat-timing`` on ``top-19``):
+clocks, SS for setup and FF for hold (``make flat-timing`` on ``top-20``):
 
 .. list-table::
    :header-rows: 1
@@ -97,29 +94,29 @@ clocks, SS for setup and FF for hold (``make flat-timing`` on ``top-19``):
      - hold down, up (ps)
    * - ``u_bank0``
      - south-west corner, R0
-     - +615.6, +537.6
-     - +67.5, +58.7
+     - +612.2, +582.5
+     - +69.4, +54.8
    * - ``u_bank1``
      - south leg east of the dequeue slot, MY
-     - +565.4, +594.7
-     - +72.3, +57.0
+     - +571.2, +636.3
+     - +68.0, +51.8
    * - ``u_bank2``
      - east end of the south leg, MY
-     - +275.1, +354.4
-     - +184.0, +124.4
+     - +326.8, +403.2
+     - +165.4, +122.6
    * - ``u_bank3``
      - above bank 0, MX
-     - +593.8, +530.9
-     - +69.8, +64.7
+     - +581.4, +589.1
+     - +69.1, +55.0
 
 Down is from the top's dequeue unit into the bank, up from the bank back to
 the top. Bank 2's links run west under the notch, which is why they hold the
 least slack.
 
 The top's part of each link path is measured against its 0.722 ns share on
-the same flat timing at SS (``make link-share`` on ``top-19``). The reference
-is the mean clock arrival at the bank instance's own registers (508.1 to
-522.7 ps). Into a bank, the top's part is the arrival at the bank's first cell
+the same flat timing at SS (``make link-share`` on ``top-20``). The reference
+is the mean clock arrival at the bank instance's own registers (500.6 to
+508.6 ps). Into a bank, the top's part is the arrival at the bank's first cell
 on the link net less the reference. Out of a bank, it is the period less the
 bank's part (arrival at the bank's driver less the reference) less the slack
 of the worst path through the pin, so it holds the top's wire and logic
@@ -134,17 +131,17 @@ link pins were timed.
      - down: top's part, margin (ns), pin
      - up: top's part, margin (ns), pin
    * - ``u_bank0``
-     - 0.279, +0.444, ``dn_outcome_valid``
-     - 0.318, +0.404, ``up_kind``
+     - 0.258, +0.464, ``dn_outcome_taken``
+     - 0.296, +0.426, ``up_kind``
    * - ``u_bank1``
-     - 0.307, +0.415, ``dn_payload[11]``
-     - 0.250, +0.472, ``up_kind``
+     - 0.275, +0.447, ``dn_payload[13]``
+     - 0.226, +0.496, ``up_kind``
    * - ``u_bank2``
-     - 0.608, +0.114, ``dn_payload[10]``
-     - 0.484, +0.238, ``up_rank[2]``
+     - 0.546, +0.176, ``dn_payload[17]``
+     - 0.459, +0.264, ``up_kind``
    * - ``u_bank3``
-     - 0.278, +0.444, ``dn_outcome_valid``
-     - 0.325, +0.397, ``up_kind``
+     - 0.240, +0.482, ``dn_valid``
+     - 0.290, +0.432, ``up_kind``
 
 Every path stays inside the top's share in all four positions and
 orientations, so the one set of bank budgets holds. Only setup at SS is
@@ -154,7 +151,7 @@ Dequeue latency
 ---------------
 
 From ``deq_ready`` high to ``deq_valid`` with the flow ID, over the 14 bench
-logs of the top's sign-off run on ``top-19`` (``make latency-bank``): 10 cycles
+logs of the top's sign-off run on ``top-20`` (``make latency-bank``): 10 cycles
 from each of the four banks, against a limit of 11. The bank at the far end of
 the south leg takes no more cycles than the nearest, since every link crosses
 in one cycle.
@@ -165,7 +162,7 @@ Pins
 Enqueue pins follow the traffic manager's order, from the north end of the
 notch's west edge down to its inner corner at (264.816, 165.51) um and then
 east along its south edge, on a 0.288 um pitch. Coordinates are pin centres,
-read from the final DEF of ``top-19`` (the same as on ``top-18``).
+read from the final DEF of ``top-20``.
 
 .. list-table::
    :header-rows: 1
@@ -338,23 +335,23 @@ Clocks, resets and scan
 
 ``clk`` and ``apb_clk`` each pass a clock mux, which selects ``scan_clk`` when
 ``test_mode`` is 1. Synthesis maps each mux to one ``OA222x2``, with one
-inverter on ``test_mode`` shared by both, and in ``top-19`` both muxes are
+inverter on ``test_mode`` shared by both, and in ``top-20`` both muxes are
 ``OA222x2_ASAP7_75t_SL``. Clock gates are ``ICGx*`` cells behind the
 ``clock_gate`` wrapper with their test enable on ``scan_en``: 80 in the top,
 64 of them in the release map, and 181 in each bank.
 
 Clock arrivals were measured in OpenSTA at SS with propagated clocks, on the
-final netlist and SPEF of ``top-19`` with each bank as the SS Liberty view of
-``bank-19``, and each figure lies midway between the early and late arrival.
-In functional mode the top's registers lie between 502 and 538 ps after
-``clk``, and the bus domain's between 446 and 456 ps after ``apb_clk``. The
-banks' clock pins are reached at 252.5 to 269.8 ps. In the flat timing the
-mean arrival at each bank's registers is 508.1 to 522.7 ps, so the bank's
-own tree adds about 254 ps there. In the bank's own sign-off run its tree
-reaches the registers at 258.2 ps on average at SS (the sign-off clocks check
-on ``bank-19``). In shift mode the bus domain's registers clock up to 195 ps
+final netlist and SPEF of ``top-20`` with each bank as the SS Liberty view of
+``bank-20``, and each figure lies midway between the early and late arrival.
+In functional mode the top's registers lie between 480 and 510 ps after
+``clk``, and the bus domain's between 451 and 462 ps after ``apb_clk``. The
+banks' clock pins are reached at 247.8 to 255.8 ps. In the flat timing the
+mean arrival at each bank's registers is 500.6 to 508.6 ps, so the bank's
+own tree adds about 253 ps there. In the bank's own sign-off run its tree
+reaches the registers at 259.0 ps on average at SS (the sign-off clocks check
+on ``bank-20``). In shift mode the bus domain's registers clock up to 176 ps
 before the mean of the main tree's at SS (the sign-off clocks check on
-``top-19``). This matters only for
+``top-20``). This matters only for
 the two scan links of chain 0 that enter and leave the bus domain's 76
 flops, since the other chains hold none of them.
 
@@ -418,13 +415,13 @@ Power and IR drop
 
 Power at TT, with the activity of the top bench's workload run over its
 100,000 cycles of shaped traffic at 75% of capacity, and each bank counted
-with the 31.67 mW of its own run (``bank-19``): 159.2 mW for the whole block
-(``top-19``), most of it in the SRAMs, whose power rests on their views
+with the 31.81 mW of its own run (``bank-20``): 159.2 mW for the whole block
+(``top-20``), most of it in the SRAMs, whose power rests on their views
 only.
 
-Static IR drop, with each SRAM counted at 4 mW: 0.32% inside a bank
-(``bank-19``) and 1.50% on VDD and 1.49% on VSS in the top (``top-19``),
-1.82% at most with the levels added. The limit is 3% per
+Static IR drop, with each SRAM counted at 4 mW: 0.31% inside a bank
+(``bank-20``) and 1.50% on VDD and 1.49% on VSS in the top (``top-20``),
+1.81% at most with the levels added. The limit is 3% per
 rail, shared as 1% inside a bank and 2% in the top.
 
 The SRAMs (three ``fakeram7_64x256`` in each bank, four ``fakeram_256x128``
@@ -434,16 +431,15 @@ delays by 10% early and late, twice the 5% applied to standard cells.
 Open items
 ----------
 
-* The design is handed over unsigned. ``bank-19`` gives SIGNOFF PASS, and
-  ``top-19`` is not signed off, with its mutant check open (25 of 30 against 26) and
-  its gate-level ``edges`` run failing in the sign-off command's simulator, a
-  fault of the command with an own check standing in (run record
-  *final-15*).
-* The bank's standard-cell utilization is 56.0%, 0.01 point above the band
-  of 2 points that the project holds around the specification's 54%.
+* The design is handed over unsigned. ``bank-20`` gives SIGNOFF PASS, and
+  ``top-20`` is not signed off, with its mutant check open (25 of 30 against
+  26, and 13 of 20 in control logic against 14) and its gate-level ``edges``
+  run failing in the sign-off command's simulator, a fault of the command
+  with an own check standing in (run record *final-16*).
 * A run of splits into one bank whose mergeable pairs come only from the
-  splits themselves still outruns the bank's merges, and from 374 entries no
-  maintenance can keep a run of splits from making the bank busy, so the
+  splits themselves still outruns the bank's merges, and from 374 entries
+  merges of neighbouring pairs cannot keep a run of splits from making the
+  bank busy, so the
   enqueues can pause below the scheduler's capacity in such runs
   (specification, Free sublists and busy). One-bank streams of flows shaped
   deeper than the workload can still see short busy spells.

@@ -939,9 +939,9 @@ sublists take at least ``17 * (SUBLISTS - 4) / 2`` entries for even
 sublists, 375 at 49 and 510 at 64. For example, 22 sublists of 16 entries,
 each split once by an insert that joins its lower half with no release
 between them, leave 44 sublists of 9 and 8 entries in turn and 374 entries,
-and the bank is busy once the next two inserts are held. No maintenance can
-prevent this, so from that count to its limit a bank can hold ``enq_ready``
-low for a few cycles at a time in a stream of splits.
+and the bank is busy once the next two inserts are held. Merges of
+neighbouring pairs cannot prevent this, so from that count to its limit a bank
+can hold ``enq_ready`` low for a few cycles at a time in a stream of splits.
 
 Below that count a busy bank always holds a mergeable pair, but a merge
 takes three of the port accesses left to maintenance, one in every four

@@ -437,13 +437,13 @@ estimates.
      - 0
      - 9,278
    * - ``top-20``
-     - 57be2b2 (clean checkout; layout at dad8f54, same RTL)
+     - 57be2b2 (clean checkout; sign-off at 4803a7e)
      - ``limoges_sched``
-     - GDS around ``bank-20``, no sign-off run
-     - 22,120 (16,671 in the flow's count)
-     - +93.0 (flow)
-     - 0 (flow)
-     - +19.6 (flow)
+     - GDS around ``bank-20``, whole sign-off: SIGNOFF OPEN, 27 checks pass, mutants and gatesim open as listed
+     - 22,120 (16,663)
+     - +87.3
+     - 0
+     - +14.9
      - 16 tracks
      - 0
      - 3,380
@@ -504,6 +504,8 @@ Records
   occupancy, the review of the changed rules, the case that stays open, and
   the whole runs of ``bank-19`` (signed off) and ``top-19``, and the area
   trim signed off as ``bank-20``.
+* ``final-16.rst``: the whole run of ``top-20`` around ``bank-20``, the own
+  checks and hand-off views on both, and the top's redrawn mutants.
 
 ``sched_bank_final.png`` and ``limoges_sched_final.png`` show the layouts of
-``bank-19`` and ``top-19``, without the supply straps.
+``bank-20`` and ``top-20``, without the supply straps.

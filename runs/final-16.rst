@@ -90,8 +90,10 @@ survivors (11, 12, 17, 25 and 27), and the control draw now leaves six
 (95, 96, 97, 101, 104 and 108), one more than its bar allows. Each was read
 against the RTL. 95 adds flow-state memory reads that reload the read and
 work registers only after the last enqueue build that could use them. 96
-changes the select's choice only between two searches that agree when no
-candidate is held. 97 makes bank 2's scrub skip the sublist at descriptor
+changes the select's choice between two searches that agree when no
+candidate is held, and otherwise only the rest of a sublist that a split
+moved, with a held record that the request's own search did not see, which
+the bench does not reach. 97 makes bank 2's scrub skip the sublist at descriptor
 43, which the bench could see only with 44 sublists used in bank 2 and an
 entry there waiting more than 2^17 cycles. 101 changes the bank's no-free
 test only for an insert that completes without a split while every sublist

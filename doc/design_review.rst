@@ -300,7 +300,7 @@ it bites, against a copy of the RTL with the matching fault put in by hand.
    * - 49
      - At 48 sublists a bank holds 18 full sublists, each followed by one of a single entry (306 entries, 36 sublists used, 12 free, no mergeable pair). It takes every insert, one every four cycles, each into a different full sublist, while requests every four cycles are won by other banks. Each split takes a free sublist every four cycles, but a merge needs three of the accesses left to maintenance (two reads and its drain), so at most one merge completes in 12 cycles. After 14 splits in 56 cycles at most four merges have written and two sublists are free, so the bank is busy at 320 entries, well below the 374 of Free sublists and busy.
      - serious
-     - None in this design, because with one port of four accesses in four cycles a merge frees one sublist for three accesses while a split takes one every four cycles. An insert that moved the upper part of a full sublist with the new entry into a neighbour with room would take no free sublist for one more read, in the access left to maintenance, but it changes the engine, the snapshot corrections of both searches and the bank's area, and is not made. The claim in Merge scan and reclaim is gone, and Free sublists and busy lists the case with a smaller form of this layout as measured: 16 full sublists each followed by one of a single entry (272 entries) take 16 splits with no merge completing during the run, and the bank is busy from 275 entries for over 100 cycles.
+     - None in this design, because with one port of four accesses in four cycles a merge frees one sublist for three accesses while a split takes one every four cycles. An insert that moved part of a full sublist with the new entry into a neighbour with room would take no free sublist for one more read, in the access left to maintenance. Which neighbour has room for that part depends on the new entry's position, known only from the insert's own read, and the completion at ``E + 6`` leaves no cycle for a read after it when that read falls at ``E + 4``. A neighbour chosen before the position is known is defeated by a rank at the far end of the sublist, so a fix needs a second port or a later completion, which moves the visibility distance. The claim in Merge scan and reclaim is gone, and Free sublists and busy lists the case with a smaller form of this layout as measured: 16 full sublists each followed by one of a single entry (272 entries) take 16 splits with no merge completing during the run, and the bank is busy from 275 entries for over 100 cycles.
      - the top bench's ``split_pairs`` run, outside the sign-off list, on a smaller form of this layout; it fails and stays listed as open
    * - 50
      - The rewritten Scrub paragraph dropped the rule of row 41 that a split leaves the mask as it stands at its completion, extracts included, and the split row says only that the half that stays has its mask changed. A request taken at ``E - 4`` extracts its candidate at position 10 of A at ``E + 5``, after the split's read at ``E + 3``. A kept mask taken from that read sets bit 10 again at ``E + 6``, and the flow is released twice. A tail split is exposed in the same way.
